@@ -7,28 +7,49 @@ set clock_period 7.14
 # Tile n stands in row n mod 2 (0 north) and column n div 2 (0 west).
 set tile_master akaroa_tile
 set tile_index {u_tile(\d+)}
-# SRAM rows: the tables from west to east, then each bank SRAM with the tile pins it feeds.
+# SRAM rows: each bank SRAM with the tile pins it feeds, the channel map west of the bank and the
+# geometry half east of it, beside the collection buffer.
 set sram_rows {
-  north {tables {*u_map_u* *u_geo_lo*} bank {feed_u *u_seg_u_a* feed_v *u_seg_v_a* feed_c *u_col_a*}}
-  south {tables {*u_map_v* *u_geo_hi*} bank {feed_u *u_seg_u_b* feed_v *u_seg_v_b* feed_c *u_col_b*}}
+  north {west {*u_map_u*} bank {feed_u *u_seg_u_a* feed_v *u_seg_v_a* feed_c *u_col_a*} east {*u_geo_lo*}}
+  south {west {*u_map_v*} bank {feed_u *u_seg_u_b* feed_v *u_seg_v_b* feed_c *u_col_b*} east {*u_geo_hi*}}
+}
+
+# Fences by row: the units kept beside the row's channel map.
+set fences {
+  north {u_expander_u g_intake[0]}
+  south {u_expander_v g_intake[1]}
+}
+set fence_gap 150.0           ;# west strip left open at the channel, for the sequencer and collection intake
+# Bank feeders by row, kept in the band between the row and the tiles, east of the map.
+set band_fences {
+  north {g_bank[0]}
+  south {g_bank[1]}
 }
 
 # PINS
 set pin_layers_vertical {Metal2 Metal4}
 set pin_layers_horizontal {Metal3}
-set west_pins {hit_u_* hit_c_* hit_v_*}                 ;# north to south
+set west_pins {hit_u_* hit_c_* hit_v_*}                 ;# north fence, between the fences, south fence
 set east_pins {rec_*}
 # South pins by their place along the south SRAM row: west of it, in the gap after its nth macro,
 # or east of it.
 set south_pins {
-  west {apb_* pclk presetn}
-  3 {clk rst_n test_mode scan_en}
-  east {scan_in* scan_out*}
+  west {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+        scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+        scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}
+  2 {clk rst_n test_mode scan_en scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17]
+     scan_in[18] scan_in[19] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16]
+     scan_out[17] scan_out[18] scan_out[19]}
+  east {apb_* pclk presetn}
 }
 
 # ROUTING
 set signal_layers Metal2-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# The global router closes the top layer of its range over any macro whose obstructions reach the
+# layer below, which would leave no Metal5 over the tiles and SRAMs. TopMetal1 therefore joins its
+# range with no capacity, so that Metal5 counts there while signals still stop at Metal5.
+set route_ceiling TopMetal1
 
 # SCAN
 set scan_enable_port scan_en
@@ -42,8 +63,11 @@ set sram_straps {Metal5 2.2 20.16 5.04}
 
 # PLACEMENT
 set place_overflow 0.1
-set place_density 0.66
+set place_density 0.72
+set place_script flow/top_place.tcl
+set place_options {-timing_driven -routability_driven}
 set port_registers {}
 
 # REPORTS
 set loop_registers {}
+set route_timing 1                         ;# setup from the parasitics of the congestion route

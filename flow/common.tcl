@@ -91,6 +91,9 @@ proc check_constraints {} {
 
 proc set_parasitic_estimates {} {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  if {[info exists ::metal1_capacitance]} {
+    set_layer_rc -layer Metal1 -capacitance $::metal1_capacitance
+  }
 }
 
 # STAGES
@@ -121,6 +124,10 @@ proc set_routing_resources {} {
   set_routing_layers -signal $signal_layers
   foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
+  }
+  if {[info exists ::route_ceiling]} {
+    set_routing_layers -signal [lindex [split $signal_layers -] 0]-$::route_ceiling
+    set_global_routing_layer_adjustment $::route_ceiling 1.0
   }
 }
 

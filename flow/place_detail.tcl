@@ -11,6 +11,22 @@ repair_design
 repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring
+
+# REPAIR AT GLOBAL ROUTE
+# Global routes run longer than the placement estimates, so a level that asks for it repairs setup
+# again with the parasitics of a fresh global route, a few rounds over and with a margin, because
+# each repair moves the routes of the next.
+if {[info exists route_repair]} {
+  set_routing_resources
+  for {set round 0} {$round < [dict get $route_repair rounds]} {incr round} {
+    global_route -allow_congestion -congestion_iterations 20
+    estimate_parasitics -global_routing
+    report_worst_slack -max
+    repair_design
+    repair_timing -setup -repair_tns 100 -setup_margin [dict get $route_repair margin]
+    detailed_placement
+  }
+}
 check_placement -verbose
 save_stage placed
 

@@ -40,7 +40,18 @@ foreach pattern $port_registers {
 puts "Placed [llength $pinned] port registers at their pins"
 
 # GLOBAL PLACEMENT
-global_placement -density $place_density -overflow $place_overflow -timing_driven -routability_driven -skip_io
+# Note that -skip_io turns the timing-driven and routability-driven modes off. A level that pins
+# its port registers can place with its ports and give its own options, and the routability mode
+# then reads the level's routing layers.
+# A level with a placement script of its own runs it in place of the placer call.
+if {[info exists place_script]} {
+  source $place_script
+} elseif {[info exists place_options]} {
+  set_routing_resources
+  global_placement -density $place_density -overflow $place_overflow {*}$place_options
+} else {
+  global_placement -density $place_density -overflow $place_overflow -timing_driven -routability_driven -skip_io
+}
 foreach inst $pinned {
   $inst setPlacementStatus PLACED
 }

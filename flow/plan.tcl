@@ -12,9 +12,9 @@ set tile_margin_y 3.78
 set sram_halo 10.0
 set sram_gap 60.0             ;# between macros of a row, room to reach their pins
 set feed_band 30.0            ;# least height from an SRAM halo to the tiles, for address and feed drivers
-set west_row_end 200.0        ;# west of the SRAM rows, for the APB pins and the logic at the row ends
+set west_row_end 700.0        ;# west of the SRAM rows, for the expanders beside the channel maps
 set bank_master RM_IHPSG13_1P_256x32_c2_bm_bist
-set table_masters {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set table_masters {RM_IHPSG13_1P_256x48_c2_bm_bist}   ;# west of the bank; the geometry halves stand east of it
 
 # TOP
 set top_margin_x 10.08

@@ -41,9 +41,11 @@ dict for {view centre} $feed_centres {
   set_io_pin_constraint -region [edge_range top $centre $feed_span] -pin_names [get_ports ${view}_*]
 }
 
-# Records pass straight across the channel: bit n of rec_out and of rec_in share one height.
+# Records pass straight across the channel: bit n of rec_out and of rec_in share one height. They
+# stand at the south end of the edges, beside the channel between the tile rows, so that the east
+# tiles' records reach the merger at the east end of that channel without a run along the edge.
 set pitch [expr {4 * 0.42}]
-set bottom [snap [expr {($die_height - 66 * $pitch) / 2}] 0.42]
+set bottom [snap 20.0 0.42]
 foreach {side x} [list in 0 out $die_width] {
   set names [concat rec_${side}_valid rec_${side}_ready [lsort -dictionary [lmap bit [get_ports rec_${side}_data*] {get_full_name $bit}]]]
   set y $bottom

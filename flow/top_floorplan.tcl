@@ -94,8 +94,8 @@ dict for {index inst} $tiles {
 # SRAMS
 # A bank is centred on the tile pins it feeds, which each tile placed midway under it, so that both
 # copies of a pin are equally far from the SRAM. Its SRAMs stand one pitch apart in the order of
-# their pin groups, and the tables west of them. The north row keeps its pins on the south edge;
-# the south row is mirrored so that its pins face north.
+# their pin groups, the channel map west of them and the geometry half east of them. The north row
+# keeps its pins on the south edge; the south row is mirrored so that its pins face north.
 proc find_sram {pattern} {
   global srams
   set found [lsearch -all -inline -glob [lmap inst $srams {$inst getName}] $pattern]
@@ -142,7 +142,7 @@ dict for {row plan} $sram_rows {
     lappend ordered $inst
   }
   set west [microns [[[lindex $ordered 0] getBBox] xMin]]
-  foreach pattern [lreverse [dict get $plan tables]] {
+  foreach pattern [lreverse [dict get $plan west]] {
     set inst [find_sram $pattern]
     set x [snap [expr {$west - $sram_gap - [microns [[$inst getMaster] getWidth]]}] $site_width]
     if {$x < $core_left + $sram_halo} {
@@ -151,6 +151,17 @@ dict for {row plan} $sram_rows {
     place_block $inst $x $y $orient
     set ordered [linsert $ordered 0 $inst]
     set west $x
+  }
+  set east [microns [[[lindex $ordered end] getBBox] xMax]]
+  foreach pattern [dict get $plan east] {
+    set inst [find_sram $pattern]
+    set x [snap [expr {$east + $sram_gap}] $site_width]
+    set east [expr {$x + [microns [[$inst getMaster] getWidth]]}]
+    if {$east > [microns [$core xMax]] - $sram_halo} {
+      error "SRAM [$inst getName] falls east of the core"
+    }
+    place_block $inst $x $y $orient
+    lappend ordered $inst
   }
   dict set row_macros $row $ordered
 }
@@ -184,17 +195,18 @@ foreach channel [list [list $west_right $bottom $east_left $top] [list $left $so
 
 # PINS
 # Hits enter west between the SRAM rows, records leave east at the channel, and APB, clocks,
-# resets, test and scan pins sit on the south edge where the SRAM row leaves room.
+# resets, test and scan pins sit on the south edge where the SRAM row leaves room. The U and V hits
+# enter beside their expanders' fences, the collection hits between the fences.
 set inner_bottom [expr {$core_bottom + $sram_height + $sram_halo}]
 set inner_top [expr {$core_top - $sram_height - $sram_halo}]
-set third [expr {($inner_top - $inner_bottom) / [llength $west_pins]}]
-set top_of_group $inner_top
-foreach pattern $west_pins {
-  set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$top_of_group - $third}] $top_of_group] \
-    -pin_names [get_ports $pattern]
-  set top_of_group [expr {$top_of_group - $third}]
-}
 set channel_middle [expr {$south_y + $tile_height + $tile_channel / 2}]
+set middle_bottom [expr {$channel_middle - $fence_gap / 2}]
+set middle_top [expr {$channel_middle + $fence_gap / 2}]
+lassign $west_pins north_hits middle_hits south_hits
+foreach {pattern bottom top} [list $north_hits $middle_top $inner_top $middle_hits $middle_bottom $middle_top \
+                                  $south_hits $inner_bottom $middle_bottom] {
+  set_io_pin_constraint -region [format "left:%.2f-%.2f" $bottom $top] -pin_names [get_ports $pattern]
+}
 set_io_pin_constraint -region [edge_range right $channel_middle 300] -pin_names [get_ports $east_pins]
 
 set south_row [dict get $row_macros south]

@@ -39,3 +39,13 @@ area free of macros and halos (top).
      - 360,604
      - not run
      - 0.516 mm2 before repair, 56.0% to 63.4%
+   * - :doc:`r03_tile_routable_placement`
+     - tile
+     - RTL 9148b2f, flow of the commit that adds this record
+     - repair at global route, detailed placement
+     - +0.11 (global-route parasitics)
+     - 0
+     - not run
+     - 0
+     - not run
+     - 54.0% to 59.3%

@@ -17,19 +17,19 @@ both levels at full size; clock tree, routing, GDS and the full `signoff run` ar
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock at the slow corner | 7.14 ns | tile WNS -0.049 ns, top -3.40 ns (placed, before the clock tree) | runs r01, r02 |
-| assignment loop | meets setup, no exception | +0.010 ns (placed tile) | run r01 |
+| clock at the slow corner | 7.14 ns | tile WNS +0.11 ns (placed, global-route parasitics), top -3.40 ns (placed, before the clock tree) | runs r03, r02 |
+| assignment loop | meets setup, no exception | +0.335 ns (placed tile, global-route parasitics) | run r03 |
 | slice interval | 280 cycles or less | 278 | top bench, workload |
 | input stall cycles | 0 | 0 | top bench, workload |
 | dropped hits in the workload | 0 | 0 | top bench, workload |
 | record latency | 6 cycles or less | 6 | tile bench, latency |
-| tile utilization | 54% | 54.0% placed, 59.1% after repair | run r01 |
+| tile utilization | 54% | 54.0% placed, 59.3% after repair | run r03 |
 | top utilization (free of macros and halos) | 56% | 56.0% placed, 63.4% after repair | run r02 |
 | top outline | 2:1 | 3586.56 x 1791.72 um | run r02 |
 | channels between tiles | 30 um at most | 29.8 um | run r02 |
 | cells per tile | about 18,000 | 30,227 at L = 16 | run r01 |
 | top's own cells | about 13,000 | 17,995 | run r02 |
-| global routing | no overflow | tile 6,940, top 360,604 | runs r01, r02 |
+| global routing | no overflow | tile 0, top 360,604 | runs r03, r02 |
 | static IR drop | 1.5% per level | not run | |
 | sign-off | SIGNOFF PASS at both levels | not run | |
 
@@ -39,7 +39,8 @@ and 19 of 20 in control logic, top 26 of 30 and 16 of 20.
 
 Open items:
 
-- Routing congestion at both levels and the top's placed timing (runs r01 and r02).
+- Routing congestion and placed timing of the top (run r02); the top was not rebuilt on the
+  latest floorplan settings.
 - Clock trees, routing, antennas, fill, GDS, views for hand-off, IR drop, DRC and LVS.
 - Flat timing across the levels. The scan shift simulation (`make scan-sim`) passes on the stitched
   databases of both levels and the four-state reset run (`make reset-x`) on the RTL of both; both
