@@ -131,9 +131,11 @@ top-congestion: $(X)/congestion.log
 tile: tile-place tile-abstract
 top: top-place
 
-# The tile through global placement and scan stitching, for every landing.
-ci-place: $(T)/stitched.odb
-	LEVEL=$(TILE) CHECK_DB=$< $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+# The tile through global placement and scan stitching, for every landing. Utilization is judged
+# against its target on the grid stage, before placement repairs.
+ci-place: $(T)/pdn.odb $(T)/stitched.odb
+	LEVEL=$(TILE) CHECK_DB=$(T)/pdn.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	LEVEL=$(TILE) CHECK_DB=$(T)/stitched.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 # Inputs of the early sign-off run: the tile after global placement and stitching, and the top's netlist.
 early-inputs: $(T)/stitched.odb $(X)/synth.v
@@ -152,8 +154,8 @@ ci-model:
 	python3 -m pytest -q tests
 
 ci-function:
-	$(SIGNOFF) run signoff/$(TILE).toml --only lock,design,bench,mutants -j 4 --out $(CI)/$(TILE)-function
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants -j 4 --out $(CI)/$(TOP)-function
+	$(SIGNOFF) run signoff/$(TILE).toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI)/$(TILE)-function
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI)/$(TOP)-function
 
 ci-early: early-inputs
 	$(SIGNOFF) run signoff/$(TILE).toml --early $(T)/stitched.odb --out $(CI)/$(TILE)-early

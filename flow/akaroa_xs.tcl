@@ -20,11 +20,6 @@ set fences {
   south {u_expander_v g_intake[1]}
 }
 set fence_gap 150.0           ;# west strip left open at the channel, for the sequencer and collection intake
-# Bank feeders by row, kept in the band between the row and the tiles, east of the map.
-set band_fences {
-  north {g_bank[0]}
-  south {g_bank[1]}
-}
 
 # PINS
 set pin_layers_vertical {Metal2 Metal4}

@@ -3,9 +3,7 @@
 # channel to the core edge, the row end west of the map and the band under the map. The placer
 # takes no fence beside macros, so a first placement finds every cell a place, the cells that it
 # left outside their fence are moved to random places inside it, and the level's placement starts
-# from there. Each bank feeder is kept in the band between its SRAM row and the tiles, east of the
-# map. The feeders are pulled toward both rows' expanders, so the cells that the level's placement
-# still leaves outside their band are moved into it near where they were.
+# from there.
 proc microns {value} {
   global micron
   expr {$value / double($micron)}
@@ -77,7 +75,6 @@ set north_tile [dict get $tiles 0]
 set south_tile [dict get $tiles 1]
 set channel_middle [microns [expr {([$south_tile yMax] + [$north_tile yMin]) / 2}]]
 set strip_right [expr {[microns [$north_tile xMin]] - $tile_halo}]
-set strip_right_east [expr {[microns [[dict get $tiles 2] xMax]] + $tile_halo}]
 set core_left [microns [$core xMin]]
 set core_bottom [microns [$core yMin]]
 set core_top [microns [$core yMax]]
@@ -101,10 +98,6 @@ foreach row {north south} {
   }
   set expander_boxes [list $strip $row_end [list $map_left $band_bottom $map_right $band_top]]
   dict set fence_boxes $row [lmap box $expander_boxes {lmap value $box {expr {round($value * $micron)}}}]
-  dict set fences $row-band [dict get $band_fences $row]
-  dict set fence_boxes $row-band [list [lmap value [list $map_right $band_bottom $strip_right_east $band_top] {
-    expr {round($value * $micron)}
-  }]]
 }
 
 # SEEDING
@@ -139,24 +132,3 @@ dict for {name boxes} $fence_boxes {
 # PLACEMENT
 set_routing_resources
 global_placement -density $place_density -overflow $place_overflow -skip_initial_place {*}$place_options
-
-# STRAYS
-# A random offset spreads the moved cells along the band, which they would otherwise crowd beyond
-# what legalization can resolve.
-set spread [expr {round(200 * $micron)}]
-foreach row {north south} {
-  lassign [lindex [dict get $fence_boxes $row-band] 0] x0 y0 x1 y1
-  set members [dict get $fences $row-band]
-  set moved 0
-  dict for {inst unit} $units {
-    if {$unit ni $members} continue
-    lassign [centre $inst] x y
-    if {[inside $x $y [dict get $fence_boxes $row-band]]} continue
-    set cell [$inst getBBox]
-    set x [expr {min(max($x + int((2 * rand() - 1) * $spread), $x0), $x1 - [$cell getDX])}]
-    set y [expr {$y0 + int(rand() * ($y1 - $y0 - [$cell getDY]))}]
-    $inst setLocation $x $y
-    incr moved
-  }
-  puts "Fence $row-band: moved $moved strays inside"
-}

@@ -74,8 +74,9 @@ if {[llength $scan_chains] != 2 * [dict get $target chains]} {
 }
 
 # UTILIZATION
-# Before repair the cells are the synthesized logic with scan and tie cells, which the core was
-# sized for; after repair they may grow, up to a limit that still routes.
+# Before placement the cells are the synthesized logic with scan and tie cells, which the core was
+# sized for. Timing-driven global placement keeps its repairs, so from then on the cells may grow,
+# up to a limit that still routes.
 # Keep-outs cover each macro and its halo, clipped to the core; without them the macros count alone.
 set cell_area 0.0
 set macro_area 0.0
@@ -99,7 +100,7 @@ foreach blockage $keepouts {
 set blocked [expr {[llength $keepouts] ? $keepout_area : $macro_area}]
 set free [expr {[microns [$core dx]] * [microns [$core dy]] - $blocked}]
 set utilization [expr {$cell_area / $free}]
-set repaired [expr {[file rootname [file tail $stage_file]] in {repaired placed}}]
+set repaired [expr {[file rootname [file tail $stage_file]] in {global stitched repaired placed}}]
 if {$repaired} {
   if {$utilization < [dict get $target utilization] - $utilization_tolerance || $utilization > $placed_utilization_limit} {
     fail [format "utilization %.3f after repair, %.2f to %.2f allowed" $utilization [dict get $target utilization] $placed_utilization_limit]
