@@ -142,7 +142,7 @@ early-inputs: $(T)/stitched.odb $(X)/synth.v
 
 check-floorplan: $(T)/placed.odb $(X)/placed.odb
 	LEVEL=$(TILE) CHECK_DB=$(T)/placed.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
-	LEVEL=$(TOP) CHECK_DB=$(X)/placed.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	LEVEL=$(TOP) TILE_OUT=$(T) CHECK_DB=$(X)/placed.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 # CHECKS OF EVERY LANDING
 SIGNOFF ?= signoff

@@ -49,3 +49,13 @@ area free of macros and halos (top).
      - 0
      - not run
      - 54.0% to 59.3%
+   * - :doc:`r04_top_placement_rework`
+     - top
+     - RTL 9148b2f, flow of the commit that adds this record
+     - detailed placement, global route estimate
+     - +0.06 (-10.95 at global-route parasitics)
+     - 0 (-474 at global route)
+     - -0.61 (ideal clocks)
+     - 69,068
+     - not run
+     - 56.0% to 61.7%

@@ -313,6 +313,13 @@ proc chain_loads {net {depth 0}} {
   list $flops $ports
 }
 
+# Chains are stitched after global placement, so an earlier stage has none to trace.
+set stitched [expr {[file rootname [file tail $stage_file]] ni {floorplan scan pdn global}}]
+if {!$stitched} {
+  puts "skip scan chains: [file tail $stage_file] is from before stitching"
+  set scan_chains {}
+  set flops 0
+}
 set chained 0
 foreach {scan_in scan_out} $scan_chains {
   set net [[$block findBTerm $scan_in] getNet]

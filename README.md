@@ -8,7 +8,7 @@ built in IHP SG13G2 for 140 MHz as two hardened levels: four identical tiles `ak
 the compare and the assignment, and the top `akaroa_xs` with the hit intake, ten SRAMs, the slice
 sequencer, the record merger and the APB registers.
 
-![Top level after the first placement (run r02): tiles grey, SRAM rows north and south, top logic by unit](doc/img/akaroa_xs_r02_placed.png)
+![Top level after detailed placement (run r04): tiles grey, SRAM rows north and south, top logic by unit](doc/img/akaroa_xs_r04_placed.png)
 
 ## Status
 
@@ -17,30 +17,32 @@ both levels at full size; clock tree, routing, GDS and the full `signoff run` ar
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock at the slow corner | 7.14 ns | tile WNS +0.11 ns (placed, global-route parasitics), top -3.40 ns (placed, before the clock tree) | runs r03, r02 |
+| clock at the slow corner | 7.14 ns | tile WNS +0.11 ns (placed, global-route parasitics), top +0.06 ns (placed, before the clock tree; -10.95 ns with global-route parasitics) | runs r03, r04 |
 | assignment loop | meets setup, no exception | +0.335 ns (placed tile, global-route parasitics) | run r03 |
 | slice interval | 280 cycles or less | 278 | top bench, workload |
 | input stall cycles | 0 | 0 | top bench, workload |
 | dropped hits in the workload | 0 | 0 | top bench, workload |
 | record latency | 6 cycles or less | 6 | tile bench, latency |
 | tile utilization | 54% | 54.0% placed, 59.3% after repair | run r03 |
-| top utilization (free of macros and halos) | 56% | 56.0% placed, 63.4% after repair | run r02 |
-| top outline | 2:1 | 3586.56 x 1791.72 um | run r02 |
-| channels between tiles | 30 um at most | 29.8 um | run r02 |
+| top utilization (free of macros and halos) | 56% | 56.0% placed, 61.7% after repair | run r04 |
+| top outline | 2:1 | 3576.96 x 1787.94 um | run r04 |
+| channels between tiles | 30 um at most | 29.76 and 29.82 um | run r04 |
 | cells per tile | about 18,000 | 30,227 at L = 16 | run r01 |
-| top's own cells | about 13,000 | 17,995 | run r02 |
-| global routing | no overflow | tile 0, top 360,604 | runs r03, r02 |
+| top's own cells | about 13,000 | 18,627 | run r04 |
+| global routing | no overflow | tile 0, top 69,068 | runs r03, r04 |
 | static IR drop | 1.5% per level | not run | |
 | sign-off | SIGNOFF PASS at both levels | not run | |
 
 Bench figures come from commit 6eeac82, the layout figures from the runs named, whose records are in
 runs/. CI (`make ci`) passed on commit f50cfda in 19.5 minutes, with mutants caught: tile 30 of 30
-and 19 of 20 in control logic, top 26 of 30 and 16 of 20.
+and 19 of 20 in control logic, top 26 of 30 and 16 of 20. Coverage of both benches, measured by the
+sign-off command on the RTL of commit 9148b2f: tile 100% of lines and 99.2% of branches, top 98.5%
+and 98.0%.
 
 Open items:
 
-- Routing congestion and placed timing of the top (run r02); the top was not rebuilt on the
-  latest floorplan settings.
+- Routing congestion of the top (run r04): 69,068 overflow at global route, mostly over the
+  tiles, which leaves setup at -10.95 ns with global-route parasitics.
 - Clock trees, routing, antennas, fill, GDS, views for hand-off, IR drop, DRC and LVS.
 - Flat timing across the levels. The scan shift simulation (`make scan-sim`) passes on the stitched
   databases of both levels and the four-state reset run (`make reset-x`) on the RTL of both; both
@@ -60,7 +62,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's unit tests, `signoff run --only lock,design,bench,mutants` on both levels, the
+It runs the model's unit tests, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the
 tile through global placement with the floorplan check, `signoff run --early` on the placed tile
 and the top's netlist, and the floorplan check on a database with known faults, which must fail.
 
