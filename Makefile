@@ -148,7 +148,9 @@ check-floorplan: $(T)/placed.odb $(X)/placed.odb
 SIGNOFF ?= signoff
 CI := $(BUILD)/ci
 
-ci: ci-model ci-function ci-place ci-early ci-floorplan-fault
+# The sign-off runs and the tile's placement go side by side, four threads each.
+ci:
+	$(MAKE) -j 2 ci-model ci-function ci-place ci-early ci-floorplan-fault
 
 ci-model:
 	python3 -m pytest -q tests
