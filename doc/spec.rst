@@ -743,44 +743,48 @@ the cells of its own.
 Outline
 ^^^^^^^
 
-We derive the outline from the plan's first estimates. These figures are replaced by those of the
-first synthesis, derived by the same steps.
+The outline is derived from the synthesized netlists (flow/plan.tcl, procedure derive_outline). The
+placed area of a level is its synthesized cell area with every flop replaced by its scan twin and
+one tie cell for every eight tied pins. The tile's core holds that area at 54%, and the top's area
+free of macros and halos holds the top's own cells at 56%. The core is then a 2:1 rectangle that
+holds the four tiles with a 5 um halo each, the ten SRAMs with their 10 um halos and the top's free
+area. The tiles take the height that the two SRAM rows, their halos, the two feed bands of 30 um
+and the 30 um channel leave, and their width follows from their core area.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - area (mm2)
-     - basis
-   * - four tiles
-     - 3.32
-     - 0.83 mm2 each at 54% (estimate)
-   * - SRAMs
-     - 0.538
-     - 8 x 416.64 x 118.78 um and 2 x 596.48 x 118.78 um, from the kit datasheets
-   * - halos
-     - 0.118
-     - 10 um around every macro
-   * - top free area
-     - 0.42
-     - the top's own logic at 56% (estimate)
-   * - total
-     - 4.40
-     -
+     - tile
+     - top
+   * - synthesized cells
+     - 30,279
+     - 18,627 (own logic)
+   * - placed area with scan and ties (um2)
+     - 622,288
+     - 496,612
+   * - utilization target
+     - 54% of the core
+     - 56% of the area free of macros and halos
+   * - core (um)
+     - 1648.32 x 699.30
+     - 3556.80 x 1765.26
+   * - die (um)
+     - 1657.92 x 706.86
+     - 3576.96 x 1787.94
+   * - die area (mm2)
+     - 1.172
+     - 6.395
 
-A 2:1 rectangle of 4.40 mm2 is 2.97 mm by 1.48 mm. The stack across it does not fit, however. An SRAM
-row takes 169 um (the macro, a 10 um halo on both sides and a 30 um band for feeders and DOUT
-registers), which leaves tiles 557 um tall and, at 0.83 mm2, 1,489 um wide. Two of them with the
-channel need 3,008 um against 2,965 um.
+At the top the SRAMs with halos take 0.609 mm2 and the free area is 0.887 mm2. The bands between
+the SRAM rows and the tiles come out 32.0 um tall, the west strip 170.6 um and the east strip
+40.3 um wide, and the tile channels 29.8 um. The SRAM rows stand 700 um east of the west core edge,
+which leaves the row ends room for the expanders beside the channel maps. These figures come from
+the synthesis of RTL commit 9148b2f (runs r03 and r04) and are derived again at RTL freeze.
 
-The tile row therefore sets the outline. With west and east strips of at least 20 um, the smallest
-2:1 outline is 3.00 mm by 1.50 mm (4.50 mm2), with tiles 566 um by 1,465 um. The top's free area is
-then 0.53 mm2, which the plan's 0.235 mm2 of top cells would fill to only 45% (estimate). A row's
-macros with their halos and 60 um gaps need 2,623 um, which leaves about 380 um of each row for logic.
-
-Note that the segment queues (85 segments a view) and the record FIFOs (2L + 6 records) are larger
-than the plan's first estimates assumed, so the synthesized areas are expected to exceed the figures
-above and to take up part of the top's spare area.
+The plan's first estimate was 3.0 by 1.5 mm. The tile is 30,279 cells against an estimate of about
+18,000, and the top's own logic 0.497 mm2 against 0.235 mm2, mostly in the two segment queues, so the
+die is 42% larger than that estimate.
 
 Lane count
 ^^^^^^^^^^
