@@ -34,15 +34,18 @@ both levels at full size; clock tree, routing, GDS and the full `signoff run` ar
 | sign-off | SIGNOFF PASS at both levels | not run | |
 
 Bench figures come from commit 6eeac82, the layout figures from the runs named, whose records are in
-runs/. CI (`make ci`) passed on commit f50cfda in 19.5 minutes, with mutants caught: tile 30 of 30
-and 19 of 20 in control logic, top 26 of 30 and 16 of 20. Coverage of both benches, measured by the
-sign-off command on the RTL of commit 9148b2f: tile 100% of lines and 99.2% of branches, top 98.5%
-and 98.0%.
+runs/. CI (`make ci`) passed on commit 1266b12 in 19.4 minutes, with mutants caught: tile 30 of 30
+and 19 of 20 in control logic, top 28 of 30 and 16 of 20, and coverage of both benches at tile 100%
+of lines and 99.2% of branches, top 98.5% and 98.0%. The surviving mutants are open items.
 
 Open items:
 
 - Routing congestion of the top (run r04): 69,068 overflow at global route, mostly over the
   tiles, which leaves setup at -10.95 ns with global-route parasitics.
+- Surviving mutants, which need sharper tests: in the tile a lost reset of `pass_v` in
+  `akaroa_tile_control`; at the top lost resets of `used` in `akaroa_hit_used`, `pass_u` and
+  `s1_valid` in a tile, `previous_valid` of the V segment links stuck at 1, a bit of the wait
+  counter in `akaroa_control` and a slot tag compare in `akaroa_tile_control`.
 - Clock trees, routing, antennas, fill, GDS, views for hand-off, IR drop, DRC and LVS.
 - Flat timing across the levels. The scan shift simulation (`make scan-sim`) passes on the stitched
   databases of both levels and the four-state reset run (`make reset-x`) on the RTL of both; both
