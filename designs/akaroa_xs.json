@@ -82,7 +82,8 @@
       "+test=random +seed=6",
       "+test=runclear +seed=8",
       "+test=presetn +seed=9",
-      "+test=resets +seed=11"
+      "+test=resets +seed=11",
+      "+test=hold +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

@@ -134,6 +134,8 @@ it takes are added to every later beat, so the gaps between beats stay as the ca
   succeed, reads it back and sets RUN.
 * Code 4 clears RUN and sets it again with two CTRL writes in a row, with no beats in between. The
   cases give it only while nothing is in flight, so the planes arm again from the beats that follow.
+* Code 5 holds ``rec_tready`` low until the next code 5, whatever the run's own pattern. The beats
+  go on meanwhile.
 
 The stream ends once every expected record has come out and no record has followed for 1,500
 ``clk`` cycles. The counters are read with RUN still set.
@@ -240,6 +242,13 @@ Runs
    * - ``+test=resets +seed=11``
      - ``top_reset``
      - R5, S3, S6 and the reset rules: see below; ``rec_tready`` random
+   * - ``+test=hold +seed=10``
+     - ``top_hold``
+     - both slice number slots of every tile: 24 light slices (3 to 6 crossings) with ``rec_tready``
+       held low from before the start of slice 0 to after the start of slice 7, and again over
+       slices 12 to 19, so each tile starts a slice while the records and end record of its previous
+       slice wait in its FIFO. These must come out with their own slice number. Between the holds
+       ``rec_tready`` is random.
 
 The case files ``top_tol1`` and ``top_reset`` can also be run with ``+test=tol1`` and
 ``+test=reset``, with ``rec_tready`` random and ``rst_n`` alone at every event.
@@ -340,7 +349,7 @@ file. Fields not named are 0.
    * - ``25``
      - control event between beats: ``[71:64]`` code, 1 for an ``rst_n`` pulse, 2 for a ``presetn``
        pulse, 3 for RUN cleared and set again once IDLE is set, 4 for RUN cleared and set again at
-       once (see Control events)
+       once, 5 for the start or end of a ``rec_tready`` hold (see Control events)
    * - ``26``
      - expected record ``[63:0]`` of a checked slice, per slice in order with the end record last,
        slices in increasing order. Slices without records here are not checked.
@@ -351,8 +360,9 @@ file. Fields not named are 0.
 Run time
 --------
 
-The nine top runs take 24 to 28 s together in the signoff bench check, depending on what else the
-machine runs, and the eleven tile runs about 2 s, of which the two runs of ``tile_links`` take most.
+The ten top runs take about 29 s together in the signoff bench check, and up to 42 s while placement
+and routing jobs share the machine. The eleven tile runs take 2 to 4 s, of which the two runs of
+``tile_links`` take most.
 Loading the tables is most of a top run, at seven ``pclk`` cycles an access, so a new run costs
 about 2 s before its stream starts, while a slice of 280 cycles costs about 0.02 s. This is why the
 top's probe slices ride on the ``presetn`` run. With the kit's own Verilog cell models in place of
@@ -375,9 +385,6 @@ Known weaknesses
   by lane (lane, distance, same hit or not) but only about a third of them counted by segment. The
   tile bench shows 92% by segment. The probe slices use face 0 only, and their tables are not those
   of the other streams.
-* The records of a tile's slice never wait at the top until the tile's next start, because the
-  ``rec_tready`` stalls are short, so the tile's second slice number slot is exercised only in the
-  tile bench.
 * The memory models keep their contents through ``rst_n``, so a lost table is not seen. The bench
   only keeps the rule of reloading the tables, and it loads only the entries that the stream reads.
 * An access that ``presetn`` cuts short may or may not take effect, and an access that starts as
@@ -388,3 +395,33 @@ Known weaknesses
 * Verilator simulates two states, so unknown values are not seen. The four-state reset simulation
   and the scan shift simulation cover reset values, ``test_mode`` and the chains, which the benches
   hold at 0.
+
+Faults that no port shows
+-------------------------
+
+Some single-bit changes of the RTL cannot change any output while the inputs keep the interface
+rules, so no test can catch them. The sign-off mutant check still counts them as survivors, because
+its proof takes free inputs or runs out of time on a whole tile. We list the ones found so far.
+
+* A lost reset of ``pass_u`` or ``pass_v`` in the tile control, or of the used marks of the
+  collection hits (``used`` in ``akaroa_hit_used``). The reset clears ``sweeping``, so no hit is
+  issued before the next ``slice_start``, and that start clears all three. Until then the stale
+  values reach only fields that travel with empty pipeline stages (chunk selects, the lane and hit
+  used flags), and the assigner takes nothing from a stage that is not valid.
+* A lost reset of ``s1_valid`` in the tile. It is loaded with ``issue`` at every edge, and ``issue``
+  is low in reset. The tile's synchronizer holds the internal reset low until the second edge after
+  ``rst_n`` rises, so an edge clears ``s1_valid`` before ``s2_valid`` leaves reset. Only a reset
+  that meets no clock edge would show it, which needs ``test_mode`` high.
+* ``previous_valid`` of the segment links set, in place of cleared, by a start. The flag only decides
+  whether the first word after the start can link to the word before it. That word is lane 0 of
+  chunk 0, because the top answers the requests in order and in lane order, and lane 0 of chunk 0
+  never follows another word and has no link.
+* Bit 2 of ``wait_q`` inverted at the decrement in the top control. The count then runs 4, 7, 2,
+  5, 0 instead of 4, 3, 2, 1, 0. It is read only as zero in TABLE_READ, which every table read
+  enters with 4, so a table read still answers after the same five cycles.
+
+We also ran the tile bench with each of the tile changes in place and compared every output at
+every ``clk`` edge with the unchanged tile. All eleven runs gave the same outputs, although the two
+reset runs assert ``rst_n`` several times while ``pass_v``, the used marks and ``s1_valid`` hold
+values other than their reset values (``pass_u`` once). For ``wait_q`` a property check (abc pdr)
+of the two versions of the control module found their outputs equal in every cycle from reset.

@@ -1016,6 +1016,7 @@ def run_stream(stream, lanes):
         elif code in (3, 4):
             model.write_ctrl(run=False, tol=stream.tol)
             model.write_ctrl(run=True, tol=stream.tol)
+        # Code 5 only holds rec_tready, which changes no result.
     return model
 
 
@@ -1461,6 +1462,46 @@ def top_presetn(tables, lanes):
     return stream
 
 
+def light_slice(rng, tables, lanes, tol, number, crossings=(3, 6)):
+    """A slice with few crossings, so two slices of records and their end records fit a tile's FIFO."""
+    while True:
+        counts = (rng.randrange(6, 25), rng.randrange(6, 25), rng.randrange(6, 13))
+        hits = sized_slice(rng, tables, lanes, tol, counts)
+        slice_input, _ = assemble(hits, tables, lanes, number)
+        solution = solve_slice(number, tol, slice_input.u_segments, slice_input.v_segments, slice_input.hits, lanes)
+        if crossings[0] <= len(solution.crossings) <= crossings[1]:
+            return hits
+
+
+def top_hold(tables, lanes):
+    rng = random.Random(29)
+    stream = Stream(
+        "top_hold",
+        "Light slices with rec_tready held low across eight slice starts, twice, so every tile starts a "
+        "slice while the records of its previous slice wait, once with each slice number slot waiting.",
+        1,
+        tables,
+    )
+
+    # Slice base + k goes to tile k mod 4. A hold begins before the first of eight starts and ends
+    # after the last, and the records drain before the next start needs the tile.
+    base = 1600
+    holds = {0: 7, 12: 19}
+    leading_trailers(stream, base - 1)
+    for k in range(24):
+        number = base + k
+        window_start = SLICE_CYCLES * k
+        window_end = window_start + SLICE_CYCLES
+        hits = light_slice(rng, tables, lanes, stream.tol, number)
+        place_regular(stream, rng, number, hits, window_start, window_end,
+                      {U: window_end, V: window_end, C: window_end})
+        if k in holds:
+            stream.control(window_end - 10, 5)
+        if k in holds.values():
+            stream.control(window_end + 60, 5)
+    return stream
+
+
 def top_random(tables, lanes):
     rng = random.Random(28)
     stream = Stream(
@@ -1561,6 +1602,7 @@ def main():
         top_runclear(tables, lanes),
         top_presetn(tables, lanes),
         top_random(tables, lanes),
+        top_hold(tables, lanes),
     ]
     for stream in streams:
         check_stream(stream)

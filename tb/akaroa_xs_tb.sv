@@ -285,7 +285,7 @@ module akaroa_xs_tb;
         8'h25: begin
           if (case_lines[i][71:64] == 8'd1) begin
             reset_events++;
-          end else if (case_lines[i][71:64] < 8'd2 || case_lines[i][71:64] > 8'd4) begin
+          end else if (case_lines[i][71:64] < 8'd2 || case_lines[i][71:64] > 8'd5) begin
             fail($sformatf("case line %0d: unknown control event %0d", i, case_lines[i][71:64]));
           end
         end
@@ -670,6 +670,7 @@ module akaroa_xs_tb;
   logic [63:0] held_data;
   int ready_left = 0;
   bit force_ready = 1'b0;
+  bit ready_held = 1'b0;    // rec_tready low between two code 5 events
   longint last_record_edge = 0;
   int records_checked = 0;
   int records_total = 0;
@@ -737,8 +738,10 @@ module akaroa_xs_tb;
     end
 
     // Ready for the next edge
-    if (force_ready || !(ready_random || ready_stretches)) begin
+    if (force_ready || !(ready_random || ready_stretches || ready_held)) begin
       rec_tready <= 1'b1;
+    end else if (ready_held) begin
+      rec_tready <= 1'b0;
     end else if (ready_stretches) begin
       if (ready_left == 0) begin
         if (rec_tready) begin
@@ -1211,6 +1214,9 @@ module akaroa_xs_tb;
           8'd4: begin
             run_toggle_event();
           end
+          8'd5: begin
+            ready_held = !ready_held;
+          end
         endcase
         // The next beat must be queued before the driver looks at it.
         @(negedge clk);
@@ -1344,7 +1350,7 @@ module akaroa_xs_tb;
 
     case (test_name)
       "workload": print_figures = 1'b1;
-      "tol0", "tol1", "overflow", "reset": ready_random = 1'b1;
+      "tol0", "tol1", "overflow", "reset", "hold": ready_random = 1'b1;
       "random": ready_random = 1'b1;
       "overload", "runclear": ;
       "presetn": presetn_noise = 1'b1;
