@@ -206,3 +206,42 @@ reset-x-fault:
 	grep -q "^FAIL apb_pready is unknown" $(RESET_X)/fault.log
 
 .PHONY: scan-sim scan-sim-fault reset-x reset-x-fault
+
+# FLAT TIMING
+# Both levels timed as one design in sta from the netlists and parasitics that sign-off leaves, each
+# mode and corner in a session of its own, and the clock arrival across the tile boundaries from
+# the same kind of session. FLAT_TILE and FLAT_TOP can name other folders laid out the same way.
+FLAT := $(BUILD)/flat
+FLAT_TILE ?= $(BUILD)/signoff/$(TILE)
+FLAT_TOP ?= $(BUILD)/signoff/$(TOP)
+FLAT_INPUTS = FLAT_TILE=$(FLAT_TILE) FLAT_TOP=$(FLAT_TOP)
+FLAT_FAULT_SESSION = FLAT_MODES=func FLAT_CORNERS=slow
+
+flat-timing:
+	$(FLAT_INPUTS) scripts/flat_timing.sh timing $(FLAT)/timing
+
+flat-timing-fault:
+	@mkdir -p $(FLAT)
+	! $(FLAT_INPUTS) $(FLAT_FAULT_SESSION) FLAT_EDIT=tests/cases/flat_timing_faults.tcl \
+	  scripts/flat_timing.sh timing $(FLAT)/timing-fault > $(FLAT)/timing-fault.log 2>&1
+	grep "^FAIL" $(FLAT)/timing-fault.log
+	grep -q "^FAIL func slow: unannotated_nets is [1-9]" $(FLAT)/timing-fault.log
+	grep -q "^FAIL func slow: setup_crossing_slack_u_tile1 is -" $(FLAT)/timing-fault.log
+	grep -q "^FAIL func slow: hold_crossing_slack_u_tile2 is -" $(FLAT)/timing-fault.log
+	! FLAT_TILE=$(FLAT_TILE) FLAT_TOP=$(FLAT)/missing $(FLAT_FAULT_SESSION) \
+	  scripts/flat_timing.sh timing $(FLAT)/missing-fault > $(FLAT)/missing-fault.log 2>&1
+	grep "^FAIL" $(FLAT)/missing-fault.log
+	grep -q "^FAIL func slow: .* no file $(FLAT)/missing/layout/final.v" $(FLAT)/missing-fault.log
+
+hierarchy-clocks:
+	$(FLAT_INPUTS) scripts/flat_timing.sh clocks $(FLAT)/clocks
+
+hierarchy-clocks-fault:
+	@mkdir -p $(FLAT)
+	! $(FLAT_INPUTS) $(FLAT_FAULT_SESSION) FLAT_EDIT=tests/cases/hierarchy_clocks_faults.tcl \
+	  scripts/flat_timing.sh clocks $(FLAT)/clocks-fault > $(FLAT)/clocks-fault.log 2>&1
+	grep "^FAIL" $(FLAT)/clocks-fault.log
+	grep -qE "^FAIL func slow: u_tile3_offset is ([1-9]|0\.[5-9])" $(FLAT)/clocks-fault.log
+	grep -q "^FAIL func slow: crossing_skew_max is" $(FLAT)/clocks-fault.log
+
+.PHONY: flat-timing flat-timing-fault hierarchy-clocks hierarchy-clocks-fault
