@@ -611,6 +611,31 @@ are the project's own and leave the wire to the top.
 
 The figures are those of the tile's ``func`` constraints.
 
+Clock tree across the levels
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each level is signed off alone, and the top sees a tile only through its timing view, so the
+clock between the levels is held by limits of the project's own, checked in flat timing of the
+whole block. The port budgets of both levels count from the mean clock arrival at their registers,
+and sign-off allows a register on a port path to stand 300 ps from that mean (2% of the period is
+less), or 500 ps with macros. A tile pin is a port of both levels, so we hold the real register
+pairs across it to the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, at the slow and fast corner in ``func``
+     - limit
+   * - clock arrival of two registers on a path across a tile boundary
+     - 300 ps apart, 500 ps with an SRAM at one end
+   * - mean arrival at a tile's registers against the mean at the top's own
+     - 50 ps, the hold uncertainty, which is the only allowance either level carries for skew that
+       neither sees
+   * - spread of arrivals over every register of the block
+     - 600 ps, twice the allowance on each side of the mean
+   * - an SRAM clock pin against the mean of the block
+     - 500 ps
+
 Memories
 --------
 
