@@ -40,10 +40,14 @@ set south_pins {
 
 # ROUTING
 set signal_layers Metal2-Metal5
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# North-south wires have only the strips and the channel between the tile columns, so Metal2 keeps
+# half of its tracks there rather than the third that suits a tile.
+set layer_adjustments {Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.0}
 # The global router closes the top layer of its range over any macro whose obstructions reach the
 # layer below, which would leave no Metal5 over the tiles and SRAMs. TopMetal1 therefore joins its
-# range with no capacity, so that Metal5 counts there while signals still stop at Metal5.
+# range with no capacity, so that Metal5 counts there while signals still stop at Metal5. The
+# router then spaces Metal5 wires at the pitch of a TopVia1 landing (0.62 um against 0.42 um
+# tracks), a third fewer than the signals can use, so Metal5 takes no further adjustment.
 set route_ceiling TopMetal1
 
 # SCAN

@@ -59,3 +59,13 @@ area free of macros and halos (top).
      - 69,068
      - not run
      - 56.0% to 61.7%
+   * - :doc:`r05_top_layer_capacity`
+     - top
+     - RTL 9148b2f, flow of the commit that adds this record
+     - detailed placement, global route estimate
+     - +0.06 (-11.02 at global-route parasitics)
+     - 0 (-622 at global route)
+     - not run
+     - 45,893
+     - not run
+     - 56.0% to 61.7%

@@ -29,7 +29,7 @@ both levels at full size; clock tree, routing, GDS and the full `signoff run` ar
 | channels between tiles | 30 um at most | 29.76 and 29.82 um | run r04 |
 | cells per tile | about 18,000 | 30,227 at L = 16 | run r01 |
 | top's own cells | about 13,000 | 18,627 | run r04 |
-| global routing | no overflow | tile 0, top 69,068 | runs r03, r04 |
+| global routing | no overflow | tile 0, top 45,893 | runs r03, r05 |
 | static IR drop | 1.5% per level | not run | |
 | sign-off | SIGNOFF PASS at both levels | not run | |
 
@@ -40,8 +40,10 @@ of lines and 99.2% of branches, top 98.5% and 98.0%. The surviving mutants are o
 
 Open items:
 
-- Routing congestion of the top (run r04): 69,068 overflow at global route, mostly over the
-  tiles, which leaves setup at -10.95 ns with global-route parasitics.
+- Routing congestion of the top (run r05): 45,893 overflow at global route, mostly vertical over
+  the tiles, which leaves setup at -11.02 ns with global-route parasitics. The outline gives about
+  565 vertical tracks across each tile row against about 740 needed; a wider east strip and taller
+  bands, or fewer nets across the die, are needed (run r05).
 - Surviving mutants, which need sharper tests: in the tile a lost reset of `pass_v` in
   `akaroa_tile_control`; at the top lost resets of `used` in `akaroa_hit_used`, `pass_u` and
   `s1_valid` in a tile, `previous_valid` of the V segment links stuck at 1, a bit of the wait
