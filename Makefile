@@ -40,8 +40,10 @@ endef
 
 openroad_stage = $(call run_stage,$(1),$(2),$(OPENROAD) -no_init -exit -threads 4 flow/$(3).tcl)
 
-# Each view of the tile's abstract is written in a session of its own.
-abstract_view = $(call run_stage,$(TILE),abstract_$(1),VIEW=$(1) $(OPENROAD) -no_init -exit -threads 4 flow/abstract.tcl)
+# Each view of the tile's abstract is written in a session of its own, from the final database. The
+# placed one serves while the tile's routing is not needed (TILE_ABSTRACT_STAGE=placed).
+TILE_ABSTRACT_STAGE ?= final
+abstract_view = $(call run_stage,$(TILE),abstract_$(1),VIEW=$(1) ABSTRACT_STAGE=$(TILE_ABSTRACT_STAGE) $(OPENROAD) -no_init -exit -threads 4 flow/abstract.tcl)
 
 # TILE
 TILE_SETTINGS := $(OPENROAD_COMMON) flow/$(TILE).tcl constraints/$(TILE).func.sdc
@@ -84,7 +86,7 @@ $(T)/congestion.log: $(T)/placed.odb $(call stamped,$(TILE_SETTINGS) flow/conges
 	$(call openroad_stage,$(TILE),congestion,congestion)
 
 TILE_VIEWS := $(T)/$(TILE).lef $(foreach corner,slow fast typ,$(T)/$(TILE)_$(corner).lib)
-$(TILE_VIEWS) &: $(T)/placed.odb $(call stamped,$(TILE_SETTINGS) flow/abstract.tcl)
+$(TILE_VIEWS) &: $(T)/$(TILE_ABSTRACT_STAGE).odb $(call stamped,$(TILE_SETTINGS) flow/abstract.tcl)
 	$(call abstract_view,lef)
 	$(call abstract_view,slow)
 	$(call abstract_view,fast)
@@ -120,12 +122,49 @@ $(X)/placed.odb: $(X)/repaired.odb $(call stamped,$(TOP_SETTINGS) flow/place_det
 $(X)/congestion.log: $(X)/placed.odb $(call stamped,$(TOP_SETTINGS) flow/congestion.tcl)
 	$(call openroad_stage,$(TOP),congestion,congestion)
 
+# BACK END
+# Clock tree, routing and the final views of each level, one checkpoint a stage. The GDS merges the
+# kit's cell and SRAM layouts, and the tile's own at the top.
+BACK_END := flow/back_end.tcl
+STREAM := flow/stream.py
+PYTHON_EXE ?= python3
+
+define back_end
+$(1)/cts.odb: $(1)/placed.odb $$(call stamped,$(2) $(BACK_END) flow/cts.tcl)
+	$$(call openroad_stage,$(3),cts,cts)
+
+$(1)/global_route.odb: $(1)/cts.odb $$(call stamped,$(2) $(BACK_END) flow/route_global.tcl)
+	$$(call openroad_stage,$(3),route_global,route_global)
+
+$(1)/final.odb: $(1)/global_route.odb $$(call stamped,$(2) $(BACK_END) flow/route_detail.tcl)
+	$$(call openroad_stage,$(3),route_detail,route_detail)
+
+$(1)/final.def $(1)/final.v $(1)/final_power.v &: $(1)/final.odb $$(call stamped,$(2) flow/final.tcl)
+	$$(call openroad_stage,$(3),final,final)
+
+$(1)/final.gds: $(1)/final.def $$(call stamped,$(STREAM)) $(foreach block,$(4),$(block)/final.gds)
+	$$(call run_stage,$(3),stream,BLOCKS="$(4)" $(PYTHON_EXE) $(STREAM))
+endef
+
+# Arguments: folder, settings, level, folders of the hardened blocks below it.
+$(eval $(call back_end,$(T),$(TILE_SETTINGS),$(TILE)))
+$(eval $(call back_end,$(X),$(TOP_SETTINGS),$(TOP),$(T)))
+
+TILE_FINAL := $(T)/final.odb $(T)/final.def $(T)/final.v $(T)/final_power.v $(T)/final.gds
+TOP_FINAL := $(X)/final.odb $(X)/final.def $(X)/final.v $(X)/final_power.v $(X)/final.gds
+
 # TARGETS
 STAGES := synth floorplan scan pdn global stitch repair place
 STAGE_FILES := synth.v floorplan.odb scan.odb pdn.odb global.odb stitched.odb repaired.odb placed.odb
 $(foreach i,1 2 3 4 5 6 7 8,$(eval tile-$(word $(i),$(STAGES)): $(T)/$(word $(i),$(STAGE_FILES))))
 $(foreach i,1 2 3 4 5 6 7 8,$(eval top-$(word $(i),$(STAGES)): $(X)/$(word $(i),$(STAGE_FILES))))
 tile-abstract: $(TILE_VIEWS)
+tile-cts: $(T)/cts.odb
+tile-route: $(T)/final.odb
+tile-final: $(TILE_FINAL) $(TILE_VIEWS)
+top-cts: $(X)/cts.odb
+top-route: $(X)/final.odb
+top-final: $(TOP_FINAL)
 tile-congestion: $(T)/congestion.log
 top-congestion: $(X)/congestion.log
 tile: tile-place tile-abstract
@@ -172,6 +211,7 @@ ci-floorplan-fault: $(T)/stitched.odb
 
 FORCE:
 .PHONY: FORCE tile top ci-place early-inputs check-floorplan ci ci-model ci-function ci-early ci-floorplan-fault tile-abstract tile-congestion top-congestion \
+  tile-cts tile-route tile-final top-cts top-route top-final \
   $(addprefix tile-,$(STAGES)) $(addprefix top-,$(STAGES))
 
 # OWN CHECKS
@@ -245,3 +285,34 @@ hierarchy-clocks-fault:
 	grep -q "^FAIL func slow: crossing_skew_max is" $(FLAT)/clocks-fault.log
 
 .PHONY: flat-timing flat-timing-fault hierarchy-clocks hierarchy-clocks-fault
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command on the tile and then on the top (whose
+# levels check reads the tile's run), and the project's own checks on the final databases. A failing
+# step does not stop the others; the target fails at the end if any did.
+SIGNOFF_STEPS := signoff-tile signoff-top check-floorplan-final scan-sim-final reset-x flat-timing hierarchy-clocks \
+  scan-sim-fault reset-x-fault flat-timing-fault hierarchy-clocks-fault ci-floorplan-fault
+
+signoff:
+	@failed=""; \
+	  for step in $(SIGNOFF_STEPS); do \
+	    $(MAKE) $$step || failed="$$failed $$step"; \
+	  done; \
+	  if [ -n "$$failed" ]; then echo "SIGN-OFF STEPS FAILED:$$failed"; exit 1; fi; \
+	  echo "SIGN-OFF STEPS PASSED"
+
+signoff-tile: tile-final
+	$(SIGNOFF) run signoff/$(TILE).toml -j 4
+
+signoff-top: top-final
+	$(SIGNOFF) run signoff/$(TOP).toml -j 4
+
+check-floorplan-final: $(T)/final.odb $(X)/final.odb
+	LEVEL=$(TILE) CHECK_DB=$(T)/final.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	LEVEL=$(TOP) TILE_OUT=$(T) CHECK_DB=$(X)/final.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+scan-sim-final: $(T)/final.odb $(X)/final.odb
+	TILE_DB=$(T)/final.odb scripts/scan_shift.sh $(TILE) $(T)/final.odb $(SCAN_SIM)/$(TILE)-final
+	TILE_DB=$(T)/final.odb scripts/scan_shift.sh $(TOP) $(X)/final.odb $(SCAN_SIM)/$(TOP)-final
+
+.PHONY: signoff signoff-tile signoff-top check-floorplan-final scan-sim-final

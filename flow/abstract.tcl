@@ -1,12 +1,13 @@
 source flow/common.tcl
 set view $::env(VIEW)
+set stage $::env(ABSTRACT_STAGE)
 set block_name $top_module
 
 # PHYSICAL VIEW
-# The tile's signal layers are covered whole, short of the pins on its edges, since the placed tile
-# has no routes yet. Metal5 stays open between the supply straps.
+# The tile's signal layers are covered whole, short of the pins on its edges, so that the level
+# above never routes through the tile's own wiring. Metal5 stays open between the supply straps.
 if {$view eq "lef"} {
-  read_db $out/placed.odb
+  read_db $out/$stage.odb
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set die [$block getDieArea]
@@ -45,11 +46,21 @@ if {$view eq "lef"} {
 }
 
 # TIMING VIEW
-# One corner a session, so each view gets its own clock to output.
+# One corner a session, so each view gets its own clock to output. From a database with a clock
+# tree the arcs count from the clock pin through the tree, and the clock pin carries the tree's
+# insertion delay, which the level above balances against.
 set ::timing_views 1
+if {$stage ne "placed"} {
+  set ::clock_tree_built 1
+}
 read_timing_views [list $view]
-read_db $out/placed.odb
+read_db $out/$stage.odb
 read_constraints
-set_parasitic_estimates
-estimate_parasitics -placement
+if {$stage eq "placed"} {
+  set_parasitic_estimates
+  estimate_parasitics -placement
+} else {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+}
 write_timing_model -library_name ${block_name}_$view -cell_name $block_name $out/${block_name}_$view.lib

@@ -33,6 +33,20 @@ set place_options {-timing_driven -routability_driven -routability_max_density 0
 set port_registers {feed_u_data* feed_v_data* feed_c_data* slice_idle slice_done feed_*_req* rec_in_ready rec_out_*}
 set route_repair {rounds 4 margin 0.3}      ;# setup repair at global route, in ns
 
+# CLOCK TREE
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8              ;# the Liberty fanout limit binds clock nets too
+set clock_cluster_diameter 60         ;# um
+set clock_buffer_distance 200         ;# um, between buffers of the root
+set cts_setup_margin 0.0
+set hold_margin 0.03                  ;# ns, at both corners
+set slew_margin 10                    ;# percent below the Liberty limit
+
+# ROUTING REPAIR
+set route_setup {rounds 2 margin 0.3} ;# setup repair at global route, in ns
+set port_diodes 1
+
 # REPORTS
 set loop_registers {u_assigner.*}          ;# the single-cycle assignment loop
 set route_timing 1                         ;# setup from the parasitics of the congestion route

@@ -67,6 +67,19 @@ set place_script flow/top_place.tcl
 set place_options {-timing_driven -routability_driven}
 set port_registers {}
 
+# CLOCK TREE
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8              ;# the Liberty fanout limit binds clock nets too
+set clock_cluster_diameter 60         ;# um
+set clock_buffer_distance 200         ;# um, between buffers of the root
+set cts_setup_margin 0.0
+set hold_margin 0.03                  ;# ns, at both corners
+set slew_margin 10                    ;# percent below the Liberty limit
+
+# ROUTING REPAIR
+set route_setup {rounds 2 margin 0.3} ;# setup repair at global route, in ns
+
 # REPORTS
 set loop_registers {}
 set route_timing 1                         ;# setup from the parasitics of the congestion route

@@ -100,7 +100,7 @@ foreach blockage $keepouts {
 set blocked [expr {[llength $keepouts] ? $keepout_area : $macro_area}]
 set free [expr {[microns [$core dx]] * [microns [$core dy]] - $blocked}]
 set utilization [expr {$cell_area / $free}]
-set repaired [expr {[file rootname [file tail $stage_file]] in {global stitched repaired placed}}]
+set repaired [expr {[file rootname [file tail $stage_file]] ni {floorplan scan pdn}}]
 if {$repaired} {
   if {$utilization < [dict get $target utilization] - $utilization_tolerance || $utilization > $placed_utilization_limit} {
     fail [format "utilization %.3f after repair, %.2f to %.2f allowed" $utilization [dict get $target utilization] $placed_utilization_limit]

@@ -1,0 +1,36 @@
+source flow/common.tcl
+source flow/back_end.tcl
+set ::clock_tree_built 1
+open_stage global_route
+set_propagated_clock [all_clocks]
+
+# DETAILED ROUTE
+# The router takes its guides from the global route kept in the database, and its layers from the
+# level's signal layers.
+set_routing_layers -signal $signal_layers
+set route_options [list -output_drc $out/route_drc.rpt -output_maze $out/route_maze.log -verbose 1]
+detailed_route {*}$route_options
+
+# Nets that the router left over the ratio get diodes and are routed again.
+for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+  repair_antennas [lindex $antenna_diode 0] -iterations 3
+  detailed_route {*}$route_options
+}
+
+# FILL
+# Decap cells are left out, because a decap added after routing can break spacing to the wires.
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# CHECKS
+set antennas [check_antennas -report_file $out/route_antennas.rpt]
+set file [open $out/route_detail.rpt w]
+report_line $file drc_violations [drc_count $out/route_drc.rpt]
+report_line $file antenna_violations $antennas
+report_line $file unrouted_nets [expr {![design_is_routed]}]
+close $file
+puts [read_text $out/route_detail.rpt]
+report_design_area
+
+save_stage final
