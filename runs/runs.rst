@@ -69,3 +69,13 @@ area free of macros and halos (top).
      - 45,893
      - not run
      - 56.0% to 61.7%
+   * - :doc:`r06_tile_first_back_end`
+     - tile
+     - RTL 9148b2f, flow 3401853
+     - clock tree, global route, detailed route stopped
+     - +0.041 after the tree, -1.92 at global route
+     - 0, -3.3 at global route
+     - +0.022 (fast, after the tree)
+     - 0
+     - 9,154 after three router iterations
+     - 59.3% after placement repair

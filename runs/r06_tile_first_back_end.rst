@@ -1,0 +1,89 @@
+Tile, first pass through the back end
+=====================================
+
+This run takes the tile of run r03 from its placement through the clock tree, global and detailed
+routing. It is the first use of the back-end stages (cts, route_global, route_detail, final,
+stream).
+
+Clock tree
+----------
+
+The tree is built at the slow corner with leaf clusters of 8 and 200 um between root buffers, then
+the constraints are read again with the tree's mean arrival, and setup and hold are repaired at
+both corners with ``scan_en`` free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - setup WNS (ns, placement parasitics)
+     - +0.041
+     - +0.393
+   * - hold WNS (ns)
+     - +0.037
+     - +0.022
+   * - insertion delay, min / mean / max (ns)
+     - 1.580 / 1.746 / 1.890
+     - 0.716 / 0.821 / 0.904
+   * - skew over the 6,060 registers (ns)
+     - 0.310
+     - 0.189
+
+The worst clock pin slew is 0.182 ns at the slow corner. No slew, capacitance or fanout limit is
+broken.
+
+Global route
+------------
+
+The global route has no overflow (Metal1 66%, Metal2 82%, Metal3 69%, Metal4 40% of what the
+adjusted layers offer). Setup with global-route parasitics is -1.73 ns before repair and -1.92 ns
+(TNS -3.3 ns) after it, on the clock gate enables of the record FIFO entries:
+
+.. code-block:: text
+
+   end_counts[18]_reg/CLK   1.845   (behind the header clock gate)
+   _46962_/Y (sg13g2_nor2_1)   fanout 1, 0.266 pF, slew 3.385 ns, 2.629 ns
+   u_record_fifo.g_entry[9].u_gate.u_cell/GATE   9.190   required 7.270   slack -1.919
+
+The gate's own clock arrives at 0.99 ns, early in the tree, and the enable's last gate drives a
+long wire unbuffered. Repair at global route did not mend that net, and 14 slew violations remain.
+
+Detailed route
+--------------
+
+A detailed route with the router's default end did not converge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations
+   * - 0
+     - 30,473
+   * - 1
+     - 9,805
+   * - 2
+     - 9,154
+
+.. code-block:: text
+
+   after iteration 2   Metal1  Metal2  Via2  Metal3  Metal4
+   Metal Spacing           33    2862     0     245      74
+   Short                   60    2909     1    2426     544
+   wire: Metal1 0.048 m, Metal2 0.712 m, Metal3 1.557 m, Metal4 0.709 m
+
+We stopped it. The global route's clean result was too optimistic for this density. It counted
+half of Metal1 between the rails, of which the detailed router used only 48 mm, and left most of
+the horizontal wiring on Metal3, while the Metal2 violations sit where pin access and vertical
+wiring meet in the densest areas (the compare array). The tile was at 59.3% after placement
+repair and grows further with the tree and the hold buffers.
+
+Next: lower the placement density inside the compare array (cell padding or a density map)
+rather than the core's utilization, which the specification fixes at 54%, count Metal1 at the
+capacity the detailed router really uses, and judge again at global route with that.
+
+Not run to a clean end: detailed routing, antenna repair, fill on a clean route, DRC, LVS and the
+full sign-off run. A run bounded at four router iterations gives the layout that the first GDS
+and sign-off run below come from.

@@ -12,12 +12,16 @@ sequencer, the record merger and the APB registers.
 
 ## Status
 
-The design is not signed off. RTL, benches, constraints and the flow through placement exist for
-both levels at full size; clock tree, routing, GDS and the full `signoff run` are not done yet.
+The design is not signed off. RTL, benches, constraints and the flow exist for both levels at full
+size. The tile has been taken through the clock tree and global routing; its detailed route does
+not converge yet (run r06), and the top stops after placement, since its global route still
+overflows (run r05).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock at the slow corner | 7.14 ns | tile WNS +0.11 ns (placed, global-route parasitics), top +0.06 ns (placed, before the clock tree; -10.95 ns with global-route parasitics) | runs r03, r04 |
+| clock at the slow corner | 7.14 ns | tile +0.041 ns after the clock tree, -1.92 ns at global route; top +0.06 ns placed, before the clock tree (-11.02 ns with global-route parasitics) | runs r06, r05 |
+| hold at the fast corner | met | tile +0.022 ns after the clock tree | run r06 |
+| clock tree of the tile | fanout 8 at most | skew 0.310 ns slow, 0.189 ns fast; insertion 1.75 ns mean at slow | run r06 |
 | assignment loop | meets setup, no exception | +0.335 ns (placed tile, global-route parasitics) | run r03 |
 | slice interval | 280 cycles or less | 278 | top bench, workload |
 | input stall cycles | 0 | 0 | top bench, workload |
@@ -29,14 +33,17 @@ both levels at full size; clock tree, routing, GDS and the full `signoff run` ar
 | channels between tiles | 30 um at most | 29.76 and 29.82 um | run r04 |
 | cells per tile | about 18,000 | 30,227 at L = 16 | run r01 |
 | top's own cells | about 13,000 | 18,627 | run r04 |
-| global routing | no overflow | tile 0, top 45,893 | runs r03, r05 |
+| global routing | no overflow | tile 0 after the clock tree, top 45,893 | runs r06, r05 |
+| detailed routing | no violation | tile 9,154 after three router iterations, not converging | run r06 |
 | static IR drop | 1.5% per level | not run | |
 | sign-off | SIGNOFF PASS at both levels | not run | |
 
 Bench figures come from commit 6eeac82, the layout figures from the runs named, whose records are in
-runs/. CI (`make ci`) passed on commit 1266b12 in 19.4 minutes, with mutants caught: tile 30 of 30
-and 19 of 20 in control logic, top 28 of 30 and 16 of 20, and coverage of both benches at tile 100%
-of lines and 99.2% of branches, top 98.5% and 98.0%. The surviving mutants are open items.
+runs/. CI (`make ci`) passed on commit 3401853 in 18.5 minutes, with mutants caught: tile 30 of 30
+and 19 of 20 in control logic, top 28 of 30 and 17 of 20, and coverage of both benches at tile 100%
+of lines and 99.2% of branches, top 98.5% and 98.0%. The top's ten bench runs took 40.1 s together
+in that run, on a machine shared with routing jobs, against a budget of 40 s (about 29 s on a quiet
+machine).
 
 Open items:
 
@@ -44,14 +51,20 @@ Open items:
   the tiles, which leaves setup at -11.02 ns with global-route parasitics. The outline gives about
   565 vertical tracks across each tile row against about 740 needed; a wider east strip and taller
   bands, or fewer nets across the die, are needed (run r05).
-- Surviving mutants, which need sharper tests: in the tile a lost reset of `pass_v` in
-  `akaroa_tile_control`; at the top lost resets of `used` in `akaroa_hit_used`, `pass_u` and
-  `s1_valid` in a tile, `previous_valid` of the V segment links stuck at 1, a bit of the wait
-  counter in `akaroa_control` and a slot tag compare in `akaroa_tile_control`.
-- Clock trees, routing, antennas, fill, GDS, views for hand-off, IR drop, DRC and LVS.
-- Flat timing across the levels. The scan shift simulation (`make scan-sim`) passes on the stitched
-  databases of both levels and the four-state reset run (`make reset-x`) on the RTL of both; both
-  run outside CI for now.
+- Detailed routing of the tile (run r06): 9,154 violations after three router iterations, mostly
+  Metal2 and Metal3 in the compare array, and -1.92 ns at global route on the record FIFO's clock
+  gate enables. A GDS and sign-off run of the tile exist only from a route bounded at four
+  iterations, with its violations.
+- The top's clock tree, routing and GDS, the tile's clean abstract, IR drop, DRC and LVS of both
+  levels, and the full `signoff run` of the top. RTL freeze is not declared.
+- Flat timing and the clock arrival across the levels (`make flat-timing`, `make
+  hierarchy-clocks`) have only run on development inputs; they need the final netlists and
+  parasitics of both levels. The scan shift simulation passes on the stitched databases of both
+  levels and the four-state reset run on the RTL of both.
+- Surviving mutants: the top's slot tag fault is now caught; the verification plan (section Faults
+  that no port shows) gives the reasoning why the six others (lost resets of `pass_u`, `pass_v`,
+  the hit used marks and `s1_valid`, `previous_valid` set by a start, one bit of the table read wait
+  count) change no output.
 - Open sign-off items stand in signoff/pending with their figures.
 
 ## Tools
@@ -71,9 +84,14 @@ It runs the model's unit tests, `signoff run --only lock,design,bench,mutants,co
 tile through global placement with the floorplan check, `signoff run --early` on the placed tile
 and the top's netlist, and the floorplan check on a database with known faults, which must fail.
 
-Other targets: `make tile` and `make top` build a level through placement and the tile's abstract;
-`make tile-STAGE` and `make top-STAGE` stop after a stage (synth, floorplan, scan, pdn, global,
-stitch, repair, place). Build output goes to build/.
+Other targets: `make tile-STAGE` and `make top-STAGE` stop after a stage (synth, floorplan, scan,
+pdn, global, stitch, repair, place, cts, route, final). The tile's abstract is written from its
+final database, or from its placement with `TILE_ABSTRACT_STAGE=placed`, which the top's placement
+runs used. `make signoff` builds both levels to GDS, runs the sign-off command on the tile and then
+the top, and the project's own checks with their fault runs: the floorplan check, the scan shift
+simulation (`make scan-sim`), the four-state reset run (`make reset-x`), flat timing across the
+levels (`make flat-timing`) and the clock arrival across the levels (`make hierarchy-clocks`).
+Build output goes to build/.
 
 ## Layout of the repository
 
