@@ -53,7 +53,10 @@ long wire unbuffered. Repair at global route did not mend that net, and 14 slew 
 Detailed route
 --------------
 
-A detailed route with the router's default end did not converge:
+A first detailed route, with the router's default end, was stopped after three iterations at 9,154
+violations, because they fell slowly (30,473, 9,805, 9,154). A second run from the same global
+route, bounded at five iterations (``-droute_end_iter 4``) and with 8 threads, showed that the
+fourth and fifth iterations, where the router changes its rip-up, bring the count down fast:
 
 .. list-table::
    :header-rows: 1
@@ -66,24 +69,30 @@ A detailed route with the router's default end did not converge:
      - 9,805
    * - 2
      - 9,154
+   * - 3
+     - 2,245
+   * - 4
+     - 1,549
 
 .. code-block:: text
 
-   after iteration 2   Metal1  Metal2  Via2  Metal3  Metal4
-   Metal Spacing           33    2862     0     245      74
-   Short                   60    2909     1    2426     544
-   wire: Metal1 0.048 m, Metal2 0.712 m, Metal3 1.557 m, Metal4 0.709 m
+   after iteration 4   Metal2  Metal3  Metal4
+   Metal Spacing          676      96      16
+   Short                  517     176      68
+   wire: Metal1 0.050 m, Metal2 0.707 m, Metal3 1.557 m, Metal4 0.709 m
+   drc_violations 1549, antenna_violations 74, unrouted_nets 0
+   Design area 760156 um^2 66% utilization (with the tree, repairs and diodes)
 
-We stopped it. The global route's clean result was too optimistic for this density. It counted
-half of Metal1 between the rails, of which the detailed router used only 48 mm, and left most of
-the horizontal wiring on Metal3, while the Metal2 violations sit where pin access and vertical
-wiring meet in the densest areas (the compare array). The tile was at 59.3% after placement
-repair and grows further with the tree and the hold buffers.
+The bounded run took 53 minutes. Most violations are on Metal2, where pin access and vertical
+wiring meet in the densest areas (the compare array), and the detailed router used only 50 mm of
+Metal1, of which the global route had counted half between the rails. The first run was stopped
+too early: we judged convergence on the first three iterations.
 
-Next: lower the placement density inside the compare array (cell padding or a density map)
-rather than the core's utilization, which the specification fixes at 54%, count Metal1 at the
-capacity the detailed router really uses, and judge again at global route with that.
+Next: route to the router's own end (about 12 minutes an iteration at 8 threads), repair the
+antennas on the routed database, and mend the record FIFO's gate enable before it; lower the
+placement density inside the compare array (cell padding or a density map) rather than the core's
+utilization, which the specification fixes at 54%, and count Metal1 at the capacity the detailed
+router really uses.
 
-Not run to a clean end: detailed routing, antenna repair, fill on a clean route, DRC, LVS and the
-full sign-off run. A run bounded at four router iterations gives the layout that the first GDS
-and sign-off run below come from.
+The GDS and the sign-off run of this record come from the bounded route, with its 1,549
+violations and 74 antenna violations, and no antenna repair.

@@ -72,10 +72,10 @@ area free of macros and halos (top).
    * - :doc:`r06_tile_first_back_end`
      - tile
      - RTL 9148b2f, flow 3401853
-     - clock tree, global route, detailed route stopped
+     - clock tree, global route, detailed route bounded at five iterations
      - +0.041 after the tree, -1.92 at global route
      - 0, -3.3 at global route
      - +0.022 (fast, after the tree)
      - 0
-     - 9,154 after three router iterations
+     - 1,549 after five router iterations, 74 antenna
      - 59.3% after placement repair

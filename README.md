@@ -13,9 +13,9 @@ sequencer, the record merger and the APB registers.
 ## Status
 
 The design is not signed off. RTL, benches, constraints and the flow exist for both levels at full
-size. The tile has been taken through the clock tree and global routing; its detailed route does
-not converge yet (run r06), and the top stops after placement, since its global route still
-overflows (run r05).
+size. The tile has been taken through the clock tree, global and detailed routing to a first GDS,
+with 1,549 routing violations left by a route bounded at five iterations (run r06). The top stops
+after placement, since its global route still overflows (run r05).
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -34,7 +34,7 @@ overflows (run r05).
 | cells per tile | about 18,000 | 30,227 at L = 16 | run r01 |
 | top's own cells | about 13,000 | 18,627 | run r04 |
 | global routing | no overflow | tile 0 after the clock tree, top 45,893 | runs r06, r05 |
-| detailed routing | no violation | tile 9,154 after three router iterations, not converging | run r06 |
+| detailed routing | no violation | tile 1,549 after five router iterations (bounded), 74 antenna violations | run r06 |
 | static IR drop | 1.5% per level | not run | |
 | sign-off | SIGNOFF PASS at both levels | not run | |
 
@@ -51,10 +51,9 @@ Open items:
   the tiles, which leaves setup at -11.02 ns with global-route parasitics. The outline gives about
   565 vertical tracks across each tile row against about 740 needed; a wider east strip and taller
   bands, or fewer nets across the die, are needed (run r05).
-- Detailed routing of the tile (run r06): 9,154 violations after three router iterations, mostly
-  Metal2 and Metal3 in the compare array, and -1.92 ns at global route on the record FIFO's clock
-  gate enables. A GDS and sign-off run of the tile exist only from a route bounded at four
-  iterations, with its violations.
+- Detailed routing of the tile (run r06): 1,549 violations and 74 antenna violations after a route
+  bounded at five iterations, mostly Metal2 in the compare array, and -1.92 ns at global route on
+  the record FIFO's clock gate enables. The tile's GDS and sign-off run come from that route.
 - The top's clock tree, routing and GDS, the tile's clean abstract, IR drop, DRC and LVS of both
   levels, and the full `signoff run` of the top. RTL freeze is not declared.
 - Flat timing and the clock arrival across the levels (`make flat-timing`, `make
