@@ -96,3 +96,17 @@ router really uses.
 
 The GDS and the sign-off run of this record come from the bounded route, with its 1,549
 violations and 74 antenna violations, and no antenna repair.
+
+.. figure:: ../doc/img/akaroa_tile_r06_routed.png
+
+   The routed tile of the bounded run: hit store purple, record path red, assigner orange, lane
+   banks green, clock buffers pink; grey cells carry no unit in their names after synthesis.
+
+Timing of the routed tile
+-------------------------
+
+With parasitics extracted at nominal RC by the final stage (sign-off extracts its own corners),
+the routed tile has setup +0.127 ns at the slow corner and +0.489 ns at the fast one, hold +0.095 ns
+at slow and -0.008 ns at fast (TNS -0.037 ns), and no slew, capacitance or fanout violation. The
+global route's -1.92 ns did not appear. The tree's insertion delay is 1.312 ns mean at slow
+(skew 0.334 ns) and 0.571 ns at fast (skew 0.147 ns), with 0.062 ns worst clock pin slew.
