@@ -110,3 +110,29 @@ the routed tile has setup +0.127 ns at the slow corner and +0.489 ns at the fast
 at slow and -0.008 ns at fast (TNS -0.037 ns), and no slew, capacitance or fanout violation. The
 global route's -1.92 ns did not appear. The tree's insertion delay is 1.312 ns mean at slow
 (skew 0.334 ns) and 0.571 ns at fast (skew 0.147 ns), with 0.062 ns worst clock pin slew.
+
+Sign-off run
+------------
+
+``signoff run`` in full on the GDS and database of the bounded route (a copy of the tile's
+configuration pointed at them, 8 jobs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - checks
+   * - pass
+     - lock, design, size, bench, coverage, mutants, gatesim, equiv, rtl, crossings, placement, grid
+   * - open, with figures in the pending list
+     - routing (1,549 router violations; Metal spacing on Metal2 323, Metal3 36, Metal4 5 among
+       the items), antenna (74 nets, worst ratio 548 against 200), lvs (94 shorts), structure (12
+       unread inputs, ``feed_u_data[26]`` to ``[31]`` and 6 more)
+   * - could not run
+     - parasitics, slack, clocks, electrical, corners, power, ir, sdc, exceptions, constrained
+
+The timing, power and drop checks all stopped in the SPEF reader (STA-1670 at line 39434), on
+clock nets named ``clknet_0_u_record_output\.out_clk_split]18294``: the fanout split after the
+tree appended a stray bracket to the net names. The flow's split has been corrected since, but
+this database was built before it, so these checks have no figure from this run. The macros check
+has nothing to judge in the tile and passes as such.

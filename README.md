@@ -36,7 +36,7 @@ after placement, since its global route still overflows (run r05).
 | global routing | no overflow | tile 0 after the clock tree, top 45,893 | runs r06, r05 |
 | detailed routing | no violation | tile 1,549 after five router iterations (bounded), 74 antenna violations | run r06 |
 | static IR drop | 1.5% per level | not run | |
-| sign-off | SIGNOFF PASS at both levels | not run | |
+| sign-off | SIGNOFF PASS at both levels | tile not signed off: 12 checks pass, routing, antenna, LVS and structure open, timing and power checks could not read the parasitics; top not run | run r06 |
 
 Bench figures come from commit 6eeac82, the layout figures from the runs named, whose records are in
 runs/. CI (`make ci`) passed on commit 3401853 in 18.5 minutes, with mutants caught: tile 30 of 30
