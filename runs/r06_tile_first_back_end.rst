@@ -127,11 +127,14 @@ configuration pointed at them, 8 jobs):
    * - open, with figures in the pending list
      - routing (1,549 router violations; Metal spacing on Metal2 323, Metal3 36, Metal4 5 among
        the items), antenna (74 nets, worst ratio 548 against 200), lvs (94 shorts), structure (12
-       unread inputs, ``feed_u_data[26]`` to ``[31]`` and 6 more)
+       unread inputs, ``feed_u_data[26]`` to ``[31]`` and 6 more), drc (237 spacing errors: M2.b
+       207, M3.b 25, M4.b 5, in 26 minutes)
    * - could not run
      - parasitics, slack, clocks, electrical, corners, power, ir, sdc, exceptions, constrained
 
-The timing, power and drop checks all stopped in the SPEF reader (STA-1670 at line 39434), on
+The verdict was SIGNOFF FAIL: besides the open items, the checks that could not run fail, and the
+pending list of that moment still held rows for checks that passed (since removed). The timing,
+power and drop checks all stopped in the SPEF reader (STA-1670 at line 39434), on
 clock nets named ``clknet_0_u_record_output\.out_clk_split]18294``: the fanout split after the
 tree appended a stray bracket to the net names. The flow's split has been corrected since, but
 this database was built before it, so these checks have no figure from this run. The macros check

@@ -36,10 +36,10 @@ after placement, since its global route still overflows (run r05).
 | global routing | no overflow | tile 0 after the clock tree, top 45,893 | runs r06, r05 |
 | detailed routing | no violation | tile 1,549 after five router iterations (bounded), 74 antenna violations | run r06 |
 | static IR drop | 1.5% per level | not run | |
-| sign-off | SIGNOFF PASS at both levels | tile not signed off: 12 checks pass, routing, antenna, LVS and structure open, timing and power checks could not read the parasitics; top not run | run r06 |
+| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF FAIL: 12 checks pass, routing, antenna, DRC (237), LVS (94 shorts) and structure open, timing and power checks could not read the parasitics; top not run | run r06 |
 
 Bench figures come from commit 6eeac82, the layout figures from the runs named, whose records are in
-runs/. CI (`make ci`) passed on commit 3401853 in 18.5 minutes, with mutants caught: tile 30 of 30
+runs/. CI (`make ci`) passed on commit 7f77f80 in 17.9 minutes (and on 3401853 in 18.5), with mutants caught: tile 30 of 30
 and 19 of 20 in control logic, top 28 of 30 and 17 of 20, and coverage of both benches at tile 100%
 of lines and 99.2% of branches, top 98.5% and 98.0%. The top's ten bench runs took 40.1 s together
 in that run, on a machine shared with routing jobs, against a budget of 40 s (about 29 s on a quiet
