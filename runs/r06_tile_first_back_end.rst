@@ -139,3 +139,38 @@ clock nets named ``clknet_0_u_record_output\.out_clk_split]18294``: the fanout s
 tree appended a stray bracket to the net names. The flow's split has been corrected since, but
 this database was built before it, so these checks have no figure from this run. The macros check
 has nothing to judge in the tile and passes as such.
+
+Second build
+------------
+
+A second build of the tile through ``make tile-final`` in its own folder, with the flow of commit
+3401853 plus edits that are not committed (port buffer on ``scan_en`` before the tree, plain names
+for split clock nets, a bounded route with one antenna round), gives these figures. Its sign-off
+run read a copy of the final database in which the split clock nets were renamed by hand, so they
+are not reproducible from the repository as it stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - router violations, two bounded routes of 7 iterations with one antenna round between
+     - 1,373 (first route 30,535, 9,273, 8,565, 2,390, 1,401, 979, 735)
+   * - sign-off setup, func, slow corner (max RC)
+     - -0.528 ns, TNS -10.08 ns, 64 endpoints (``s2_term[2]_reg`` to ``s3_candidate[7]_reg``)
+   * - setup with the flow's nominal extraction
+     - +0.108 ns
+   * - sign-off DRC
+     - M2.a 6, M2.b 84, M3.b 15, M4.b 1
+   * - LVS shorts, antenna nets
+     - 45, 3
+   * - static IR drop
+     - 0.13%
+   * - passing checks
+     - 16, with power, ir, corners, parasitics and clocks among them
+
+The gap between -0.528 and +0.108 ns is the extraction corner: sign-off times the slow corner with
+maximum RC, and the flow repairs at nominal, so repair needs scaled RC or about 0.6 ns of margin.
+The router's violations gather where cell density reaches about 90% (x 1000 to 1300 um, y 400 to
+600 um, mostly the V lane banks and clock buffers, and the south-east corner with the hit store and
+record output registers), which placement padding or a density screen there should relieve.
