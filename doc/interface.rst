@@ -487,9 +487,9 @@ clock gates). Budgets for these ports are derived in the specification.
    * - ``feed_u_bank``, ``feed_v_bank[1:0]``, ``feed_u_lane``, ``feed_v_lane``
      - in
      - bank and lane of the word; lane is ``$clog2(L)`` bits
-   * - ``feed_u_data[31:0]``, ``feed_v_data[31:0]``
+   * - ``feed_u_data[25:0]``, ``feed_v_data[25:0]``
      - in
-     - segment buffer word, straight from the SRAM
+     - segment fields of the buffer word (bits 25 to 0), straight from the SRAM
    * - ``feed_c_valid``, ``feed_c_index[5:0]``, ``feed_c_data[31:0]``
      - in
      - collection buffer word and its hit index

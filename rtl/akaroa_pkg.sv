@@ -23,6 +23,7 @@ package akaroa_pkg;
   localparam int SEG_FACE_BIT = 9;
   localparam int SEG_CHARGE_LSB = 10;
   localparam int SEG_INDEX_LSB = 20;
+  localparam int SEGMENT_BITS = SEG_INDEX_LSB + INDEX_BITS; // bits of the word that a tile reads
 
   // COLLECTION BUFFER WORD
   localparam int COL_SUM_LSB = 0;

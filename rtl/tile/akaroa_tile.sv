@@ -27,11 +27,11 @@ module akaroa_tile
   input  logic                  feed_u_valid,
   input  logic                  feed_u_bank,
   input  logic [LANE_BITS-1:0]  feed_u_lane,
-  input  logic [31:0]           feed_u_data,
+  input  logic [SEGMENT_BITS-1:0] feed_u_data,
   input  logic                  feed_v_valid,
   input  logic [1:0]            feed_v_bank,
   input  logic [LANE_BITS-1:0]  feed_v_lane,
-  input  logic [31:0]           feed_v_data,
+  input  logic [SEGMENT_BITS-1:0] feed_v_data,
   input  logic                  feed_c_valid,
   input  logic [INDEX_BITS-1:0] feed_c_index,
   input  logic [31:0]           feed_c_data,
@@ -48,7 +48,6 @@ module akaroa_tile
   // wait without stopping the sweep.
   localparam int RECORD_DEPTH = LANES + 4;
   localparam int POSITIONS = 4 * LANES;
-  localparam int SEGMENT_BITS = SEG_INDEX_LSB + INDEX_BITS;
   localparam int PAYLOAD_BITS = 50;
   localparam int ENTRY_BITS = PAYLOAD_BITS + 2;
 
@@ -93,10 +92,10 @@ module akaroa_tile
   always_ff @(posedge clk) begin
     u_word_bank <= feed_u_bank;
     u_word_lane <= feed_u_lane;
-    u_word <= feed_u_data[SEGMENT_BITS-1:0];
+    u_word <= feed_u_data;
     v_word_bank <= feed_v_bank;
     v_word_lane <= feed_v_lane;
-    v_word <= feed_v_data[SEGMENT_BITS-1:0];
+    v_word <= feed_v_data;
     c_word_index <= feed_c_index;
     c_word <= feed_c_data;
   end

@@ -567,7 +567,7 @@ module akaroa_xs
     .address    (seg_u_address[0]),
     .write_data (seg_u_write_data[0]),
     .write_mask ('1),
-    .read_data  (seg_u_read_data[0])
+    .read_data  (seg_u_read_data[0][SEGMENT_BITS-1:0])
   );
 
   akaroa_sram_256x32 u_seg_u_b (
@@ -577,7 +577,7 @@ module akaroa_xs
     .address    (seg_u_address[1]),
     .write_data (seg_u_write_data[1]),
     .write_mask ('1),
-    .read_data  (seg_u_read_data[1])
+    .read_data  (seg_u_read_data[1][SEGMENT_BITS-1:0])
   );
 
   akaroa_sram_256x32 u_seg_v_a (
@@ -587,7 +587,7 @@ module akaroa_xs
     .address    (seg_v_address[0]),
     .write_data (seg_v_write_data[0]),
     .write_mask ('1),
-    .read_data  (seg_v_read_data[0])
+    .read_data  (seg_v_read_data[0][SEGMENT_BITS-1:0])
   );
 
   akaroa_sram_256x32 u_seg_v_b (
@@ -597,7 +597,7 @@ module akaroa_xs
     .address    (seg_v_address[1]),
     .write_data (seg_v_write_data[1]),
     .write_mask ('1),
-    .read_data  (seg_v_read_data[1])
+    .read_data  (seg_v_read_data[1][SEGMENT_BITS-1:0])
   );
 
   akaroa_sram_256x32 u_col_a (
@@ -664,11 +664,11 @@ module akaroa_xs
     .feed_u_valid     (feed_u_valid[0][0]),
     .feed_u_bank      (feed_u_bank[0]),
     .feed_u_lane      (feed_u_lane[0]),
-    .feed_u_data      (seg_u_read_data[0]),
+    .feed_u_data      (seg_u_read_data[0][SEGMENT_BITS-1:0]),
     .feed_v_valid     (feed_v_valid[0][0]),
     .feed_v_bank      (feed_v_bank[0]),
     .feed_v_lane      (feed_v_lane[0]),
-    .feed_v_data      (seg_v_read_data[0]),
+    .feed_v_data      (seg_v_read_data[0][SEGMENT_BITS-1:0]),
     .feed_c_valid     (feed_c_valid[0][0]),
     .feed_c_index     (feed_c_index[0]),
     .feed_c_data      (col_read_data[0]),
@@ -704,11 +704,11 @@ module akaroa_xs
     .feed_u_valid     (feed_u_valid[1][0]),
     .feed_u_bank      (feed_u_bank[1]),
     .feed_u_lane      (feed_u_lane[1]),
-    .feed_u_data      (seg_u_read_data[1]),
+    .feed_u_data      (seg_u_read_data[1][SEGMENT_BITS-1:0]),
     .feed_v_valid     (feed_v_valid[1][0]),
     .feed_v_bank      (feed_v_bank[1]),
     .feed_v_lane      (feed_v_lane[1]),
-    .feed_v_data      (seg_v_read_data[1]),
+    .feed_v_data      (seg_v_read_data[1][SEGMENT_BITS-1:0]),
     .feed_c_valid     (feed_c_valid[1][0]),
     .feed_c_index     (feed_c_index[1]),
     .feed_c_data      (col_read_data[1]),
@@ -744,11 +744,11 @@ module akaroa_xs
     .feed_u_valid     (feed_u_valid[0][1]),
     .feed_u_bank      (feed_u_bank[0]),
     .feed_u_lane      (feed_u_lane[0]),
-    .feed_u_data      (seg_u_read_data[0]),
+    .feed_u_data      (seg_u_read_data[0][SEGMENT_BITS-1:0]),
     .feed_v_valid     (feed_v_valid[0][1]),
     .feed_v_bank      (feed_v_bank[0]),
     .feed_v_lane      (feed_v_lane[0]),
-    .feed_v_data      (seg_v_read_data[0]),
+    .feed_v_data      (seg_v_read_data[0][SEGMENT_BITS-1:0]),
     .feed_c_valid     (feed_c_valid[0][1]),
     .feed_c_index     (feed_c_index[0]),
     .feed_c_data      (col_read_data[0]),
@@ -784,11 +784,11 @@ module akaroa_xs
     .feed_u_valid     (feed_u_valid[1][1]),
     .feed_u_bank      (feed_u_bank[1]),
     .feed_u_lane      (feed_u_lane[1]),
-    .feed_u_data      (seg_u_read_data[1]),
+    .feed_u_data      (seg_u_read_data[1][SEGMENT_BITS-1:0]),
     .feed_v_valid     (feed_v_valid[1][1]),
     .feed_v_bank      (feed_v_bank[1]),
     .feed_v_lane      (feed_v_lane[1]),
-    .feed_v_data      (seg_v_read_data[1]),
+    .feed_v_data      (seg_v_read_data[1][SEGMENT_BITS-1:0]),
     .feed_c_valid     (feed_c_valid[1][1]),
     .feed_c_index     (feed_c_index[1]),
     .feed_c_data      (col_read_data[1]),
