@@ -15,6 +15,9 @@ TOP_RTL ?= $(LIB_RTL) $(sort $(wildcard rtl/top/*.sv))
 YOSYS ?= yosys
 OPENROAD ?= openroad
 
+# OpenROAD's results depend on its thread count, so a run repeats only at the same count.
+THREADS ?= 4
+
 # CONTENT STAMPS
 # A checkout lays every file anew, so stages depend on a stamp of each input's content, which changes
 # only when the content does.
@@ -33,17 +36,17 @@ define run_stage
 	@mkdir -p $(BUILD)/$(1)
 	@echo "$(1) $(2)"
 	@start=$$(date +%s); \
-	  LEVEL=$(1) OUT=$(BUILD)/$(1) TILE_OUT=$(BUILD)/$(TILE) TOP_OUT=$(BUILD)/$(TOP) $(3) > $(BUILD)/$(1)/$(2).log 2>&1 \
+	  LEVEL=$(1) THREADS=$(THREADS) OUT=$(BUILD)/$(1) TILE_OUT=$(BUILD)/$(TILE) TOP_OUT=$(BUILD)/$(TOP) $(3) > $(BUILD)/$(1)/$(2).log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/$(2).log; exit 1; }; \
 	  echo "$(2) $$(( $$(date +%s) - start ))" >> $(BUILD)/$(1)/run_times.txt
 endef
 
-openroad_stage = $(call run_stage,$(1),$(2),$(OPENROAD) -no_init -exit -threads 4 flow/$(3).tcl)
+openroad_stage = $(call run_stage,$(1),$(2),$(OPENROAD) -no_init -exit -threads $(THREADS) flow/$(3).tcl)
 
 # Each view of the tile's abstract is written in a session of its own, from the final database. The
 # placed one serves while the tile's routing is not needed (TILE_ABSTRACT_STAGE=placed).
 TILE_ABSTRACT_STAGE ?= final
-abstract_view = $(call run_stage,$(TILE),abstract_$(1),VIEW=$(1) ABSTRACT_STAGE=$(TILE_ABSTRACT_STAGE) $(OPENROAD) -no_init -exit -threads 4 flow/abstract.tcl)
+abstract_view = $(call run_stage,$(TILE),abstract_$(1),VIEW=$(1) ABSTRACT_STAGE=$(TILE_ABSTRACT_STAGE) $(OPENROAD) -no_init -exit -threads $(THREADS) flow/abstract.tcl)
 
 # TILE
 TILE_SETTINGS := $(OPENROAD_COMMON) flow/$(TILE).tcl constraints/$(TILE).func.sdc

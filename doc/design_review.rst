@@ -3,6 +3,7 @@ Akaroa-XS design review
 
 The plan was reviewed before design work, and every fault below was shown with a concrete case.
 R1 to R10 come from the review of the first plan, S1 to S6 from a second review of the plan as fixed.
+F1 is a fault of the floorplan that the top's first global routes showed (runs r04 and r05).
 Figures in the cases are estimates from the plan and the kit's views, not measurements.
 
 .. list-table::
@@ -151,3 +152,13 @@ Figures in the cases are estimates from the plan and the kit's views, not measur
        which software does together with TOL and RUN, since the reset clears those as well. The
        hardware does not enforce the reload.
      - top bench reset, resets (tables reloaded after every ``rst_n``)
+   * - F1
+     - North-south wires can cross a tile row only in the west strip, the channel between the tile
+       columns and the east strip, about 565 vertical tracks, while the top's placement needs about
+       740 (write buses and headers to both banks, table read-back, records to the merger). The
+       global route overflows by 45,893 with the outline at its utilization targets.
+     - serious
+     - Each tile leaves two Metal4 corridors of 72 um free of its own wiring (about 150 tracks each),
+       and its abstract leaves them open, so the top gets four more north-south passages per row.
+       The tile keeps Metal2 and the rest of Metal4, which it used to 40%.
+     - top global route overflow (run r07), tile detailed route and sign-off

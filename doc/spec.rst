@@ -636,6 +636,10 @@ pairs across it to the same figures.
    * - an SRAM clock pin against the mean of the block
      - 500 ps
 
+The SRAMs need 0.78 ns of hold on their inputs at the slow corner, so their clock pins are fed from
+the register tree two levels below its root, through a buffer beside each pin, and are clocked
+ahead of the registers that write them, within the 500 ps above.
+
 Memories
 --------
 
@@ -757,7 +761,10 @@ Layers and power grid
      - Metal1 to Metal5
      - Metal1 rails, Metal5 straps over the SRAMs, TopMetal1 straps over the whole core
 
-Metal5 runs the same way as the rails, so the tile ties them through Metal4. At the top, TopMetal1
+Metal5 runs the same way as the rails, so the tile ties them through Metal4. The top has no
+vertical signal layer over a tile of its own, so each tile leaves two columns of Metal4 free for the
+top's north-south wires, 72 um wide at 442 um and 1350 um from its west edge, between the Metal4
+ties. They line up through both tile rows, since the south row is mirrored about the x axis only. At the top, TopMetal1
 crosses the tiles' Metal5 pins and the Metal5 grids over the SRAMs, which reach the macros' Metal4
 supply pins. TopMetal2 is left to the chip.
 

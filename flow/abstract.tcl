@@ -4,18 +4,30 @@ set stage $::env(ABSTRACT_STAGE)
 set block_name $top_module
 
 # PHYSICAL VIEW
-# The tile's signal layers are covered whole, short of the pins on its edges, so that the level
-# above never routes through the tile's own wiring. Metal5 stays open between the supply straps.
+# The tile's signal layers are covered whole, short of the pins on its edges and the Metal4
+# corridors left to the top, so that the level above never routes through the tile's own wiring.
+# Metal5 stays open between the supply straps. The tile's own blockages of the corridors go first.
 if {$view eq "lef"} {
   read_db $out/$stage.odb
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set die [$block getDieArea]
   set inset [expr {2 * [$block getDbUnitsPerMicron]}]
+  foreach obstruction [$block getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+  }
   foreach layer {Metal1 Metal2 Metal3 Metal4} {
-    odb::dbObstruction_create $block [$tech findLayer $layer] \
-      [expr {[$die xMin] + $inset}] [expr {[$die yMin] + $inset}] \
-      [expr {[$die xMax] - $inset}] [expr {[$die yMax] - $inset}]
+    set edges [list [expr {[$die xMin] + $inset}]]
+    if {$layer eq "Metal4"} {
+      foreach edge $top_corridors {
+        lappend edges [expr {round($edge * [$block getDbUnitsPerMicron])}]
+      }
+    }
+    lappend edges [expr {[$die xMax] - $inset}]
+    foreach {west east} $edges {
+      odb::dbObstruction_create $block [$tech findLayer $layer] \
+        $west [expr {[$die yMin] + $inset}] $east [expr {[$die yMax] - $inset}]
+    }
   }
   write_abstract_lef $out/$block_name.lef
 

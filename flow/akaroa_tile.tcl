@@ -16,6 +16,10 @@ set signal_layers Metal1-Metal4
 set layer_adjustments {Metal1 0.5 Metal2 0.65 Metal3 0.15 Metal4 0.15}
 set metal1_capacitance 1.69121E-04   ;# pF/um, as Metal2, since the platform leaves Metal1 at zero
 
+# The top's north-south wires cross a tile row on Metal4 in these columns, which the tile leaves
+# free. They lie between the Metal4 ties of the grid and clear of the V lane banks.
+set top_corridors {442.0 514.0 1350.0 1422.0}   ;# west and east edge of each, um from the die's west edge
+
 # SCAN
 set scan_enable_port scan_en
 set scan_chains {scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] scan_out[3]}

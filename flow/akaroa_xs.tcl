@@ -62,7 +62,7 @@ set sram_straps {Metal5 2.2 20.16 5.04}
 
 # PLACEMENT
 set place_overflow 0.1
-set place_density 0.72
+set place_density 0.66           ;# below 0.72, which packed the expanders solid and left the tree no room
 set place_script flow/top_place.tcl
 set place_options {-timing_driven -routability_driven}
 set port_registers {}
@@ -73,6 +73,7 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8              ;# the Liberty fanout limit binds clock nets too
 set clock_cluster_diameter 60         ;# um
 set clock_buffer_distance 200         ;# um, between buffers of the root
+set sram_clock_level 2                 ;# register tree level that clocks the SRAMs, about 0.8 ns before its leaves
 set cts_setup_margin 0.0
 set hold_margin 0.03                  ;# ns, at both corners
 set slew_margin 10                    ;# percent below the Liberty limit

@@ -14,6 +14,8 @@ proc scan_enable_free {script} {
 # The tree builder leaves the root of a small gated tree driving every leaf buffer when the
 # branches are shorter than the buffer distance. Such a driver's loads are shared out along the
 # longer side of their spread among new buffers of its own type, which adds one level to that tree.
+# New clock buffers and nets get plain names, which the tool numbers. Names built from hierarchical
+# net names came out with an unmatched bracket, which broke the SPEF written at sign-off.
 proc split_clock_fanout {limit} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
@@ -38,7 +40,7 @@ proc split_clock_fanout {limit} {
       set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]) / $micron}]
       set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]) / $micron}]
       insert_buffer -buffer_cell [[$inst getMaster] getName] -load_pins [lmap load $group {pin_of [lindex $load 0]}] \
-        -location [list $x $y] -buffer_name [$inst getName]_split -net_name [$net getName]_split
+        -location [list $x $y] -buffer_name clkbuf_split -net_name clknet_split
       [[lindex $group 0 0] getNet] setSigType CLOCK
       incr split
     }
@@ -66,70 +68,41 @@ proc detach_sram_clocks {} {
   return $detached
 }
 
-proc attach_sram_clocks {detached limit} {
+# An SRAM takes its clock from the nearest buffer of the register tree at a given level, through a
+# buffer of its own beside its clock pin. Its inputs need 0.78 ns of hold at the slow corner, so a
+# clock as late as the registers' leaves calls for hold buffers on every input. Hung beside the
+# nearest leaf with room, the SRAMs were clocked up to 1.4 ns after the registers that write them.
+proc attach_sram_clocks {detached level} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
-  set registers [dict create]
-  foreach cell [all_registers -edge_triggered] {
-    dict set registers [get_full_name $cell] 1
+  set sources {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^clkbuf_${level}_\\d+_\\d+_.*_regs\$" [$inst getName]]} {
+      lappend sources $inst
+    }
+  }
+  if {![llength $sources]} {
+    error "the register tree has no buffer at level $level"
   }
   foreach entry $detached {
     lassign $entry term root
     lassign [lrange [$term getAvgXY] 1 2] x y
     set best ""
-    foreach leaf [register_leaves $root $registers] {
-      set input [[$leaf findITerm A] getNet]
-      if {[llength [$input getITerms]] > $limit} continue
-      lassign [$leaf getLocation] leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    foreach source $sources {
+      lassign [$source getLocation] source_x source_y
+      set distance [expr {abs($source_x - $x) + abs($source_y - $y)}]
       if {$best eq "" || $distance < $best_distance} {
-        set best $leaf
+        set best $source
         set best_distance $distance
       }
     }
-    set name [[$term getInst] getName]
-    if {$best eq ""} {
-      error "no leaf of [$root getName] can take the clock of $name"
-    }
-    $term connect [[$best findITerm A] getNet]
+    $term connect [[output_term $best] getNet]
     estimate_parasitics -placement
     insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [pin_of $term] \
       -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
-      -buffer_name ${name}_clkbuf -net_name ${name}_clk
+      -buffer_name clkbuf_sram -net_name clknet_sram
     [$term getNet] setSigType CLOCK
   }
-}
-
-# Buffers of the tree below a clock net that drive register clock pins. Clock pins and clock nets
-# carry the CLOCK type, so terminals are told apart by direction.
-proc register_leaves {root registers} {
-  set leaves {}
-  set nets [list $root]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    set driver ""
-    foreach term [$net getITerms] {
-      if {[$term getIoType] eq "OUTPUT"} {
-        set driver [$term getInst]
-      }
-    }
-    foreach term [$net getITerms] {
-      if {[$term getIoType] ne "INPUT"} continue
-      set inst [$term getInst]
-      if {[dict exists $registers [$inst getName]]} {
-        if {$driver ne "" && $driver ni $leaves} {
-          lappend leaves $driver
-        }
-      } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        # The tree builder's dummy loads drive nothing.
-        set output [[output_term $inst] getNet]
-        if {$output ne "NULL"} {
-          lappend nets $output
-        }
-      }
-    }
-  }
-  return $leaves
 }
 
 proc output_term {inst} {
@@ -231,7 +204,7 @@ proc attach_block_clocks {detached} {
         set loads $level_loads
       }
       insert_buffer -buffer_cell $clock_root_buffer -load_pins $loads -location $source \
-        -buffer_name ${name}_pad_$step -net_name ${name}_pad_$step
+        -buffer_name clkbuf_pad -net_name clknet_pad
       set pad [driver_inst [[term_of [lindex $loads 0]] getNet]]
       [[output_term $pad] getNet] setSigType CLOCK
       if {$offset > 0} {

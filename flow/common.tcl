@@ -2,7 +2,7 @@ source flow/kit.tcl
 source flow/plan.tcl
 source flow/$::env(LEVEL).tcl
 set out $::env(OUT)
-set_thread_count 4
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # VIEWS
 proc read_physical_views {} {
@@ -89,10 +89,21 @@ proc check_constraints {} {
   }
 }
 
+# Sign-off times setup with the extracted capacitance raised by 12%, so the estimates that repair
+# works from carry the same factor.
 proc set_parasitic_estimates {} {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  set file [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
+  set lines [split [read $file] \n]
+  close $file
   if {[info exists ::metal1_capacitance]} {
-    set_layer_rc -layer Metal1 -capacitance $::metal1_capacitance
+    lappend lines "set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance $::metal1_capacitance"
+  }
+  foreach line $lines {
+    if {[regexp {^(set_layer_rc -layer \S+|set_wire_rc -\S+) -resistance (\S+) -capacitance (\S+)} $line -> command resistance capacitance]} {
+      {*}$command -resistance $resistance -capacitance [expr {$capacitance * $::wire_capacitance_scale}]
+    } elseif {[regexp {^set_layer_rc -via} $line]} {
+      {*}$line
+    }
   }
 }
 

@@ -3,12 +3,26 @@ source flow/back_end.tcl
 open_stage placed
 set_dont_use $dont_use
 
+# FENCES
+# Fences serve global placement only. Kept, they leave the repair and clock buffers of a fenced
+# unit no room beside it, and legalization fails.
+foreach group [[ord::get_db_block] getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # SCAN ENABLE
-# Placement left scan_en as one net. A second pass takes the fanout of the nets that the first one
-# splits.
+# Placement left scan_en as one net from its port, since buffer_ports skips an input under case
+# analysis. The port gets its buffer here, and repair then builds the tree behind it.
+set port [[ord::get_db_block] findBTerm $scan_enable_port]
+set micron [[ord::get_db_block] getDbUnitsPerMicron]
+insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [[$port getNet] getName]] \
+  -location [list [expr {[[$port getBBox] xMin] / double($micron)}] [expr {[[$port getBBox] yMin] / double($micron)}]] \
+  -buffer_name scan_enable_buffer
 estimate_parasitics -placement
 scan_enable_free {
-  repair_design -slew_margin $slew_margin
   repair_design -slew_margin $slew_margin
 }
 detailed_placement
@@ -17,7 +31,9 @@ detailed_placement
 # The tree is built at the slow corner, the first one read. Leaf clusters stay within the Liberty
 # fanout limit of 8, which binds clock nets as well. Clock gates count as macros to the tree builder,
 # and left to itself it clusters them across the whole top level. SRAMs and hardened blocks are taken
-# off the clock for the build and attached afterwards.
+# off the clock for the build and attached afterwards. The tree's nets keep the default rule: with
+# double spacing the global router gave up the rule one clock net at a time, with ten rounds of
+# rerouting for each, to clear the tile's last overflows.
 set tree_options [list -sink_clustering_enable \
   -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
@@ -26,6 +42,7 @@ set tree_options [list -sink_clustering_enable \
   -distance_between_buffers $clock_buffer_distance \
   -buf_list $clock_buffers \
   -root_buf $clock_root_buffer \
+  -apply_ndr none \
   -repair_clock_nets]
 set sram_clocks [detach_sram_clocks]
 set block_clocks [detach_block_clocks]
@@ -33,7 +50,9 @@ estimate_parasitics -placement
 clock_tree_synthesis {*}$tree_options
 set_propagated_clock [all_clocks]
 attach_block_clocks $block_clocks
-attach_sram_clocks $sram_clocks $clock_cluster_size
+if {[llength $sram_clocks]} {
+  attach_sram_clocks $sram_clocks $sram_clock_level
+}
 split_clock_fanout $clock_cluster_size
 report_cts -out_file $out/cts_tree.rpt
 

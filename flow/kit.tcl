@@ -39,3 +39,4 @@ set scan_twins {
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
+set wire_capacitance_scale 1.12     ;# sign-off's maximum over the nominal extraction rules

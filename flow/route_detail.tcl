@@ -9,10 +9,15 @@ set_propagated_clock [all_clocks]
 # level's signal layers.
 set_routing_layers -signal $signal_layers
 set route_options [list -output_drc $out/route_drc.rpt -output_maze $out/route_maze.log -verbose 1]
+
+# A bounded route (ROUTE_ITERATIONS) gives a first look at a layout that does not yet route clean.
+if {[info exists ::env(ROUTE_ITERATIONS)]} {
+  lappend route_options -droute_end_iter $::env(ROUTE_ITERATIONS)
+}
 detailed_route {*}$route_options
 
 # Nets that the router left over the ratio get diodes and are routed again.
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+for {set round 0} {$round < 1 && [check_antennas]} {incr round} {
   repair_antennas [lindex $antenna_diode 0] -iterations 3
   detailed_route {*}$route_options
 }

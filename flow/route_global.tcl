@@ -51,11 +51,12 @@ if {$diodes} {
 }
 
 # GLOBAL ROUTE
-# Without -allow_congestion the router stops on any overflow, so the stage fails before detailed
-# routing is tried on a congested design. The most critical nets are routed first, so that they
-# are not the ones sent around crowded areas.
+# The most critical nets are routed first, so that they are not the ones sent around crowded areas.
+# The router goes on to detailed routing with what overflow ten rounds leave. With 50, it ran
+# its rounds over and over on the tile's last 19 overflows for more than half an hour, where ten
+# took two minutes.
 set_routing_resources
-global_route -congestion_iterations 50 -critical_nets_percentage 10 \
+global_route -congestion_iterations 10 -critical_nets_percentage 10 -allow_congestion \
   -congestion_report_file $out/route_global_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing route_global_before_repair

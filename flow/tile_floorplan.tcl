@@ -30,6 +30,13 @@ initialize_floorplan -site $site \
   -core_area [list $tile_margin_x $tile_margin_y [expr {$tile_margin_x + $core_width}] [expr {$tile_margin_y + $core_height}]]
 make_cell_tracks
 
+# TOP CORRIDORS
+set metal4 [[$db getTech] findLayer Metal4]
+foreach {west east} $top_corridors {
+  odb::dbObstruction_create $block $metal4 [expr {round($west * $micron)}] 0 \
+    [expr {round($east * $micron)}] [expr {round($die_height * $micron)}]
+}
+
 # PINS
 # Each feed group lies under its buffer of the bank, which the top centres between the two tiles
 # that share it, so both copies of a pin are equally far from the SRAM output.
