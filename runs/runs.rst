@@ -79,3 +79,13 @@ area free of macros and halos (top).
      - 0
      - 1,549 after five router iterations, 74 antenna
      - 59.3% after placement repair
+   * - :doc:`r07_tile_clean_route`
+     - tile
+     - RTL 47f80ae, flow 6599fa1
+     - GDS and a full sign-off run
+     - -0.020 (sign-off, maximum RC), +0.185 (flow, nominal)
+     - -0.020 (sign-off)
+     - +0.038 (sign-off)
+     - 101 at global route
+     - 0 router violations, 4 antenna nets, GDS clean in the kit's deck
+     - 67% after routing
