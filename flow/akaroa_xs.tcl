@@ -76,6 +76,9 @@ set clock_buffer_distance 200         ;# um, between buffers of the root
 set sram_clock_level 2                 ;# register tree level that clocks the SRAMs, about 0.8 ns before its leaves
 set cts_setup_margin 0.0
 set hold_margin 0.03                  ;# ns, at both corners
+# The top's chains hop between branches of its tree up to 1.1 ns apart, and legalization found no
+# room within its default reach for some of the 1,600 hold buffers in the expanders' area.
+set legalize_displacement {1000 600}  ;# um
 set slew_margin 10                    ;# percent below the Liberty limit
 
 # ROUTING REPAIR

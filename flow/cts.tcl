@@ -3,6 +3,12 @@ source flow/back_end.tcl
 open_stage placed
 set_dont_use $dont_use
 
+# A level can let legalization move cells further than the tool's default (240 um by 378 um).
+set legalize_options {}
+if {[info exists legalize_displacement]} {
+  set legalize_options [list -max_displacement $legalize_displacement]
+}
+
 # FENCES
 # Fences serve global placement only. Kept, they leave the repair and clock buffers of a fenced
 # unit no room beside it, and legalization fails.
@@ -25,7 +31,7 @@ estimate_parasitics -placement
 scan_enable_free {
   repair_design -slew_margin $slew_margin
 }
-detailed_placement
+detailed_placement {*}$legalize_options
 
 # CLOCK TREE
 # The tree is built at the slow corner, the first one read. Leaf clusters stay within the Liberty
@@ -62,14 +68,14 @@ report_cts -out_file $out/cts_tree.rpt
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-detailed_placement
+detailed_placement {*}$legalize_options
 
 # DESIGN RULES
 estimate_parasitics -placement
 scan_enable_free {
   repair_design -slew_margin $slew_margin
 }
-detailed_placement
+detailed_placement {*}$legalize_options
 
 # SETUP AND HOLD
 estimate_parasitics -placement
@@ -77,7 +83,7 @@ repair_timing -setup -repair_tns 100 -setup_margin $cts_setup_margin
 scan_enable_free {
   repair_timing -hold -hold_margin $hold_margin
 }
-detailed_placement
+detailed_placement {*}$legalize_options
 optimize_mirroring
 check_placement -verbose
 save_stage cts

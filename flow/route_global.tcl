@@ -5,6 +5,10 @@ open_stage cts
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set block [ord::get_db_block]
+set legalize_options {}
+if {[info exists legalize_displacement]} {
+  set legalize_options [list -max_displacement $legalize_displacement]
+}
 
 # DIODES AT BLOCK EDGES
 # An abstract carries no antenna figures. A level that is itself a block puts a diode beside every
@@ -47,7 +51,7 @@ foreach inst [$block getInsts] {
 if {$diodes} {
   puts "Placed $diodes diodes at block edges"
   global_connect
-  detailed_placement
+  detailed_placement {*}$legalize_options
 }
 
 # GLOBAL ROUTE
@@ -68,9 +72,9 @@ report_stage_timing route_global_before_repair
 # rerouted every net it touched through 50 congestion rounds and had not finished a second round
 # after 30 minutes.
 proc route_changes {} {
-  global out
+  global out legalize_options
   global_route -start_incremental
-  detailed_placement
+  detailed_placement {*}$legalize_options
   global_route -end_incremental -congestion_iterations 10 -allow_congestion \
     -congestion_report_file $out/route_global_congestion.rpt
 }
