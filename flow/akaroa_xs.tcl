@@ -82,7 +82,10 @@ set legalize_displacement {1000 600}  ;# um
 set slew_margin 10                    ;# percent below the Liberty limit
 
 # ROUTING REPAIR
-set route_setup {rounds 2 margin 0.3} ;# setup repair at global route, in ns
+# No timing repair at global route for now: a round took 25 minutes for -5.8 to -4.2 ns, on paths
+# that earlier repair had strung with chains of up to 45 buffers, and the next one left cells that
+# could not be legalized.
+set route_setup {rounds 0 margin 0.3} ;# setup repair at global route, in ns
 
 # REPORTS
 set loop_registers {}

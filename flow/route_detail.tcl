@@ -38,4 +38,12 @@ close $file
 puts [read_text $out/route_detail.rpt]
 report_design_area
 
+# Verilog keeps instances and nets in one namespace, so a net that shares its name with an
+# instance (the clock branches to the blocks) is renamed.
+foreach net [[ord::get_db_block] getNets] {
+  if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
 save_stage final

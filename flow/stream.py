@@ -66,6 +66,27 @@ for block in blocks:
         block_layout.write(renamed.name)
         layout.read(renamed.name)
 
+# The DEF reader mirrors a block about the origin of its abstract, which holds no shapes, so a
+# mirrored block lands one height away from its place. Every block instance is moved so that its
+# box starts at the location that the DEF gives.
+with open(def_path) as file:
+    locations = {
+        (name, master): (int(x), int(y))
+        for name, master, x, y in re.findall(r"-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", file.read())
+        if master in [os.path.basename(block) for block in blocks]
+    }
+scale = layout.dbu / 0.001
+for instance in top.each_inst():
+    master = instance.cell.name
+    matches = [location for (name, cell), location in locations.items() if cell == master]
+    if not matches:
+        continue
+    box = instance.bbox()
+    wanted = min(matches, key=lambda location: abs(location[0] / scale - box.left) + abs(location[1] / scale - box.bottom))
+    shift = db.Vector(round(wanted[0] / scale) - box.left, round(wanted[1] / scale) - box.bottom)
+    if shift.x or shift.y:
+        instance.transform(db.Trans(shift))
+
 # CHECKS
 result = db.Layout()
 result.dbu = layout.dbu

@@ -283,9 +283,10 @@ foreach inst [$block getInsts] {
     incr flops
   }
 }
-# Repair may have put buffers or inverter pairs into a chain; the trace follows them.
+# Repair may have put buffers, inverter pairs or hold delay cells into a chain; the trace follows them.
 proc passes_on {inst} {
-  string match {sg13g2_[bi][un][fv]_*} [[$inst getMaster] getName]
+  set name [[$inst getMaster] getName]
+  expr {[string match {sg13g2_[bi][un][fv]_*} $name] || [string match {sg13g2_dlygate*} $name]}
 }
 
 # The scan flops and output ports that a net reaches through buffers: {flops ports}.

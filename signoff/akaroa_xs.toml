@@ -78,3 +78,35 @@ driver = "sg13g2_buf_8"
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_2"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "hit_u_tdata[18]", "hit_u_tdata[19]", "hit_u_tdata[20]", "hit_v_tdata[18]", "hit_v_tdata[19]", "hit_v_tdata[20]"]
+reason = "registers are word-aligned, so the two low address bits are not decoded; an access starts on psel in either APB phase and is held by pready, so penable is not needed; U and V planes have 256 channels, so the channel's top bit (18) is zero, and their segments carry no tick, so tick bits 19 and 20 are read only on the collection plane (interface specification)"
+
+[[allow]]
+what = "constant_output"
+names = ["rec_tlast"]
+reason = "every record beat is a whole record, so TLAST is high on every beat (interface specification)"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["request_reg", "acknowledge_reg", "u_resets.u_clk_reset_sync.stage2_reg"]
+reason = "the APB request and its acknowledge, and the clk domain's reset state read by the APB slave, each through two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn", "rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through the two-stage reset synchronizers of their domains"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_address[*]_reg", "request_data[*]_reg", "request_write_reg"]
+reason = "held by the APB slave from the request's rise until its acknowledge, and taken in clk only after the request's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["response_data[*]_reg", "response_error_reg"]
+reason = "held in clk from the acknowledge's rise until the request falls, and taken in pclk only after the acknowledge's synchronizer"
