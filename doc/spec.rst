@@ -791,28 +791,36 @@ and the 30 um channel leave, and their width follows from their core area.
      - top
    * - synthesized cells
      - 30,279
-     - 18,627 (own logic)
+     - 18,764 (own logic)
    * - placed area with scan and ties (um2)
      - 622,288
-     - 496,612
+     - 497,626
    * - utilization target
      - 54% of the core
      - 56% of the area free of macros and halos
    * - core (um)
      - 1648.32 x 699.30
-     - 3556.80 x 1765.26
+     - 3557.76 x 1765.26
    * - die (um)
      - 1657.92 x 706.86
-     - 3576.96 x 1787.94
+     - 3577.92 x 1787.94
    * - die area (mm2)
      - 1.172
-     - 6.395
+     - 6.397
 
-At the top the SRAMs with halos take 0.609 mm2 and the free area is 0.887 mm2. The bands between
-the SRAM rows and the tiles come out 32.0 um tall, the west strip 170.6 um and the east strip
+At the top the SRAMs with halos take 0.609 mm2 and the free area is 0.889 mm2. The bands between
+the SRAM rows and the tiles come out 32.0 um tall, the west strip 171.6 um and the east strip
 40.3 um wide, and the tile channels 29.8 um. The SRAM rows stand 700 um east of the west core edge,
 which leaves the row ends room for the expanders beside the channel maps. These figures come from
-the synthesis of RTL commit 9148b2f (runs r03 and r04) and are derived again at RTL freeze.
+the synthesis of RTL commit 47f80ae (runs r07 and r08), the tile's frozen RTL.
+
+RTL freeze
+^^^^^^^^^^
+
+The tile's RTL (rtl/tile, rtl/lib and the package) is frozen at commit 47f80ae, whose last change
+narrowed the feed words to the 26 bits that the tile reads. Later changes to the tile are ECOs. The
+top's RTL is not frozen yet, because its rtl sign-off check and its timing after routing are still
+open (run r08).
 
 The plan's first estimate was 3.0 by 1.5 mm. The tile is 30,279 cells against an estimate of about
 18,000, and the top's own logic 0.497 mm2 against 0.235 mm2, mostly in the two segment queues, so the

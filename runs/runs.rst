@@ -89,3 +89,13 @@ area free of macros and halos (top).
      - 101 at global route
      - 0 router violations, 4 antenna nets, GDS clean in the kit's deck
      - 67% after routing
+   * - :doc:`r08_top_first_back_end`
+     - top
+     - RTL 47f80ae, flow bc5eb0c, tile of run r07
+     - GDS (detailed route bounded at its first iteration) and a full sign-off run
+     - -7.81 (sign-off), -0.345 (flow, nominal)
+     - TNS 1183 (sign-off)
+     - -1.30 slow, -0.50 fast (sign-off)
+     - 16,714
+     - 31,969 router markers, 5,389 in the kit's deck, 5 antenna nets
+     - 76.7% of the free area after routing

@@ -8,70 +8,63 @@ built in IHP SG13G2 for 140 MHz as two hardened levels: four identical tiles `ak
 the compare and the assignment, and the top `akaroa_xs` with the hit intake, ten SRAMs, the slice
 sequencer, the record merger and the APB registers.
 
-![Top level after detailed placement (run r04): tiles grey, SRAM rows north and south, top logic by unit](doc/img/akaroa_xs_r04_placed.png)
+![Top level after a first, bounded detailed route (run r08): tiles and SRAMs grey, top logic by unit](doc/img/akaroa_xs_r08_routed.png)
 
 ## Status
 
-The design is not signed off. RTL, benches, constraints and the flow exist for both levels at full
-size. The tile has been taken through the clock tree, global and detailed routing to a first GDS,
-with 1,549 routing violations left by a route bounded at five iterations (run r06). The top stops
-after placement, since its global route still overflows (run r05).
+The design is not signed off. Both levels have been built from RTL to GDS and judged by a full
+`signoff run`. The tile routes clean and passes 25 of its 28 checks (run r07). The top has a first
+GDS from a detailed route bounded at its first iteration, with the tree's skew, hold and routing far
+from clean (run r08). The tile's RTL is frozen at commit 47f80ae; the top's is not yet.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock at the slow corner | 7.14 ns | tile +0.041 ns after the clock tree, -1.92 ns at global route; top +0.06 ns placed, before the clock tree (-11.02 ns with global-route parasitics) | runs r06, r05 |
-| hold at the fast corner | met | tile +0.022 ns after the clock tree | run r06 |
-| clock tree of the tile | fanout 8 at most | skew 0.310 ns slow, 0.189 ns fast; insertion 1.75 ns mean at slow | run r06 |
-| assignment loop | meets setup, no exception | +0.335 ns (placed tile, global-route parasitics) | run r03 |
+| clock at the slow corner | 7.14 ns | tile -0.020 ns at one endpoint (sign-off, maximum RC); top -7.81 ns (sign-off, 856 endpoints) | runs r07, r08 |
+| hold | met at every corner | tile +0.038 ns; top -1.30 ns slow, -0.50 ns fast (sign-off) | runs r07, r08 |
+| clock tree | fanout 8 at most | tile skew 0.30 ns slow, 0.13 ns fast, insertion 1.19 ns mean; top skew 1.09 ns slow, insertion 2.71 ns mean (flow, nominal RC) | runs r07, r08 |
+| assignment loop | meets setup, no exception | inside the tile's sign-off slack (worst tile path is in the compare array) | run r07 |
 | slice interval | 280 cycles or less | 278 | top bench, workload |
 | input stall cycles | 0 | 0 | top bench, workload |
 | dropped hits in the workload | 0 | 0 | top bench, workload |
 | record latency | 6 cycles or less | 6 | tile bench, latency |
-| tile utilization | 54% | 54.0% placed, 59.3% after repair | run r03 |
-| top utilization (free of macros and halos) | 56% | 56.0% placed, 61.7% after repair | run r04 |
-| top outline | 2:1 | 3576.96 x 1787.94 um | run r04 |
-| channels between tiles | 30 um at most | 29.76 and 29.82 um | run r04 |
-| cells per tile | about 18,000 | 30,227 at L = 16 | run r01 |
-| top's own cells | about 13,000 | 18,627 | run r04 |
-| global routing | no overflow | tile 0 after the clock tree, top 45,893 | runs r06, r05 |
-| detailed routing | no violation | tile 1,549 after five router iterations (bounded), 74 antenna violations | run r06 |
-| static IR drop | 1.5% per level | not run | |
-| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF FAIL: 12 checks pass, routing, antenna, DRC (237), LVS (94 shorts) and structure open, timing and power checks could not read the parasitics; top not run | run r06 |
+| tile utilization | 54% | 54.0% placed, 66.5% routed | runs r03, r07 |
+| top utilization (free of macros and halos) | 56% | 56.0% placed, 76.7% routed (over the 70% that the floorplan check allows) | run r08 |
+| top outline | 2:1 | 3577.92 x 1787.94 um, 6.397 mm2 | run r08 |
+| channels between tiles | 30 um at most | 29.76 and 29.82 um | run r08 |
+| cells per tile | about 18,000 | 30,279 synthesized at L = 16 | run r07 |
+| top's own cells | about 13,000 | 18,764 synthesized | run r08 |
+| global routing | no overflow | tile 101 (Metal3), top 16,714 | runs r07, r08 |
+| detailed routing | no violation | tile 0, 4 antenna nets; top 31,969 after one bounded iteration, 5 antenna nets | runs r07, r08 |
+| static IR drop | 1.5% per level | tile and top pass sign-off's ir check | runs r07, r08 |
+| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF FAIL with 3 misses (antenna, slack, electrical); top SIGNOFF FAIL, see runs/r08 | runs r07, r08 |
 
-Bench figures come from commit 6eeac82, the layout figures from the runs named, whose records are in
-runs/. CI (`make ci`) passed on commit 7f77f80 in 17.9 minutes (and on 3401853 in 18.5), with mutants caught: tile 30 of 30
-and 19 of 20 in control logic, top 28 of 30 and 17 of 20, and coverage of both benches at tile 100%
-of lines and 99.2% of branches, top 98.5% and 98.0%. The top's ten bench runs took 40.1 s together
-in that run, on a machine shared with routing jobs, against a budget of 40 s (about 29 s on a quiet
-machine).
+Bench figures come from commit 47f80ae, the layout figures from the runs named, whose records are in
+runs/. CI (`make ci`) passed on commit 7495f54 in 17.4 minutes, with mutants caught (tile 30 of 30
+and 19 of 20 in control logic, top 28 of 30 and 17 of 20) and coverage of both benches at tile 100%
+of lines and 99.2% of branches, top 98.5% and 98.0%.
 
-Open items:
+Closed: the tile's routing (no router or DRC violation, LVS clean, 25 sign-off checks passing), the
+scan shift simulation through every chain of the routed netlists of both levels, the four-state
+reset run on the RTL of both levels, and the floorplan check on the routed tile.
 
-- Routing congestion of the top (run r05): 45,893 overflow at global route, mostly vertical over
-  the tiles, which leaves setup at -11.02 ns with global-route parasitics. The outline gives about
-  565 vertical tracks across each tile row against about 740 needed; a wider east strip and taller
-  bands, or fewer nets across the die, are needed (run r05).
-- Detailed routing of the tile (run r06): 1,549 violations and 74 antenna violations after a route
-  bounded at five iterations, mostly Metal2 in the compare array, and -1.92 ns at global route on
-  the record FIFO's clock gate enables. The tile's GDS and sign-off run come from that route.
-- The top's clock tree, routing and GDS, the tile's clean abstract, IR drop, DRC and LVS of both
-  levels, and the full `signoff run` of the top. RTL freeze is not declared.
-- Flat timing and the clock arrival across the levels (`make flat-timing`, `make
-  hierarchy-clocks`) have only run on development inputs; they need the final netlists and
-  parasitics of both levels. The scan shift simulation passes on the stitched databases of both
-  levels and the four-state reset run on the RTL of both.
-- Surviving mutants: the top's slot tag fault is now caught; the verification plan (section Faults
-  that no port shows) gives the reasoning why the six others (lost resets of `pass_u`, `pass_v`,
-  the hit used marks and `s1_valid`, `previous_valid` set by a start, one bit of the table read wait
-  count) change no output.
-- Open sign-off items stand in signoff/pending with their figures.
+Open items (each miss of a sign-off check stands in signoff/pending with its figure):
 
-## Tools
-
-The project needs these installed tools: the `signoff` command (the project's sign-off, which
-judges every level), Yosys with `read_slang`, OpenROAD with its flow scripts' IHP SG13G2 platform in
-`$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, Verilator, Icarus Verilog, Python 3 with pytest,
-and KLayout's Python module for the layout pictures.
+- Tile: 4 antenna nets (ratio up to 219 against 200), setup -0.020 ns at one endpoint with maximum
+  RC, two pins over 300 fF. An ECO round on the routed database stopped on DRT-1010 (run r07).
+- Top clock tree: skew 1.1 to 1.2 ns at the slow corner between gated and free branches, the tiles'
+  registers 0.41 ns after the top's (limit 50 ps) and the SRAM clocks up to 1.5 ns off the block mean
+  (limit 500 ps), from `make hierarchy-clocks`. Hold misses follow from it.
+- Top timing: setup repair strung chains of up to 45 buffers on single nets, and repair at global
+  route was switched off for run r08; the worst paths at sign-off run through the routing detours.
+- Top routing: 16,714 global route overflow, and the detailed route was bounded at its first
+  iteration, so DRC, LVS and the routing check fail on its shorts.
+- The top's rtl check: 129 registers' next states not matched, starting at registers that synthesis
+  renamed (``keeping_q`` came out as ``keeping_d_reg``); the gate-level bench passes on the same
+  netlist.
+- Flat timing across the levels (`make flat-timing`) fails on the top's slack.
+- Surviving mutants: the verification plan (section Faults that no port shows) gives the reasoning
+  why the six survivors (lost resets of `pass_u`, `pass_v`, the hit used marks and `s1_valid`,
+  `previous_valid` set by a start, one bit of the table read wait count) change no output.
 
 ## Use
 
@@ -90,7 +83,8 @@ runs used. `make signoff` builds both levels to GDS, runs the sign-off command o
 the top, and the project's own checks with their fault runs: the floorplan check, the scan shift
 simulation (`make scan-sim`), the four-state reset run (`make reset-x`), flat timing across the
 levels (`make flat-timing`) and the clock arrival across the levels (`make hierarchy-clocks`).
-Build output goes to build/.
+A bounded detailed route is asked for with `ROUTE_ITERATIONS=N` (the router's last iteration); the
+top of run r08 was routed with `ROUTE_ITERATIONS=0`. Build output goes to build/.
 
 ## Layout of the repository
 
