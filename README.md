@@ -39,7 +39,7 @@ from clean (run r08). The tile's RTL is frozen at commit 47f80ae; the top's is n
 | sign-off | SIGNOFF PASS at both levels | tile SIGNOFF FAIL with 3 misses (antenna, slack, electrical); top SIGNOFF FAIL, see runs/r08 | runs r07, r08 |
 
 Bench figures come from commit 47f80ae, the layout figures from the runs named, whose records are in
-runs/. CI (`make ci`) passed on commit 7495f54 in 17.4 minutes, with mutants caught (tile 30 of 30
+runs/. CI (`make ci`) passed on commit bc5eb0c in 17.5 minutes (later commits change only documents, run records and the pending list), with mutants caught (tile 30 of 30
 and 19 of 20 in control logic, top 28 of 30 and 17 of 20) and coverage of both benches at tile 100%
 of lines and 99.2% of branches, top 98.5% and 98.0%.
 
