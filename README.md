@@ -22,7 +22,7 @@ from clean (run r08). The tile's RTL is frozen at commit 47f80ae; the top's is n
 | clock at the slow corner | 7.14 ns | tile -0.020 ns at one endpoint (sign-off, maximum RC); top -7.81 ns (sign-off, 856 endpoints) | runs r07, r08 |
 | hold | met at every corner | tile +0.038 ns; top -1.30 ns slow, -0.50 ns fast (sign-off) | runs r07, r08 |
 | clock tree | fanout 8 at most | tile skew 0.30 ns slow, 0.13 ns fast, insertion 1.19 ns mean; top skew 1.09 ns slow, insertion 2.71 ns mean (flow, nominal RC) | runs r07, r08 |
-| assignment loop | meets setup, no exception | inside the tile's sign-off slack (worst tile path is in the compare array) | run r07 |
+| assignment loop | meets setup, no exception | met at sign-off: the one tile endpoint that misses (-0.020 ns) is a compare array register, s3_candidate[157] | run r07 |
 | slice interval | 280 cycles or less | 278 | top bench, workload |
 | input stall cycles | 0 | 0 | top bench, workload |
 | dropped hits in the workload | 0 | 0 | top bench, workload |
