@@ -29,6 +29,7 @@ stamped = $(patsubst %,$(STAMPS)/%.md5,$(1))
 
 FLOW_COMMON := flow/kit.tcl flow/plan.tcl
 OPENROAD_COMMON := $(FLOW_COMMON) flow/common.tcl
+EXTRACT := flow/extract.tcl
 
 # Runs a flow script for a level and records its run time.
 #   $(1) level, $(2) stage, $(3) command
@@ -89,7 +90,7 @@ $(T)/congestion.log: $(T)/placed.odb $(call stamped,$(TILE_SETTINGS) flow/conges
 	$(call openroad_stage,$(TILE),congestion,congestion)
 
 TILE_VIEWS := $(T)/$(TILE).lef $(foreach corner,slow fast typ,$(T)/$(TILE)_$(corner).lib)
-$(TILE_VIEWS) &: $(T)/$(TILE_ABSTRACT_STAGE).odb $(call stamped,$(TILE_SETTINGS) flow/abstract.tcl)
+$(TILE_VIEWS) &: $(T)/$(TILE_ABSTRACT_STAGE).odb $(call stamped,$(TILE_SETTINGS) $(EXTRACT) flow/abstract.tcl)
 	$(call abstract_view,lef)
 	$(call abstract_view,slow)
 	$(call abstract_view,fast)
@@ -126,8 +127,9 @@ $(X)/congestion.log: $(X)/placed.odb $(call stamped,$(TOP_SETTINGS) flow/congest
 	$(call openroad_stage,$(TOP),congestion,congestion)
 
 # BACK END
-# Clock tree, routing and the final views of each level, one checkpoint a stage. The GDS merges the
-# kit's cell and SRAM layouts, and the tile's own at the top.
+# Clock tree, routing, an ECO on the routed database for the last misses, and the final views of each
+# level, one checkpoint a stage. The GDS merges the kit's cell and SRAM layouts, and the tile's own at
+# the top.
 BACK_END := flow/back_end.tcl
 STREAM := flow/stream.py
 PYTHON_EXE ?= python3
@@ -139,10 +141,16 @@ $(1)/cts.odb: $(1)/placed.odb $$(call stamped,$(2) $(BACK_END) flow/cts.tcl)
 $(1)/global_route.odb: $(1)/cts.odb $$(call stamped,$(2) $(BACK_END) flow/route_global.tcl)
 	$$(call openroad_stage,$(3),route_global,route_global)
 
-$(1)/final.odb: $(1)/global_route.odb $$(call stamped,$(2) $(BACK_END) flow/route_detail.tcl)
+$(1)/routed.odb: $(1)/global_route.odb $$(call stamped,$(2) $(BACK_END) flow/route_detail.tcl)
 	$$(call openroad_stage,$(3),route_detail,route_detail)
 
-$(1)/final.def $(1)/final.v $(1)/final_power.v &: $(1)/final.odb $$(call stamped,$(2) flow/final.tcl)
+$(1)/eco_global.odb: $(1)/routed.odb $$(call stamped,$(2) $(BACK_END) $(EXTRACT) flow/eco.tcl)
+	$$(call openroad_stage,$(3),eco,eco)
+
+$(1)/final.odb: $(1)/eco_global.odb $$(call stamped,$(2) $(BACK_END) $(EXTRACT) flow/eco_route.tcl)
+	$$(call openroad_stage,$(3),eco_route,eco_route)
+
+$(1)/final.def $(1)/final.v $(1)/final_power.v &: $(1)/final.odb $$(call stamped,$(2) $(EXTRACT) flow/final.tcl)
 	$$(call openroad_stage,$(3),final,final)
 
 $(1)/final.gds: $(1)/final.def $$(call stamped,$(STREAM)) $(foreach block,$(4),$(block)/final.gds)
@@ -163,10 +171,12 @@ $(foreach i,1 2 3 4 5 6 7 8,$(eval tile-$(word $(i),$(STAGES)): $(T)/$(word $(i)
 $(foreach i,1 2 3 4 5 6 7 8,$(eval top-$(word $(i),$(STAGES)): $(X)/$(word $(i),$(STAGE_FILES))))
 tile-abstract: $(TILE_VIEWS)
 tile-cts: $(T)/cts.odb
-tile-route: $(T)/final.odb
+tile-route: $(T)/routed.odb
+tile-eco: $(T)/final.odb
 tile-final: $(TILE_FINAL) $(TILE_VIEWS)
 top-cts: $(X)/cts.odb
-top-route: $(X)/final.odb
+top-route: $(X)/routed.odb
+top-eco: $(X)/final.odb
 top-final: $(TOP_FINAL)
 tile-congestion: $(T)/congestion.log
 top-congestion: $(X)/congestion.log
@@ -214,7 +224,7 @@ ci-floorplan-fault: $(T)/stitched.odb
 
 FORCE:
 .PHONY: FORCE tile top ci-place early-inputs check-floorplan ci ci-model ci-function ci-early ci-floorplan-fault tile-abstract tile-congestion top-congestion \
-  tile-cts tile-route tile-final top-cts top-route top-final \
+  tile-cts tile-route tile-eco tile-final top-cts top-route top-eco top-final \
   $(addprefix tile-,$(STAGES)) $(addprefix top-,$(STAGES))
 
 # OWN CHECKS

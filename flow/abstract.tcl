@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/extract.tcl
 set view $::env(VIEW)
 set stage $::env(ABSTRACT_STAGE)
 set block_name $top_module
@@ -73,6 +74,6 @@ if {$stage eq "placed"} {
   estimate_parasitics -placement
 } else {
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  annotate_extracted $out/abstract_$view.spef
 }
 write_timing_model -library_name ${block_name}_$view -cell_name $block_name $out/${block_name}_$view.lib

@@ -2,6 +2,7 @@
 set top_module akaroa_xs
 set hardened_blocks [list akaroa_tile $::env(TILE_OUT)]
 set clock_period 7.14
+set synth_options {-nofsm}      ;# state registers as written, which the RTL proof pairs by name
 
 # FLOORPLAN
 # Tile n stands in row n mod 2 (0 north) and column n div 2 (0 west).
@@ -40,9 +41,11 @@ set south_pins {
 
 # ROUTING
 set signal_layers Metal2-Metal5
-# North-south wires have only the strips and the channel between the tile columns, so Metal2 keeps
-# half of its tracks there rather than the third that suits a tile.
-set layer_adjustments {Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.0}
+# North-south wires have only the strips and the channel between the tile columns, on Metal2 and
+# Metal4. In the west strip beside the V expander a 7.2 um cell of the global route had 19 vertical
+# tracks where 22 to 24 were wanted, so the router keeps less of Metal2 to Metal4 for pin access than
+# in a tile: on the placement of run r08 with this tree, overflow fell from 16,000 to 9,000.
+set layer_adjustments {Metal2 0.3 Metal3 0.4 Metal4 0.1 Metal5 0.0}
 # The global router closes the top layer of its range over any macro whose obstructions reach the
 # layer below, which would leave no Metal5 over the tiles and SRAMs. TopMetal1 therefore joins its
 # range with no capacity, so that Metal5 counts there while signals still stop at Metal5. The
@@ -73,7 +76,9 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8              ;# the Liberty fanout limit binds clock nets too
 set clock_cluster_diameter 60         ;# um
 set clock_buffer_distance 200         ;# um, between buffers of the root
-set sram_clock_level 2                 ;# register tree level that clocks the SRAMs, about 0.8 ns before its leaves
+set sram_clock_lead {clk 0.3}         ;# clock, lead before the registers' mean in ns
+set clock_gate_step 0.12              ;# ns, balance of the clock gates' tree against the registers'
+set buffer_chain_limit 4              ;# repair buffer chains of this length or more are removed
 set cts_setup_margin 0.0
 set hold_margin 0.03                  ;# ns, at both corners
 # The top's chains hop between branches of its tree up to 1.1 ns apart, and legalization found no
@@ -86,6 +91,7 @@ set slew_margin 10                    ;# percent below the Liberty limit
 # that earlier repair had strung with chains of up to 45 buffers, and the next one left cells that
 # could not be legalized.
 set route_setup {rounds 0 margin 0.3} ;# setup repair at global route, in ns
+set route_eco 0                       ;# no ECO round on the routed database until the route is clean
 
 # REPORTS
 set loop_registers {}

@@ -68,40 +68,260 @@ proc detach_sram_clocks {} {
   return $detached
 }
 
-# An SRAM takes its clock from the nearest buffer of the register tree at a given level, through a
-# buffer of its own beside its clock pin. Its inputs need 0.78 ns of hold at the slow corner, so a
-# clock as late as the registers' leaves calls for hold buffers on every input. Hung beside the
-# nearest leaf with room, the SRAMs were clocked up to 1.4 ns after the registers that write them.
-proc attach_sram_clocks {detached level} {
+# CLOCK PINS HUNG BY ARRIVAL
+# A clock pin can be hung on the tree where the arrival suits it: each pin gets a buffer of its own
+# beside it, fed from the tree buffer (clkbuf_*, not behind a clock gate) whose arrival
+# at the slow corner, with that buffer and an estimate of the wire between, comes closest to the
+# pin's target, among those within the buffer distance (else the nearest). A tree buffer takes new
+# loads only up to the fanout limit. Entries are {term target}, targets in ns; the terms are on no
+# net, or are taken off theirs.
+proc tree_sources {clock} {
+  global clock_cluster_size
+  set sources {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [regexp {^clkbuf_(gate|sram)} [$inst getName]]} continue
+    set output [output_term $inst]
+    if {[behind_clock_gate [input_term $inst]]} continue
+    set arrivals [::clock_arrival::at_vertex [lindex [[pin_of $output] vertices] 0] rise]
+    if {![dict exists $arrivals $clock]} continue
+    set room [expr {$clock_cluster_size - [llength [[$output getNet] getITerms]] + 1}]
+    lappend sources [list $inst [sta::time_sta_ui [dict get $arrivals $clock slow]] $room]
+  }
+  return $sources
+}
+
+proc attach_by_arrival {entries clock label} {
+  global clock_buffers clock_buffer_distance
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
-  set sources {}
-  foreach inst [$block getInsts] {
-    if {[regexp "^clkbuf_${level}_\\d+_\\d+_.*_regs\$" [$inst getName]]} {
-      lappend sources $inst
-    }
-  }
+  set own_delay 0.15        ;# ns, the pin's own buffer at the slow corner
+  set wire_delay 0.0005     ;# ns per um of wire from the tree buffer
+  set sources [tree_sources $clock]
   if {![llength $sources]} {
-    error "the register tree has no buffer at level $level"
+    puts "$clock: no tree buffers to hang pins on"
+    return
   }
-  foreach entry $detached {
-    lassign $entry term root
+  set chosen {}
+  foreach entry $entries {
+    lassign $entry term target
     lassign [lrange [$term getAvgXY] 1 2] x y
+    # the best arrival within the buffer distance, else the nearest buffer with room
     set best ""
-    foreach source $sources {
-      lassign [$source getLocation] source_x source_y
-      set distance [expr {abs($source_x - $x) + abs($source_y - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $source
-        set best_distance $distance
+    set nearest ""
+    for {set i 0} {$i < [llength $sources]} {incr i} {
+      lassign [lindex $sources $i] inst arrival room
+      if {$room <= 0} continue
+      lassign [$inst getLocation] source_x source_y
+      set distance [expr {(abs($source_x - $x) + abs($source_y - $y)) / double($micron)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $i
+        set nearest_distance $distance
+      }
+      if {$distance > $clock_buffer_distance} continue
+      set error [expr {abs($arrival + $own_delay + $distance * $wire_delay - $target)}]
+      if {$best eq "" || $error < $best_error} {
+        set best $i
+        set best_error $error
       }
     }
-    $term connect [[output_term $best] getNet]
-    estimate_parasitics -placement
-    insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [pin_of $term] \
+    if {$best eq ""} {
+      set best $nearest
+    }
+    if {$best eq ""} {
+      error "no tree buffer of $clock has room for [[$term getInst] getName]"
+    }
+    lassign [lindex $sources $best] inst arrival room
+    lset sources $best 2 [expr {$room - 1}]
+    puts [format "  %s: target %.3f ns, from %s (%.3f ns)" [[$term getInst] getName] $target [$inst getName] $arrival]
+    lappend chosen [list $term $inst]
+  }
+  foreach pair $chosen {
+    lassign $pair term inst
+    if {[$term getNet] ne "NULL"} {
+      $term disconnect
+    }
+    $term connect [[output_term $inst] getNet]
+  }
+  estimate_parasitics -placement
+  foreach pair $chosen {
+    lassign $pair term inst
+    lassign [lrange [$term getAvgXY] 1 2] x y
+    insert_buffer -buffer_cell [lindex $clock_buffers end] -load_pins [pin_of $term] \
       -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
-      -buffer_name clkbuf_sram -net_name clknet_sram
+      -buffer_name clkbuf_$label -net_name clknet_$label
     [$term getNet] setSigType CLOCK
+  }
+  estimate_parasitics -placement
+}
+
+# An SRAM is clocked a lead before the mean arrival at the registers: its inputs need 0.78 ns of hold
+# at the slow corner and its read path binds, and the clock plan allows half a nanosecond across the
+# level.
+proc attach_sram_clocks {detached clock lead} {
+  set target [expr {[level_latency $clock] - $lead}]
+  puts [format "SRAM clocks: registers' mean %.3f ns, target %.3f ns" [level_latency $clock] $target]
+  attach_by_arrival [lmap entry $detached {list [lindex $entry 0] $target}] $clock sram
+}
+
+# CLOCK GATES
+# The tree builder keeps the clock gates on a tree of their own and pads the register tree with delay
+# buffers to its own estimate of the gated branches, which left the free registers 1.9 ns after the
+# gated ones at the top (run r08). A level can take that padding out again and balance the two trees
+# by their measured arrivals: the root of the earlier one gets a buffer at a time until the mean
+# arrivals of the gated and the free registers at the slow corner lie within half a step. Built as
+# one tree (-no_insertion_delay), the gates sat at the leaves and their registers came 0.5 to 0.6 ns
+# after the free ones, and no buffer of the upper tree lay near enough to hang a gate earlier.
+set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
+
+# 1 if a clock pin's tree passes through a clock gate, through buffers and inverters only.
+proc behind_clock_gate {term} {
+  global clock_gate_cells
+  while {1} {
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set driver [driver_inst $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[[$driver getMaster] getName] in $clock_gate_cells} {
+      return 1
+    }
+    set inputs [lmap t [$driver getITerms] {if {[$t isInputSignal]} {set t} else continue}]
+    if {[llength $inputs] != 1} {
+      return 0
+    }
+    set term [lindex $inputs 0]
+  }
+}
+
+# Mean arrival at the slow corner over the gated and over the free registers of a clock, in ns.
+proc gated_and_free_latency {clock} {
+  set sums {0.0 0 0.0 0}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    set side [expr {[behind_clock_gate [sta::sta_to_db_pin $pin]] ? 0 : 2}]
+    lset sums $side [expr {[lindex $sums $side] + [sta::time_sta_ui [dict get $corners slow]]}]
+    lset sums [expr {$side + 1}] [expr {[lindex $sums [expr {$side + 1}]] + 1}]
+  }
+  lassign $sums gated_sum gated_count free_sum free_count
+  if {!$gated_count || !$free_count} {
+    return {}
+  }
+  list [expr {$gated_sum / $gated_count}] [expr {$free_sum / $free_count}]
+}
+
+# A buffer taken out of its net: its loads move to its input net.
+proc bypass_buffer {inst} {
+  set input [[input_term $inst] getNet]
+  set output [[output_term $inst] getNet]
+  foreach term [$output getITerms] {
+    if {[$term getInst] eq $inst} continue
+    $term disconnect
+    $term connect $input
+  }
+  foreach term [$inst getITerms] {
+    if {[$term getSigType] ni {POWER GROUND} && [$term getNet] ne "NULL"} {
+      $term disconnect
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# The register tree's root buffer (clkbuf_regs_0_*) hangs behind a chain of the tree builder's delay
+# buffers (delaybuf_*) on the clock gates' tree, where the two part. The chain is taken out; the
+# other loads of the net where the root then hangs lead to the clock gates. A pad goes in front of
+# the register root, or in front of all the other loads together. The delay buffers inside the
+# clock gates' tree stay: taken out as well, with each gate padded to the later quarter of the
+# gates, the skew rose from 1.15 to 1.50 ns and hold repair from 1,956 to 2,186 buffers.
+proc balance_clock_gates {step} {
+  global clock_root_buffer
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_regs_0_* [$inst getName]]} continue
+    sta::worst_slack_cmd max
+    set clocks [dict keys [::clock_arrival::at_vertex [lindex [[pin_of [input_term $inst]] vertices] 0] rise]]
+    if {[llength $clocks] != 1} {
+      error "[$inst getName] is on [llength $clocks] clocks"
+    }
+    set clock [lindex $clocks 0]
+    set removed 0
+    while {1} {
+      set driver [driver_inst [[input_term $inst] getNet]]
+      if {$driver eq "" || ![string match delaybuf_* [$driver getName]]} break
+      if {[llength [[[output_term $driver] getNet] getITerms]] != 2} break
+      bypass_buffer $driver
+      incr removed
+    }
+    estimate_parasitics -placement
+    puts "$clock: took $removed delay buffers out in front of [$inst getName]"
+    set register_root [pin_of [input_term $inst]]
+    set gate_roots [lmap term [[[input_term $inst] getNet] getITerms] {
+      if {![$term isInputSignal] || [$term getInst] eq $inst} continue
+      pin_of $term
+    }]
+    if {![llength $gate_roots] || [gated_and_free_latency $clock] eq {}} {
+      puts "$clock: nothing to balance at [$inst getName]"
+      continue
+    }
+    set point [lmap value [$inst getLocation] {expr {$value / double($micron)}}]
+    for {set pad 0} {$pad <= 40} {incr pad} {
+      lassign [gated_and_free_latency $clock] gated free
+      set offset [expr {$gated - $free}]
+      puts [format "%s: gated registers %.3f ns, free registers %.3f ns, offset %+.3f ns" $clock $gated $free $offset]
+      if {abs($offset) <= $step / 2.0} break
+      set loads [expr {$offset > 0 ? [list $register_root] : $gate_roots}]
+      insert_buffer -buffer_cell $clock_root_buffer -load_pins $loads -location $point \
+        -buffer_name clkbuf_gate_pad -net_name clknet_gate_pad
+      set buffer [driver_inst [[term_of [lindex $loads 0]] getNet]]
+      [[output_term $buffer] getNet] setSigType CLOCK
+      if {$offset > 0} {
+        set register_root [pin_of [input_term $buffer]]
+      } else {
+        set gate_roots [list [pin_of [input_term $buffer]]]
+      }
+      estimate_parasitics -placement
+    }
+  }
+}
+
+# BUFFER CHAINS
+# Setup repair can string dozens of buffers on one side path (up to 43 on the top) and then fail on
+# it. Chains of repair buffers of a given length or more are taken out again.
+proc remove_buffer_chains {min_length} {
+  set block [ord::get_db_block]
+  set chains {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set driver [driver_inst [[input_term $inst] getNet]]
+    if {$driver ne "" && [string match rebuffer* [$driver getName]]} continue
+    set chain [list $inst]
+    set current $inst
+    while {1} {
+      set next ""
+      foreach term [[[output_term $current] getNet] getITerms] {
+        if {[$term isInputSignal] && [string match rebuffer* [[$term getInst] getName]]} {
+          set next [$term getInst]
+          break
+        }
+      }
+      if {$next eq ""} break
+      lappend chain $next
+      set current $next
+    }
+    if {[llength $chain] >= $min_length} {
+      lappend chains $chain
+    }
+  }
+  set names {}
+  foreach chain $chains {
+    lappend names {*}[lmap inst $chain {$inst getName}]
+  }
+  puts "Removing [llength $names] repair buffers in [llength $chains] chains of $min_length or more"
+  if {[llength $names]} {
+    remove_buffers {*}$names
   }
 }
 
@@ -189,7 +409,7 @@ proc attach_block_clocks {detached} {
       }
     }
     set branch_load [pin_of [input_term [$block findInst ${name}_blocks_1]]]
-    detailed_placement
+    detailed_placement {*}$::legalize_options
     estimate_parasitics -placement
 
     # padding
@@ -319,7 +539,7 @@ proc clock_of_port {port} {
 }
 
 proc term_of {pin} {
-  [ord::get_db_block] findITerm [get_full_name $pin]
+  sta::sta_to_db_pin $pin
 }
 
 proc driver_inst {net} {

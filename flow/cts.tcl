@@ -55,9 +55,20 @@ set block_clocks [detach_block_clocks]
 estimate_parasitics -placement
 clock_tree_synthesis {*}$tree_options
 set_propagated_clock [all_clocks]
+if {[info exists clock_gate_step]} {
+  estimate_parasitics -placement
+  balance_clock_gates $clock_gate_step
+}
+foreach clock [all_clocks] {
+  set means [gated_and_free_latency [get_full_name $clock]]
+  if {$means ne {}} {
+    puts [format "%s: gated registers %.3f ns, free registers %.3f ns at the slow corner" [get_full_name $clock] {*}$means]
+  }
+}
 attach_block_clocks $block_clocks
 if {[llength $sram_clocks]} {
-  attach_sram_clocks $sram_clocks $sram_clock_level
+  estimate_parasitics -placement
+  attach_sram_clocks $sram_clocks {*}$sram_clock_lead
 }
 split_clock_fanout $clock_cluster_size
 report_cts -out_file $out/cts_tree.rpt
@@ -80,6 +91,10 @@ detailed_placement {*}$legalize_options
 # SETUP AND HOLD
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -setup_margin $cts_setup_margin
+if {[info exists buffer_chain_limit]} {
+  remove_buffer_chains $buffer_chain_limit
+  estimate_parasitics -placement
+}
 scan_enable_free {
   repair_timing -hold -hold_margin $hold_margin
 }

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/back_end.tcl
+source flow/extract.tcl
 set ::clock_tree_built 1
 open_stage final
 set_propagated_clock [all_clocks]
@@ -11,9 +12,9 @@ write_verilog -remove_cells [concat $filler_cells [lindex $antenna_diode 0]] $ou
 write_verilog -include_pwr_gnd $out/final_power.v
 
 # PARASITICS
-# One extraction at nominal RC. Sign-off extracts again for its corners.
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $out/final.spef
+# One extraction at nominal RC, which the reports below time with. Sign-off extracts again for its
+# corners.
+annotate_extracted $out/final.spef
 write_sdc -no_timestamp $out/final.sdc
 
 # REPORTS

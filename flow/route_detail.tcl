@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/back_end.tcl
+source flow/extract.tcl
 set ::clock_tree_built 1
 open_stage global_route
 set_propagated_clock [all_clocks]
@@ -16,8 +17,10 @@ if {[info exists ::env(ROUTE_ITERATIONS)]} {
 }
 detailed_route {*}$route_options
 
-# Nets that the router left over the ratio get diodes and are routed again.
-for {set round 0} {$round < 1 && [check_antennas]} {incr round} {
+# Nets that the router left over the ratio get diodes and are routed again. A bounded route leaves
+# shorts that make the antenna figures meaningless, and its diodes found no room at the top.
+set antenna_rounds [expr {[info exists ::env(ROUTE_ITERATIONS)] ? 0 : 1}]
+for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
   repair_antennas [lindex $antenna_diode 0] -iterations 3
   detailed_route {*}$route_options
 }
@@ -46,4 +49,11 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-save_stage final
+save_stage routed
+
+# REPORTS
+# Extracted at the kit's maximum capacitance, for the ECO stage and a first look at timing. The
+# extraction leaves the wiring in a form that the detailed router reads wrongly (half a million
+# violations in its first pass), so it comes after the database is saved.
+annotate_extracted $out/routed_max.spef $wire_capacitance_scale
+report_stage_timing routed

@@ -84,6 +84,10 @@ route_changes
 for {set round 0} {$round < [dict get $route_setup rounds]} {incr round} {
   estimate_parasitics -global_routing
   repair_timing -setup -repair_tns 100 -setup_margin [dict get $route_setup margin]
+  if {[info exists buffer_chain_limit]} {
+    remove_buffer_chains $buffer_chain_limit
+    estimate_parasitics -global_routing
+  }
   scan_enable_free {
     repair_timing -hold -hold_margin $hold_margin
   }

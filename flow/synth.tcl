@@ -20,7 +20,12 @@ chformal -remove
 delete t:\$print
 
 # GENERIC SYNTHESIS
-synth -top $top_module -flatten -noabc
+# A level may keep its state machines in the RTL's own encoding (synth_options -nofsm), so that the
+# final netlist's state registers pair one to one with the RTL's.
+if {![info exists synth_options]} {
+  set synth_options {}
+}
+synth -top $top_module -flatten -noabc {*}$synth_options
 opt -purge
 
 # Cells named after the registers they hold, which the scan and floorplan scripts match.

@@ -2,8 +2,8 @@
 # Each expander with its hit intake is kept beside its channel map: in the west strip from the
 # channel to the core edge, the row end west of the map and the band under the map. The placer
 # takes no fence beside macros, so a first placement finds every cell a place, the cells that it
-# left outside their fence are moved to random places inside it, and the level's placement starts
-# from there.
+# left outside their fence are moved inside it beside their neighbours there, and the level's
+# placement starts from there.
 proc microns {value} {
   global micron
   expr {$value / double($micron)}
@@ -22,6 +22,22 @@ proc inside {x y boxes} {
 proc centre {inst} {
   set cell [$inst getBBox]
   list [expr {([$cell xMin] + [$cell xMax]) / 2}] [expr {([$cell yMin] + [$cell yMax]) / 2}]
+}
+
+# The point of the fence nearest to a place outside it.
+proc nearest_inside {x y boxes} {
+  set best ""
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set inner_x [expr {min(max($x, $x0), $x1 - 1)}]
+    set inner_y [expr {min(max($y, $y0), $y1 - 1)}]
+    set distance [expr {abs($inner_x - $x) + abs($inner_y - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set point [list $inner_x $inner_y]
+    }
+  }
+  return $point
 }
 
 # MEMBERS
@@ -100,22 +116,90 @@ foreach row {north south} {
   dict set fence_boxes $row [lmap box $expander_boxes {lmap value $box {expr {round($value * $micron)}}}]
 }
 
+# BANK FENCES
+# The feeders of a bank stay in its own row: the feed band from the row end to the east core edge
+# and the half of the east strip beside it.
+set core_right [microns [$core xMax]]
+set east_right [expr {[microns [[dict get $tiles 2] xMax]] + $tile_halo}]
+foreach {row bank} {north g_bank[0] south g_bank[1]} {
+  set pattern [dict get $sram_rows $row west]
+  set map [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $pattern] 0]
+  set map [[$block findInst $map] getBBox]
+  if {$row eq "north"} {
+    set band_bottom [expr {[microns [$north_tile yMax]] + $tile_halo}]
+    set band_top [expr {[microns [$map yMin]] - $sram_halo}]
+    set strip [list $east_right $channel_middle $core_right $core_top]
+  } else {
+    set band_bottom [expr {[microns [$map yMax]] + $sram_halo}]
+    set band_top [expr {[microns [$south_tile yMin]] - $tile_halo}]
+    set strip [list $east_right $core_bottom $core_right $channel_middle]
+  }
+  set boxes [list [list $strip_right $band_bottom $east_right $band_top] $strip]
+  dict set fences ${row}_bank [list $bank]
+  dict set fence_boxes ${row}_bank [lmap box $boxes {lmap value $box {expr {round($value * $micron)}}}]
+}
+
 # SEEDING
 global_placement -density $place_density -overflow $place_overflow
 
+# A cell outside its fence goes to the mean place of its neighbours inside it, in passes, so that
+# a unit that the first placement put across the die comes back in its own order. Scattering such
+# a unit at random over the fence left one hit queue entry's registers 330 um apart, and the
+# vertical wires between them overflowed the west strip.
 expr {srand(1)}
+set jitter [expr {round(10 * $micron)}]
 dict for {name boxes} $fence_boxes {
   set members [dict get $fences $name]
+  set count 0
+  set outside {}
+  dict for {inst unit} $units {
+    if {$unit ni $members} continue
+    incr count
+    if {![inside {*}[centre $inst] $boxes]} {
+      lappend outside $inst
+    }
+  }
+
+  set moved 0
+  for {set pass 0} {$pass < 20 && [llength $outside]} {incr pass} {
+    set waiting {}
+    foreach inst $outside {
+      set sum_x 0
+      set sum_y 0
+      set neighbours 0
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} continue
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst || [[$neighbour getMaster] isBlock]} continue
+          lassign [centre $neighbour] x y
+          if {![inside $x $y $boxes]} continue
+          incr sum_x $x
+          incr sum_y $y
+          incr neighbours
+        }
+      }
+      if {!$neighbours} {
+        lappend waiting $inst
+        continue
+      }
+      set x [expr {$sum_x / $neighbours + round((rand() - 0.5) * $jitter)}]
+      set y [expr {$sum_y / $neighbours + round((rand() - 0.5) * $jitter)}]
+      $inst setLocation {*}[nearest_inside $x $y $boxes]
+      incr moved
+    }
+    if {[llength $waiting] == [llength $outside]} break
+    set outside $waiting
+  }
+
+  # cells with no neighbour in the fence
   set total 0.0
   foreach box $boxes {
     lassign $box x0 y0 x1 y1
     set total [expr {$total + double($x1 - $x0) * ($y1 - $y0)}]
   }
-  set count 0
-  set moved 0
-  dict for {inst unit} $units {
-    if {$unit ni $members} continue
-    incr count
+  foreach inst $outside {
     if {[inside {*}[centre $inst] $boxes]} continue
     set pick [expr {rand() * $total}]
     foreach box $boxes {
@@ -124,9 +208,8 @@ dict for {name boxes} $fence_boxes {
       if {$pick <= 0} break
     }
     $inst setLocation [expr {$x0 + int(rand() * ($x1 - $x0))}] [expr {$y0 + int(rand() * ($y1 - $y0))}]
-    incr moved
   }
-  puts "Fence $name: seeded $moved of $count cells of [join $members {, }]"
+  puts "Fence $name: seeded $moved of $count cells of [join $members {, }] beside their neighbours, [llength $outside] at random"
 }
 
 # PLACEMENT

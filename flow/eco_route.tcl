@@ -1,0 +1,54 @@
+source flow/common.tcl
+source flow/back_end.tcl
+source flow/extract.tcl
+set ::clock_tree_built 1
+open_stage eco_global
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+if {[info exists route_eco] && !$route_eco} {
+  save_stage final
+  exit
+}
+set eco_antenna_rounds 3        ;# rounds of diodes and rerouting at most
+set eco_antenna_margin 10       ;# percent below the antenna ratio
+
+# ROUTING
+# In a session of its own: in the session of the global route, the detailed router refused the
+# guides after the first round of diodes (DRT-0352, congested guides).
+set_routing_layers -signal $signal_layers
+set route_options [list -output_drc $out/eco_drc.rpt -verbose 1]
+detailed_route {*}$route_options
+
+# Nets over the antenna ratio, or within the margin below it, get diodes and are routed again.
+for {set round 0} {$round < $eco_antenna_rounds && [check_antennas]} {incr round} {
+  repair_antennas [lindex $antenna_diode 0] -iterations 3 -ratio_margin $eco_antenna_margin
+  detailed_route {*}$route_options
+}
+
+# FILL
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# CHECKS
+set antennas [check_antennas -report_file $out/eco_antennas.rpt]
+set file [open $out/eco.rpt w]
+report_line $file drc_violations [drc_count $out/eco_drc.rpt]
+report_line $file antenna_violations $antennas
+report_line $file unrouted_nets [expr {![design_is_routed]}]
+close $file
+puts [read_text $out/eco.rpt]
+
+# Verilog keeps instances and nets in one namespace, so new nets that share a name with an instance
+# are renamed, as after detailed routing.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
+save_stage final
+
+# REPORTS
+annotate_extracted $out/eco_max.spef $wire_capacitance_scale
+report_stage_timing eco
