@@ -636,9 +636,19 @@ pairs across it to the same figures.
    * - an SRAM clock pin against the mean of the block
      - 500 ps
 
-The SRAMs need 0.78 ns of hold on their inputs at the slow corner, so their clock pins are fed from
-the register tree two levels below its root, through a buffer beside each pin, and are clocked
-ahead of the registers that write them, within the 500 ps above.
+The SRAMs need 0.78 ns of hold on their inputs at the slow corner, so each SRAM clock pin gets a
+buffer beside it, fed from the register tree buffer within 200 um whose arrival comes closest to
+300 ps ahead of the mean arrival at the top's registers, within the 500 ps above.
+
+The tree builder puts the top's clock gates on a tree of their own, with the free registers on a
+second tree behind it, and pads the register tree with delay buffers to its own estimate of the
+gated branches. At the top that estimate left the free registers 1.9 ns after the gated ones (run
+r08), against which hold repair could not prevail. The chain of delay buffers in front of the
+register tree is therefore taken out, and the earlier of the two trees is padded at its root, one
+buffer at a time, until the mean arrivals of the gated and the free registers at the slow corner lie
+within 60 ps. On the placement of run r08, one tree with the gates at the leaves spread the
+arrivals over 2.5 ns, every gate padded to the later quarter of the gates over 1.5 ns, and the root
+padding alone over 1.15 ns (run r10).
 
 Memories
 --------
@@ -819,8 +829,8 @@ RTL freeze
 
 The tile's RTL (rtl/tile, rtl/lib and the package) is frozen at commit 47f80ae, whose last change
 narrowed the feed words to the 26 bits that the tile reads. Later changes to the tile are ECOs. The
-top's RTL is not frozen yet, because its rtl sign-off check and its timing after routing are still
-open (run r08).
+top's RTL is not frozen yet, because its timing after routing is still open (run r10). Its rtl
+sign-off check passes since its state machines keep the RTL's encoding in synthesis.
 
 The plan's first estimate was 3.0 by 1.5 mm. The tile is 30,279 cells against an estimate of about
 18,000, and the top's own logic 0.497 mm2 against 0.235 mm2, mostly in the two segment queues, so the

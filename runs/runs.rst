@@ -83,7 +83,7 @@ area free of macros and halos (top).
      - tile
      - RTL 47f80ae, flow 6599fa1
      - GDS and a full sign-off run
-     - -0.020 (sign-off, maximum RC), +0.185 (flow, nominal)
+     - -0.020 (sign-off, maximum RC); the flow's +0.185 was timed without wire parasitics (run r09)
      - -0.020 (sign-off)
      - +0.038 (sign-off)
      - 101 at global route
@@ -93,9 +93,30 @@ area free of macros and halos (top).
      - top
      - RTL 47f80ae, flow bc5eb0c, tile of run r07
      - GDS (detailed route bounded at its first iteration) and a full sign-off run
-     - -7.81 (sign-off), -0.345 (flow, nominal)
+     - -7.81 (sign-off); the flow's -0.345 was timed without wire parasitics (run r09)
      - TNS 1183 (sign-off)
      - -1.30 slow, -0.50 fast (sign-off)
      - 16,714
      - 31,969 router markers, 5,389 in the kit's deck, 5 antenna nets
      - 76.7% of the free area after routing
+   * - :doc:`r09_tile_eco`
+     - tile
+     - RTL 47f80ae, route of run r07, flow adffeaa
+     - ECO on the routed database, GDS and a full sign-off run
+     - -0.229 (sign-off, maximum RC); -0.372 (flow, maximum RC), -0.008 (flow, nominal)
+     - -0.434 (sign-off)
+     - +0.055 (sign-off, fast)
+     - 101 at global route (run r07)
+     - 0 router violations, 0 antenna nets
+     - 67% after routing
+   * - :doc:`r10_top_tree_and_fences`
+     - top
+     - RTL 47f80ae with ``-nofsm`` at the top, flow adffeaa, tile of the
+       first ECO trial of run r09
+     - GDS (detailed route bounded at its second iteration) and a full sign-off run
+     - -9.09 (sign-off); -7.61 (flow, nominal extraction)
+     - not recorded
+     - -0.86 slow (sign-off)
+     - 5,706
+     - 14,581 router markers, 204 antenna nets; the kit's deck not finished
+     - not measured
