@@ -73,7 +73,7 @@ tree, gates at the leaves) and 1.5 ns (every gate padded to the later quarter of
 Sign-off run
 ------------
 
-``signoff run`` in full (8 jobs), with the tile views and GDS named above. 20 checks pass, among
+``signoff run`` in full (8 jobs), with the tile views and GDS named above. 21 checks pass, among
 them rtl, equiv, gatesim, structure, crossings, macros, grid, ir, power, bench, coverage and
 mutants. The rtl check passes on its figures and fails only on its pending row, which was removed
 after the run started:
@@ -89,14 +89,14 @@ after the run started:
    OPEN  antenna      204 nets, worst ratio 663.19 (Metal4, no antenna round on a bounded route)
    OPEN  routing      cut shorts and spacing on Via2 and Via4, among 12 failing rule items
    OPEN  lvs          1006 shorts; the tile is not signed off
+   OPEN  drc          M2.b 2428, M4.b 401, M5.b 125, M3.b 67, M4.e 47, M2.a 16, M5.e 10 (3,094 in all; run r08: 5,389)
 
-The drc check (the kit's deck on the merged GDS) had not finished when this record was written, so
-the run's verdict and its DRC figure are not given here; the pending row still carries the figure
-of run r08.
+The verdict is SIGNOFF FAIL (21 pass; the deck took 136 minutes of the run's 2 h 20 min).
 
 The slack and electrical misses follow the bounded route's detours. The worst setup path
 (``u_sequencer.tile_active_q[0]`` to ``u_expander_u.writable_q``) crosses the die. Hold at the slow
-corner misses by 0.86 ns at 102 endpoints, most of them scan data pins between branches of the tree.
+corner misses by 0.86 ns at 102 endpoints; the worst is a scan data pin
+(``col_write_data[36]`` to ``g_bank[0].u_feeder.c_write_data[29]``).
 
 .. figure:: ../doc/img/akaroa_xs_r10_routed.png
 

@@ -118,5 +118,5 @@ area free of macros and halos (top).
      - not recorded
      - -0.86 slow (sign-off)
      - 5,706
-     - 14,581 router markers, 204 antenna nets; the kit's deck not finished
+     - 14,581 router markers, 3,094 in the kit's deck, 204 antenna nets
      - not measured

@@ -15,16 +15,16 @@ akaroa_tile,wire_length_um,3.03173e+06
 akaroa_xs,bench_dropped_hits,0
 akaroa_xs,bench_input_stall_cycles,0
 akaroa_xs,bench_slice_interval,278
-akaroa_xs,cell_area_um2,681774
-akaroa_xs,core_area_um2,6.28037e+06
-akaroa_xs,die_area_um2,6.39711e+06
-akaroa_xs,excepted_endpoints,520
+akaroa_xs,cell_area_um2,665299
+akaroa_xs,core_area_um2,6.27868e+06
+akaroa_xs,die_area_um2,6.39539e+06
+akaroa_xs,excepted_endpoints,516
 akaroa_xs,exceptions,11
-akaroa_xs,hold_slack_ns,-4.3538
+akaroa_xs,hold_slack_ns,-4.88655
 akaroa_xs,max_delays_ns,7.14
 akaroa_xs,period_ns,7.14
-akaroa_xs,power_mw,211.162
-akaroa_xs,setup_slack_ns,-7.81086
-akaroa_xs,synth_cells,18757
-akaroa_xs,timed_endpoints,33814
-akaroa_xs,wire_length_um,5.69759e+06
+akaroa_xs,power_mw,44.9225
+akaroa_xs,setup_slack_ns,-9.08749
+akaroa_xs,synth_cells,18674
+akaroa_xs,timed_endpoints,33775
+akaroa_xs,wire_length_um,5.28676e+06

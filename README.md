@@ -63,7 +63,7 @@ Open items (each miss of a sign-off check stands in signoff/pending with its fig
 - Top timing: setup -9.09 ns at sign-off on the bounded route's detours; no timing repair at global
   route yet.
 - Top routing: 5,706 global route overflow, and the detailed route was bounded at its second
-  iteration, so DRC, LVS, antenna and the routing check fail on its shorts.
+  iteration, so DRC (3,094 errors), LVS, antenna and the routing check fail on its shorts.
 - The flow's final timing reports before run r09 were made without wire parasitics, which
   corrects the flow figures of runs r06 to r08 (runs/runs.rst says so beside them).
 - Surviving mutants: the verification plan (section Faults that no port shows) gives the reasoning
