@@ -142,7 +142,7 @@ $(1)/global_route.odb: $(1)/cts.odb $$(call stamped,$(2) $(BACK_END) flow/route_
 	$$(call openroad_stage,$(3),route_global,route_global)
 
 $(1)/routed.odb: $(1)/global_route.odb $$(call stamped,$(2) $(BACK_END) flow/route_detail.tcl)
-	$$(call openroad_stage,$(3),route_detail,route_detail)
+	$$(call run_stage,$(3),route_detail,$(5) $(OPENROAD) -no_init -exit -threads $(THREADS) flow/route_detail.tcl)
 
 $(1)/eco_global.odb: $(1)/routed.odb $$(call stamped,$(2) $(BACK_END) $(EXTRACT) flow/eco.tcl)
 	$$(call openroad_stage,$(3),eco,eco)
@@ -157,9 +157,17 @@ $(1)/final.gds: $(1)/final.def $$(call stamped,$(STREAM)) $(foreach block,$(4),$
 	$$(call run_stage,$(3),stream,BLOCKS="$(4)" $(PYTHON_EXE) $(STREAM))
 endef
 
-# Arguments: folder, settings, level, folders of the hardened blocks below it.
+# The top's detailed route stops after its second iteration (the router's iteration 1) while its
+# global route still overflows: run to its end, the router would not finish in a working day. Give
+# TOP_ROUTE_ITERATIONS= (empty) for the full route. ROUTE_ITERATIONS on make's command line bounds
+# both levels.
+TOP_ROUTE_ITERATIONS ?= 1
+TOP_ROUTE_ENV := $(if $(TOP_ROUTE_ITERATIONS),ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS))
+
+# Arguments: folder, settings, level, folders of the hardened blocks below it, settings of the
+# detailed route.
 $(eval $(call back_end,$(T),$(TILE_SETTINGS),$(TILE)))
-$(eval $(call back_end,$(X),$(TOP_SETTINGS),$(TOP),$(T)))
+$(eval $(call back_end,$(X),$(TOP_SETTINGS),$(TOP),$(T),$(TOP_ROUTE_ENV)))
 
 TILE_FINAL := $(T)/final.odb $(T)/final.def $(T)/final.v $(T)/final_power.v $(T)/final.gds
 TOP_FINAL := $(X)/final.odb $(X)/final.def $(X)/final.v $(X)/final_power.v $(X)/final.gds

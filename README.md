@@ -87,8 +87,10 @@ runs used. `make signoff` builds both levels to GDS, runs the sign-off command o
 the top, and the project's own checks with their fault runs: the floorplan check, the scan shift
 simulation (`make scan-sim`), the four-state reset run (`make reset-x`), flat timing across the
 levels (`make flat-timing`) and the clock arrival across the levels (`make hierarchy-clocks`).
-A bounded detailed route is asked for with `ROUTE_ITERATIONS=N` (the router's last iteration); the
-top of run r10 was routed with `ROUTE_ITERATIONS=1`, which also skips the antenna round. The eco
+A bounded detailed route is asked for with `ROUTE_ITERATIONS=N` (the router's last iteration, both
+levels) or `TOP_ROUTE_ITERATIONS=N` (the top only). The top's route is bounded at its second iteration
+by default (`TOP_ROUTE_ITERATIONS=1`, as in run r10) while its global route overflows, which also skips
+its antenna round; `TOP_ROUTE_ITERATIONS=` runs it to the router's end. The eco
 stage mends the last design rule and setup misses on the routed database from its extraction at the
 maximum capacitance, and routes the changed nets again with up to three antenna rounds; a level whose
 route is not clean yet passes its database through (`route_eco 0`, the top). Build output goes to
