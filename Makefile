@@ -309,17 +309,22 @@ hierarchy-clocks-fault:
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on the tile and then on the top (whose
-# levels check reads the tile's run), and the project's own checks on the final databases. A failing
-# step does not stop the others; the target fails at the end if any did.
-SIGNOFF_STEPS := signoff-tile signoff-top check-floorplan-final scan-sim-final reset-x flat-timing hierarchy-clocks \
+# levels check reads the tile's run), and the project's own checks on the final databases. The
+# tile's sign-off run goes alongside the top's build. A failing step does not stop the others; the
+# target fails at the end if any did.
+SIGNOFF_STEPS := signoff-top check-floorplan-final scan-sim-final reset-x flat-timing hierarchy-clocks \
   scan-sim-fault reset-x-fault flat-timing-fault hierarchy-clocks-fault ci-floorplan-fault
+FAILED_STEPS := $(BUILD)/signoff_failed_steps.txt
 
 signoff:
-	@failed=""; \
-	  for step in $(SIGNOFF_STEPS); do \
-	    $(MAKE) $$step || failed="$$failed $$step"; \
-	  done; \
-	  if [ -n "$$failed" ]; then echo "SIGN-OFF STEPS FAILED:$$failed"; exit 1; fi; \
+	@mkdir -p $(BUILD); rm -f $(FAILED_STEPS); touch $(FAILED_STEPS)
+	@$(MAKE) tile-final
+	@{ $(MAKE) signoff-tile || echo signoff-tile >> $(FAILED_STEPS); } & \
+	  { $(MAKE) top-final || echo top-final >> $(FAILED_STEPS); }; wait
+	@for step in $(SIGNOFF_STEPS); do \
+	    $(MAKE) $$step || echo $$step >> $(FAILED_STEPS); \
+	  done
+	@if [ -s $(FAILED_STEPS) ]; then echo "SIGN-OFF STEPS FAILED: $$(tr '\n' ' ' < $(FAILED_STEPS))"; exit 1; fi; \
 	  echo "SIGN-OFF STEPS PASSED"
 
 signoff-tile: tile-final
