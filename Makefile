@@ -131,6 +131,8 @@ $(X)/congestion.log: $(X)/placed.odb $(call stamped,$(TOP_SETTINGS) flow/congest
 # level, one checkpoint a stage. The GDS merges the kit's cell and SRAM layouts, and the tile's own at
 # the top.
 BACK_END := flow/back_end.tcl
+ECO = $(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco.tcl
+ECO_ROUTE = $(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco_route.tcl
 STREAM := flow/stream.py
 PYTHON_EXE ?= python3
 
@@ -144,11 +146,17 @@ $(1)/global_route.odb: $(1)/cts.odb $$(call stamped,$(2) $(BACK_END) flow/route_
 $(1)/routed.odb: $(1)/global_route.odb $$(call stamped,$(2) $(BACK_END) flow/route_detail.tcl)
 	$$(call run_stage,$(3),route_detail,$(5) $(OPENROAD) -no_init -exit -threads $(THREADS) flow/route_detail.tcl)
 
-$(1)/eco_global.odb: $(1)/routed.odb $$(call stamped,$(2) $(BACK_END) $(EXTRACT) flow/eco.tcl)
-	$$(call openroad_stage,$(3),eco,eco)
+$(1)/eco_global.odb: $(1)/routed.odb $$(call stamped,$(2) $(BACK_END) flow/eco.tcl)
+	$$(call run_stage,$(3),eco,ECO_ROUND=1 ECO_INPUT=routed ECO_OUTPUT=eco_global $(ECO))
 
-$(1)/final.odb: $(1)/eco_global.odb $$(call stamped,$(2) $(BACK_END) $(EXTRACT) flow/eco_route.tcl)
-	$$(call openroad_stage,$(3),eco_route,eco_route)
+$(1)/eco_routed.odb: $(1)/eco_global.odb $$(call stamped,$(2) $(BACK_END) $(EXTRACT) flow/eco_route.tcl)
+	$$(call run_stage,$(3),eco_route,ECO_INPUT=eco_global ECO_OUTPUT=eco_routed $(ECO_ROUTE))
+
+$(1)/eco2_global.odb: $(1)/eco_routed.odb $$(call stamped,$(2) $(BACK_END) flow/eco.tcl)
+	$$(call run_stage,$(3),eco2,ECO_ROUND=2 ECO_INPUT=eco_routed ECO_OUTPUT=eco2_global $(ECO))
+
+$(1)/final.odb: $(1)/eco2_global.odb $$(call stamped,$(2) $(BACK_END) $(EXTRACT) flow/eco_route.tcl)
+	$$(call run_stage,$(3),eco2_route,ECO_INPUT=eco2_global ECO_OUTPUT=final $(ECO_ROUTE))
 
 $(1)/final.def $(1)/final.v $(1)/final_power.v &: $(1)/final.odb $$(call stamped,$(2) $(EXTRACT) flow/final.tcl)
 	$$(call openroad_stage,$(3),final,final)

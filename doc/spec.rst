@@ -636,9 +636,12 @@ pairs across it to the same figures.
    * - an SRAM clock pin against the mean of the block
      - 500 ps
 
-The SRAMs need 0.78 ns of hold on their inputs at the slow corner, so each SRAM clock pin gets a
-buffer beside it, fed from the register tree buffer within 200 um whose arrival comes closest to
-300 ps ahead of the mean arrival at the top's registers, within the 500 ps above.
+The SRAMs need 0.78 to 1.08 ns of hold on their inputs at the slow corner (the bit mask the most),
+against a setup time below zero, so each SRAM clock pin gets a buffer beside it, fed from the
+register tree buffer within 600 um whose arrival comes closest to 450 ps ahead of the mean arrival
+at the top's registers, within the 500 ps above. The tree buffers within 200 um of an SRAM are
+leaves that come after the mean, and SRAMs hung on them were clocked 0.2 to 0.5 ns after it (run
+r10).
 
 The tree builder puts the top's clock gates on a tree of their own, with the free registers on a
 second tree behind it, and pads the register tree with delay buffers to its own estimate of the
@@ -801,36 +804,41 @@ and the 30 um channel leave, and their width follows from their core area.
      - top
    * - synthesized cells
      - 30,279
-     - 18,764 (own logic)
+     - 18,681 (own logic)
    * - placed area with scan and ties (um2)
      - 622,288
-     - 497,626
+     - 496,850
    * - utilization target
      - 54% of the core
      - 56% of the area free of macros and halos
    * - core (um)
      - 1648.32 x 699.30
-     - 3557.76 x 1765.26
+     - 3556.80 x 1765.26
    * - die (um)
      - 1657.92 x 706.86
-     - 3577.92 x 1787.94
+     - 3576.96 x 1787.94
    * - die area (mm2)
      - 1.172
-     - 6.397
+     - 6.395
 
-At the top the SRAMs with halos take 0.609 mm2 and the free area is 0.889 mm2. The bands between
-the SRAM rows and the tiles come out 32.0 um tall, the west strip 171.6 um and the east strip
+At the top the SRAMs with halos take 0.609 mm2 and the free area is 0.887 mm2. The bands between
+the SRAM rows and the tiles come out 32.0 um tall, the west strip 170.6 um and the east strip
 40.3 um wide, and the tile channels 29.8 um. The SRAM rows stand 700 um east of the west core edge,
 which leaves the row ends room for the expanders beside the channel maps. These figures come from
-the synthesis of RTL commit 47f80ae (runs r07 and r08), the tile's frozen RTL.
+the synthesis of the frozen RTL, commit 47f80ae, with the top's state machines kept as written
+(runs r10 and r11; the tile's from run r07).
 
 RTL freeze
 ^^^^^^^^^^
 
-The tile's RTL (rtl/tile, rtl/lib and the package) is frozen at commit 47f80ae, whose last change
-narrowed the feed words to the 26 bits that the tile reads. Later changes to the tile are ECOs. The
-top's RTL is not frozen yet, because its timing after routing is still open (run r10). Its rtl
-sign-off check passes since its state machines keep the RTL's encoding in synthesis.
+The RTL of both levels (rtl/tile, rtl/top, rtl/lib and the package) is frozen at commit 47f80ae,
+whose last change narrowed the feed words to the 26 bits that the tile reads. Later changes are
+ECOs. The top's timing runs (r10, r11) call for no RTL change: its worst paths after placement have
+twelve to fifteen gates and miss by 0.37 ns at most with ideal clocks, mostly in wire, and the misses
+after the tree come from the crowded west of the floorplan and from the clock gates' tree. Should
+the floorplan not make room for the two expanders, the size of their segment queues is the RTL item
+to revisit, with a review of its own. The top's rtl sign-off check passes since its state machines
+keep the RTL's encoding in synthesis.
 
 The plan's first estimate was 3.0 by 1.5 mm. The tile is 30,279 cells against an estimate of about
 18,000, and the top's own logic 0.497 mm2 against 0.235 mm2, mostly in the two segment queues, so the

@@ -50,6 +50,8 @@ set slew_margin 10                    ;# percent below the Liberty limit
 # ROUTING REPAIR
 set route_setup {rounds 2 margin 0.3} ;# setup repair at global route, in ns
 set port_diodes 1
+set eco_cell_move 10.0                ;# um, that a resized cell may move
+set eco_setup_margin {0.3 0.05}      ;# ns, at the maximum RC, in the first and second round
 
 # REPORTS
 set loop_registers {u_assigner.*}          ;# the single-cycle assignment loop

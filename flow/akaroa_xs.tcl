@@ -76,7 +76,8 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8              ;# the Liberty fanout limit binds clock nets too
 set clock_cluster_diameter 60         ;# um
 set clock_buffer_distance 200         ;# um, between buffers of the root
-set sram_clock_lead {clk 0.3}         ;# clock, lead before the registers' mean in ns
+set sram_clock_lead {clk 0.45}        ;# clock, lead before the registers' mean in ns
+set sram_clock_reach 600              ;# um, to a tree buffer early enough for that lead
 set clock_gate_step 0.12              ;# ns, balance of the clock gates' tree against the registers'
 set buffer_chain_limit 4              ;# repair buffer chains of this length or more are removed
 set cts_setup_margin 0.0
@@ -87,9 +88,9 @@ set legalize_displacement {1000 600}  ;# um
 set slew_margin 10                    ;# percent below the Liberty limit
 
 # ROUTING REPAIR
-# No timing repair at global route for now: a round took 25 minutes for -5.8 to -4.2 ns, on paths
-# that earlier repair had strung with chains of up to 45 buffers, and the next one left cells that
-# could not be legalized.
+# No timing repair at global route until the west of the top has room. The round of run r11 repaired
+# setup from -3.97 to -0.47 ns, and legalizing its cells moved others up to 705 um in the crowded
+# west, which left -9.10 ns.
 set route_setup {rounds 0 margin 0.3} ;# setup repair at global route, in ns
 set route_eco 0                       ;# no ECO round on the routed database until the route is clean
 

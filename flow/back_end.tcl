@@ -90,8 +90,11 @@ proc tree_sources {clock} {
   return $sources
 }
 
-proc attach_by_arrival {entries clock label} {
+proc attach_by_arrival {entries clock label {reach ""}} {
   global clock_buffers clock_buffer_distance
+  if {$reach eq ""} {
+    set reach $clock_buffer_distance
+  }
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
   set own_delay 0.15        ;# ns, the pin's own buffer at the slow corner
@@ -117,7 +120,7 @@ proc attach_by_arrival {entries clock label} {
         set nearest $i
         set nearest_distance $distance
       }
-      if {$distance > $clock_buffer_distance} continue
+      if {$distance > $reach} continue
       set error [expr {abs($arrival + $own_delay + $distance * $wire_delay - $target)}]
       if {$best eq "" || $error < $best_error} {
         set best $i
@@ -154,13 +157,14 @@ proc attach_by_arrival {entries clock label} {
   estimate_parasitics -placement
 }
 
-# An SRAM is clocked a lead before the mean arrival at the registers: its inputs need 0.78 ns of hold
-# at the slow corner and its read path binds, and the clock plan allows half a nanosecond across the
-# level.
-proc attach_sram_clocks {detached clock lead} {
+# An SRAM is clocked a lead before the mean arrival at the registers: its inputs need 0.78 to 1.08 ns
+# of hold at the slow corner and its read path binds, and the clock plan allows half a nanosecond
+# across the level. Tree buffers near an SRAM are leaves, which come after the mean, so an SRAM may
+# reach further for an earlier one (reach, in um).
+proc attach_sram_clocks {detached clock lead {reach ""}} {
   set target [expr {[level_latency $clock] - $lead}]
   puts [format "SRAM clocks: registers' mean %.3f ns, target %.3f ns" [level_latency $clock] $target]
-  attach_by_arrival [lmap entry $detached {list [lindex $entry 0] $target}] $clock sram
+  attach_by_arrival [lmap entry $detached {list [lindex $entry 0] $target}] $clock sram $reach
 }
 
 # CLOCK GATES

@@ -68,7 +68,7 @@ foreach clock [all_clocks] {
 attach_block_clocks $block_clocks
 if {[llength $sram_clocks]} {
   estimate_parasitics -placement
-  attach_sram_clocks $sram_clocks {*}$sram_clock_lead
+  attach_sram_clocks $sram_clocks {*}$sram_clock_lead {*}[expr {[info exists sram_clock_reach] ? $sram_clock_reach : {}}]
 }
 split_clock_fanout $clock_cluster_size
 report_cts -out_file $out/cts_tree.rpt

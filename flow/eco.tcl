@@ -1,14 +1,17 @@
 source flow/common.tcl
 source flow/back_end.tcl
 set ::clock_tree_built 1
-open_stage routed
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+set round $::env(ECO_ROUND)
+open_stage $input
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
 # A level whose route is not yet clean takes its routed database as it is (route_eco 0).
 if {[info exists route_eco] && !$route_eco} {
-  save_stage eco_global
+  save_stage $output
   exit
 }
 
@@ -19,10 +22,17 @@ if {[info exists route_eco] && !$route_eco} {
 # at the maximum RC. Repair reads the routed layout's extraction at the kit's maximum capacitance,
 # which the detailed routing stage leaves, since placement estimates showed neither of the two pins
 # over 300 fF.
-set eco_setup_margin 0.05       ;# ns
-read_spef $out/routed_max.spef
+#
+# Repair resizes only. On a database that an ECO had routed before, the resizer reads the changed
+# nets from the global router and stopped (signal 11) without a global route in the session, so the
+# route comes first. Its buffer moves then stopped on a net whose global route did not reach its pins
+# (RSZ-0074). The route of the changed nets moves the timing, so the first of two rounds repairs to
+# a margin and the second mends what the route moved (eco_setup_margin, one a round).
+set_routing_resources
+global_route -congestion_iterations 10 -allow_congestion
+read_spef $out/${input}_max.spef
 
-# Instance, master, place and the net on each pin.
+# Instance, master, place, orientation and the net on each pin.
 proc cell_states {} {
   set states [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -30,7 +40,7 @@ proc cell_states {} {
       set net [$term getNet]
       expr {$net eq "NULL" ? "" : [$net getName]}
     }]
-    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] $nets]
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] $nets]
   }
   return $states
 }
@@ -40,20 +50,20 @@ proc cell_state {inst} {
     set net [$term getNet]
     expr {$net eq "NULL" ? "" : [$net getName]}
   }]
-  list [[$inst getMaster] getName] {*}[$inst getLocation] $nets
+  list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] $nets
 }
 
 # CHANGES
 remove_fillers
 set before [cell_states]
-report_stage_timing eco_before
+report_stage_timing ${output}_before
 
 # A driver over its capacitance limit gets a buffer beside it that drives all of its loads. Repair
 # placed its buffers along the long wires of two register outputs, and the wire up to them stayed
 # over the limit; it also loses the extracted load of a net that it has changed, so this comes first.
-report_check_types -max_capacitance -violators -digits 4 > $out/eco_capacitance.rpt
+report_check_types -max_capacitance -violators -digits 4 > $out/${output}_capacitance.rpt
 set overloaded {}
-foreach line [split [read_text $out/eco_capacitance.rpt] \n] {
+foreach line [split [read_text $out/${output}_capacitance.rpt] \n] {
   if {[regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
     lappend overloaded $pin
   }
@@ -74,38 +84,98 @@ foreach pin $overloaded {
 
 # No repair_design here: it counts antenna diodes as loads, which sign-off does not, and its
 # buffers on eleven such nets cost a path through one of them 1 ns once routed.
-repair_timing -setup -setup_margin $eco_setup_margin
+#
+# Cells that repair left as they were are locked, so that legalization moves only new and resized
+# ones. In the compare array a resized cell found room only up to 135 um away, and its longer nets
+# cost more than the repair had won, so a resized cell that moves further than eco_cell_move goes
+# back to its old size and place, and repair runs again without it.
+proc legalize_changes {} {
+  global block before
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 3] eq [lrange [cell_state $inst] 0 3]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+# Cells on a clock net keep their size during setup repair: a resized register took its clock leaf
+# net with it, which the reroute left at twice its capacitance and which moved the capture of every
+# register on it. Hold repair needs them free, since it buffers register outputs.
+set clock_cells {}
+foreach inst [$block getInsts] {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      lappend clock_cells [get_cells [$inst getName]]
+      break
+    }
+  }
+}
+set_dont_touch $clock_cells
+
+set micron [$block getDbUnitsPerMicron]
+for {set pass 0} {$pass < 3} {incr pass} {
+  repair_timing -setup -setup_margin [lindex $eco_setup_margin [expr {$round - 1}]] -sequence sizeup
+  legalize_changes
+  set reverted 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    lassign [dict get $before $name] master x y orient
+    if {[[$inst getMaster] getName] eq $master} continue
+    lassign [$inst getLocation] new_x new_y
+    if {abs($new_x - $x) + abs($new_y - $y) <= $eco_cell_move * $micron} continue
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setLocation $x $y
+    $inst setOrient $orient
+    set_dont_touch [get_cells $name]
+    incr reverted
+  }
+  puts "Repair pass $pass: $reverted resized cells went back to their old size and place"
+  if {!$reverted} break
+  legalize_changes
+}
+unset_dont_touch $clock_cells
 scan_enable_free {
   repair_timing -hold -hold_margin $hold_margin
 }
-
-# Cells that repair left as they were are locked, so that legalization moves only new and resized
-# ones.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq [lrange [cell_state $inst] 0 2]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
+legalize_changes
 check_placement -verbose
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
 
-# Nets on a new, resized, moved or rewired cell lose their wiring and are routed again.
+# Nets on a new, resized or moved cell lose their wiring and are routed again. Of a cell that was
+# only rewired (a register behind a new hold buffer), only the nets of the rewired pins do: routed
+# again, the clock leaf net of such a register came out at twice its capacitance.
 set touched [dict create]
 set changed 0
+proc touch {net} {
+  upvar touched touched
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    dict set touched [$net getName] $net
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} continue
+  set state [cell_state $inst]
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
   incr changed
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 3] eq [lrange $state 0 3]} {
+    foreach term [$inst getITerms] old [lindex [dict get $before $name] 4] new [lindex $state 4] {
+      if {$old eq $new} continue
+      touch [$term getNet]
+      if {$old ne ""} {
+        touch [$block findNet $old]
+      }
+    }
+  } else {
+    foreach term [$inst getITerms] {
+      touch [$term getNet]
     }
   }
 }
@@ -121,5 +191,5 @@ puts "$changed cells changed; [dict size $touched] nets to route again"
 # A global route of every net gives the changed ones their guides. Repair inside the router's
 # incremental mode stopped on a net whose global route it could not read back (RSZ-0074).
 set_routing_resources
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $out/eco_congestion.rpt
-save_stage eco_global
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $out/${output}_congestion.rpt
+save_stage $output

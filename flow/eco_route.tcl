@@ -2,11 +2,13 @@ source flow/common.tcl
 source flow/back_end.tcl
 source flow/extract.tcl
 set ::clock_tree_built 1
-open_stage eco_global
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+open_stage $input
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 if {[info exists route_eco] && !$route_eco} {
-  save_stage final
+  save_stage $output
   exit
 }
 set eco_antenna_rounds 3        ;# rounds of diodes and rerouting at most
@@ -16,7 +18,7 @@ set eco_antenna_margin 10       ;# percent below the antenna ratio
 # In a session of its own: in the session of the global route, the detailed router refused the
 # guides after the first round of diodes (DRT-0352, congested guides).
 set_routing_layers -signal $signal_layers
-set route_options [list -output_drc $out/eco_drc.rpt -verbose 1]
+set route_options [list -output_drc $out/${output}_drc.rpt -verbose 1]
 detailed_route {*}$route_options
 
 # Nets over the antenna ratio, or within the margin below it, get diodes and are routed again.
@@ -31,13 +33,13 @@ global_connect
 check_placement -verbose
 
 # CHECKS
-set antennas [check_antennas -report_file $out/eco_antennas.rpt]
-set file [open $out/eco.rpt w]
-report_line $file drc_violations [drc_count $out/eco_drc.rpt]
+set antennas [check_antennas -report_file $out/${output}_antennas.rpt]
+set file [open $out/${output}_route.rpt w]
+report_line $file drc_violations [drc_count $out/${output}_drc.rpt]
 report_line $file antenna_violations $antennas
 report_line $file unrouted_nets [expr {![design_is_routed]}]
 close $file
-puts [read_text $out/eco.rpt]
+puts [read_text $out/${output}_route.rpt]
 
 # Verilog keeps instances and nets in one namespace, so new nets that share a name with an instance
 # are renamed, as after detailed routing.
@@ -47,8 +49,8 @@ foreach net [$block getNets] {
   }
 }
 
-save_stage final
+save_stage $output
 
 # REPORTS
-annotate_extracted $out/eco_max.spef $wire_capacitance_scale
-report_stage_timing eco
+annotate_extracted $out/${output}_max.spef $wire_capacitance_scale
+report_stage_timing $output

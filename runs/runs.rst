@@ -120,3 +120,15 @@ area free of macros and halos (top).
      - 5,706
      - 14,581 router markers, 3,094 in the kit's deck, 204 antenna nets
      - not measured
+   * - :doc:`r11_top_crowded_west`
+     - top
+     - RTL 47f80ae, flow of the commit that adds this record with two rounds of repair at the tree
+       and one at global route (both taken out again), tile of run r09
+     - global route
+     - -4.92 after the tree; -3.97 at global route, -9.10 after its repair round (flow, placement
+       and global route parasitics)
+     - -214 after the tree
+     - +0.010 fast after the tree
+     - 4,535
+     - not run
+     - 136 bins of 50 um over 80% cell density after the tree
