@@ -71,6 +71,10 @@ Results
      - -4.25 ns, no round
      - -3.97 ns, -9.10 ns
 
+Run r13 built the top on the same tile views with the flow of run r10, and its global route
+overflowed by 3,694: the lower overflow against run r10 comes from the tile's views, and the cells
+that these changes added raised it again.
+
 The repair at global route reached -0.47 ns, and the legalization of its 117 buffers and 533
 resized cells moved cells up to 705 um (HPWL +10%), which left -9.10 ns on a path into the V
 expander's queue (``write_row_q[1]`` to ``g_row[18].g_lane[0].u_gate``, a ``nor2_1`` driving

@@ -132,3 +132,24 @@ area free of macros and halos (top).
      - 4,535
      - not run
      - 136 bins of 50 um over 80% cell density after the tree
+   * - :doc:`r12_tile_eco_in_place`
+     - tile
+     - RTL 47f80ae, route of run r07, flow 205d454
+     - two ECO rounds on the routed database, GDS and a full sign-off run
+     - +0.147 (sign-off, maximum RC); +0.039 (flow, maximum RC)
+     - 0 (sign-off)
+     - +0.055 (sign-off, fast)
+     - 101 at global route (run r07)
+     - 0 router violations, 0 antenna nets, GDS clean in the kit's deck
+     - 66.6% after routing
+   * - :doc:`r13_release_from_clean_checkout`
+     - both
+     - clean checkout of commit 1594113
+     - ``make signoff``: both levels to GDS (the top's route bounded at its second iteration), both
+       sign-off runs and the own checks
+     - tile -0.229 (as run r09); top -10.37 (sign-off)
+     - top -462 (sign-off)
+     - tile +0.055 fast; top -0.55 slow in func, -4.77 in shift (sign-off)
+     - tile 101, top 3,694
+     - top 13,574 router markers, 3,053 in the kit's deck, 222 antenna nets
+     - top 74.9% of the free area after repair

@@ -1,30 +1,30 @@
 name,figure,value
 akaroa_tile,bench_record_latency,6
-akaroa_tile,cell_area_um2,767099
+akaroa_tile,cell_area_um2,767602
 akaroa_tile,core_area_um2,1.15267e+06
 akaroa_tile,die_area_um2,1.17192e+06
 akaroa_tile,excepted_endpoints,0
 akaroa_tile,exceptions,4
-akaroa_tile,hold_slack_ns,0.054872
+akaroa_tile,hold_slack_ns,0.055459
 akaroa_tile,period_ns,7.14
-akaroa_tile,power_mw,41.0082
-akaroa_tile,setup_slack_ns,-0.229199
+akaroa_tile,power_mw,41.0284
+akaroa_tile,setup_slack_ns,0.146739
 akaroa_tile,synth_cells,30283
 akaroa_tile,timed_endpoints,31422
-akaroa_tile,wire_length_um,3.03173e+06
+akaroa_tile,wire_length_um,3.03724e+06
 akaroa_xs,bench_dropped_hits,0
 akaroa_xs,bench_input_stall_cycles,0
 akaroa_xs,bench_slice_interval,278
-akaroa_xs,cell_area_um2,665299
+akaroa_xs,cell_area_um2,664535
 akaroa_xs,core_area_um2,6.27868e+06
 akaroa_xs,die_area_um2,6.39539e+06
-akaroa_xs,excepted_endpoints,516
+akaroa_xs,excepted_endpoints,508
 akaroa_xs,exceptions,11
-akaroa_xs,hold_slack_ns,-4.88655
+akaroa_xs,hold_slack_ns,-4.77308
 akaroa_xs,max_delays_ns,7.14
 akaroa_xs,period_ns,7.14
-akaroa_xs,power_mw,44.9225
-akaroa_xs,setup_slack_ns,-9.08749
+akaroa_xs,power_mw,208.41
+akaroa_xs,setup_slack_ns,-10.3654
 akaroa_xs,synth_cells,18674
-akaroa_xs,timed_endpoints,33775
-akaroa_xs,wire_length_um,5.28676e+06
+akaroa_xs,timed_endpoints,33772
+akaroa_xs,wire_length_um,5.32743e+06

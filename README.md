@@ -12,67 +12,72 @@ sequencer, the record merger and the APB registers.
 
 ## Status
 
-The design is not signed off. Both levels have been built from RTL to GDS and judged by a full
-`signoff run`. The tile's route was mended by an ECO on its routed database (run r09): antenna, capacitance, DRC,
-LVS and IR pass, and setup misses by 0.229 ns at 4 of 12,288 endpoints (25 of 28 checks pass).
-The top has a GDS from a detailed route bounded at its second iteration, with global route overflow
-down from 16,714 to 5,706 and its rtl check passing, but timing, routing and the clock tree still far
-from clean (run r10). The tile's RTL is frozen at commit 47f80ae; the top's is not yet.
+The tile is signed off: `signoff run` in full gives SIGNOFF PASS on the ECO of run r12 (setup
++0.147 ns at the slow corner with maximum RC, hold +0.055 ns at the fast corner). The top is not
+signed off. It has a GDS from a detailed route bounded at its second iteration, and its timing,
+routing and clock tree are far from clean: its west holds the two expanders at 90% cell density and
+more, so each repair's legalization moves cells hundreds of micrometres (run r11). `make signoff`
+rebuilds both levels from a clean checkout and runs the sign-off command and the project's own
+checks (run r13, 2 h 33 min at 8 threads). The RTL of both levels is frozen at commit 47f80ae.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock at the slow corner | 7.14 ns | tile -0.229 ns at 4 endpoints (sign-off, maximum RC); top -9.09 ns (sign-off, 593 endpoints, bounded route) | runs r09, r10 |
-| hold | met at every corner | tile +0.055 ns (fast); top -0.86 ns slow (sign-off, 102 endpoints) | runs r09, r10 |
-| clock tree | fanout 8 at most | tile skew 0.30 ns slow, insertion 1.19 ns mean (run r07, same tree); top skew 1.49 ns slow, insertion 4.18 ns mean (flow, nominal extraction) | runs r07, r10 |
-| assignment loop | meets setup, no exception | met at sign-off: the four tile endpoints that miss are compare array registers (s3_candidate) | run r09 |
+| clock at the slow corner | 7.14 ns | tile +0.147 ns (sign-off, maximum RC); top -10.37 ns (sign-off, 446 endpoints, bounded route) | runs r12, r13 |
+| hold | met at every corner | tile +0.055 ns (fast); top -0.55 ns slow in func, -4.77 ns in shift (sign-off) | runs r12, r13 |
+| clock tree | fanout 8 at most | tile skew 0.37 ns slow, insertion 1.73 ns (sign-off); top skew 1.14 ns over the block's registers at slow, tiles 0.21 ns after the top (flat, limits 0.6 and 0.05 ns) | runs r12, r13 |
+| assignment loop | meets setup, no exception | met at sign-off | run r12 |
 | slice interval | 280 cycles or less | 278 | top bench, workload |
 | input stall cycles | 0 | 0 | top bench, workload |
 | dropped hits in the workload | 0 | 0 | top bench, workload |
 | record latency | 6 cycles or less | 6 | tile bench, latency |
-| tile utilization | 54% | 54.0% placed, 66.5% routed | runs r03, r07 |
-| top utilization (free of macros and halos) | 56% | 56.0% placed; 76.7% routed in run r08 (over the 70% that the floorplan check allows), not measured on run r10 | runs r08, r10 |
-| top outline | 2:1 | 3577.92 x 1787.94 um, 6.397 mm2 | run r08 |
+| tile utilization | 54% | 54.0% placed, 66.6% routed | runs r03, r12 |
+| top utilization (free of macros and halos) | 56% | 56.0% placed; 74.9% after repair (over the 70% that the floorplan check allows) | runs r11, r13 |
+| top outline | 2:1 | 3576.96 x 1787.94 um, 6.395 mm2 | runs r11, r13 |
 | channels between tiles | 30 um at most | 29.76 and 29.82 um | run r08 |
 | cells per tile | about 18,000 | 30,279 synthesized at L = 16 | run r07 |
-| top's own cells | about 13,000 | 18,688 synthesized | run r10 |
-| global routing | no overflow | tile 101 (Metal3); top 5,706 | runs r07, r10 |
-| detailed routing | no violation | tile 0, no antenna net; top 14,581 after two bounded iterations, 204 antenna nets | runs r09, r10 |
-| static IR drop | 1.5% per level | tile and top pass sign-off's ir check | runs r09, r10 |
-| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF FAIL: slack open, antenna and electrical failing only on the pending rows that were removed after the run started (both pass in an `--only antenna,electrical` run); top SIGNOFF FAIL, see runs/r10 | runs r09, r10 |
+| top's own cells | about 13,000 | 18,681 synthesized | run r11 |
+| global routing | no overflow | tile 101 (Metal3); top 3,694 | runs r07, r13 |
+| detailed routing | no violation | tile 0, no antenna net; top 13,574 router markers after two bounded iterations, 222 antenna nets | runs r12, r13 |
+| static IR drop | 1.5% per level | tile 0.18%, top 0.20% (sign-off) | runs r12, r13 |
+| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF FAIL (21 pass, see runs/r13) | runs r12, r13 |
 
-Bench figures come from commit 47f80ae (the top's synthesis setting changed since, its benches did
-not), the layout figures from the runs named, whose records are in runs/; runs r09 and r10 were
-made with the flow of commit adffeaa. CI (`make ci`) passed on commit adffeaa in 17.6 minutes (later commits change only documents, run
-records and the sign-off figures), with mutants caught (tile 30 of
-30 and 19 of 20 in control logic, top 28 of 30 and 17 of 20) and coverage of both benches at tile
-100% of lines and 99.2% of branches, top 98.5% and 98.0%.
+Bench figures come from commit 47f80ae, the frozen RTL. The layout figures come from the runs named,
+whose records are in runs/: run r12 was made with the flow of commit 205d454 on the route of run r07,
+run r13 from a clean checkout of commit 1594113, and run r11 with the flow of commit 205d454 before
+two of its settings were taken out again. CI (`make ci`) passed on commit 205d454 in 17.4 minutes,
+with mutants caught (tile 30 of 30 and 19 of 20 in control logic, top 28 of 30 and 17 of 20) and
+coverage of both benches at tile 100% of lines and 99.2% of branches, top 98.5% and 98.0%.
 
-Closed: the tile's routing (no router or DRC violation, no antenna net, LVS clean), the top's rtl
-check, the scan shift simulation through every chain of the routed netlists of both levels (run
-r08), the four-state reset run on the RTL of both levels, and the floorplan check on the routed tile
-(run r08's checks).
+Closed: the tile, at sign-off; the top's rtl, equivalence, gate simulation, structure, crossings,
+macros, grid, IR and power checks; the scan shift simulation through every chain of the routed
+netlists of both levels, the four-state reset run of both levels, and the floorplan check of the
+routed tile (run r13).
 
 Open items (each miss of a sign-off check stands in signoff/pending with its figure):
 
-- Tile: setup -0.229 ns at 4 compare array endpoints at sign-off (maximum RC). The ECO repaired the
-  endpoint that run r07 missed, and the route of the changed nets moved others; a second ECO round
-  crashed in `repair_timing` (run r09).
-- Top clock tree: skew 1.4 to 1.5 ns at the slow corner, now inside the clock gates' tree; port
-  register skew and clock pin slew fail at sign-off. The project's own clock arrival and flat timing
-  checks were last run on run r08 and failed there.
-- Top timing: setup -9.09 ns at sign-off on the bounded route's detours; no timing repair at global
-  route yet.
-- Top routing: 5,706 global route overflow, and the detailed route was bounded at its second
-  iteration, so DRC (3,094 errors), LVS, antenna and the routing check fail on its shorts.
-- The flow's final timing reports before run r09 were made without wire parasitics, which
-  corrects the flow figures of runs r06 to r08 (runs/runs.rst says so beside them).
+- Top floorplan: the west strip and the two row ends hold the expanders (3,770 of the top's 5,820
+  flops) at 90% density and more after the tree. Hold buffers and repair there moved cells up to
+  606 um at the tree and 705 um at global route, which undid the repair (-0.47 to -9.10 ns, run r11).
+  The SRAM rows end 360 um short of the east core edge, so they can move east to widen the row ends;
+  the tile places its feed pins under the bank SRAMs, so that means a new tile floorplan and route.
+- Top clock tree: skew 1.14 ns over the block's registers, mostly inside the clock gates' tree;
+  port register skew and clock pin slew fail at sign-off; SRAM clocks now reach an earlier tree
+  buffer (run r11), not yet through routing.
+- Top routing: 3,694 global route overflow (run r13), and the detailed route is bounded at its
+  second iteration, so DRC (3,053 errors), LVS, antenna and the routing check fail on its shorts.
+- The top's own checks in run r13: flat timing, clock arrival across the levels and the floorplan
+  check (utilization 0.749 after repair) fail.
+- The top's levels check read the tile's run of run r13 (OPEN); the top has not been run against
+  the tile of run r12.
 - Surviving mutants: the verification plan (section Faults that no port shows) gives the reasoning
   why the six survivors (lost resets of `pass_u`, `pass_v`, the hit used marks and `s1_valid`,
   `previous_valid` set by a start, one bit of the table read wait count) change no output.
 
 ## Use
 
-The test command, which CI runs:
+The project needs Yosys, OpenROAD, KLayout's Python module, Verilator, Icarus Verilog, Python 3 with
+pytest, the IHP SG13G2 kit (`PDK_ROOT`) and the sign-off command `signoff` (version 1.6d), whose
+SIGNOFF PASS is the project's sign-off. The test command, which CI runs:
 
     make ci
 
@@ -81,20 +86,22 @@ tile through global placement with the floorplan check, `signoff run --early` on
 and the top's netlist, and the floorplan check on a database with known faults, which must fail.
 
 Other targets: `make tile-STAGE` and `make top-STAGE` stop after a stage (synth, floorplan, scan,
-pdn, global, stitch, repair, place, cts, route, eco, final). The tile's abstract is written from its
+pdn, global, stitch, repair, place, cts, route, eco, final). OpenROAD's results depend on its thread
+count (`THREADS`, 4 by default); runs r12 and r13 used `THREADS=8`. The tile's abstract is written from its
 final database, or from its placement with `TILE_ABSTRACT_STAGE=placed`, which the top's placement
-runs used. `make signoff` builds both levels to GDS, runs the sign-off command on the tile and then
-the top, and the project's own checks with their fault runs: the floorplan check, the scan shift
+runs used. `make signoff` builds both levels to GDS, runs the sign-off command on the tile (alongside
+the top's build) and then on the top, and the project's own checks with their fault runs: the floorplan check, the scan shift
 simulation (`make scan-sim`), the four-state reset run (`make reset-x`), flat timing across the
 levels (`make flat-timing`) and the clock arrival across the levels (`make hierarchy-clocks`).
 A bounded detailed route is asked for with `ROUTE_ITERATIONS=N` (the router's last iteration, both
 levels) or `TOP_ROUTE_ITERATIONS=N` (the top only). The top's route is bounded at its second iteration
 by default (`TOP_ROUTE_ITERATIONS=1`, as in run r10) while its global route overflows, which also skips
 its antenna round; `TOP_ROUTE_ITERATIONS=` runs it to the router's end. The eco
-stage mends the last design rule and setup misses on the routed database from its extraction at the
-maximum capacitance, and routes the changed nets again with up to three antenna rounds; a level whose
-route is not clean yet passes its database through (`route_eco 0`, the top). Build output goes to
-build/.
+stage mends the last capacitance and setup misses on the routed database in two rounds, each from
+its extraction at the maximum capacitance. It sizes cells in place (a resized cell that would move
+more than 10 um keeps its old size), keeps the cells on clock nets, and routes only the changed nets
+again, with up to three antenna rounds. A level whose route is not clean yet passes its database
+through (`route_eco 0`, the top). Build output goes to build/.
 
 ## Layout of the repository
 
