@@ -153,3 +153,13 @@ area free of macros and halos (top).
      - tile 101, top 3,694
      - top 13,574 router markers, 3,053 in the kit's deck, 222 antenna nets
      - top 74.9% of the free area after repair
+   * - :doc:`r14_top_on_signed_off_tile`
+     - top
+     - RTL 47f80ae, flow 205d454, tile of run r12
+     - GDS (detailed route bounded at its second iteration) and a full sign-off run
+     - -8.03 (sign-off); -4.72 after the tree, -4.16 at global route (flow)
+     - -575 (sign-off)
+     - -0.43 slow in func, -4.73 in shift (sign-off)
+     - 4,728
+     - 13,959 router markers, 3,305 in the kit's deck, 229 antenna nets
+     - 74.8% of the free area after repair

@@ -8,50 +8,52 @@ built in IHP SG13G2 for 140 MHz as two hardened levels: four identical tiles `ak
 the compare and the assignment, and the top `akaroa_xs` with the hit intake, ten SRAMs, the slice
 sequencer, the record merger and the APB registers.
 
-![Top level after a detailed route bounded at its second iteration (run r10): tiles and SRAMs grey, top logic by unit](doc/img/akaroa_xs_r10_routed.png)
+![Top level after a detailed route bounded at its second iteration (run r14): tiles and SRAMs grey, top logic by unit](doc/img/akaroa_xs_r14_routed.png)
 
 ## Status
 
 The tile is signed off: `signoff run` in full gives SIGNOFF PASS on the ECO of run r12 (setup
 +0.147 ns at the slow corner with maximum RC, hold +0.055 ns at the fast corner). The top is not
-signed off. It has a GDS from a detailed route bounded at its second iteration, and its timing,
-routing and clock tree are far from clean: its west holds the two expanders at 90% cell density and
-more, so each repair's legalization moves cells hundreds of micrometres (run r11). `make signoff`
+signed off (run r14: 23 checks pass, among them levels on the signed-off tile). It has a GDS from a
+detailed route bounded at its second iteration, and its timing, routing and clock tree are far from
+clean: its west holds the two expanders at 90% cell density and more, so each repair's legalization
+moves cells hundreds of micrometres (run r11). `make signoff`
 rebuilds both levels from a clean checkout and runs the sign-off command and the project's own
 checks (run r13, 2 h 33 min at 8 threads). The RTL of both levels is frozen at commit 47f80ae.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock at the slow corner | 7.14 ns | tile +0.147 ns (sign-off, maximum RC); top -10.37 ns (sign-off, 446 endpoints, bounded route) | runs r12, r13 |
-| hold | met at every corner | tile +0.055 ns (fast); top -0.55 ns slow in func, -4.77 ns in shift (sign-off) | runs r12, r13 |
-| clock tree | fanout 8 at most | tile skew 0.37 ns slow, insertion 1.73 ns (sign-off); top skew 1.14 ns over the block's registers at slow, tiles 0.21 ns after the top (flat, limits 0.6 and 0.05 ns) | runs r12, r13 |
+| clock at the slow corner | 7.14 ns | tile +0.147 ns (sign-off, maximum RC); top -8.03 ns (sign-off, 522 endpoints, bounded route) | runs r12, r14 |
+| hold | met at every corner | tile +0.055 ns (fast); top -0.43 ns slow in func, -4.73 ns in shift (sign-off) | runs r12, r14 |
+| clock tree | fanout 8 at most | tile skew 0.37 ns slow, insertion 1.73 ns (sign-off); top skew 1.25 ns over the block's registers at slow, tiles 0.17 to 0.19 ns after the top (flat, limits 0.6 and 0.05 ns) | runs r12, r14 |
 | assignment loop | meets setup, no exception | met at sign-off | run r12 |
 | slice interval | 280 cycles or less | 278 | top bench, workload |
 | input stall cycles | 0 | 0 | top bench, workload |
 | dropped hits in the workload | 0 | 0 | top bench, workload |
 | record latency | 6 cycles or less | 6 | tile bench, latency |
 | tile utilization | 54% | 54.0% placed, 66.6% routed | runs r03, r12 |
-| top utilization (free of macros and halos) | 56% | 56.0% placed; 74.9% after repair (over the 70% that the floorplan check allows) | runs r11, r13 |
+| top utilization (free of macros and halos) | 56% | 56.0% placed; 74.8% after repair (over the 70% that the floorplan check allows) | runs r11, r14 |
 | top outline | 2:1 | 3576.96 x 1787.94 um, 6.395 mm2 | runs r11, r13 |
 | channels between tiles | 30 um at most | 29.76 and 29.82 um | run r08 |
 | cells per tile | about 18,000 | 30,279 synthesized at L = 16 | run r07 |
 | top's own cells | about 13,000 | 18,681 synthesized | run r11 |
-| global routing | no overflow | tile 101 (Metal3); top 3,694 | runs r07, r13 |
-| detailed routing | no violation | tile 0, no antenna net; top 13,574 router markers after two bounded iterations, 222 antenna nets | runs r12, r13 |
-| static IR drop | 1.5% per level | tile 0.18%, top 0.20% (sign-off) | runs r12, r13 |
-| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF FAIL (21 pass, see runs/r13) | runs r12, r13 |
+| global routing | no overflow | tile 101 (Metal3); top 4,728 | runs r07, r14 |
+| detailed routing | no violation | tile 0, no antenna net; top 13,959 router markers after two bounded iterations, 229 antenna nets | runs r12, r14 |
+| static IR drop | 1.5% per level | tile 0.18%, top 0.28% (sign-off) | runs r12, r14 |
+| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF FAIL (23 pass, see runs/r14) | runs r12, r14 |
 
 Bench figures come from commit 47f80ae, the frozen RTL. The layout figures come from the runs named,
-whose records are in runs/: run r12 was made with the flow of commit 205d454 on the route of run r07,
-run r13 from a clean checkout of commit 1594113, and run r11 with the flow of commit 205d454 before
-two of its settings were taken out again. CI (`make ci`) passed on commit 205d454 in 17.4 minutes,
-with mutants caught (tile 30 of 30 and 19 of 20 in control logic, top 28 of 30 and 17 of 20) and
+whose records are in runs/: runs r12 and r14 were made with the flow of commit 205d454 (r12 on the
+route of run r07, r14 on the tile of run r12), run r13 from a clean checkout of commit 1594113, and run
+r11 with the flow of commit 205d454 before two of its settings were taken out again. CI (`make ci`)
+passed on commit 205d454 in 17.4 minutes (later commits change only documents, run records, pending
+rows, recorded figures and a picture), with mutants caught (tile 30 of 30 and 19 of 20 in control logic, top 28 of 30 and 17 of 20) and
 coverage of both benches at tile 100% of lines and 99.2% of branches, top 98.5% and 98.0%.
 
-Closed: the tile, at sign-off; the top's rtl, equivalence, gate simulation, structure, crossings,
-macros, grid, IR and power checks; the scan shift simulation through every chain of the routed
-netlists of both levels, the four-state reset run of both levels, and the floorplan check of the
-routed tile (run r13).
+Closed: the tile, at sign-off, with its scan shift simulation and floorplan check (run r12); the
+top's rtl, equivalence, gate simulation, structure, crossings, macros, grid, IR, power and levels
+checks (run r14); the scan shift simulation through every chain of the routed netlists of both levels
+and the four-state reset run of both levels (run r13).
 
 Open items (each miss of a sign-off check stands in signoff/pending with its figure):
 
@@ -60,15 +62,15 @@ Open items (each miss of a sign-off check stands in signoff/pending with its fig
   606 um at the tree and 705 um at global route, which undid the repair (-0.47 to -9.10 ns, run r11).
   The SRAM rows end 360 um short of the east core edge, so they can move east to widen the row ends;
   the tile places its feed pins under the bank SRAMs, so that means a new tile floorplan and route.
-- Top clock tree: skew 1.14 ns over the block's registers, mostly inside the clock gates' tree;
-  port register skew and clock pin slew fail at sign-off; SRAM clocks now reach an earlier tree
-  buffer (run r11), not yet through routing.
-- Top routing: 3,694 global route overflow (run r13), and the detailed route is bounded at its
-  second iteration, so DRC (3,053 errors), LVS, antenna and the routing check fail on its shorts.
-- The top's own checks in run r13: flat timing, clock arrival across the levels and the floorplan
-  check (utilization 0.749 after repair) fail.
-- The top's levels check read the tile's run of run r13 (OPEN); the top has not been run against
-  the tile of run r12.
+- Top clock tree: skew 1.25 ns over the block's registers, mostly inside the clock gates' tree;
+  port register skew in shift and clock pin slew fail at sign-off. SRAM clocks now reach an earlier
+  tree buffer, which took the hold buffers from 1,609 to 1,418, but six of them come up to 1.22 ns
+  ahead of the block's mean (limit 0.5 ns; run r13: up to 1.0 ns after it) (run r14).
+- Top routing: 4,728 global route overflow (run r14), and the detailed route is bounded at its
+  second iteration, so DRC (3,305 errors), LVS, antenna and the routing check fail on its shorts.
+- The top's own checks on run r14: flat timing (func slow setup -8.17 ns, hold -0.48 ns), clock
+  arrival across the levels and the floorplan check (utilization 0.748 after repair) fail; the scan
+  shift simulation passes.
 - Surviving mutants: the verification plan (section Faults that no port shows) gives the reasoning
   why the six survivors (lost resets of `pass_u`, `pass_v`, the hit used marks and `s1_valid`,
   `previous_valid` set by a start, one bit of the table read wait count) change no output.
