@@ -46,8 +46,7 @@ Bench figures come from commit 47f80ae, the frozen RTL. The layout figures come 
 whose records are in runs/: runs r12 and r14 were made with the flow of commit 205d454 (r12 on the
 route of run r07, r14 on the tile of run r12), run r13 from a clean checkout of commit 1594113, and run
 r11 with the flow of commit 205d454 before two of its settings were taken out again. CI (`make ci`)
-passed on commit 205d454 in 17.4 minutes (later commits change only documents, run records, pending
-rows, recorded figures and a picture), with mutants caught (tile 30 of 30 and 19 of 20 in control logic, top 28 of 30 and 17 of 20) and
+passed on commit 2e40fb2 in 15.5 minutes (later commits change only documents), with mutants caught (tile 30 of 30 and 19 of 20 in control logic, top 28 of 30 and 17 of 20) and
 coverage of both benches at tile 100% of lines and 99.2% of branches, top 98.5% and 98.0%.
 
 Closed: the tile, at sign-off, with its scan shift simulation and floorplan check (run r12); the
