@@ -24,3 +24,8 @@ uncertainty_ns = [0.05, 0.2]
 [[goal]]
 figure = "bench_record_latency"
 max = 6
+
+# Outline at RTL freeze: the tile's core holds its placed cells at 54%.
+[[goal]]
+figure = "die_area_um2"
+max = 1172000

@@ -69,3 +69,8 @@ max = 0
 [[goal]]
 figure = "bench_dropped_hits"
 max = 0
+
+# Outline at RTL freeze: a 2:1 die whose area free of macros and halos holds the top's own cells at 56%.
+[[goal]]
+figure = "die_area_um2"
+max = 6395400
