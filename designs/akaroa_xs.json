@@ -34,6 +34,7 @@
     "rtl/top/akaroa_resets.sv",
     "rtl/top/akaroa_segment_queue.sv",
     "rtl/top/akaroa_sequencer.sv",
+    "rtl/top/akaroa_write_stage.sv",
     "rtl/top/akaroa_xs.sv"
   ],
   "inc": [],

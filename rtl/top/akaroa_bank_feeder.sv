@@ -2,7 +2,9 @@
 module akaroa_bank_feeder
   import akaroa_pkg::*;
 #(
-  parameter logic BANK = 1'b0
+  parameter logic BANK = 1'b0,
+  parameter logic U_STAGE = 1'b0,             // U writes arrive through a register stage here
+  parameter logic V_STAGE = 1'b0
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -66,6 +68,74 @@ module akaroa_bank_feeder
   output logic [5:0]            feed_c_index
 );
 
+  // WRITE STAGES
+  // An expander in the other row is too far away for its wire and this port's logic to share a
+  // cycle, so its writes and write progress are registered again beside the bank.
+  logic                  u_valid;
+  logic                  u_bank;
+  logic [7:0]            u_address;
+  logic [31:0]           u_data;
+  logic                  u_progress_valid;
+  logic [SLICE_BITS-1:0] u_progress;
+  logic                  v_valid;
+  logic                  v_bank;
+  logic [7:0]            v_address;
+  logic [31:0]           v_data;
+  logic                  v_progress_valid;
+  logic [SLICE_BITS-1:0] v_progress;
+
+  if (U_STAGE) begin : g_u_stage
+    akaroa_write_stage u_stage (
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .in_write_valid   (u_write_valid),
+      .in_write_bank    (u_write_bank),
+      .in_write_address (u_write_address),
+      .in_write_data    (u_write_data),
+      .in_written_valid (u_written_valid),
+      .in_written       (u_written),
+      .write_valid      (u_valid),
+      .write_bank       (u_bank),
+      .write_address    (u_address),
+      .write_data       (u_data),
+      .written_valid    (u_progress_valid),
+      .written          (u_progress)
+    );
+  end else begin : g_u_direct
+    assign u_valid = u_write_valid;
+    assign u_bank = u_write_bank;
+    assign u_address = u_write_address;
+    assign u_data = u_write_data;
+    assign u_progress_valid = u_written_valid;
+    assign u_progress = u_written;
+  end
+
+  if (V_STAGE) begin : g_v_stage
+    akaroa_write_stage u_stage (
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .in_write_valid   (v_write_valid),
+      .in_write_bank    (v_write_bank),
+      .in_write_address (v_write_address),
+      .in_write_data    (v_write_data),
+      .in_written_valid (v_written_valid),
+      .in_written       (v_written),
+      .write_valid      (v_valid),
+      .write_bank       (v_bank),
+      .write_address    (v_address),
+      .write_data       (v_data),
+      .written_valid    (v_progress_valid),
+      .written          (v_progress)
+    );
+  end else begin : g_v_direct
+    assign v_valid = v_write_valid;
+    assign v_bank = v_write_bank;
+    assign v_address = v_write_address;
+    assign v_data = v_write_data;
+    assign v_progress_valid = v_written_valid;
+    assign v_progress = v_written;
+  end
+
   // U SEGMENTS
   akaroa_chunk_reader #(
     .REQUEST_DEPTH (1),
@@ -74,11 +144,11 @@ module akaroa_bank_feeder
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
-    .write_valid     (u_write_valid && (u_write_bank == BANK)),
-    .write_address   (u_write_address),
-    .write_data      (u_write_data),
-    .written_valid   (u_written_valid),
-    .written         (u_written),
+    .write_valid     (u_valid && (u_bank == BANK)),
+    .write_address   (u_address),
+    .write_data      (u_data),
+    .written_valid   (u_progress_valid),
+    .written         (u_progress),
     .start           (start),
     .start_slice     (start_slice),
     .request         (u_request),
@@ -101,11 +171,11 @@ module akaroa_bank_feeder
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
-    .write_valid     (v_write_valid && (v_write_bank == BANK)),
-    .write_address   (v_write_address),
-    .write_data      (v_write_data),
-    .written_valid   (v_written_valid),
-    .written         (v_written),
+    .write_valid     (v_valid && (v_bank == BANK)),
+    .write_address   (v_address),
+    .write_data      (v_data),
+    .written_valid   (v_progress_valid),
+    .written         (v_progress),
     .start           (start),
     .start_slice     (start_slice),
     .request         (v_request),

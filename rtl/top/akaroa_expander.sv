@@ -37,12 +37,15 @@ module akaroa_expander
   input  logic [47:0]            map_read_data,
 
   // BUFFER WRITE
-  output logic                   write_valid,
-  output logic                   write_bank,
-  output logic [7:0]             write_address,
-  output logic [31:0]            write_data,
-  output logic                   written_valid,
-  output logic [SLICE_BITS-1:0]  written,
+  // Synthesis names a register after the first in order of the names of its output net, here a
+  // bank feeder's port, and the floorplan places it by that name. Kept ports name these
+  // registers after the expander, so that they stay beside the queue.
+  (* keep *) output logic        write_valid,
+  (* keep *) output logic        write_bank,
+  (* keep *) output logic [7:0]  write_address,
+  (* keep *) output logic [31:0] write_data,
+  (* keep *) output logic        written_valid,
+  (* keep *) output logic [SLICE_BITS-1:0] written,
 
   // SLICE BOOKKEEPING
   output logic                   published_valid,

@@ -472,7 +472,9 @@ module akaroa_xs
 
   // BANKS
   // Bank A (even slices) feeds tiles 0 and 2, bank B (odd slices) tiles 1 and 3. Each
-  // buffer drives its read data straight to the feed pins of both tiles.
+  // buffer drives its read data straight to the feed pins of both tiles. The U expander stands
+  // at the west end of the north row and the V expander at that of the south row, so the U
+  // writes of bank B and the V writes of bank A take a register stage beside their bank.
   logic [3:0]           feed_u_req;
   logic [1:0]           feed_u_req_chunk [4];
   logic [0:0]           feed_u_req_bank [4];
@@ -506,7 +508,9 @@ module akaroa_xs
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     akaroa_bank_feeder #(
-      .BANK (1'(bank))
+      .BANK    (1'(bank)),
+      .U_STAGE (bank == 1),
+      .V_STAGE (bank == 0)
     ) u_feeder (
       .clk              (clk),
       .rst_n            (clk_reset_n),
