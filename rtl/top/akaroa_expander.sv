@@ -38,12 +38,12 @@ module akaroa_expander
 
   // BUFFER WRITE
   // Synthesis names a register after the first in order of the names of its output net, here a
-  // bank feeder's port, and the floorplan places it by that name. Kept ports name these
-  // registers after the expander, so that they stay beside the queue.
+  // bank feeder's port, and the floorplan places it by that name. The write registers are kept,
+  // so that they carry the expander's name and stay beside the queue.
   (* keep *) output logic        write_valid,
   (* keep *) output logic        write_bank,
   (* keep *) output logic [7:0]  write_address,
-  (* keep *) output logic [31:0] write_data,
+  output logic [31:0]            write_data,
   (* keep *) output logic        written_valid,
   (* keep *) output logic [SLICE_BITS-1:0] written,
 
@@ -400,7 +400,8 @@ module akaroa_expander
   logic [5:0]            index_q;
   logic [5:0]            hit_index_q;
   logic                  drain_clk;
-  logic [31:0]           segment_word;
+  logic [SEGMENT_BITS-1:0] segment_word;
+  (* keep *) logic [SEGMENT_BITS-1:0] word_q; // used bits only, as kept constants need cells
   logic [CHARGE_BITS-1:0] drain_charge;
   logic [CHARGE_BITS-1:0] charge_q;
 
@@ -458,8 +459,10 @@ module akaroa_expander
   always_ff @(posedge drain_clk) begin
     write_bank <= drain_slot[0];
     write_address <= {drain_slot[2:1], drain_index};
-    write_data <= segment_word;
+    word_q <= segment_word;
   end
+
+  assign write_data = 32'(word_q);
 
   // KEPT SEGMENTS PER SLOT
   logic [COUNT_BITS-1:0] slot_count_q [8];
