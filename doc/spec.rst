@@ -123,10 +123,68 @@ The map lookup delays the arrivals and the writes by the same number of cycles, 
 but does not raise it. It only adds its latency to the time at which a slice's last segment is
 written.
 
+Three registers follow the queue on the way to a buffer: the head register behind the queue's read
+multiplexer, the expander's write register, and, for the bank in the other row, the write stage
+beside that bank (section Write stages). The queue gives up an entry when it loads the head
+register, and none of the three can hold a segment back, because a buffer always takes a write. Like
+the lookup, they therefore add to the time at which a slice's last segment is written, two cycles at
+the bank of the expander's own row and three at the other, and nothing to the depth.
+
 Each queue therefore holds at least 2S - 2 ceil(S/3) + 1 segments, 85 at S = 64 (65 at L = 12). The
 queue is empty again 85 cycles after the second burst, long before the next slice can send. If a sender
 breaks the spacing rule and a hit finds too little room, counting the segments still in the lookup, the
 hit is dropped and counted like a hit over the limit. The reference model does not predict this case.
+
+Write stages
+^^^^^^^^^^^^
+
+Each expander writes into both banks. Its write register (``write_valid``, ``write_bank``,
+``write_address``, ``write_data`` and the progress ``written_valid``, ``written``) is placed beside
+its queue at the west end of its row, and each buffer port takes a write through a bank select and
+the write-first arbitration into its pin registers and read engine. That logic takes about 1.6 ns at
+the slow corner (the chunk reader synthesized alone, without wire, estimate). Buffered wire from a
+register takes about 0.3 ns plus 0.9 ns a millimetre there, with clock-to-Q, 12% added wire
+capacitance and 5% derate (``sg13g2_buf_4`` every 300 um on the flow's mean wire, timed alone,
+estimate), and the capture flop's setup is about 0.4 ns. A cycle leaves 6.94 ns after the setup
+uncertainty, so one register at the expander would reach a register over about 7 mm of bare wire.
+
+The wire runs from the expander's drain registers, beside which its write register belongs, to the
+buffer's pin registers, measured along the die's axes on the placement of run r14:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - wire
+     - path with the expander's register only
+     - write stage
+   * - U into bank A
+     - 1.0 mm
+     - 3.2 ns
+     - none
+   * - V into bank B
+     - 1.7 mm
+     - 3.8 ns
+     - none
+   * - U into bank B
+     - 2.5 mm
+     - 4.5 ns
+     - ``g_bank[1].u_feeder.g_u_stage.u_stage``
+   * - V into bank A
+     - 3.2 mm
+     - 5.1 ns
+     - ``g_bank[0].u_feeder.g_v_stage.u_stage``
+
+The path figures hold only with the port's logic close to its pin registers and with both ends
+clocked at once. In run r14 each read engine stood 1.1 to 1.7 mm east of its buffer's pins, which
+adds about 1.1 ns, and the clock arrivals over the block's registers may spread over 0.6 ns (section
+Clock tree across the levels). The ports of the expander's own row then keep 2.0 and 1.4 ns, which
+covers a detour of most of their wire. Those of the other row keep 0.7 and 0.1 ns, less than a
+detour of a quarter of their wire costs, and their wires cross between the rows through the crowded
+west strip or a tile's Metal4 column, where the route of run r14 detoured. They therefore take a
+write stage beside the bank. The stage registers the write and the progress together, so every read
+still follows the write of its word, and the wire in front of it is bare, 3.5 ns at most. Its
+instance names let the floorplan keep it beside the bank's buffer of its view.
 
 Collection writer
 ^^^^^^^^^^^^^^^^^
@@ -405,10 +463,10 @@ load with ``rec_tready`` high, so the margin covers the estimates.
 Bank read slots
 ^^^^^^^^^^^^^^^
 
-Writes take priority on a buffer. A slice's segment writes end at most about 90 cycles after its trailer
-(the queue depth and the lookup), and the next slice of the same bank starts writing only after the
-trailer of the slice between, at least 280 cycles after that trailer. In any 128 cycles a buffer
-therefore sees at most S writes and leaves at least 128 - S read slots.
+Writes take priority on a buffer. A slice's segment writes end at most about 90 cycles after its
+trailer (the queue depth, the lookup and the write registers), and the next slice of the same bank
+starts writing only after the trailer of the slice between, at least 280 cycles after that trailer.
+In any 128 cycles a buffer therefore sees at most S writes and leaves at least 128 - S read slots.
 
 A tile consumes one V chunk of L words per pass. It asks for the chunk of pass k + 2 about three
 cycles into pass k and needs it when the first hit of pass k + 2 reaches S1. In the worst case both
@@ -469,12 +527,13 @@ of the segment queue derivation on both views, and crossings placed so that all 
 bursts together.
 
 Note that ``slice_interval`` counts latency as well as rate. A slice starts about 6 cycles after its
-last trailer. When its segments arrive as a burst just before the trailer, the last of them is written
-about 44 cycles after the trailer. Writes go first, so the tile reads its first chunks only after
-that, but its start and first requests are already done. With the worst overhead above, the last
-record then leaves at most about 1,115 cycles after the trailer, which rounds to 279 (estimate). Any
-record backlog at the slice's end comes on top. The tile's own time per slice, which now includes
-the wait for the burst, stays under 1,120 cycles in that case.
+last trailer. When its segments arrive as a burst just before the trailer, the last of them is
+written about 45 cycles after the trailer, since one of its two views passes a write stage. Writes
+go first, so the tile reads its first chunks only after that, but its start and first requests are
+already done. With the worst overhead above, the last record then leaves at most about 1,116 cycles
+after the trailer, which rounds to 279 (estimate). Any record backlog at the slice's end comes on
+top. The tile's own time per slice, which now includes the wait for the burst, stays under 1,120
+cycles in that case.
 
 Latency
 ^^^^^^^
@@ -831,14 +890,46 @@ the synthesis of the frozen RTL, commit 47f80ae, with the top's state machines k
 RTL freeze
 ^^^^^^^^^^
 
-The RTL of both levels (rtl/tile, rtl/top, rtl/lib and the package) is frozen at commit 47f80ae,
-whose last change narrowed the feed words to the 26 bits that the tile reads. Later changes are
-ECOs. The top's timing runs (r10, r11) call for no RTL change: its worst paths after placement have
-twelve to fifteen gates and miss by 0.37 ns at most with ideal clocks, mostly in wire, and the misses
-after the tree come from the crowded west of the floorplan and from the clock gates' tree. Should
-the floorplan not make room for the two expanders, the size of their segment queues is the RTL item
-to revisit, with a review of its own. The top's rtl sign-off check passes since its state machines
-keep the RTL's encoding in synthesis.
+The tile's RTL (rtl/tile, with rtl/lib and the package) is frozen at commit 47f80ae, whose last
+change narrowed the feed words to the 26 bits that the tile reads. The top's RTL (rtl/top) is frozen
+at commit b6e85cc. Later changes are ECOs.
+
+Runs r10 and r11 called for no RTL change, since the top's worst paths after placement had twelve to
+fifteen gates and missed by 0.37 ns at most with ideal clocks. Run r14 then missed setup by 8.03 ns
+at the slow corner from ``u_expander_v.u_hit_queue.read_pointer_q[1]`` to the register that the
+netlist names ``g_bank[0].u_feeder.u_seg_v_port.write_data[16]``. That register is the V expander's
+own write register (bit 6 of the charge, behind the hit queue's read multiplexer and the charge
+select). The path stays in a box of 0.13 by 0.25 mm in the south-west corner, and its delay lies in
+nets that the bounded route made long, two connections of 0.2 and 0.3 mm routed 1.32 and 1.26 mm
+long and driven with slews up to 3 ns. The route, not the RTL, has to mend that path.
+
+The same path shows a fault of the RTL with the flow, though. Synthesis names a register after the
+first in order of the names of its output net, here the port of bank A's V buffer, and the floorplan
+fences registers by their names. The write and progress registers of both expanders were therefore
+fenced with bank A and ended anywhere between their expander and the east strip. In run r14 the V
+expander's ``write_valid`` stood 2.4 mm east of its queue, and its paths into bank A's port missed by
+up to 1.96 ns. The progress registers of both expanders stood in the east strip, 3.2 mm from the
+queue pointers that drive them (-0.92 ns). Commits 0d4fffc and b6e85cc change two things:
+
+* The expander's write registers are kept in synthesis, so they are named after the expander
+  (``u_expander_v.write_valid``, ``u_expander_v.word_q`` and so on) and are placed with it.
+* U writes into bank B and V writes into bank A take a write stage beside the bank (section Write
+  stages). This adds a cycle to those writes.
+
+The top gains 96 flops and 4,259 um2 of cell area (18,716 cells against 18,688 in the synthesis of
+commit da18a7c). The outline in section Outline is still that of the first freeze. Derived again
+from this synthesis with the rules of that section, the top's placed area with scan and ties is
+502,562 um2 against 496,850, which widens the core by 5.76 um, so the die becomes 3582.72 by
+1787.94 um (6.406 mm2 against 6.395, estimate). The tile's core height (699.30 um) and the bank
+offset over it (220 um) stay, the offset only 0.05 um before it would round to 200 um and move the
+tile's feed pins.
+
+The next misses of run r14 also lie inside the expanders (-7.93 ns into ``u_expander_v.charge_q`` and
+-7.30 ns into ``u_expander_u.head_q`` through the segment queue's read multiplexer), on nets of up to
+320 fF in the crowded west. Should the floorplan not make room for the two expanders, the size of
+their segment queues is the RTL item to revisit, with a review of its own. The top's rtl sign-off
+check passed at the earlier freeze, since its state machines keep the RTL's encoding in synthesis,
+and has not been run on commit b6e85cc.
 
 The plan's first estimate was 3.0 by 1.5 mm. The tile is 30,279 cells against an estimate of about
 18,000, and the top's own logic 0.497 mm2 against 0.235 mm2, mostly in the two segment queues, so the
