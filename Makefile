@@ -59,9 +59,9 @@ $(T)/synth.v: $(call stamped,$(TILE_RTL) $(FLOW_COMMON) flow/$(TILE).tcl flow/sy
 $(call stamped,$(T)/synth.v): $(T)/synth.v
 $(call stamped,$(X)/synth.v): $(X)/synth.v
 
-# The tile's height follows from the top outline, so it waits for the top's synthesis. Its floorplan
-# runs again only when the rounded outline moves.
-$(T)/outline.txt: $(call stamped,$(T)/synth.v $(X)/synth.v) $(call stamped,$(OPENROAD_COMMON) flow/$(TILE).tcl flow/tile_outline.tcl)
+# The outline gives the tile's frozen height and the banks' offset over it. The floorplan runs again
+# only when these move.
+$(T)/outline.txt: $(call stamped,$(T)/synth.v) $(call stamped,$(OPENROAD_COMMON) flow/$(TILE).tcl flow/tile_outline.tcl)
 	$(call openroad_stage,$(TILE),outline,tile_outline)
 $(call stamped,$(T)/outline.txt): $(T)/outline.txt
 

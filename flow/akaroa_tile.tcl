@@ -6,7 +6,7 @@ set clock_period 7.14
 # PINS
 set pin_layers_vertical {Metal2 Metal4}
 set pin_layers_horizontal {Metal3}
-set feed_span 240.0          ;# width of each feed pin group on the north edge
+set feed_span 100.0          ;# width of each feed pin group on the north edge
 set control_span 360.0       ;# control pins at the west end of the south edge
 
 # ROUTING

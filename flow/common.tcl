@@ -188,20 +188,6 @@ proc read_figures {path} {
   return $area
 }
 
-# Width and height of every SRAM, from their LEF views.
-proc sram_sizes {counts} {
-  set db [ord::get_db]
-  set micron [[ord::get_db_block] getDbUnitsPerMicron]
-  set sizes {}
-  foreach {name count} $counts {
-    set master [$db findMaster $name]
-    for {set i 0} {$i < $count} {incr i} {
-      lappend sizes [list [expr {[$master getWidth] / double($micron)}] [expr {[$master getHeight] / double($micron)}]]
-    }
-  }
-  return $sizes
-}
-
 proc edge_range {edge centre span} {
   format "%s:%.2f-%.2f" $edge [expr {$centre - $span / 2}] [expr {$centre + $span / 2}]
 }

@@ -8,15 +8,14 @@ link_design $top_module
 remove_buffers
 
 # OUTLINE
-# The tile's height and the offset of the banks over it follow from the top outline, which both
-# levels' synthesized areas set. They are kept in steps of a row and of 20 um, so that the tile is
-# floorplanned again only when the top grows or shrinks by a few percent.
-set tile_area [dict get [estimate_placed_area] placed_area]
-set top [read_figures $::env(TOP_OUT)/synth_area.txt]
-set top_area [expr {[dict get $top scan_area_um2] + [tie_area [dict get $top tie_loads]]}]
-set outline [derive_outline $tile_area $top_area [sram_sizes [dict get $top srams]]]
+# The tile's height is frozen, and its width follows from its placed area. The banks stand as far
+# east over the tile as its feed pins allow, which leaves the west ends of the SRAM rows to the
+# expanders.
+set placed_area [dict get [estimate_placed_area] placed_area]
+set core_width [snap [expr {$placed_area / $tile_utilization / $tile_core_height}] $site_width]
+set die_width [expr {$core_width + 2 * $tile_margin_x}]
 
 set file [open $out/outline.txt w]
-puts $file "tile_core_height [format %.2f [dict get $outline tile_core_height]]"
-puts $file "bank_offset [format %.2f [expr {ceil([dict get $outline bank_offset] / 20.0) * 20}]]"
+puts $file "tile_core_height [format %.2f $tile_core_height]"
+puts $file "bank_offset [format %.2f [bank_offset $die_width]]"
 close $file

@@ -36,22 +36,16 @@ set tile_height [microns [[$db findMaster $tile_master] getHeight]]
 set sram_height [microns [[[lindex $srams 0] getMaster] getHeight]]
 
 # OUTLINE
-# The core holds the macros with their halos and the top's free area at its utilization, in a 2:1
-# die. The tiles fill the height between the SRAM rows, and the feed bands take what is left.
+# The frozen core holds the macros with their halos, and the top's own cells take the area left.
 set area [estimate_placed_area]
 set top_area [dict get $area placed_area]
-set free_target [expr {$top_area / $top_utilization}]
 set sram_blocked 0.0
 foreach inst $srams {
   set width [microns [[$inst getMaster] getWidth]]
   set sram_blocked [expr {$sram_blocked + ($width + 2 * $sram_halo) * ($sram_height + $sram_halo)}]
 }
 set tile_blocked [expr {[dict size $tiles] * ($tile_width + 2 * $tile_halo) * ($tile_height + 2 * $tile_halo)}]
-set core_target [expr {$free_target + $sram_blocked + $tile_blocked}]
-# The core height is whole rows, and the width then gives the free area exactly, off 2:1 by well
-# under one percent.
-set core_height [expr {round([core_height_2to1 $core_target] / $row_height) * $row_height}]
-set core_width [snap [expr {$core_target / $core_height}] $site_width]
+lassign $top_core core_width core_height
 set die_width [expr {$core_width + 2 * $top_margin_x}]
 set die_height [expr {$core_height + 2 * $top_margin_y}]
 
@@ -228,7 +222,6 @@ dict for {name value} $area {
   report_line $report $name [format %.0f $value]
 }
 report_line $report utilization_target $top_utilization
-report_line $report free_area_target [format %.0f $free_target]
 report_line $report sram_count [llength $srams]
 report_line $report sram_area_with_halo [format %.0f $sram_blocked]
 report_line $report tile_width [format %.2f $tile_width]
