@@ -20,7 +20,10 @@ set fences {
   north {u_expander_u g_intake[0]}
   south {u_expander_v g_intake[1]}
 }
-set fence_gap 150.0           ;# west strip left open at the channel, for the sequencer and collection intake
+set fence_gap 300.0           ;# west strip left open at the channel, for the sequencer and collection intake
+set east_fences {
+  south {u_control u_apb u_resets}
+}
 
 # PINS
 set pin_layers_vertical {Metal2 Metal4}
@@ -79,6 +82,16 @@ set clock_buffer_distance 200         ;# um, between buffers of the root
 set sram_clock_lead {clk 0.45}        ;# clock, lead before the registers' mean in ns
 set sram_clock_reach 600              ;# um, to a tree buffer early enough for that lead
 set clock_gate_step 0.12              ;# ns, balance of the clock gates' tree against the registers'
+# The tree builder's trees were 14 levels deep (4.2 ns) and spread the free registers over 1.1 ns,
+# so the top plans its own: the same depth to every register, gates at the level above the leaves.
+set clock_plan {clk clk pclk pclk_root}  ;# clock, root net
+set clock_plan_cells {leaf sg13g2_buf_4 stage sg13g2_buf_2 lower sg13g2_buf_8 upper sg13g2_buf_16 pad sg13g2_buf_2}
+set clock_plan_repeat 400.0          ;# um, repeater spacing on the upper levels
+set clock_plan_balance {0.5 0.05 4}  ;# quantile of the gates and stage buffers, tolerance in ns, pad rounds
+set clock_plan_reach 1200.0           ;# um, to an earlier tree buffer for a late gate or stage buffer
+set clock_plan_pad_delay 0.09         ;# ns, of one pad buffer at the slow corner
+set test_clock_mux {u_resets.u_pclk_mux.u_cell A1 A0 clk pclk}
+set hold_clock_cells 1
 set buffer_chain_limit 4              ;# repair buffer chains of this length or more are removed
 set cts_setup_margin 0.0
 set hold_margin 0.03                  ;# ns, at both corners

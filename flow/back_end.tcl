@@ -167,6 +167,55 @@ proc attach_sram_clocks {detached clock lead {reach ""}} {
   attach_by_arrival [lmap entry $detached {list [lindex $entry 0] $target}] $clock sram $reach
 }
 
+# TEST CLOCK
+# In shift mode the pclk registers take clk through the test clock mux and their own tree. The mux's
+# test input is hung where clk arrives that tree's latency ahead of the clk registers' mean, so that
+# chains through both domains shift without skew.
+proc attach_test_clock {mux test_pin functional_pin clock functional_clock} {
+  sta::worst_slack_cmd max
+  set output [output_term [[ord::get_db_block] findInst $mux]]
+  set at_output [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [[pin_of $output] vertices] 0] rise] $functional_clock slow]]
+  set at_input [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [[get_pins $mux/$functional_pin] vertices] 0] rise] $functional_clock slow]]
+  set tree [expr {[level_latency $functional_clock] - $at_input}]
+  set target [expr {[level_latency $clock] - $tree}]
+  puts [format "test clock: %s tree %.3f ns behind the mux, target %.3f ns" $functional_clock $tree $target]
+  attach_by_arrival [list [list [term_of [get_pins $mux/$test_pin]] $target]] $clock test
+}
+
+# CLOCK CELLS HELD
+# After the tree is legalized, its cells and the registers stay in place while repair and hold
+# buffers are legalized, so that only logic moves in a crowded area.
+proc hold_clock_cells {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set on_clock [$master isSequential]
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set on_clock 1
+      }
+    }
+    if {$on_clock} {
+      $inst setPlacementStatus LOCKED
+      lappend held [$inst getName]
+    }
+  }
+  puts "Holding [llength $held] clock cells and registers in place"
+  return $held
+}
+
+proc release_clock_cells {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
 # CLOCK GATES
 # The tree builder keeps the clock gates on a tree of their own and pads the register tree with delay
 # buffers to its own estimate of the gated branches, which left the free registers 1.9 ns after the

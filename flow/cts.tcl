@@ -53,11 +53,24 @@ set tree_options [list -sink_clustering_enable \
 set sram_clocks [detach_sram_clocks]
 set block_clocks [detach_block_clocks]
 estimate_parasitics -placement
-clock_tree_synthesis {*}$tree_options
-set_propagated_clock [all_clocks]
-if {[info exists clock_gate_step]} {
-  estimate_parasitics -placement
-  balance_clock_gates $clock_gate_step
+if {[info exists clock_plan]} {
+  source flow/clock_plan.tcl
+  set elements [dict create]
+  dict for {clock root} $clock_plan {
+    dict set elements $clock [plan_clock_tree [[ord::get_db_block] findNet $root]]
+  }
+  detailed_placement {*}$legalize_options
+  set_propagated_clock [all_clocks]
+  dict for {clock members} $elements {
+    balance_elements $members $clock {*}$clock_plan_balance
+  }
+} else {
+  clock_tree_synthesis {*}$tree_options
+  set_propagated_clock [all_clocks]
+  if {[info exists clock_gate_step]} {
+    estimate_parasitics -placement
+    balance_clock_gates $clock_gate_step
+  }
 }
 foreach clock [all_clocks] {
   set means [gated_and_free_latency [get_full_name $clock]]
@@ -70,8 +83,14 @@ if {[llength $sram_clocks]} {
   estimate_parasitics -placement
   attach_sram_clocks $sram_clocks {*}$sram_clock_lead {*}[expr {[info exists sram_clock_reach] ? $sram_clock_reach : {}}]
 }
+if {[info exists test_clock_mux]} {
+  estimate_parasitics -placement
+  attach_test_clock {*}$test_clock_mux
+}
 split_clock_fanout $clock_cluster_size
-report_cts -out_file $out/cts_tree.rpt
+if {![info exists clock_plan]} {
+  report_cts -out_file $out/cts_tree.rpt
+}
 
 # PROPAGATED CLOCKS
 # The port budgets count from the mean arrival at the registers once the tree exists, so the
@@ -80,6 +99,10 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 detailed_placement {*}$legalize_options
+set held {}
+if {[info exists hold_clock_cells]} {
+  set held [hold_clock_cells]
+}
 
 # DESIGN RULES
 estimate_parasitics -placement
@@ -99,6 +122,7 @@ scan_enable_free {
   repair_timing -hold -hold_margin $hold_margin
 }
 detailed_placement {*}$legalize_options
+release_clock_cells $held
 optimize_mirroring
 check_placement -verbose
 save_stage cts

@@ -139,6 +139,34 @@ foreach {row bank} {north g_bank[0] south g_bank[1]} {
   dict set fence_boxes ${row}_bank [lmap box $boxes {lmap value $box {expr {round($value * $micron)}}}]
 }
 
+# EAST FENCES
+# Units that serve the pins east of an SRAM row stay at that row's east end.
+set last_sram [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $tile_master} continue
+  set row [expr {[$inst getOrient] eq "R0" ? "north" : "south"}]
+  if {![dict exists $last_sram $row] || [[$inst getBBox] xMax] > [dict get $last_sram $row]} {
+    dict set last_sram $row [[$inst getBBox] xMax]
+  }
+}
+dict for {row members} $east_fences {
+  set left [expr {[microns [dict get $last_sram $row]] + $sram_halo}]
+  if {$row eq "north"} {
+    set box [list $left [expr {[microns [$north_tile yMax]] + $tile_halo}] $core_right $core_top]
+  } else {
+    set box [list $left $core_bottom $core_right [expr {[microns [$south_tile yMin]] - $tile_halo}]]
+  }
+  dict set fences ${row}_east $members
+  dict set fence_boxes ${row}_east [list [lmap value $box {expr {round($value * $micron)}}]]
+}
+
+# The fences and their members, for the region reports of later stages.
+set file [open $out/fences.txt w]
+dict for {name boxes} $fence_boxes {
+  puts $file [list $name [dict get $fences $name] [lmap box $boxes {lmap value $box {expr {$value / double($micron)}}}]]
+}
+close $file
+
 # SEEDING
 global_placement -density $place_density -overflow $place_overflow
 

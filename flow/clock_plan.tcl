@@ -1,0 +1,271 @@
+# PLANNED CLOCK TREE
+# Every register sits the same number of buffer levels below its clock port. A clock gate takes the
+# place of the first buffer above a leaf, and a free leaf gets a stage buffer there instead. The
+# levels above group their loads by halving the set along its longer side, so that each buffer
+# drives a compact group, and early groups are padded at the level of the gates.
+
+# Groups of at most size points, halving along the longer side at the median; a point is
+# {term x y} in database units.
+proc halve_points {points size} {
+  if {[llength $points] <= $size} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $points]
+  # Halves keep whole groups, so that no group is left with a single load.
+  set groups [expr {int(ceil([llength $points] / double($size)))}]
+  set split [expr {int(ceil($groups / 2.0)) * int(ceil([llength $points] / double($groups)))}]
+  set split [expr {min($split, [llength $points] - 1)}]
+  concat [halve_points [lrange $sorted 0 [expr {$split - 1}]] $size] [halve_points [lrange $sorted $split end] $size]
+}
+
+proc term_points {terms} {
+  lmap term $terms {list $term {*}[lrange [$term getAvgXY] 1 2]}
+}
+
+# One buffer over each group of loads, at the middle of the group; returns the buffers.
+proc drive_groups {groups cell label} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set buffers {}
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]) / $micron}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group]) / $micron}]
+    insert_buffer -buffer_cell $cell -load_pins [lmap point $group {pin_of [lindex $point 0]}] \
+      -location [list $x $y] -buffer_name clkbuf_$label -net_name clknet_$label
+    set net [[lindex $group 0 0] getNet]
+    $net setSigType CLOCK
+    lappend buffers [driver_inst $net]
+  }
+  return $buffers
+}
+
+proc register_clock_terms {net} {
+  lmap term [$net getITerms] {
+    if {![$term isInputSignal] || ![[[$term getInst] getMaster] isSequential]} continue
+    if {[[[$term getInst] getMaster] getName] in $::clock_gate_cells} continue
+    set term
+  }
+}
+
+# The tree under one root net. Returns the first-level elements (clock gates and stage buffers),
+# each as its clock input and the register clock pins below it.
+proc plan_clock_tree {root} {
+  global clock_gate_cells clock_plan_cells clock_cluster_size
+  set elements {}
+
+  # leaves under the clock gates
+  # A gate moves to the middle of its registers, and over a wide group it drives a subtree of its
+  # own with the same depth to each leaf. Balancing then hangs such a gate earlier.
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach term [$root getITerms] {
+    set gate [$term getInst]
+    if {![$term isInputSignal] || [[$gate getMaster] getName] ni $clock_gate_cells} continue
+    set gated [[output_term $gate] getNet]
+    set registers [register_clock_terms $gated]
+    if {![llength $registers]} continue
+    set point [free_point [middle [lmap register $registers {term_point $register}]]]
+    $gate setLocation [expr {round([lindex $point 0] * $micron)}] [expr {round([lindex $point 1] * $micron)}]
+    set leaves [drive_groups [halve_points [term_points $registers] $clock_cluster_size] [dict get $clock_plan_cells leaf] leaf]
+    if {[llength $leaves] > 2} {
+      set inputs [term_points [lmap leaf $leaves {input_term $leaf}]]
+      set top [plan_subtree $inputs [expr {int(ceil(log([llength $inputs]) / log(2)))}]]
+    }
+    lappend elements [list $term $registers]
+  }
+
+  # free leaves and their stage buffers
+  set registers [register_clock_terms $root]
+  set leaves [drive_groups [halve_points [term_points $registers] $clock_cluster_size] [dict get $clock_plan_cells leaf] leaf]
+  foreach leaf $leaves {
+    set stage [drive_groups [list [term_points [list [input_term $leaf]]]] [dict get $clock_plan_cells stage] stage]
+    lappend elements [list [input_term [lindex $stage 0]] [register_clock_terms [[output_term $leaf] getNet]]]
+  }
+
+  # upper levels
+  set points [term_points [lmap element $elements {lindex $element 0}]]
+  set depth [expr {int(ceil(log([llength $points]) / log(2)))}]
+  set top [plan_subtree $points $depth]
+
+  # trunk from the clock's source to the top of the tree
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set source [lindex [$root getBTerms] 0]
+  if {$source eq ""} {
+    set source_point [term_point [output_term [driver_inst $root]]]
+  } else {
+    set source_point [list [expr {[[$source getBBox] xMin] / double($micron)}] [expr {[[$source getBBox] yMin] / double($micron)}]]
+  }
+  set trunk [expr {int([distance [term_point $top] $source_point] / $::clock_plan_repeat)}]
+  repeat_toward $top [term_point $top] $source_point $trunk
+  puts [format "%s: %d gates and stage buffers, %d levels above them, %d repeaters in the trunk" \
+    [$root getName] [llength $elements] $depth $trunk]
+  return $elements
+}
+
+# A subtree of exactly depth levels over the points, halved along the longer side; returns the
+# clock input at its top.
+proc plan_subtree {points depth} {
+  global clock_plan_cells
+  if {$depth == 0} {
+    return [lindex $points 0 0]
+  }
+  if {[llength $points] == 1} {
+    set term [plan_subtree $points [expr {$depth - 1}]]
+    return [input_term [drive_at [list $term] [term_point $term] [dict get $clock_plan_cells lower] level$depth]]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $points]
+  # Each half must fit a subtree one level shallower.
+  set split [expr {max([llength $points] - (1 << ($depth - 1)), min([llength $points] / 2, 1 << ($depth - 1)))}]
+  set halves [list [lrange $sorted 0 [expr {$split - 1}]] [lrange $sorted $split end]]
+  join_pair [lmap half $halves {plan_subtree $half [expr {$depth - 1}]}] $depth
+}
+
+# A buffer midway between two clock inputs, with as many repeaters toward each as the longer side
+# needs; returns the buffer's input.
+proc join_pair {terms level} {
+  global clock_plan_cells clock_plan_repeat
+  set points [lmap term $terms {term_point $term}]
+  set middle [free_point [middle $points]]
+  set length [tcl::mathfunc::max {*}[lmap point $points {distance $point $middle}]]
+  set repeats [expr {int($length / $clock_plan_repeat)}]
+  set loads [lmap term $terms point $points {repeat_toward $term $point $middle $repeats}]
+  set cell [dict get $clock_plan_cells [expr {$length < $clock_plan_repeat / 2 ? "lower" : "upper"}]]
+  input_term [drive_at $loads $middle $cell level$level]
+}
+
+# Repeaters on the way from a clock input at point toward another point, evenly spaced; returns
+# the clock input furthest along.
+proc repeat_toward {term point toward count} {
+  global clock_plan_cells
+  for {set i $count} {$i >= 1} {incr i -1} {
+    set fraction [expr {$i / double($count + 1)}]
+    set spot [free_point [list [expr {[lindex $toward 0] + ([lindex $point 0] - [lindex $toward 0]) * $fraction}] \
+      [expr {[lindex $toward 1] + ([lindex $point 1] - [lindex $toward 1]) * $fraction}]]]
+    set term [input_term [drive_at [list $term] $spot [dict get $clock_plan_cells upper] repeat]]
+  }
+  return $term
+}
+
+proc drive_at {terms point cell label} {
+  insert_buffer -buffer_cell $cell -load_pins [lmap term $terms {pin_of $term}] -location $point \
+    -buffer_name clkbuf_$label -net_name clknet_$label
+  set net [[lindex $terms 0] getNet]
+  $net setSigType CLOCK
+  driver_inst $net
+}
+
+# The nearest point outside every macro and its halo, in microns.
+proc free_point {point} {
+  global sram_halo tile_halo
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign $point x y
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set halo [expr {[[$inst getMaster] getName] in $::sram_masters ? $sram_halo : $tile_halo}]
+    set x0 [expr {[$box xMin] / double($micron) - $halo - 1}]
+    set y0 [expr {[$box yMin] / double($micron) - $halo - 1}]
+    set x1 [expr {[$box xMax] / double($micron) + $halo + 1}]
+    set y1 [expr {[$box yMax] / double($micron) + $halo + 1}]
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set moves [list [list $x0 $y] [list $x1 $y] [list $x $y0] [list $x $y1]]
+    set best [lindex [lsort -real -index 0 [lmap move $moves {list [distance $move $point] $move}]] 0 1]
+    lassign $best x y
+  }
+  list $x $y
+}
+
+# Mean arrival at the slow corner over each element's registers.
+proc element_arrivals {elements clock} {
+  sta::worst_slack_cmd max
+  lmap element $elements {
+    set total 0.0
+    foreach term [lindex $element 1] {
+      set arrival [dict get [::clock_arrival::at_vertex [lindex [[pin_of $term] vertices] 0] rise] $clock slow]
+      set total [expr {$total + [sta::time_sta_ui $arrival]}]
+    }
+    expr {$total / [llength [lindex $element 1]]}
+  }
+}
+
+# Mean arrival of each element's registers and the arrival at its clock input, at the slow corner.
+proc element_timing {elements clock} {
+  set means [element_arrivals $elements $clock]
+  set inputs [lmap element $elements {
+    sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [[pin_of [lindex $element 0]] vertices] 0] rise] $clock slow]
+  }]
+  list $means $inputs
+}
+
+# The elements are brought to the given quantile of their mean arrivals in rounds: a late one is
+# hung on an earlier tree buffer within reach, through a buffer beside it, and an early one gets as
+# many pad buffers in front of it as its lead calls for.
+proc balance_elements {elements clock quantile tolerance rounds} {
+  global clock_plan_cells clock_plan_pad_delay legalize_options
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  estimate_parasitics -placement
+  set means [lindex [element_timing $elements $clock] 0]
+  set target [lindex [lsort -real $means] [expr {int($quantile * ([llength $means] - 1))}]]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    lassign [element_timing $elements $clock] means inputs
+    set late {}
+    set padded 0
+    foreach element $elements mean $means input $inputs {
+      if {$mean > $target + $tolerance} {
+        lappend late [list [lindex $element 0] [expr {$input - ($mean - $target)}]]
+      } elseif {$mean < $target - $tolerance} {
+        set term [lindex $element 0]
+        lassign [lrange [$term getAvgXY] 1 2] x y
+        set pads [expr {max(1, int(($target - $mean) / $clock_plan_pad_delay))}]
+        for {set i 0} {$i < $pads} {incr i} {
+          insert_buffer -buffer_cell [dict get $clock_plan_cells pad] -load_pins [pin_of $term] \
+            -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+            -buffer_name clkbuf_pad -net_name clknet_pad
+          [$term getNet] setSigType CLOCK
+          set term [input_term [driver_inst [$term getNet]]]
+        }
+        incr padded
+      }
+    }
+    set sorted [lsort -real $means]
+    puts [format "%s round %d: elements %.3f to %.3f ns, target %.3f ns, %d late, %d padded" $clock $round \
+      [lindex $sorted 0] [lindex $sorted end] $target [llength $late] $padded]
+    if {[llength $late]} {
+      attach_by_arrival $late $clock late $::clock_plan_reach
+      prune_clock_buffers
+    }
+    if {![llength $late] && !$padded} break
+    estimate_parasitics -placement
+  }
+  detailed_placement {*}$legalize_options
+}
+
+# Tree buffers left without loads go, up the tree.
+proc prune_clock_buffers {} {
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match clkbuf_* [$inst getName]]} continue
+      set net [[output_term $inst] getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
+      foreach term [$inst getITerms] {
+        if {[$term getSigType] ni {POWER GROUND} && [$term getNet] ne "NULL"} {
+          $term disconnect
+        }
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set again 1
+    }
+  }
+  puts "Removed $removed clock buffers without loads"
+}
