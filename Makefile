@@ -114,7 +114,7 @@ $(X)/pdn.odb: $(X)/scan.odb $(call stamped,$(TOP_SETTINGS) flow/top_pdn.tcl)
 $(X)/global.odb: $(X)/pdn.odb $(call stamped,$(TOP_SETTINGS) flow/place_global.tcl flow/top_place.tcl)
 	$(call openroad_stage,$(TOP),global,place_global)
 
-$(X)/stitched.odb: $(X)/global.odb $(call stamped,$(TOP_SETTINGS) flow/scan_stitch.tcl)
+$(X)/stitched.odb: $(X)/global.odb $(call stamped,$(TOP_SETTINGS) flow/scan_stitch.tcl flow/scan_trees.tcl)
 	$(call openroad_stage,$(TOP),stitch,scan_stitch)
 
 $(X)/repaired.odb: $(X)/stitched.odb $(call stamped,$(TOP_SETTINGS) flow/repair.tcl)

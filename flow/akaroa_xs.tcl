@@ -60,6 +60,9 @@ set route_ceiling TopMetal1
 set scan_enable_port scan_en
 set scan_chains {scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] scan_out[3]}
 set synchronizer_first_stages {*stage1*}
+# The pclk flops shift on clk through the test clock mux, at the end of a tree of their own. Chains
+# therefore run through one tree at a time, with a lockup latch where they change.
+set scan_lockup_latch sg13g2_dllrq_1
 
 # POWER GRID
 set rail_width 0.44

@@ -80,6 +80,9 @@ foreach inst [$block getInsts] {
 set flops [lsort -integer -index 1 $flops]
 set flops [lsort -integer -index 0 $flops]
 set order [lmap flop $flops {lindex $flop 2}]
+if {[info exists scan_lockup_latch]} {
+  source flow/scan_trees.tcl
+}
 
 set count [expr {[llength $scan_chains] / 2}]
 set length [expr {int(ceil([llength $order] / double($count)))}]
@@ -115,6 +118,9 @@ for {set chain 0} {$chain < $count} {incr chain} {
   puts $report [format "%-12s %-12s %6d %s" $scan_in $scan_out [llength $members] [[lindex $members end] getName]]
 }
 close $report
+if {[info exists scan_lockup_latch]} {
+  insert_lockup_latches
+}
 check_constraints
 
 save_stage stitched

@@ -283,10 +283,12 @@ foreach inst [$block getInsts] {
     incr flops
   }
 }
-# Repair may have put buffers, inverter pairs or hold delay cells into a chain; the trace follows them.
+# Repair may have put buffers, inverter pairs or hold delay cells into a chain, and stitching lockup
+# latches where a chain changes clock tree; the trace follows them.
 proc passes_on {inst} {
   set name [[$inst getMaster] getName]
-  expr {[string match {sg13g2_[bi][un][fv]_*} $name] || [string match {sg13g2_dlygate*} $name]}
+  expr {[string match {sg13g2_[bi][un][fv]_*} $name] || [string match {sg13g2_dlygate*} $name]
+    || ([info exists ::scan_lockup_latch] && $name eq $::scan_lockup_latch)}
 }
 
 # The scan flops and output ports that a net reaches through buffers: {flops ports}.
