@@ -608,7 +608,9 @@ Test mode and scan
 ^^^^^^^^^^^^^^^^^^
 
 * ``test_mode`` selects ``clk`` for the ``pclk`` flops through ``akaroa_clock_mux``, so every chain runs
-  on one clock and needs no lockup latch between domains.
+  on one clock. The ``pclk`` flops take it behind the mux, on a tree of their own, so a chain passes to
+  them through a lockup latch (``sg13g2_dllrq_1``, open while the launching clock is low, reset tied
+  high) and never back.
 * While ``test_mode`` is high every asynchronous reset comes straight from its port (``rst_n`` or
   ``presetn``) through a mux after the last reset flop, at the top and in the tile, so shifting never
   resets a chain. The top's copy to the tiles is then the port itself.
