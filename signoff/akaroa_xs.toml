@@ -89,6 +89,11 @@ what = "constant_output"
 names = ["rec_tlast"]
 reason = "every record beat is a whole record, so TLAST is high on every beat (interface specification)"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the flow puts on a scan chain where it passes from the clk tree to the pclk flops behind the test clock mux; open while the launching clock is low, reset tied high, and only shifting data while scan_en is high"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
