@@ -41,10 +41,12 @@ module akaroa_collection_writer
   input  logic [31:0]            geo_high_read_data,
 
   // BUFFER WRITE
-  output logic                   write_valid,
-  output logic                   write_bank,
-  output logic [7:0]             write_address,
-  output logic [31:0]            write_data,
+  // Kept ports name the write registers after this unit, not after a bank feeder's port, so that
+  // the floorplan places them beside the writer.
+  (* keep *) output logic        write_valid,
+  (* keep *) output logic        write_bank,
+  (* keep *) output logic [7:0]  write_address,
+  (* keep *) output logic [31:0] write_data,
 
   // SLICE BOOKKEEPING
   output logic                   published_valid,
