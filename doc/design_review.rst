@@ -3,7 +3,9 @@ Akaroa-XS design review
 
 The plan was reviewed before design work, and every fault below was shown with a concrete case.
 R1 to R10 come from the review of the first plan, S1 to S6 from a second review of the plan as fixed.
-F1 is a fault of the floorplan that the top's first global routes showed (runs r04 and r05).
+F1 is a fault of the floorplan that the top's first global routes showed (runs r04 and r05). G1 to
+G11 come from a review of the top's second floorplan and its planned clock tree (specification,
+sections Floorplan and Clock tree across the levels), given only the requirements and those sections.
 Figures in the cases are estimates from the plan and the kit's views, not measurements.
 
 .. list-table::
@@ -162,3 +164,81 @@ Figures in the cases are estimates from the plan and the kit's views, not measur
        and its abstract leaves them open, so the top gets four more north-south passages per row.
        The tile keeps Metal2 and the rest of Metal4, which it used to 40%.
      - top global route overflow (run r07), tile detailed route and sign-off
+   * - G1
+     - A buffer's DOUT pins spread over 396 um of its edge, and each bit goes to the same pin of both
+       tiles' feed groups, so the outer bits run about 1.03 to 1.13 mm to the far tile, not 0.83 mm,
+       about 60 nets in all. Run r14 left -0.17 ns on these paths in flat timing.
+     - serious
+     - Open. Registering DOUT beside the bank adds a cycle to every feed and 192 flops, a change of
+       the tile's feed protocol and of the top's RTL. The pin order within each group follows the
+       DOUT order, and the feed drivers are repaired at the top; the routed top's flat timing decides.
+     - flat timing of the routed top through ``A_DOUT[0]`` and ``A_DOUT[31]`` of each bank buffer
+   * - G2
+     - ``u_geo_hi`` stands at the south-east end and the collection writer at the north-east end, so
+       its geometry word crosses 1.5 to 1.9 mm to a register of the writer within the 0.9 ns that the
+       SRAM's read leaves.
+     - serious
+     - The geometry words are registered straight from DOUT into top-level registers
+       (``geo_high_word``, ``geo_low_word``), which must stand beside their macro. Placement seeds
+       them there, and the writer takes the registered word.
+     - flat timing from ``u_geo_hi.u_macro/A_CLK``, setup at global route of the placed top
+   * - G3
+     - The SRAM tap is chosen by the tree buffer's own arrival, and the wire and the local buffer come
+       after it (0.13 to 0.37 ns), so the pins land 0.08 to 0.32 ns early, not 0.45 ns.
+     - serious
+     - The choice counts the local buffer and 0.5 ps a micrometre of wire. The arrival at each clock
+       pin is reported after the tree and checked against the lead by the clock arrival check.
+     - the tree stage's clock report (pin arrivals of the ten SRAMs), make hierarchy-clocks
+   * - G4
+     - A pin 450 ps early against a tile register 50 ps late, on a tile whose mean may lie 50 ps after
+       the top's, makes an SRAM-to-register pair 550 ps apart against the limit of 500 ps.
+     - moderate
+     - Open until the pin arrivals are measured (G3). The lead is lowered if the pairs exceed the
+       limit, at the cost of more hold delay on the SRAM inputs.
+     - make hierarchy-clocks (crossing_sram_skew_max)
+   * - G5
+     - A tap two levels above a gate's registers would sit inside that gate's subtree, so the SRAM's
+       clock would stop whenever the gate's enable is low.
+     - serious
+     - The taps are taken only from tree buffers with no clock gate above them, and from no leaf or
+       stage buffer (flow/back_end.tcl, tree_sources).
+     - sign-off equivalence and gate simulation of the final netlist
+   * - G6
+     - The SRAMs' 432 data and address inputs need 0.85 to 1.02 ns of hold at slow, so at least 432
+       delay cells are needed whatever the tree's balance, some of them in the 75% regions.
+     - moderate
+     - Counted in each run record with the regions' densities after hold repair.
+     - run records from r15 on (hold buffers, bins over 85% after hold repair)
+   * - G7
+     - The tiles' branch is padded at the slow corner only. With buf_2 pads the tiles' registers come
+       106 ps early at fast, with delay cells 191 ps, against the limit of 50 ps.
+     - moderate
+     - The branch is padded with the root buffer, the trunk's own cell, and the clock arrival check
+       judges both corners.
+     - make hierarchy-clocks (u_tileN_offset at slow and fast)
+   * - G8
+     - The placed cells add up to 546,300 um2, 61.6% of the free area, against the 56% target.
+     - moderate
+     - None: the target holds for the synthesized area with scan and ties (56.7% with the RTL of the
+       current freeze, within the check's 1%), and placement adds its buffers. The floorplan check
+       allows 70% after repair.
+     - the floorplan check (make check-floorplan)
+   * - G9
+     - A placement density of 66% contradicts the 75% regions in the west: about 26,000 um2 of
+       expander cells must go far or placement stalls near its overflow limit.
+     - moderate
+     - Shown in run r15: at an overflow target of 5% placement stalled at 6.4% and diverged. The target
+       stays at 10%, and the regions' densities are recorded after placement and after the tree.
+     - run r15
+   * - G10
+     - The outline puts the rows 700 um from the west core edge and the floorplan 767 um; the
+       collection group ends 22 um inside the tile's edge, not 15 um; the feed distance is 0.84 mm
+       across plus 42 um.
+     - minor
+     - Text corrected; the figures come from the floorplan report of the run.
+     - floorplan report of each run
+   * - G11
+     - The SRAMs' enable inputs have setup times of 0.31 to 0.85 ns at slow, not below zero.
+     - minor
+     - Text corrected. The longest such path keeps about 3.7 ns.
+     - setup at sign-off

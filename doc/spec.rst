@@ -698,21 +698,36 @@ pairs across it to the same figures.
      - 500 ps
 
 The SRAMs need 0.78 to 1.08 ns of hold on their inputs at the slow corner (the bit mask the most),
-against a setup time below zero, so each SRAM clock pin gets a buffer beside it, fed from the
-register tree buffer within 600 um whose arrival comes closest to 450 ps ahead of the mean arrival
-at the top's registers, within the 500 ps above. The tree buffers within 200 um of an SRAM are
-leaves that come after the mean, and SRAMs hung on them were clocked 0.2 to 0.5 ns after it (run
-r10).
+against setup times below zero on the data and address inputs (0.31 to 0.85 ns on the enables), so
+each SRAM clock pin gets a buffer beside it, fed from the
+register tree buffer within 600 um whose arrival, with the wire and that buffer, comes closest to
+450 ps ahead of the mean arrival at the top's registers, within the 500 ps above. Only tree buffers
+with no clock gate above them serve, and no leaf or stage buffer, so an SRAM's clock never stops with
+a gate's enable. The tree buffers within 200 um of an SRAM are leaves that come after the mean, and
+SRAMs hung on them were clocked 0.2 to 0.5 ns after it (run r10).
 
-The tree builder puts the top's clock gates on a tree of their own, with the free registers on a
-second tree behind it, and pads the register tree with delay buffers to its own estimate of the
-gated branches. At the top that estimate left the free registers 1.9 ns after the gated ones (run
-r08), against which hold repair could not prevail. The chain of delay buffers in front of the
-register tree is therefore taken out, and the earlier of the two trees is padded at its root, one
-buffer at a time, until the mean arrivals of the gated and the free registers at the slow corner lie
-within 60 ps. On the placement of run r08, one tree with the gates at the leaves spread the
-arrivals over 2.5 ns, every gate padded to the later quarter of the gates over 1.5 ns, and the root
-padding alone over 1.15 ns (run r10).
+The top plans its own tree (flow/clock_plan.tcl). The tree builder put the top's 300 clock gates on
+a tree of their own with the free registers behind it, padded to match. Its trees were 14 levels and
+4.2 ns deep at the slow corner, spread the free registers over 1.1 ns, and left 1,418 hold buffers to
+repair (run r14). The planned tree works from the data flow instead:
+
+* Every register belongs to a leaf group of at most eight, driven by a leaf buffer at the group's
+  middle. A clock gate drives the leaf buffers of its own registers, and a free leaf buffer gets a
+  stage buffer in the gate's place, so every register sits below the same number of levels.
+* A gate whose registers need more than two leaf groups moves to their middle and drives a subtree of
+  its own.
+* The gates and stage buffers are the sinks of the levels above. These halve the set along its longer
+  side, each buffer midway between its two loads with a repeater every 400 um, so that every path from
+  the clock port has the same number of buffers. Repeaters join the top of the tree to the port.
+* At the slow corner the gates and stage buffers are brought to the median of their registers' mean
+  arrivals in rounds: an early one gets pad buffers in front of it, and a late one is lifted one level
+  up the tree.
+* The tiles' clock pins get a branch of their own, padded until the tiles' registers meet the top's on
+  average. Each SRAM is hung as described above. The test clock mux's clk input is hung where clk
+  arrives the pclk tree's latency ahead of the registers, so that the pclk registers shift with the
+  rest in shift mode.
+* Once the tree is legalized, its cells and the registers stay where they are while repair and hold
+  buffers are legalized, so that only logic moves in a crowded area.
 
 Memories
 --------
@@ -772,20 +787,86 @@ macros are placed unrotated (R0) and south row macros mirrored (MX).
 
 * The north row holds ``u_map_u``, ``u_geo_lo`` and bank A, the south row ``u_map_v``, ``u_geo_hi`` and
   bank B.
-* A bank's V buffer is centered over the boundary between its two tiles, with the U and collection
-  buffers on either side. The channel map stands to the west of the bank and the geometry half to the
-  east.
+* A bank stands over the feed pins of its two tiles, U buffer to the west, collection buffer to the
+  east. The channel map stands to the west of the bank and the geometry half to the east.
 * Macros in a row stand 60 um apart to leave routing to their pins.
 
-There is no fixed logic band. A 30 um band between each SRAM row's halo and the tiles holds the
-feeders, the feed drivers and the DOUT registers. The rest of the top's logic sits at the ends of the
-SRAM rows (expanders, queues and APB to the west near the maps, collection writer to the east near the
-geometry table), in a narrow west strip (input registers, plane trackers, sequencer and the path
-between the rows) and in a narrow east strip (record merger and output registers).
+DOUT of a buffer goes straight to the feed registers of both tiles of its bank. Each feed pin group
+lies at the same place on every tile, one SRAM pitch (476.64 um) from the next, and a bank's buffers
+stand midway between the two tiles' groups, so both tiles are equally far from each buffer, about
+0.84 mm across and 42 um up from the middle of the buffer (estimate). The groups are 100 um wide, and
+the bank offset (the V group's place east of the tile's middle) is the largest step of 20 um that
+keeps the collection group 15 um inside the tile's east edge: 280 um, which leaves 22 um. The SRAM
+rows then stand as far east as the pins allow. The rows then leave 767 um at their west ends and 267 um at their
+east ends. They cannot use the east end as well: a bank 270 um further east than its pins would
+leave the west tile 1.1 mm from it, and the feed budget has no room for the extra wire (flat timing
+of run r14 left -0.17 to +0.25 ns on these paths).
 
-DOUT of a buffer goes straight to the feed registers of both tiles of its bank. The feed pins are in
-the middle of the tile's bank edge, so both tiles are equally far from each buffer, about 0.75 mm
-(estimate). This path is checked in the placed top.
+Regions
+^^^^^^^
+
+There is no fixed logic band. Placement starts each unit in a region beside the pins and SRAMs that
+it serves, and then places the whole top freely at a target density of 66%. The regions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - units
+     - cell area (um2)
+     - free area (um2)
+     - density by area
+   * - west strip north of the channel, north row end, band under ``u_map_u``
+     - ``u_expander_u``, ``g_intake[0]``
+     - 183,600
+     - 245,000
+     - 75%
+   * - the same in the south
+     - ``u_expander_v``, ``g_intake[1]``
+     - 186,500
+     - 245,000
+     - 76%
+   * - west strip at the channel, 150 um, and the channel's west end
+     - ``u_sequencer``, ``g_intake[2]``
+     - 32,800
+     - 57,900
+     - 57%
+   * - feed bands and the gaps between the bank's SRAMs
+     - ``g_bank[0]``, ``g_bank[1]``
+     - 77,100
+     - 140,000
+     - 55%
+   * - south-east row end, beside the APB pins
+     - ``u_control``, ``u_apb``, ``u_resets``
+     - 24,300
+     - 41,600
+     - 58%
+   * - north-east row end, beside ``u_geo_lo``
+     - ``u_collection_writer``
+     - 29,900
+     - 41,600
+     - 72%
+   * - east strip at the channel
+     - ``u_merger`` and the record registers
+     - 12,100
+     - 62,000
+     - 20%
+
+Cell areas are the placed cells of each unit, registers by name and logic by the unit of most of its
+neighbours, on the placement of the top with the RTL of the current freeze (scripts/region_density.tcl,
+run r15). The two expanders are 63% of the top's cells, and their maps stand at the west ends of the
+SRAM rows, so their regions are the densest. The 65% that leaves the tree and hold buffers room within a
+few tens of micrometres would take 0.62 mm2 in the west, against 0.55 mm2 that the west strip, the row
+ends, the bands under the maps and the channel's west end hold. The east end, the east strip and the channel have room that the
+expanders can't use without a long path to their maps.
+
+That room is therefore kept for the clock tree and the hold buffers in other ways. The top's own tree
+puts a leaf buffer over each group of eight registers and holds the tree and the registers in place
+while repair and hold buffers are legalized, and a balanced tree needs few hold buffers (section Clock
+tree across the levels). The figures that judge a floorplan are taken after the tree and at global
+route, and recorded with each run: the largest legalization move, the 50 um bins over 85% cell density
+after hold repair, the hold buffers, the global route overflow and setup at the slow corner with global
+route parasitics.
 
 Tile pins
 ^^^^^^^^^
@@ -849,8 +930,9 @@ the cells of its own.
 Outline
 ^^^^^^^
 
-The outline is derived from the synthesized netlists (flow/plan.tcl, procedure derive_outline). The
-placed area of a level is its synthesized cell area with every flop replaced by its scan twin and
+The outline was derived from the synthesized netlists of the first RTL freeze and is now frozen in
+flow/plan.tcl (tile core height, top core), so that a later change of cell area moves the
+utilization and not the die. The placed area of a level is its synthesized cell area with every flop replaced by its scan twin and
 one tie cell for every eight tied pins. The tile's core holds that area at 54%, and the top's area
 free of macros and halos holds the top's own cells at 56%. The core is then a 2:1 rectangle that
 holds the four tiles with a 5 um halo each, the ten SRAMs with their 10 um halos and the top's free
@@ -884,7 +966,8 @@ and the 30 um channel leave, and their width follows from their core area.
 
 At the top the SRAMs with halos take 0.609 mm2 and the free area is 0.887 mm2. The bands between
 the SRAM rows and the tiles come out 32.0 um tall, the west strip 170.6 um and the east strip
-40.3 um wide, and the tile channels 29.8 um. The SRAM rows stand 700 um east of the west core edge,
+40.3 um wide, and the tile channels 29.8 um. The SRAM rows stand 767 um east of the west core edge
+(section Top level),
 which leaves the row ends room for the expanders beside the channel maps. These figures come from
 the synthesis of the frozen RTL, commit 47f80ae, with the top's state machines kept as written
 (runs r10 and r11; the tile's from run r07).
@@ -894,7 +977,7 @@ RTL freeze
 
 The tile's RTL (rtl/tile, with rtl/lib and the package) is frozen at commit 47f80ae, whose last
 change narrowed the feed words to the 26 bits that the tile reads. The top's RTL (rtl/top) is frozen
-at commit b6e85cc. Later changes are ECOs.
+at commit bb57f51. Later changes are ECOs.
 
 Runs r10 and r11 called for no RTL change, since the top's worst paths after placement had twelve to
 fifteen gates and missed by 0.37 ns at most with ideal clocks. Run r14 then missed setup by 8.03 ns
@@ -919,19 +1002,17 @@ queue pointers that drive them (-0.92 ns). Commits 0d4fffc and b6e85cc change tw
   stages). This adds a cycle to those writes.
 
 The top gains 96 flops and 4,259 um2 of cell area (18,716 cells against 18,688 in the synthesis of
-commit da18a7c). The outline in section Outline is still that of the first freeze. Derived again
-from this synthesis with the rules of that section, the top's placed area with scan and ties is
-502,562 um2 against 496,850, which widens the core by 5.76 um, so the die becomes 3582.72 by
-1787.94 um (6.406 mm2 against 6.395, estimate). The tile's core height (699.30 um) and the bank
-offset over it (220 um) stay, the offset only 0.05 um before it would round to 200 um and move the
-tile's feed pins.
+commit da18a7c). Commit bb57f51 keeps the collection writer's write registers in the same way, since
+synthesis had named them after bank A's feeder as well; it changes no cell. The outline stays that of
+the first freeze (section Outline), so the top's placed area with scan and ties, 503,395 um2, fills
+56.7% of the free area instead of 56%.
 
 The next misses of run r14 also lie inside the expanders (-7.93 ns into ``u_expander_v.charge_q`` and
 -7.30 ns into ``u_expander_u.head_q`` through the segment queue's read multiplexer), on nets of up to
 320 fF in the crowded west. Should the floorplan not make room for the two expanders, the size of
 their segment queues is the RTL item to revisit, with a review of its own. The top's rtl sign-off
 check passed at the earlier freeze, since its state machines keep the RTL's encoding in synthesis,
-and has not been run on commit b6e85cc.
+and has not been run on the new freeze.
 
 The plan's first estimate was 3.0 by 1.5 mm. The tile is 30,279 cells against an estimate of about
 18,000, and the top's own logic 0.497 mm2 against 0.235 mm2, mostly in the two segment queues, so the
