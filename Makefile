@@ -137,7 +137,7 @@ STREAM := flow/stream.py
 PYTHON_EXE ?= python3
 
 define back_end
-$(1)/cts.odb: $(1)/placed.odb $$(call stamped,$(2) $(BACK_END) flow/cts.tcl)
+$(1)/cts.odb: $(1)/placed.odb $$(call stamped,$(2) $(BACK_END) flow/cts.tcl $(6))
 	$$(call openroad_stage,$(3),cts,cts)
 
 $(1)/global_route.odb: $(1)/cts.odb $$(call stamped,$(2) $(BACK_END) flow/route_global.tcl)
@@ -173,9 +173,9 @@ TOP_ROUTE_ITERATIONS ?= 1
 TOP_ROUTE_ENV := $(if $(TOP_ROUTE_ITERATIONS),ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS))
 
 # Arguments: folder, settings, level, folders of the hardened blocks below it, settings of the
-# detailed route.
+# detailed route, scripts of the level's own clock tree.
 $(eval $(call back_end,$(T),$(TILE_SETTINGS),$(TILE)))
-$(eval $(call back_end,$(X),$(TOP_SETTINGS),$(TOP),$(T),$(TOP_ROUTE_ENV)))
+$(eval $(call back_end,$(X),$(TOP_SETTINGS),$(TOP),$(T),$(TOP_ROUTE_ENV),flow/clock_plan.tcl))
 
 TILE_FINAL := $(T)/final.odb $(T)/final.def $(T)/final.v $(T)/final_power.v $(T)/final.gds
 TOP_FINAL := $(X)/final.odb $(X)/final.def $(X)/final.v $(X)/final_power.v $(X)/final.gds

@@ -20,9 +20,12 @@ set fences {
   north {u_expander_u g_intake[0]}
   south {u_expander_v g_intake[1]}
 }
-set fence_gap 300.0           ;# west strip left open at the channel, for the sequencer and collection intake
+set fence_gap 150.0           ;# west strip left open at the channel, for the sequencer and collection intake
 set east_fences {
   south {u_control u_apb u_resets}
+}
+set table_registers {
+  *u_map_u* map_u_word*  *u_map_v* map_v_word*  *u_geo_lo* geo_low_word*  *u_geo_hi* geo_high_word*
 }
 
 # PINS
@@ -70,7 +73,7 @@ set core_straps {TopMetal1 2.2 50.4 10.08}     ;# layer, width, pitch, offset
 set sram_straps {Metal5 2.2 20.16 5.04}
 
 # PLACEMENT
-set place_overflow 0.1
+set place_overflow 0.1            ;# at 0.05 placement stalled at 6.4% overflow and diverged: the west is fuller than 66%
 set place_density 0.66           ;# below 0.72, which packed the expanders solid and left the tree no room
 set place_script flow/top_place.tcl
 set place_options {-timing_driven -routability_driven}
@@ -90,9 +93,9 @@ set clock_gate_step 0.12              ;# ns, balance of the clock gates' tree ag
 set clock_plan {clk clk pclk pclk_root}  ;# clock, root net
 set clock_plan_cells {leaf sg13g2_buf_4 stage sg13g2_buf_2 lower sg13g2_buf_8 upper sg13g2_buf_16 pad sg13g2_buf_2}
 set clock_plan_repeat 400.0          ;# um, repeater spacing on the upper levels
-set clock_plan_balance {0.5 0.05 4}  ;# quantile of the gates and stage buffers, tolerance in ns, pad rounds
-set clock_plan_reach 1200.0           ;# um, to an earlier tree buffer for a late gate or stage buffer
+set clock_plan_balance {0.5 0.05 8}  ;# quantile of the gates and stage buffers, tolerance in ns, rounds
 set clock_plan_pad_delay 0.09         ;# ns, of one pad buffer at the slow corner
+set clock_plan_gate_span 200.0        ;# um, widest group of registers behind one clock gate
 set test_clock_mux {u_resets.u_pclk_mux.u_cell A1 A0 clk pclk}
 set hold_clock_cells 1
 set buffer_chain_limit 4              ;# repair buffer chains of this length or more are removed

@@ -75,11 +75,11 @@ proc detach_sram_clocks {} {
 # pin's target, among those within the buffer distance (else the nearest). A tree buffer takes new
 # loads only up to the fanout limit. Entries are {term target}, targets in ns; the terms are on no
 # net, or are taken off theirs.
-proc tree_sources {clock} {
+proc tree_sources {clock {exclude {^clkbuf_(gate|sram)}}} {
   global clock_cluster_size
   set sources {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match clkbuf_* [$inst getName]] || [regexp {^clkbuf_(gate|sram)} [$inst getName]]} continue
+    if {![string match clkbuf_* [$inst getName]] || [regexp $exclude [$inst getName]]} continue
     set output [output_term $inst]
     if {[behind_clock_gate [input_term $inst]]} continue
     set arrivals [::clock_arrival::at_vertex [lindex [[pin_of $output] vertices] 0] rise]
@@ -90,7 +90,7 @@ proc tree_sources {clock} {
   return $sources
 }
 
-proc attach_by_arrival {entries clock label {reach ""}} {
+proc attach_by_arrival {entries clock label {reach ""} {exclude {^clkbuf_(gate|sram)}}} {
   global clock_buffers clock_buffer_distance
   if {$reach eq ""} {
     set reach $clock_buffer_distance
@@ -99,7 +99,7 @@ proc attach_by_arrival {entries clock label {reach ""}} {
   set micron [$block getDbUnitsPerMicron]
   set own_delay 0.15        ;# ns, the pin's own buffer at the slow corner
   set wire_delay 0.0005     ;# ns per um of wire from the tree buffer
-  set sources [tree_sources $clock]
+  set sources [tree_sources $clock $exclude]
   if {![llength $sources]} {
     puts "$clock: no tree buffers to hang pins on"
     return

@@ -49,11 +49,64 @@ proc register_clock_terms {net} {
   }
 }
 
+# Groups of points no wider or taller than span, halving along the longer side at the median.
+proc split_by_extent {points span} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($micron)}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($micron)}]
+  if {[llength $points] < 2 || max($width, $height) <= $span} {
+    return [list $points]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_by_extent [lrange $sorted 0 [expr {$half - 1}]] $span] [split_by_extent [lrange $sorted $half end] $span]
+}
+
+# A clock gate whose registers spread wider than span is cloned, one copy over each compact group,
+# with the same enable and test enable. The gate alone would drive long branches that no balance
+# can bring back to the others.
+proc clone_wide_gates {root span} {
+  global clock_gate_cells
+  set block [ord::get_db_block]
+  set clones 0
+  foreach term [$root getITerms] {
+    set gate [$term getInst]
+    if {![$term isInputSignal] || [[$gate getMaster] getName] ni $clock_gate_cells} continue
+    set registers [register_clock_terms [[output_term $gate] getNet]]
+    if {![llength $registers]} continue
+    set groups [split_by_extent [term_points $registers] $span]
+    foreach group [lrange $groups 1 end] {
+      set name [$gate getName]_clone[incr clones]
+      set clone [odb::dbInst_create $block [$gate getMaster] $name]
+      foreach pin {GATE SCE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$clone findITerm CLK] connect $root
+      set net [odb::dbNet_create $block ${name}_clk]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+      foreach point $group {
+        [lindex $point 0] disconnect
+        [lindex $point 0] connect $net
+      }
+      lassign [free_point [middle [lmap point $group {term_point [lindex $point 0]}]]] x y
+      set micron [$block getDbUnitsPerMicron]
+      $clone setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+      $clone setPlacementStatus PLACED
+    }
+  }
+  puts "[$root getName]: $clones clock gate copies over groups wider than $span um"
+}
+
 # The tree under one root net. Returns the first-level elements (clock gates and stage buffers),
 # each as its clock input and the register clock pins below it.
 proc plan_clock_tree {root} {
-  global clock_gate_cells clock_plan_cells clock_cluster_size
+  global clock_gate_cells clock_plan_cells clock_cluster_size clock_plan_gate_span
   set elements {}
+  clone_wide_gates $root $clock_plan_gate_span
+  estimate_parasitics -placement
 
   # leaves under the clock gates
   # A gate moves to the middle of its registers, and over a wide group it drives a subtree of its
@@ -202,45 +255,71 @@ proc element_timing {elements clock} {
 }
 
 # The elements are brought to the given quantile of their mean arrivals in rounds: a late one is
-# hung on an earlier tree buffer within reach, through a buffer beside it, and an early one gets as
-# many pad buffers in front of it as its lead calls for.
+# lifted one level up the tree, to the driver of its driver, and an early one gets as many pad
+# buffers in front of it as its lead calls for.
 proc balance_elements {elements clock quantile tolerance rounds} {
-  global clock_plan_cells clock_plan_pad_delay legalize_options
+  global clock_plan_cells clock_plan_pad_delay clock_cluster_size legalize_options
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
   estimate_parasitics -placement
-  set means [lindex [element_timing $elements $clock] 0]
+  set means [element_arrivals $elements $clock]
   set target [lindex [lsort -real $means] [expr {int($quantile * ([llength $means] - 1))}]]
   for {set round 1} {$round <= $rounds} {incr round} {
-    lassign [element_timing $elements $clock] means inputs
-    set late {}
-    set padded 0
-    foreach element $elements mean $means input $inputs {
+    # Lifts first, then the parasitics again, since insert_buffer trips over the rewired nets. A
+    # late element climbs to the first tree buffer up its path whose output arrives as early as
+    # its input should.
+    set lifted 0
+    set early {}
+    set arrivals [lindex [element_timing $elements $clock] 1]
+    foreach element $elements mean $means input $arrivals {
+      set term [lindex $element 0]
       if {$mean > $target + $tolerance} {
-        lappend late [list [lindex $element 0] [expr {$input - ($mean - $target)}]]
-      } elseif {$mean < $target - $tolerance} {
-        set term [lindex $element 0]
-        lassign [lrange [$term getAvgXY] 1 2] x y
-        set pads [expr {max(1, int(($target - $mean) / $clock_plan_pad_delay))}]
-        for {set i 0} {$i < $pads} {incr i} {
-          insert_buffer -buffer_cell [dict get $clock_plan_cells pad] -load_pins [pin_of $term] \
-            -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
-            -buffer_name clkbuf_pad -net_name clknet_pad
-          [$term getNet] setSigType CLOCK
-          set term [input_term [driver_inst [$term getNet]]]
+        set wanted [expr {$input - ($mean - $target)}]
+        set net [$term getNet]
+        set upper ""
+        while {1} {
+          set driver [driver_inst $net]
+          if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} break
+          set net [[input_term $driver] getNet]
+          if {[llength [$net getITerms]] <= $clock_cluster_size} {
+            set upper $net
+          }
+          set source [driver_inst $net]
+          if {$source eq ""} break
+          set at [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [[pin_of [output_term $source]] vertices] 0] rise] $clock slow]]
+          if {$at <= $wanted} break
         }
-        incr padded
+        if {$upper eq ""} continue
+        $term disconnect
+        $term connect $upper
+        incr lifted
+      } elseif {$mean < $target - $tolerance} {
+        lappend early [list $term $mean]
       }
     }
-    set sorted [lsort -real $means]
-    puts [format "%s round %d: elements %.3f to %.3f ns, target %.3f ns, %d late, %d padded" $clock $round \
-      [lindex $sorted 0] [lindex $sorted end] $target [llength $late] $padded]
-    if {[llength $late]} {
-      attach_by_arrival $late $clock late $::clock_plan_reach
-      prune_clock_buffers
-    }
-    if {![llength $late] && !$padded} break
+    prune_clock_buffers
     estimate_parasitics -placement
+    foreach entry $early {
+      lassign $entry term mean
+      lassign [lrange [$term getAvgXY] 1 2] x y
+      set pads [expr {max(1, int(($target - $mean) / $clock_plan_pad_delay))}]
+      for {set i 0} {$i < $pads} {incr i} {
+        insert_buffer -buffer_cell [dict get $clock_plan_cells pad] -load_pins [pin_of $term] \
+          -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+          -buffer_name clkbuf_pad -net_name clknet_pad
+        [$term getNet] setSigType CLOCK
+        set term [input_term [driver_inst [$term getNet]]]
+      }
+    }
+    set padded [llength $early]
+    set sorted [lsort -real $means]
+    puts [format "%s round %d: elements %.3f to %.3f ns, target %.3f ns, %d lifted, %d padded" $clock $round \
+      [lindex $sorted 0] [lindex $sorted end] $target $lifted $padded]
+    if {!$lifted && !$padded} break
+    estimate_parasitics -placement
+    set means [element_arrivals $elements $clock]
   }
+  set sorted [lsort -real $means]
+  puts [format "%s balanced: elements %.3f to %.3f ns" $clock [lindex $sorted 0] [lindex $sorted end]]
   detailed_placement {*}$legalize_options
 }
 

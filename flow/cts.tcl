@@ -122,7 +122,9 @@ scan_enable_free {
   repair_timing -hold -hold_margin $hold_margin
 }
 detailed_placement {*}$legalize_options
+# Repair may have sized a held cell up.
 release_clock_cells $held
+detailed_placement {*}$legalize_options
 optimize_mirroring
 check_placement -verbose
 save_stage cts

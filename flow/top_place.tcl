@@ -160,6 +160,30 @@ dict for {row members} $east_fences {
   dict set fence_boxes ${row}_east [list [lmap value $box {expr {round($value * $micron)}}]]
 }
 
+# TABLE WORD FENCES
+# A table's word is registered straight from DOUT by top-level registers, which stay in the band
+# under their macro.
+foreach {pattern registers} $table_registers {
+  set macro [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $pattern] 0]
+  set box [[$block findInst $macro] getBBox]
+  set x0 [microns [$box xMin]]
+  set x1 [microns [$box xMax]]
+  if {[[$block findInst $macro] getOrient] eq "R0"} {
+    set bounds [list $x0 [expr {[microns [$north_tile yMax]] + $tile_halo}] $x1 [expr {[microns [$box yMin]] - $sram_halo}]]
+  } else {
+    set bounds [list $x0 [expr {[microns [$box yMax]] + $sram_halo}] $x1 [expr {[microns [$south_tile yMin]] - $tile_halo}]]
+  }
+  set members [lmap inst [$block getInsts] {
+    if {![string match $registers [string map {\\ {}} [$inst getName]]]} continue
+    set inst
+  }]
+  foreach inst $members {
+    dict set units $inst $registers
+  }
+  dict set fences $registers [list $registers]
+  dict set fence_boxes $registers [list [lmap value $bounds {expr {round($value * $micron)}}]]
+}
+
 # The fences and their members, for the region reports of later stages.
 set file [open $out/fences.txt w]
 dict for {name boxes} $fence_boxes {

@@ -74,6 +74,48 @@ foreach unit [lsort [dict keys $totals]] {
 }
 puts [format "unit %-22s %10.0f" (top) $others]
 
+# BINS
+# Density of 50 um bins with at least a quarter of their area in rows.
+set bin [expr {50 * $micron}]
+array set cells {}
+array set rows {}
+proc spread {name x0 y0 x1 y1} {
+  upvar #0 $name totals
+  global bin
+  for {set bx [expr {$x0 / $bin}]} {$bx * $bin < $x1} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by * $bin < $y1} {incr by} {
+      set width [expr {min($x1, ($bx + 1) * $bin) - max($x0, $bx * $bin)}]
+      set height [expr {min($y1, ($by + 1) * $bin) - max($y0, $by * $bin)}]
+      if {![info exists totals($bx,$by)]} {
+        set totals($bx,$by) 0.0
+      }
+      set totals($bx,$by) [expr {$totals($bx,$by) + double($width) * $height}]
+    }
+  }
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  spread rows [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+foreach inst [$block getInsts] {
+  if {![counted $inst]} continue
+  set box [$inst getBBox]
+  spread cells [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+set counted_bins 0
+set over 0
+set worst 0.0
+foreach key [array names rows] {
+  if {$rows($key) < 0.25 * $bin * $bin} continue
+  incr counted_bins
+  set density [expr {[info exists cells($key)] ? $cells($key) / $rows($key) : 0.0}]
+  if {$density > 0.85} {
+    incr over
+  }
+  set worst [expr {max($worst, $density)}]
+}
+puts [format "bins %d, over 85%% %d, densest %.3f" $counted_bins $over $worst]
+
 # REGIONS
 set fence_file [file join [file dirname $::env(CHECK_DB)] fences.txt]
 if {![file exists $fence_file]} {
@@ -129,44 +171,3 @@ foreach region $regions {
     [expr {$room > 0 ? $inside / $room : 0}]]
 }
 
-# BINS
-# Density of 50 um bins with at least a quarter of their area in rows.
-set bin [expr {50 * $micron}]
-array set cells {}
-array set rows {}
-proc spread {name x0 y0 x1 y1} {
-  upvar #0 $name totals
-  global bin
-  for {set bx [expr {$x0 / $bin}]} {$bx * $bin < $x1} {incr bx} {
-    for {set by [expr {$y0 / $bin}]} {$by * $bin < $y1} {incr by} {
-      set width [expr {min($x1, ($bx + 1) * $bin) - max($x0, $bx * $bin)}]
-      set height [expr {min($y1, ($by + 1) * $bin) - max($y0, $by * $bin)}]
-      if {![info exists totals($bx,$by)]} {
-        set totals($bx,$by) 0.0
-      }
-      set totals($bx,$by) [expr {$totals($bx,$by) + double($width) * $height}]
-    }
-  }
-}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  spread rows [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-foreach inst [$block getInsts] {
-  if {![counted $inst]} continue
-  set box [$inst getBBox]
-  spread cells [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-set counted_bins 0
-set over 0
-set worst 0.0
-foreach key [array names rows] {
-  if {$rows($key) < 0.25 * $bin * $bin} continue
-  incr counted_bins
-  set density [expr {[info exists cells($key)] ? $cells($key) / $rows($key) : 0.0}]
-  if {$density > 0.85} {
-    incr over
-  }
-  set worst [expr {max($worst, $density)}]
-}
-puts [format "bins %d, over 85%% %d, densest %.3f" $counted_bins $over $worst]
