@@ -350,3 +350,5 @@ scan-sim-final: $(T)/final.odb $(X)/final.odb
 	TILE_DB=$(T)/final.odb scripts/scan_shift.sh $(TOP) $(X)/final.odb $(SCAN_SIM)/$(TOP)-final
 
 .PHONY: signoff signoff-tile signoff-top check-floorplan-final scan-sim-final
+
+include flow/handoff.mk
