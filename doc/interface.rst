@@ -121,13 +121,16 @@ costs nothing. Slice numbers are 11 bits and are compared modulo 2048: slice ``a
 
 The senders must keep these rules, which the throughput figures rest on:
 
+* All three planes count ticks from the same origin, because slices are matched across the planes
+  by number.
 * On each plane, beats come in slice order, and the trailers of successive slices are at least
   280 ``clk`` cycles apart.
+* Every plane closes every slice, also one in which it has no hits, because a slice is started only
+  when all three planes have closed it.
 * No plane runs more than seven slices ahead of another, because a buffer slot is reused eight
   slices later.
 * A slice carries at most 64 collection hits and at most ``S`` U segments and ``S`` V segments,
-  where ``S`` is ``4L`` capped at 64.
-  Hits beyond that are dropped and counted, as below.
+  where ``S`` is ``4L`` capped at 64. Hits beyond that are dropped and counted, as below.
 
 Hit intake
 ^^^^^^^^^^
@@ -263,9 +266,14 @@ wait states.
    * - port
      - direction
      - description
-   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+   * - ``apb_psel``, ``apb_pwrite``
      - in
-     - APB control
+     - APB control; an access starts in the first ``pclk`` cycle with ``apb_psel`` high, and the
+       master holds ``apb_psel``, ``apb_pwrite``, ``apb_paddr`` and ``apb_pwdata`` until
+       ``apb_pready``
+   * - ``apb_penable``
+     - in
+     - not read, since ``apb_pready`` alone ends an access
    * - ``apb_paddr[15:0]``
      - in
      - byte address; bits 1 and 0 are ignored
@@ -357,12 +365,14 @@ wait states.
      - word of collection wire ``w`` (0 to 511)
 
 The six counters are 16 bits wide, read as bits ``[15:0]``, and wrap. SLICES counts the end
-records of empty slices too. A write to a read-only register (ID, STATUS or a counter) ends with
-PSLVERR. Any other address, including field 3 of a map channel, ends with
-PSLVERR. RUN is cleared by a write
-of CTRL, and a slice that is partly received when RUN falls is dropped and counted in
-``DROP_SLICE``; slices already closed on all three planes are processed to the end. TOL is sampled
-when a slice is started, so a change applies from the next slice that starts.
+records of empty slices too. A slice dropped at a stop is counted once in ``DROP_SLICE`` for each
+slice number. A write to a read-only register (ID, STATUS or a counter) ends with PSLVERR, and so
+does any other address, including field 3 of a map channel. A write of 0 to CLEAR has no effect.
+
+RUN is cleared by a write of CTRL. Hit beats taken at the ``clk`` edge at which RUN falls, or later,
+are discarded, as while RUN is low. A slice that is partly received then is dropped and counted in
+``DROP_SLICE``, and slices already closed on all three planes are processed to the end. TOL is
+sampled when a slice is started, so a change applies from the next slice that starts.
 
 .. list-table:: Channel map field (16 bits, three per channel)
    :header-rows: 1
@@ -432,6 +442,21 @@ Requests that meet
    * - APB access during ``rst_n``
      - PSLVERR for every ``clk``-domain address, and for up to three ``pclk`` cycles after its
        release, while ID still reads
+   * - beats of the three planes in one cycle
+     - they are independent, since each plane has its own intake and buffers, and a slice refused on
+       several planes is counted once in ``DROP_SLICE``
+   * - a counted event and a write of 1 to CLEAR in one cycle
+     - the counter is cleared and the event is counted after the clear, so it reads 1
+   * - a counted event and a read of that counter in one cycle
+     - the read returns the count before the event
+   * - two events of one counter in one cycle (a hit of a closed slice and a hit over the limit on
+       one plane)
+     - both are counted
+   * - RUN falling and a hit beat taken at the same ``clk`` edge
+     - the beat is discarded, even one that would close a slice
+   * - ``slice_done`` of a slot's slice and the first kept beat of the slice eight later
+     - the order is free: within the few cycles that the release takes to reach the writers, the new
+       slice may find its slot busy and be dropped and counted, or find it free and be processed
 
 Tile ports
 ----------

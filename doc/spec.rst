@@ -756,7 +756,7 @@ Top pins
 ^^^^^^^^
 
 Hit ports are on the west edge, record ports on the east edge, and APB, clocks, resets, test and scan
-ports on the south edge. West and east pins are on Metal3, south pins on Metal4.
+ports on the south edge. West and east pins are on Metal3, south pins on Metal2 and Metal4.
 
 Layers and power grid
 ^^^^^^^^^^^^^^^^^^^^^

@@ -94,6 +94,11 @@ runs used. `make signoff` builds both levels to GDS, runs the sign-off command o
 the top's build) and then on the top, and the project's own checks with their fault runs: the floorplan check, the scan shift
 simulation (`make scan-sim`), the four-state reset run (`make reset-x`), flat timing across the
 levels (`make flat-timing`) and the clock arrival across the levels (`make hierarchy-clocks`).
+`make handoff` writes the hand-off views (GDS, LEF, Liberty at three corners with early views for
+hold, netlists, SPEF, plain SDC per mode, the tile's abstract) from the final databases into
+build/handoff, and `make signoff` ends with it. `make handoff-check` times each Liberty view against
+the block and checks the LEF against the GDS, and `make power` gives the power of both levels on the
+top bench's workload, as the integration notes describe.
 A bounded detailed route is asked for with `ROUTE_ITERATIONS=N` (the router's last iteration, both
 levels) or `TOP_ROUTE_ITERATIONS=N` (the top only). The top's route is bounded at its second iteration
 by default (`TOP_ROUTE_ITERATIONS=1`, as in run r10) while its global route overflows, which also skips
