@@ -45,8 +45,12 @@ The GDS holds the layout of every cell that it names, so it streams without any 
 SRAM layouts are the kit's as shipped, with empty placeholder cells for their bit cells
 (``RM_IHPSG13_1P_BITKIT_16x2_*``), which are kept by name. The GDS has no metal fill, which is left
 to the chip. Sign-off checks the top's GDS with the kit's DRC deck but takes the tiles and the SRAMs
-as black boxes and leaves density out. The tile's own GDS passes it (run r12). A DRC run on the
-merged GDS as a whole has not been made, and on run r14 the top's own routing still fails it.
+as black boxes and leaves density out, and the tile's own GDS passes it (run r12). We ran the kit's
+metal and via rules (tables metal1, metaln, via1, vian, topvia1 and topmetal1, without density) on
+the merged GDS of run r14 as a whole. They found 4,549 markers in ten rules, most of them Metal2
+spacing of the bounded route (M2.b 3,708). 254 lie inside an SRAM or tile outline, and each touches a
+wire or via of the top's own routing (150 of them M4.b), while the two SRAM layouts alone pass the
+same rules. The GDS therefore does not pass DRC on run r14, partly where sign-off does not look.
 
 .. list-table:: Corners
    :header-rows: 1
