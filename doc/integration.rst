@@ -319,7 +319,7 @@ clocks running:
      - 4 ``pclk`` cycles (80 ns)
 
 What each reset clears and what the ports do meanwhile is given in the Akaroa-XS interface, section
-Clocks and resets. After every ``rst_n`` the tables, RUN and TOL must be loaded again.
+Clocks and resets, and what software does afterwards under Bring-up below.
 
 Scan
 ----
@@ -398,28 +398,9 @@ of both levels in Verilator, without delays, and writes the switching activity a
 block discards. OpenSTA then reads both netlists with the typical corner's cells and parasitics, the
 corner at which sign-off judges power, and the ``func`` SDC, and annotates all 672,363 pins from the
 SAIF. Glitches are not counted, since the simulation has no delays. The tile figures are each tile's
-share of this one run, not the tile bench's. Sign-off reports 209.46 mW for the top on run r14, over
+share of this one run (the tile of run r12), not the tile bench's. Sign-off reports 209.46 mW for the top on run r14, over
 the bench's whole run with table loading, and with each tile's figure from the tile's own bench
 (41.03 mW, run r12).
-
-Open items
-----------
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - effect at the chip
-     - status
-   * -
-     -
-     -
-   * -
-     -
-     -
-   * -
-     -
-     -
 
 Bring-up
 --------
@@ -441,6 +422,25 @@ needs nothing, and the solver runs on. The counters wrap at 16 bits, and at full
 wraps about every 2 ms, so software that keeps totals reads it more often than that.
 
 The senders' rules are in the Akaroa-XS interface, section Hit inputs. The clustering stage may hold
-``rec_tready`` low for any time; once the buffer slots are full, new slices are dropped and counted
+``rec_tready`` low for any time. Once the buffer slots are full, new slices are dropped and counted
 in ``DROP_SLICE``. At full load the block sends at most 256 records in 1,120 cycles, so a consumer
 that takes one record in four cycles on average keeps up.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - effect at the chip
+     - status
+   * -
+     -
+     -
+   * -
+     -
+     -
+   * -
+     -
+     -
