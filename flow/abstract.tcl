@@ -74,6 +74,8 @@ if {$stage eq "placed"} {
   estimate_parasitics -placement
 } else {
   set_propagated_clock [all_clocks]
-  annotate_extracted $out/abstract_$view.spef
+  # sign-off's RC at each corner over the nominal rules
+  set capacitance_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $view]
+  annotate_extracted $out/abstract_$view.spef $capacitance_scale
 }
 write_timing_model -library_name ${block_name}_$view -cell_name $block_name $out/${block_name}_$view.lib
