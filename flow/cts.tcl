@@ -123,8 +123,10 @@ scan_enable_free {
 }
 detailed_placement {*}$legalize_options
 # Repair may have sized a held cell up.
-release_clock_cells $held
-detailed_placement {*}$legalize_options
+if {[llength $held]} {
+  release_clock_cells $held
+  detailed_placement {*}$legalize_options
+}
 optimize_mirroring
 check_placement -verbose
 save_stage cts
