@@ -714,8 +714,9 @@ repair (run r14). The planned tree works from the data flow instead:
 * Every register belongs to a leaf group of at most eight, driven by a leaf buffer at the group's
   middle. A clock gate drives the leaf buffers of its own registers, and a free leaf buffer gets a
   stage buffer in the gate's place, so every register sits below the same number of levels.
-* A gate whose registers need more than two leaf groups moves to their middle and drives a subtree of
-  its own.
+* A clock gate whose registers spread wider than 200 um is copied over each compact group, with the
+  same enable and test enable, and each copy stands at the middle of its registers. A gate with more
+  than two leaf groups drives a subtree of its own.
 * The gates and stage buffers are the sinks of the levels above. These halve the set along its longer
   side, each buffer midway between its two loads with a repeater every 400 um, so that every path from
   the clock port has the same number of buffers. Repeaters join the top of the tree to the port.
