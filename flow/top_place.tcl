@@ -164,11 +164,14 @@ dict for {row members} $east_fences {
 # A table's word is registered straight from DOUT by top-level registers, which stay in the band
 # under their macro.
 foreach {pattern registers} $table_registers {
-  set macro [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $pattern] 0]
-  set box [[$block findInst $macro] getBBox]
+  set macro [lindex [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match $pattern [$inst getName]]} continue
+    set inst
+  }] 0]
+  set box [$macro getBBox]
   set x0 [microns [$box xMin]]
   set x1 [microns [$box xMax]]
-  if {[[$block findInst $macro] getOrient] eq "R0"} {
+  if {[$macro getOrient] eq "R0"} {
     set bounds [list $x0 [expr {[microns [$north_tile yMax]] + $tile_halo}] $x1 [expr {[microns [$box yMin]] - $sram_halo}]]
   } else {
     set bounds [list $x0 [expr {[microns [$box yMax]] + $sram_halo}] $x1 [expr {[microns [$south_tile yMin]] - $tile_halo}]]
