@@ -163,3 +163,23 @@ area free of macros and halos (top).
      - 4,728
      - 13,959 router markers, 3,305 in the kit's deck, 229 antenna nets
      - 74.8% of the free area after repair
+   * - :doc:`r15_top_floorplan_and_clock_plan`
+     - top
+     - RTL bb57f51, flow of the commit that adds this record (T3), tile of run r16
+     - global route
+     - -1.51 after the tree; -2.23 at global route (flow, placement and global route parasitics)
+     - -40 after the tree, -23 at global route
+     - -0.18 slow, -0.28 fast after the tree
+     - 1,996
+     - not run
+     - 202 bins of 50 um over 85% cell density after the tree
+   * - :doc:`r16_tile_feed_pins_east`
+     - tile
+     - RTL 47f80ae, flow 9c318e6
+     - GDS and a full sign-off run
+     - +0.007 (sign-off, maximum RC)
+     - 0 (sign-off)
+     - +0.045 (sign-off, fast)
+     - 400 at global route
+     - 0 router violations, 0 antenna nets, GDS clean in the kit's deck
+     - 66.7% after repair
