@@ -54,7 +54,8 @@
       "+test=reset +seed=8",
       "+test=reset +seed=9 +cases=tests/cases/tile_full.hex",
       "+test=links +seed=10",
-      "+test=random +seed=12 +cases=tests/cases/tile_links.hex"
+      "+test=random +seed=12 +cases=tests/cases/tile_links.hex",
+      "+test=pulse +seed=13"
     ],
     "timescale": "1ns/1ps"
   },

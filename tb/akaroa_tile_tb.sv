@@ -21,6 +21,7 @@ module akaroa_tile_tb;
   bit chunks_first;
   bit measure_latency;
   int reset_period;         // every so many slices one is cut by rst_n, 0 for never
+  int pulse_period;         // every so many slices one is cut by a reset pulse in test mode
   bench_random random;
 
   // CLOCK AND RESET
@@ -175,10 +176,13 @@ module akaroa_tile_tb;
   // RESET AT THE PORTS
   // The tile's own synchronizer keeps its logic in reset for two edges after
   // rst_n rises, so every control output stays low until then, and the tile
-  // is idle and ready for a west record from the third edge.
+  // is idle and ready for a west record from the third edge. In test mode
+  // rst_n reaches the flops at once, and the tile is idle at the first edge.
   int release_edges = 0;    // rising clk edges since rst_n rose
   bit reset_at_edge = 1'b0; // rst_n low at the last rising edge
   int resets_checked = 0;
+  bit quiet_inputs = 1'b0;  // a reset pulse follows this falling edge
+  bit pulse_flush = 1'b0;   // outputs read at the last falling edge came before a pulse
 
   always @(posedge clk) begin
     reset_at_edge = !rst_n;
@@ -190,7 +194,7 @@ module akaroa_tile_tb;
   end
 
   always @(negedge clk) begin : reset_rules
-    if (reset_at_edge || release_edges <= 2) begin
+    if (reset_at_edge || release_edges <= (test_mode ? 0 : 2)) begin
       if (port_slice_idle || port_slice_done || port_feed_u_req || port_feed_v_req || port_rec_in_ready
           || port_rec_out_valid) begin
         fail($sformatf("output high %0s (idle %0b done %0b requests %0b%0b west ready %0b record valid %0b)",
@@ -198,10 +202,10 @@ module akaroa_tile_tb;
                        port_slice_idle, port_slice_done, port_feed_u_req, port_feed_v_req, port_rec_in_ready,
                        port_rec_out_valid));
       end
-    end else if (release_edges == 3) begin
+    end else if (release_edges == (test_mode ? 1 : 3)) begin
       if (!port_slice_idle || !port_rec_in_ready) begin
-        fail($sformatf("slice_idle %0b and rec_in_ready %0b at the third edge after rst_n rose", port_slice_idle,
-                       port_rec_in_ready));
+        fail($sformatf("slice_idle %0b and rec_in_ready %0b at edge %0d after rst_n rose", port_slice_idle,
+                       port_rec_in_ready, release_edges));
       end
       resets_checked++;
     end
@@ -394,7 +398,7 @@ module akaroa_tile_tb;
       bank = view == 0 ? {1'b0, feed_u_req_bank} : feed_v_req_bank;
       limit = view == 0 ? 1 : 2;
 
-      if (!rst_n) begin
+      if (!rst_n || quiet_inputs || pulse_flush) begin
         pending_count[view] = 0;
         serving_lane[view] = 0;
         answer_wait[view] = 0;
@@ -484,7 +488,8 @@ module akaroa_tile_tb;
       end
     end
 
-    if (rst_n && feed_slice >= 0 && feed_next < hit_count[feed_slice] && chunks_ready && cycle >= feed_allowed
+    if (rst_n && !quiet_inputs && feed_slice >= 0 && feed_next < hit_count[feed_slice] && chunks_ready
+        && cycle >= feed_allowed
         && !random.chance(collection_gap_pct)) begin
       feed_c_valid <= 1'b1;
       feed_c_index <= 6'(feed_next);
@@ -543,6 +548,53 @@ module akaroa_tile_tb;
     rst_n <= 1'b1;
   endtask
 
+  // RESET PULSE IN TEST MODE
+  // With test_mode high rst_n reaches the flops at once, so a short pulse
+  // between two rising edges empties the tile with no edge inside it. The
+  // pulse comes once the first chunks and collection words are in, so the
+  // tile is most likely sweeping. The inputs are idle at the edge before it,
+  // and the outputs read just before it are dropped.
+  int pulses_done = 0;
+
+  task automatic pulse_slice(int k);
+    int wait_cycles;
+    wait_cycles = 2000;
+    while (active_slice == k && wait_cycles > 0 && !(answers_done[0] > 0 && answers_done[1] > 0 && feed_next > 0)) begin
+      @(negedge clk);
+      drive_header_noise();
+      wait_cycles--;
+    end
+    wait_cycles = random.below(8);
+    while (wait_cycles > 0 && active_slice == k) begin
+      @(negedge clk);
+      drive_header_noise();
+      wait_cycles--;
+    end
+    if (active_slice != k) begin
+      return;
+    end
+    quiet_inputs = 1'b1;
+    @(negedge clk);
+    drive_header_noise();
+    #(period_ns / 8.0) rst_n = 1'b0;
+    #(period_ns / 8.0) rst_n = 1'b1;
+    quiet_inputs = 1'b0;
+    pulse_flush = 1'b1;
+    if (active_slice == k) begin
+      active_slice = -1;
+      done_count++;
+    end
+    feed_slice = -1;
+    for (int i = 0; i <= k; i++) begin
+      expect_next[i] = expect_count[i];
+    end
+    passed_queue.delete();
+    pulses_done++;
+    @(negedge clk);
+    drive_header_noise();
+    #(period_ns / 8.0) pulse_flush = 1'b0;
+  endtask
+
   task automatic run_slices();
     int delay;
     for (int k = 0; k < slice_count; k++) begin
@@ -580,11 +632,15 @@ module akaroa_tile_tb;
       if (reset_period > 0 && k % reset_period == reset_period - 1) begin
         cut_slice(k);
       end
+      if (pulse_period > 0 && k % pulse_period == pulse_period - 1 && hit_count[k] > 0 && useg_count[k] > 0
+          && vseg_count[k] > 0) begin
+        pulse_slice(k);
+      end
     end
   endtask
 
   always @(negedge clk) begin : done_monitor
-    if (rst_n && slice_done) begin
+    if (rst_n && !pulse_flush && slice_done) begin
       if (active_slice < 0) begin
         fail("slice_done with no slice in the tile");
       end else begin
@@ -617,7 +673,7 @@ module akaroa_tile_tb;
   endfunction
 
   always @(negedge clk) begin : older_feed
-    if (!rst_n) begin
+    if (!rst_n || quiet_inputs || pulse_flush) begin
       rec_in_valid <= 1'b0;
     end else begin
       if (rec_in_valid && rec_in_ready) begin
@@ -713,7 +769,7 @@ module akaroa_tile_tb;
   endtask
 
   always @(negedge clk) begin : record_check
-    if (!rst_n) begin
+    if (!rst_n || pulse_flush) begin
       held_valid = 1'b0;
     end else begin
       if (held_valid && !(rec_out_valid && rec_out_data == held_data)) begin
@@ -757,7 +813,7 @@ module akaroa_tile_tb;
     if (!$value$plusargs("cases=%s", case_path)) begin
       case (test_name)
         "stall": case_path = "tests/cases/tile_full.hex";
-        "reset": case_path = "tests/cases/tile_random.hex";
+        "reset", "pulse": case_path = "tests/cases/tile_random.hex";
         default: case_path = {"tests/cases/tile_", test_name, ".hex"};
       endcase
     end
@@ -766,10 +822,13 @@ module akaroa_tile_tb;
     chunks_first = 1'b0;
     measure_latency = 1'b0;
     reset_period = 0;
+    pulse_period = 0;
 
     case (test_name)
-      "random", "reset": begin
+      "random", "reset", "pulse": begin
         reset_period = test_name == "reset" ? 3 : 0;
+        pulse_period = test_name == "pulse" ? 2 : 0;
+        test_mode = test_name == "pulse";
         chunk_delay_max = 6;
         chunk_gap_pct = 20;
         collection_gap_pct = 30;
@@ -884,9 +943,9 @@ module akaroa_tile_tb;
       fail("record left over after the last expected one");
     end
 
-    $display("%0d slices, %0d own records, %0d older records passed, %0d resets", slice_count, own_records, older_sent,
-             resets_done);
-    if (reset_period > 0 && resets_done == 0) begin
+    $display("%0d slices, %0d own records, %0d older records passed, %0d resets, %0d pulses", slice_count, own_records,
+             older_sent, resets_done, pulses_done);
+    if (reset_period > 0 && resets_done == 0 || pulse_period > 0 && pulses_done == 0) begin
       fail("no reset met a slice in the tile");
     end
     if (resets_checked != resets_done + 1) begin
