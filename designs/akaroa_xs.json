@@ -74,16 +74,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
+      "+test=resets +seed=11",
       "+test=workload +seed=1",
-      "+test=tol0 +seed=2",
-      "+test=stall +seed=3",
       "+test=overload +seed=4",
       "+test=overflow +seed=5",
-      "+test=random +seed=6",
       "+test=runclear +seed=8",
       "+test=presetn +seed=9",
-      "+test=resets +seed=11",
-      "+test=hold +seed=10"
+      "+test=stall +seed=3",
+      "+test=tol0 +seed=2",
+      "+test=hold +seed=10",
+      "+test=random +seed=6"
     ]
   },
   "spec": "doc/spec.rst",

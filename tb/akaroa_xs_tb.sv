@@ -781,9 +781,33 @@ module akaroa_xs_tb;
   endfunction
 
   // TABLES AND CONTROL
-  // Only the entries that some hit of the stream reads are written. The others
-  // cannot change a result, and loading is most of the time of a run.
-  task automatic load_tables();
+  // Only the entries that some hit reads before the next rst_n event, or before
+  // stop_line, are written. The others cannot change a result, and loading is
+  // most of the time of a run.
+  task automatic mark_used(int first_line, int stop_line);
+    for (int channel = 0; channel < 256; channel++) begin
+      map_used[0][channel] = 1'b0;
+      map_used[1][channel] = 1'b0;
+    end
+    for (int wire_number = 0; wire_number < 512; wire_number++) begin
+      geometry_used[wire_number] = 1'b0;
+    end
+    for (int i = first_line; i < line_count && i != stop_line; i++) begin
+      if (case_lines[i][127:120] == 8'h25 && case_lines[i][71:64] == 8'd1) begin
+        break;
+      end
+      if (case_lines[i][127:120] == 8'h24 && !case_lines[i][32]) begin
+        case (case_lines[i][105:104])
+          2'd0: map_used[0][case_lines[i][17:10]] = 1'b1;
+          2'd1: map_used[1][case_lines[i][17:10]] = 1'b1;
+          default: geometry_used[case_lines[i][18:10]] = 1'b1;
+        endcase
+      end
+    end
+  endtask
+
+  task automatic load_tables(int first_line, int stop_line);
+    mark_used(first_line, stop_line);
     junk_enabled = 1'b1;
     for (int view = 0; view < 2; view++) begin
       for (int channel = 0; channel < 256; channel++) begin
@@ -1097,7 +1121,7 @@ module akaroa_xs_tb;
   // In the resets run every second rst_n event takes presetn along.
   int reset_count = 0;
 
-  task automatic reset_event();
+  task automatic reset_event(int line);
     main_sequence = 1'b1;
     reset_count++;
     random_phase();
@@ -1115,7 +1139,7 @@ module akaroa_xs_tb;
     end
     ctrl_value = 32'h0;
     first_access_after_rst_n();
-    load_tables();
+    load_tables(line + 1, -1);
     start_solver();
     main_sequence = 1'b0;
   endtask
@@ -1201,7 +1225,7 @@ module akaroa_xs_tb;
         end
         case (case_lines[i][71:64])
           8'd1: begin
-            reset_event();
+            reset_event(i);
           end
           8'd2: begin
             fork
@@ -1251,7 +1275,7 @@ module akaroa_xs_tb;
     for (int p = 0; p < 3; p++) begin
       junk_slice[p] = first_slice[p];
     end
-    load_tables();
+    load_tables(0, -1);
     start_solver();
     main_sequence = 1'b0;
   endtask
@@ -1417,7 +1441,7 @@ module akaroa_xs_tb;
     if (reset_sweep) begin
       reset_sweep_checks();
     end
-    load_tables();
+    load_tables(0, restart_at > 0 ? restart_at : -1);
     start_solver();
 
     if (presetn_noise) begin
