@@ -961,7 +961,7 @@ def check_stream(stream):
     arming = {U: None, V: None, C: None}
     for cycle, _, kind, values in stream.ordered():
         if kind != "beat":
-            if values[0] in (1, 3, 4):
+            if values[0] in (1, 3, 4, 6):
                 arming = {U: None, V: None, C: None}
             continue
         plane, tdata, last = values
@@ -1006,7 +1006,7 @@ def run_stream(stream, lanes):
             model.beat(*values)
             continue
         code = values[0]
-        if code == 1:
+        if code in (1, 6):
             model.reset()
             load_tables(model, stream.tables)
             model.write_ctrl(run=False, tol=stream.tol)
@@ -1322,22 +1322,27 @@ def moderate_slice(rng, tables, lanes, tol, mix=DEFAULT_MIX):
 
 def top_reset(tables, lanes):
     rng = random.Random(25)
+    limit = segment_limit(lanes)
     stream = Stream(
         "top_reset",
         "rst_n pulses in mid-traffic: first in the middle of a slice, then after the U trailer of a slice and "
-        "before its V and collection trailers, which drops one slice; slices after it are exact.",
+        "before its V and collection trailers, which drops one slice; slices after it are exact. Last, RUN "
+        "cleared once the tiles are idle, and a reset pulse in test mode while all four tiles sweep full slices.",
         1,
         tables,
     )
     base = 900
     leading_trailers(stream, base - 1)
     lead = 30       # U trailers come this many cycles before the V and collection ones
-    for k in range(14):
+    for k in range(25):
         number = base + k
         end = SLICE_CYCLES * (k + 1) + 40
         trailer_cycles = {U: end - lead, V: end, C: end}
         start = end - SLICE_CYCLES
-        hits = moderate_slice(rng, tables, lanes, stream.tol)
+        if 15 <= k < 19:
+            hits = sized_slice(rng, tables, lanes, stream.tol, (limit, limit, MAX_HITS))
+        else:
+            hits = moderate_slice(rng, tables, lanes, stream.tol)
         for plane, view_hits in ((U, hits.u), (V, hits.v), (C, hits.c)):
             stop = trailer_cycles[plane]
             first = stop - SLICE_CYCLES + 1
@@ -1347,6 +1352,14 @@ def top_reset(tables, lanes):
             stream.control(start + SLICE_CYCLES // 2, 1)
         if k == 8:
             stream.control(end - lead + 1, 1)
+        if k == 14:
+            # RUN is cleared and set again once the tiles are idle, so the slices before are
+            # certain and checked. The planes arm on this slice.
+            stream.control(start + 1, 3)
+        if k == 19:
+            # The tile of the last full slice has its first chunks by now, and the first has not
+            # finished its 16 passes.
+            stream.control(start + 110, 6)
     return stream
 
 

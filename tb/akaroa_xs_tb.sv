@@ -283,9 +283,9 @@ module akaroa_xs_tb;
           end
         end
         8'h25: begin
-          if (case_lines[i][71:64] == 8'd1) begin
+          if (case_lines[i][71:64] == 8'd1 || case_lines[i][71:64] == 8'd6) begin
             reset_events++;
-          end else if (case_lines[i][71:64] < 8'd2 || case_lines[i][71:64] > 8'd5) begin
+          end else if (case_lines[i][71:64] < 8'd2 || case_lines[i][71:64] > 8'd6) begin
             fail($sformatf("case line %0d: unknown control event %0d", i, case_lines[i][71:64]));
           end
         end
@@ -631,6 +631,8 @@ module akaroa_xs_tb;
   int release_edges = 0;    // rising clk edges since rst_n rose
   int release_edges_read = 0;
   longint input_stall_cycles = 0;
+  bit pulse_window = 1'b0;  // from a reset pulse in test mode until its synchronizers are full
+  bit pulse_flush = 1'b0;   // outputs read at the last falling edge came before the pulse
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -644,7 +646,8 @@ module akaroa_xs_tb;
   // the synchronizer releases at the second edge, the inputs are not ready.
   always @(negedge clk) begin : input_rules
     release_edges_read <= release_edges;
-    if (rst_seen_read && (!rst_n_read || release_edges_read <= 2)) begin
+    if (pulse_window) begin
+    end else if (rst_seen_read && (!rst_n_read || release_edges_read <= 2)) begin
       for (int p = 0; p < 3; p++) begin
         if (hit_ready[p]) begin
           fail($sformatf("hit_%s_tready high %0s", p == 0 ? "u" : p == 1 ? "v" : "c",
@@ -712,6 +715,13 @@ module akaroa_xs_tb;
   always @(negedge clk) begin : record_check
     if (!rst_seen_read) begin
       held_valid = 1'b0;
+    end else if (pulse_flush) begin
+      held_valid = 1'b0;
+      end_records_seen = 0;
+      crossings_seen = 0;
+      for (int n = 0; n < 2048; n++) begin
+        ended[n] = 1'b0;
+      end
     end else if (!rst_n_read || release_edges_read <= 2) begin
       if (rec_tvalid) begin
         fail($sformatf("rec_tvalid high %0s", rst_n_read ? $sformatf("%0d edges after rst_n rose", release_edges_read)
@@ -793,7 +803,7 @@ module akaroa_xs_tb;
       geometry_used[wire_number] = 1'b0;
     end
     for (int i = first_line; i < line_count && i != stop_line; i++) begin
-      if (case_lines[i][127:120] == 8'h25 && case_lines[i][71:64] == 8'd1) begin
+      if (case_lines[i][127:120] == 8'h25 && (case_lines[i][71:64] == 8'd1 || case_lines[i][71:64] == 8'd6)) begin
         break;
       end
       if (case_lines[i][127:120] == 8'h24 && !case_lines[i][32]) begin
@@ -1144,6 +1154,47 @@ module akaroa_xs_tb;
     main_sequence = 1'b0;
   endtask
 
+  // RESET PULSE IN TEST MODE
+  // With test_mode high every reset comes straight from its port, so a short
+  // rst_n pulse inside one low phase of clk empties the clk domain and the
+  // tiles with no clock edge inside it. Test mode also runs the APB flops on
+  // clk, so it changes only while both clocks are low and no access is in
+  // flight, and it stays high until the synchronizers are full again.
+  task automatic both_clocks_low();
+    forever begin
+      @(negedge clk);
+      #0.5;
+      if (!pclk && !near_edge(last_pclk_fall, pclk_ns) && $realtime - last_pclk_fall < pclk_ns / 2.0 - 3.0) begin
+        break;
+      end
+    end
+  endtask
+
+  task automatic test_pulse_event(int line);
+    main_sequence = 1'b1;
+    while (bus_owner != BUS_NONE) begin
+      @(negedge pclk);
+    end
+    both_clocks_low();
+    test_mode = 1'b1;
+    pulse_window = 1'b1;
+    #0.5 rst_n = 1'b0;
+    #1.0 rst_n = 1'b1;
+    pulse_flush = 1'b1;
+    @(negedge clk);
+    #0.5 pulse_flush = 1'b0;
+    repeat (4) @(negedge clk);
+    both_clocks_low();
+    test_mode = 1'b0;
+    repeat (4) @(negedge clk);
+    pulse_window = 1'b0;
+    ctrl_value = 32'h0;
+    first_access_after_rst_n();
+    load_tables(line + 1, -1);
+    start_solver();
+    main_sequence = 1'b0;
+  endtask
+
   task automatic run_clear_event();
     logic [15:0] address;
     logic [31:0] data;
@@ -1240,6 +1291,9 @@ module akaroa_xs_tb;
           end
           8'd5: begin
             ready_held = !ready_held;
+          end
+          8'd6: begin
+            test_pulse_event(i);
           end
         endcase
         // The next beat must be queued before the driver looks at it.

@@ -440,7 +440,7 @@ def check_top_case(name, words, lanes):
     for kind, value in zip(kinds, field):
         if kind == 0x24:
             model.beat((value >> 104) & 3, value & 0xFFFFFFFF, (value >> 32) & 1)
-        elif kind == 0x25 and (value >> 64) & 0xFF == 1:
+        elif kind == 0x25 and (value >> 64) & 0xFF in (1, 6):
             model.reset()
             load(model)
         elif kind == 0x25 and (value >> 64) & 0xFF == 2:
