@@ -218,14 +218,16 @@ CI := $(BUILD)/ci
 
 # The sign-off runs and the tile's placement go side by side, four threads each.
 ci:
-	$(MAKE) -j 2 ci-model ci-function ci-place ci-early ci-floorplan-fault
+	$(MAKE) -j 2 ci-model ci-function ci-place ci-early ci-floorplan-fault ci-proofs
 
 ci-model:
 	python3 -m pytest -q tests
 
+# The top goes first, so its bench runs while the tile's placement is still in single-threaded
+# synthesis. Its runs are close to their 40 s budget, and a busy machine stretches them.
 ci-function:
-	$(SIGNOFF) run signoff/$(TILE).toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI)/$(TILE)-function
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI)/$(TOP)-function
+	$(SIGNOFF) run signoff/$(TILE).toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI)/$(TILE)-function
 
 ci-early: early-inputs
 	$(SIGNOFF) run signoff/$(TILE).toml --early $(T)/stitched.odb --out $(CI)/$(TILE)-early
@@ -238,8 +240,13 @@ ci-floorplan-fault: $(T)/stitched.odb
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(CI)/floorplan_fault.log 2>&1
 	grep -q "FAIL" $(CI)/floorplan_fault.log
 
+ci-proofs:
+	$(MAKE) mutant-proofs
+	$(MAKE) mutant-proofs-fault
+
 FORCE:
-.PHONY: FORCE tile top ci-place early-inputs check-floorplan ci ci-model ci-function ci-early ci-floorplan-fault tile-abstract tile-congestion top-congestion \
+.PHONY: FORCE tile top ci-place early-inputs check-floorplan ci ci-model ci-function ci-early ci-floorplan-fault ci-proofs \
+  tile-abstract tile-congestion top-congestion \
   tile-cts tile-route tile-eco tile-final top-cts top-route top-eco top-final \
   $(addprefix tile-,$(STAGES)) $(addprefix top-,$(STAGES))
 
@@ -275,6 +282,26 @@ reset-x-fault:
 	grep -q "^FAIL apb_pready is unknown" $(RESET_X)/fault.log
 
 .PHONY: scan-sim scan-sim-fault reset-x reset-x-fault
+
+# MUTANT PROOFS
+# Surviving mutants of the sign-off mutant check that no port shows, each proven equivalent to the
+# unchanged module at its ports with SBY. An undecided proof fails. The fault run must fail, and
+# fail for its mutants.
+PROOFS := $(BUILD)/mutant-proofs
+
+mutant-proofs:
+	python3 formal/mutant_proof.py formal/mutants.toml --out $(PROOFS)/survivors --jobs 2
+
+mutant-proofs-fault:
+	@mkdir -p $(PROOFS)
+	! python3 formal/mutant_proof.py tests/cases/mutant_faults.toml --out $(PROOFS)/faults --jobs 2 \
+	  > $(PROOFS)/faults.log 2>&1
+	grep "^FAIL" $(PROOFS)/faults.log
+	grep -q "^FAIL tile_s1_valid_reset: the next value of s2_valid differs after" $(PROOFS)/faults.log
+	grep -q "^FAIL control_wait_bit_0: .* differs after" $(PROOFS)/faults.log
+	grep -q "^0 passed, 2 failed" $(PROOFS)/faults.log
+
+.PHONY: mutant-proofs mutant-proofs-fault
 
 # FLAT TIMING
 # Both levels timed as one design in sta from the netlists and parasitics that sign-off leaves, each
