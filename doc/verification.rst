@@ -56,6 +56,8 @@ as on an AXI4-Stream port. It checks that:
 * ``slice_idle``, ``slice_done``, both requests, ``rec_in_ready`` and ``rec_out_valid`` are low while
   ``rst_n`` is low and at the first two edges after it rises, which the tile's own synchronizer holds
   in reset, and ``slice_idle`` and ``rec_in_ready`` are high at the third edge after every reset.
+  In the pulse run ``test_mode`` is high, so the synchronizer is bypassed, and both are high at the
+  first edge.
 
 Same-hit probes
 ^^^^^^^^^^^^^^^
@@ -84,13 +86,15 @@ Top bench
 ``akaroa_xs_tb`` runs ``clk`` at ``+period_ns`` (7.14 ns) and ``pclk`` at 20 ns with a start phase
 taken from the seed, so the two clocks meet at changing offsets. Both resets are asserted at a random
 moment and held for exactly the minimum low time of the interface note (``rst_n`` for
-``max(16 clk, 4 pclk)`` and ``presetn`` for 4 ``pclk`` cycles).
+``max(16 clk, 4 pclk)`` and ``presetn`` for 4 ``pclk`` cycles), except the pulse in test mode of
+control code 6.
 
 After the power-up reset a run checks the registers (ID, CTRL read-back with unused bits, STATUS,
 counters at zero, CLEAR reading 0, PSLVERR for writes to the read-only registers and at ten unused
 addresses, table words read back as written). It then loads the tables over APB, reads back a sample, and writes TOL and RUN together.
-Only the table entries that some hit of the stream reads are written. The others cannot change a
-result, and loading takes most of the time of a run.
+Only the table entries that some hit reads before the next ``rst_n`` event (or before the cut of the
+random run) are written, and each ``rst_n`` event loads those read after it. The others cannot change
+a result, and loading takes most of the time of a run.
 
 The bench drives the three hit streams at the cycles of the case file, with random TDATA and TLAST
 while TVALID is low. It never waits on ``hit_*_tready`` but checks it. Whenever RUN is low and the
@@ -134,6 +138,12 @@ it takes are added to every later beat, so the gaps between beats stay as the ca
   succeed, reads it back and sets RUN.
 * Code 4 clears RUN and sets it again with two CTRL writes in a row, with no beats in between. The
   cases give it only while nothing is in flight, so the planes arm again from the beats that follow.
+* Code 6 is a reset pulse in test mode. The bench raises ``test_mode`` while ``clk`` and ``pclk`` are
+  both low, pulses ``rst_n`` low for 1 ns inside the same low phase of ``clk``, so no clock edge meets
+  it, and lowers ``test_mode`` again after four ``clk`` cycles, again with both clocks low, so the
+  clock mux of the APB domain makes no edge. No APB access is in flight meanwhile. Outputs read
+  before the pulse are dropped, ``hit_*_tready`` is not judged until ``test_mode`` is low, and the
+  run goes on as after code 1.
 * Code 5 holds ``rec_tready`` low until the next code 5, whatever the run's own pattern. The beats
   go on meanwhile.
 
@@ -195,6 +205,13 @@ Runs
      - as the random run
      - the same with links found only after their hit was taken, because the neighbouring chunk
        came later
+   * - ``+test=pulse +seed=13``
+     - ``tile_random``
+     - as the random run, with ``test_mode`` high throughout and a 1.8 ns ``rst_n`` pulse between two
+       ``clk`` edges in every second slice that has hits and segments on both views, 0 to 7 cycles
+       after its first U and V answers and its first collection word
+     - a reset that meets no clock edge empties the tile as a long one does, with the same checks as
+       the reset runs, so pipeline state that keeps its value through it is seen
 
 .. list-table:: Top bench runs
    :header-rows: 1
@@ -271,7 +288,9 @@ access in the first cycle after each reset ends. After ``presetn`` the access mu
 starts three ``pclk`` cycles after ``rst_n`` rises must succeed. Last comes the
 stream of ``top_reset``, whose first ``rst_n`` falls in the middle of a slice and whose second
 falls between the U trailer and the other trailers of a slice (R5), this one together with
-``presetn``.
+``presetn``. RUN is then cleared once the tiles are idle (code 3), so the slices before are checked,
+and four full slices follow, one for each tile. While all four tiles sweep them, a reset pulse in
+test mode (code 6) empties the design, and the five slices after it must be exact.
 
 Figures
 -------
@@ -349,7 +368,8 @@ file. Fields not named are 0.
    * - ``25``
      - control event between beats: ``[71:64]`` code, 1 for an ``rst_n`` pulse, 2 for a ``presetn``
        pulse, 3 for RUN cleared and set again once IDLE is set, 4 for RUN cleared and set again at
-       once, 5 for the start or end of a ``rec_tready`` hold (see Control events)
+       once, 5 for the start or end of a ``rec_tready`` hold, 6 for a reset pulse in test mode (see
+       Control events)
    * - ``26``
      - expected record ``[63:0]`` of a checked slice, per slice in order with the end record last,
        slices in increasing order. Slices without records here are not checked.
@@ -360,14 +380,44 @@ file. Fields not named are 0.
 Run time
 --------
 
-The ten top runs take about 29 s together in the signoff bench check, and up to 42 s while placement
-and routing jobs share the machine. The eleven tile runs take 2 to 4 s, of which the two runs of
-``tile_links`` take most.
-Loading the tables is most of a top run, at seven ``pclk`` cycles an access, so a new run costs
-about 2 s before its stream starts, while a slice of 280 cycles costs about 0.02 s. This is why the
-top's probe slices ride on the ``presetn`` run. With the kit's own Verilog cell models in place of
-plain functional ones the top runs take about three times as long, because of the clock gate's
-model.
+The bench's design file gives the top runs a budget of 40 s together (``seconds`` in
+``designs/akaroa_xs.json``), which the sign-off bench check reports as ``rtl_simulation_s``, the
+CPU time of all runs. Loading the tables is most of a top run: a table write takes seven to nine
+``pclk`` cycles, because its request and its acknowledge each cross a two-stage synchronizer, so
+2,000 writes cost about 2.5 s, while a slice of 280 cycles costs about 0.02 s. This is why the top's
+probe slices ride on the ``presetn`` run. The bench writes only the entries that some hit reads
+before the next ``rst_n`` event. In the resets run the four loads take 3,562 writes, where loading
+every entry of the stream at each event would take 7,504. The runs are listed longest first, so the
+last of the four parallel runs of the check ends soon after the others.
+
+.. list-table:: Top bench check, ``signoff run signoff/akaroa_xs.toml --only bench -j 4``
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - commit
+     - ``rtl_simulation_s``
+     - check time
+     - resets run
+   * - da18a7c (before)
+     - 23.5 to 28.9 s (5 runs)
+     - 25.2 to 32.1 s
+     - 7.7 s
+   * - 4c607ca (loads cut, longest first)
+     - 20.5, 21.2 s
+     - 22.6, 24.5 s
+     - 3.4 s
+   * - 494061e (with the test-mode pulse)
+     - 22.6 to 23.9 s (3 runs)
+     - 23.3 to 28.5 s
+     - 4.7 s
+
+The runs were made on the shared machine, those of different rows alternately, so the spread is
+that of the machine's load. Each commit's own runs pass. In CI the figure was 40.1 s
+before these changes, with the tile's placement running alongside. The top's function check now
+goes first in ``make ci``, while the tile's placement is still in synthesis. The twelve tile
+runs take 2 to 4 s, of which the two runs of ``tile_links`` take most. With the kit's own Verilog
+cell models in place of plain functional ones the top runs take about three times as long, because
+of the clock gate's model.
 
 Known weaknesses
 ----------------
@@ -386,42 +436,82 @@ Known weaknesses
   tile bench shows 92% by segment. The probe slices use face 0 only, and their tables are not those
   of the other streams.
 * The memory models keep their contents through ``rst_n``, so a lost table is not seen. The bench
-  only keeps the rule of reloading the tables, and it loads only the entries that the stream reads.
+  only keeps the rule of reloading the tables, and it loads only the entries that the stream reads
+  before the next ``rst_n`` event.
 * An access that ``presetn`` cuts short may or may not take effect, and an access that starts as
   ``rst_n`` rises may or may not be refused. For these the bench checks only that the outcome is one
   of the two and that a refused write leaves no trace.
 * The tile gets a new slice only after ``slice_done`` of the previous one, so a tile that could
   overlap two slices is not exercised there.
 * Verilator simulates two states, so unknown values are not seen. The four-state reset simulation
-  and the scan shift simulation cover reset values, ``test_mode`` and the chains, which the benches
-  hold at 0.
+  and the scan shift simulation cover reset values, ``test_mode`` and the chains. The benches hold
+  ``scan_en`` at 0, and ``test_mode`` too except in the tile's pulse run and around code 6.
 
-Faults that no port shows
--------------------------
+Surviving mutants
+-----------------
 
-Some single-bit changes of the RTL cannot change any output while the inputs keep the interface
-rules, so no test can catch them. The sign-off mutant check still counts them as survivors, because
-its proof takes free inputs or runs out of time on a whole tile. We list the ones found so far.
+The sign-off mutant check of both levels (``signoff run signoff/<level>.toml --only
+lock,design,bench,mutants -j 4``) at commit 494061e catches 49 of the tile's 50 mutants and 46 of
+the top's 50 (28 of 30 over all modules, 18 of 20 in control logic, one more proven equivalent by
+the check itself and two set aside). Its survivors, and one that a new test now catches, are:
 
-* A lost reset of ``pass_u`` or ``pass_v`` in the tile control, or of the used marks of the
-  collection hits (``used`` in ``akaroa_hit_used``). The reset clears ``sweeping``, so no hit is
-  issued before the next ``slice_start``, and that start clears all three. Until then the stale
-  values reach only fields that travel with empty pipeline stages (chunk selects, the lane and hit
-  used flags), and the assigner takes nothing from a stage that is not valid.
-* A lost reset of ``s1_valid`` in the tile. It is loaded with ``issue`` at every edge, and ``issue``
-  is low in reset. The tile's synchronizer holds the internal reset low until the second edge after
-  ``rst_n`` rises, so an edge clears ``s1_valid`` before ``s2_valid`` leaves reset. Only a reset
-  that meets no clock edge would show it, which needs ``test_mode`` high.
-* ``previous_valid`` of the segment links set, in place of cleared, by a start. The flag only decides
-  whether the first word after the start can link to the word before it. That word is lane 0 of
-  chunk 0, because the top answers the requests in order and in lane order, and lane 0 of chunk 0
-  never follows another word and has no link.
-* Bit 2 of ``wait_q`` inverted at the decrement in the top control. The count then runs 4, 7, 2,
-  5, 0 instead of 4, 3, 2, 1, 0. It is read only as zero in TABLE_READ, which every table read
-  enters with 4, so a table read still answers after the same five cycles.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 48
 
-We also ran the tile bench with each of the tile changes in place and compared every output at
-every ``clk`` edge with the unchanged tile. All eleven runs gave the same outputs, although the two
-reset runs assert ``rst_n`` several times while ``pass_v``, the used marks and ``s1_valid`` hold
-values other than their reset values (``pass_u`` once). For ``wait_q`` a property check (abc pdr)
-of the two versions of the control module found their outputs equal in every cycle from reset.
+   * - mutant
+     - change
+     - outcome
+   * - top 97
+     - ``u_tile1.s1_valid`` is never reset
+     - caught by the top run ``+test=resets +seed=11`` (code 6), and at the tile by
+       ``+test=pulse +seed=13``
+   * - tile 103
+     - ``u_control.pass_v`` is never reset
+     - proven equivalent, ``tile_pass_v_reset``
+   * - top 11
+     - ``u_tile3.u_control.pass_u`` is never reset
+     - proven equivalent, ``tile_pass_u_reset``
+   * - top 6
+     - ``u_tile2.u_hit_used.used`` is never reset
+     - proven equivalent for any subset of the 64 marks, ``tile_hit_used_reset``
+   * - top 107
+     - ``u_control.wait_q[2]`` inverted at the decrement
+     - proven equivalent, ``control_wait_bit_2``
+   * - top 94
+     - ``u_tile0.v_links.previous_valid`` set, in place of cleared, by a start
+     - survives, see below
+
+``s1_valid`` takes ``issue`` at every edge, and ``issue`` is low in reset, so an edge inside a reset
+clears it. Only a reset that meets no clock edge shows its lost reset, which needs ``test_mode``
+high. After such a pulse the changed tile passes the stage valid on while its record room counter
+was cleared, the counter wraps, and the tile never writes another end record. Against a copy of the
+RTL with that reset removed, the tile's pulse run stops at its watchdog with 6 of 40 slices done, and
+the top's resets run misses every record of the five slices after the pulse. Both runs pass on the
+unchanged RTL.
+
+The proofs are in ``formal/mutants.toml`` and run with ``make mutant-proofs`` (about 20 s). Each takes
+the module that holds the change (the tile for the tile's registers, ``akaroa_control`` for the wait
+count) from the RTL that ``read_slang`` reads, flattened, with unknown values taken as zero in both
+designs, and makes each register take its input only in steps with a clock edge. A free input says
+which steps have one, and an asserted reset acts in every step, so a reset pulse that meets no edge
+is among the behaviours. A clock gate becomes the enable of the registers behind it. From a common
+start of zeros, as in the sign-off proof, and for free inputs, the proof shows that every port of
+the module takes the same values in both designs. Registers outside a short list are shared by the
+two designs, so their next values must agree. The listed registers may differ, each only while its
+guards are low (for ``pass_v`` the V chunk of a pipeline stage while the stage is not valid). SBY
+proves this with two steps of induction (``smtbmc``), and ``abc pdr`` for the wait count, whose
+relation to the original's it finds itself. An undecided or timed-out proof fails. The fault run
+(``make mutant-proofs-fault``, cases in ``tests/cases/mutant_faults.toml``) must fail on two
+mutants that change a port. With ``s1_valid`` unreset it finds, after 5 steps, a reset pulse in test
+mode between two edges that leaves ``s2_valid`` to differ, and with bit 0 of the wait count inverted,
+``state_q`` differs after 7 steps.
+
+``previous_valid`` of the segment links only decides whether the first word after a start can link
+to the word before it. That word is lane 0 of chunk 0, because the top answers the requests in order
+and in lane order, and lane 0 of chunk 0 never follows another word. No test that keeps the interface
+rules can catch the change. With free inputs it is not equivalent: a word can arrive in the cycle
+of a start, and the next word then links to it in the changed tile only. A proof would need the feed
+rules of the interface as assumptions (words only in answer to a request, in lane order, no start
+while an answer is open), together with invariants that tie the tile's requests to them. We have not
+written these, so mutant 94 stays a survivor.

@@ -46,8 +46,11 @@ Bench figures come from commit 47f80ae, the frozen RTL. The layout figures come 
 whose records are in runs/: runs r12 and r14 were made with the flow of commit 205d454 (r12 on the
 route of run r07, r14 on the tile of run r12), run r13 from a clean checkout of commit 1594113, and run
 r11 with the flow of commit 205d454 before two of its settings were taken out again. CI (`make ci`)
-passed on commit 2e40fb2 in 15.5 minutes (later commits change only documents), with mutants caught (tile 30 of 30 and 19 of 20 in control logic, top 28 of 30 and 17 of 20) and
-coverage of both benches at tile 100% of lines and 99.2% of branches, top 98.5% and 98.0%.
+passed on commit 2e40fb2 in 15.5 minutes, with mutants caught (tile 30 of 30 and 19 of 20 in control logic, top 28 of 30 and 17 of 20) and
+coverage of both benches at tile 100% of lines and 99.2% of branches, top 98.5% and 98.0%. At commit 494061e
+the mutant check catches tile 30 of 30 and 19 of 20, top 28 of 30 and 18 of 20, and four of its five
+survivors are proven equivalent (`make mutant-proofs`); coverage is tile 100% of lines and of
+branches, top 98.5% and 98.5%.
 
 Closed: the tile, at sign-off, with its scan shift simulation and floorplan check (run r12); the
 top's rtl, equivalence, gate simulation, structure, crossings, macros, grid, IR, power and levels
@@ -70,9 +73,12 @@ Open items (each miss of a sign-off check stands in signoff/pending with its fig
 - The top's own checks on run r14: flat timing (func slow setup -8.17 ns, hold -0.48 ns), clock
   arrival across the levels and the floorplan check (utilization 0.748 after repair) fail; the scan
   shift simulation passes.
-- Surviving mutants: the verification plan (section Faults that no port shows) gives the reasoning
-  why the six survivors (lost resets of `pass_u`, `pass_v`, the hit used marks and `s1_valid`,
-  `previous_valid` set by a start, one bit of the table read wait count) change no output.
+- Surviving mutants (verification plan, section Surviving mutants): of the six survivors, the lost
+  reset of `s1_valid` is now caught by a reset pulse in test mode (tile run `+test=pulse`, top
+  resets run), and the lost resets of `pass_u`, `pass_v` and the hit used marks and one bit of the
+  table read wait count are proven equivalent at their modules' ports (`make mutant-proofs`).
+  `previous_valid` set by a start still survives: it is equivalent only under the interface's feed
+  rules, which no proof assumes yet.
 
 ## Use
 
@@ -84,7 +90,9 @@ SIGNOFF PASS is the project's sign-off. The test command, which CI runs:
 
 It runs the model's unit tests, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the
 tile through global placement with the floorplan check, `signoff run --early` on the placed tile
-and the top's netlist, and the floorplan check on a database with known faults, which must fail.
+and the top's netlist, the floorplan check on a database with known faults, which must fail, and
+the mutant proofs with their fault run (`make mutant-proofs`, `make mutant-proofs-fault`, which need
+SBY and Yices).
 
 Other targets: `make tile-STAGE` and `make top-STAGE` stop after a stage (synth, floorplan, scan,
 pdn, global, stitch, repair, place, cts, route, eco, final). OpenROAD's results depend on its thread
@@ -111,7 +119,8 @@ through (`route_eco 0`, the top). Build output goes to build/.
 | rtl/ | SystemVerilog: the package, wrappers (rtl/lib), the tile (rtl/tile) and the top (rtl/top) |
 | tb/ | the self-checking benches of both levels |
 | model/ | the bit-exact reference model and the case generator |
-| tests/ | the model's unit tests and the generated cases |
+| tests/ | the model's unit tests, the generated cases and the fault cases of the own checks |
+| formal/ | equivalence proofs of surviving mutants |
 | constraints/ | SDC per level and mode |
 | flow/ | Yosys and OpenROAD scripts, one per stage |
 | scripts/ | the floorplan check and the layout picture |
