@@ -207,7 +207,7 @@ Runs
        came later
    * - ``+test=pulse +seed=13``
      - ``tile_random``
-     - as the random run, with ``test_mode`` high throughout and a 1.8 ns ``rst_n`` pulse between two
+     - as the random run, with ``test_mode`` high throughout and a 0.9 ns ``rst_n`` pulse between two
        ``clk`` edges in every second slice that has hits and segments on both views, 0 to 7 cycles
        after its first U and V answers and its first collection word
      - a reset that meets no clock edge empties the tile as a long one does, with the same checks as
