@@ -90,9 +90,12 @@ set report [open $out/scan_chains.rpt w]
 for {set chain 0} {$chain < $count} {incr chain} {
   set members [lrange $order [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
 
-  # A chain never ends on the first stage of a synchronizer, whose output may be metastable.
+  # A chain never ends on the first stage of a synchronizer, whose output may be metastable. With
+  # chains taken tree by tree, it ends on its first flop's tree as well, so that the scan output
+  # takes no register of another clock.
   set last [expr {[llength $members] - 1}]
-  while {[string match $synchronizer_first_stages [[lindex $members $last] getName]]} {
+  while {[string match $synchronizer_first_stages [[lindex $members $last] getName]] ||
+         ([info exists scan_lockup_latch] && [clock_root [lindex $members $last]] ne [clock_root [lindex $members 0]])} {
     incr last -1
   }
   set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
