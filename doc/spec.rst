@@ -838,10 +838,10 @@ it serves, and then places the whole top freely at a target density of 66%. The 
      - 140,000
      - 55%
    * - south-east row end, beside the APB pins
-     - ``u_control``, ``u_apb``, ``u_resets``
-     - 24,300
+     - ``u_control``, ``u_apb``
+     - 20,900
      - 41,600
-     - 58%
+     - 50%
    * - north-east row end, beside ``u_geo_lo``
      - ``u_collection_writer``
      - 29,900

@@ -22,7 +22,7 @@ set fences {
 }
 set fence_gap 150.0           ;# west strip left open at the channel, for the sequencer and collection intake
 set east_fences {
-  south {u_control u_apb u_resets}
+  south {u_control u_apb}
 }
 set table_registers {
   *u_map_u* map_u_word*  *u_map_v* map_v_word*  *u_geo_lo* geo_low_word*  *u_geo_hi* geo_high_word*
