@@ -435,12 +435,30 @@ Open items
    * - item
      - effect at the chip
      - status
-   * -
-     -
-     -
-   * -
-     -
-     -
-   * -
-     -
-     -
+   * - The top is not signed off: setup and hold misses, a detailed route bounded at its second
+       iteration, DRC, LVS and antenna markers from that route
+     - The views describe a block whose timing and layout will still change. Liberty arcs, clock
+       latency at the pins and power are provisional.
+     - open (runs r14 and r15)
+   * - The top's clock tree spreads its registers over more than the 0.6 ns that the specification
+       allows, and its mean insertion at slow moved from 4.10 ns (run r14) to about 3.4 ns (run r15)
+     - The latency seen at the ``clk`` pin will change with the final tree.
+     - open (run r15)
+   * - The block's 3% static drop is split between its two levels, so the chip's own share is not set
+     - On the measured drops (tile 0.18%, top 0.28%) the chip could spend 2.54%, but no figure is
+       agreed.
+     - open
+   * - No antenna diodes at the top's own pins
+     - The LEF carries the gate and diffusion areas of every signal pin, and the chip repairs antenna
+       at the block's edge.
+     - as designed
+   * - No metal fill in the block's GDS
+     - The chip's fill must cover the block's area.
+     - open
+   * - The bound on ``rst_n`` and ``presetn`` ignores clock latency, so no Liberty arc carries it
+     - The chip constrains the reset inputs as described in section Resets.
+     - as designed
+   * - Views of run r14 were written with the tile's views from the nominal extraction at every corner
+     - Up to 0.109 ns of setup optimism at slow on the tile's ports. The flow writes each corner's
+       view from its own RC since run r16.
+     - fixed for the next hand-off

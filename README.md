@@ -8,77 +8,77 @@ built in IHP SG13G2 for 140 MHz as two hardened levels: four identical tiles `ak
 the compare and the assignment, and the top `akaroa_xs` with the hit intake, ten SRAMs, the slice
 sequencer, the record merger and the APB registers.
 
-![Top level after a detailed route bounded at its second iteration (run r14): tiles and SRAMs grey, top logic by unit](doc/img/akaroa_xs_r14_routed.png)
+![Top level after a detailed route bounded at its second iteration (run r17): tiles and SRAMs grey, top logic by unit](doc/img/akaroa_xs_r17_routed.png)
 
 ## Status
 
-The tile is signed off: `signoff run` in full gives SIGNOFF PASS on the ECO of run r12 (setup
-+0.147 ns at the slow corner with maximum RC, hold +0.055 ns at the fast corner). The top is not
-signed off (run r14: 23 checks pass, among them levels on the signed-off tile). It has a GDS from a
-detailed route bounded at its second iteration, and its timing, routing and clock tree are far from
-clean: its west holds the two expanders at 90% cell density and more, so each repair's legalization
-moves cells hundreds of micrometres (run r11). `make signoff`
-rebuilds both levels from a clean checkout and runs the sign-off command and the project's own
-checks (run r13, 2 h 33 min at 8 threads). The RTL of both levels is frozen at commit 47f80ae.
+The tile is signed off: `signoff run` in full gives SIGNOFF PASS on run r16, the tile with its feed
+pins moved east under the banks (setup +0.007 ns at the slow corner with maximum RC, hold +0.045 ns
+at the fast corner). The top is not signed off. Its flow now plans its own clock tree, holds the tree
+and the registers in place through repair, and seeds each unit beside the pins and SRAMs that it
+serves (runs r15 and r17). On the current flow the top reaches global route with 1,996 overflow and
+-2.23 ns of setup, and its sign-off run on a detailed route bounded at its second iteration (run r17)
+gives setup -5.73 ns against -8.03 ns in run r14, port register skew in shift 1.24 ns against
+4.43 ns, and hold -0.47 ns. The RTL is frozen at commit 47f80ae for the tile and bb57f51 for the top.
+`make signoff` rebuilds both levels from a clean checkout and runs the sign-off command and the
+project's own checks (run r13 on an earlier flow, 2 h 33 min at 8 threads); it has not yet been run
+from a clean checkout of the current flow.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock at the slow corner | 7.14 ns | tile +0.147 ns (sign-off, maximum RC); top -8.03 ns (sign-off, 522 endpoints, bounded route) | runs r12, r14 |
-| hold | met at every corner | tile +0.055 ns (fast); top -0.43 ns slow in func, -4.73 ns in shift (sign-off) | runs r12, r14 |
-| clock tree | fanout 8 at most | tile skew 0.37 ns slow, insertion 1.73 ns (sign-off); top skew 1.25 ns over the block's registers at slow, tiles 0.17 to 0.19 ns after the top (flat, limits 0.6 and 0.05 ns) | runs r12, r14 |
-| assignment loop | meets setup, no exception | met at sign-off | run r12 |
+| clock at the slow corner | 7.14 ns | tile +0.007 ns (sign-off, maximum RC); top -5.73 ns (sign-off, 306 endpoints, bounded route), -2.23 ns at global route (flow) | runs r16, r17, r15 |
+| hold | met at every corner | tile +0.045 ns (fast); top -0.47 ns at slow in func and in shift, -0.41 ns at fast (sign-off) | runs r16, r17 |
+| clock tree | fanout 8 at most; skew 0.6 ns over the block | tile skew 0.38 ns slow, insertion 1.91 ns (sign-off); top mean insertion 3.36 ns, spread 1.91 ns at slow (flow, routed), port register skew 1.10 ns in func and 1.24 ns in shift | runs r16, r17 |
+| assignment loop | meets setup, no exception | met at sign-off | run r16 |
 | slice interval | 280 cycles or less | 278 | top bench, workload |
 | input stall cycles | 0 | 0 | top bench, workload |
 | dropped hits in the workload | 0 | 0 | top bench, workload |
 | record latency | 6 cycles or less | 6 | tile bench, latency |
-| tile utilization | 54% | 54.0% placed, 66.6% routed | runs r03, r12 |
-| top utilization (free of macros and halos) | 56% | 56.0% placed; 74.8% after repair (over the 70% that the floorplan check allows) | runs r11, r14 |
-| top outline | 2:1 | 3576.96 x 1787.94 um, 6.395 mm2 | runs r11, r13 |
+| tile utilization | 54% | 54.0% placed, 66.7% routed | run r16 |
+| top utilization (free of macros and halos) | 56% | 56.7% placed (outline frozen before the top's last RTL change); 70.8% after repair (over the 70% that the floorplan check allows) | run r17 |
+| top outline | 2:1 | 3576.96 x 1787.94 um, 6.395 mm2 | runs r15, r17 |
 | channels between tiles | 30 um at most | 29.76 and 29.82 um | run r08 |
-| cells per tile | about 18,000 | 30,279 synthesized at L = 16 | run r07 |
-| top's own cells | about 13,000 | 18,681 synthesized | run r11 |
-| global routing | no overflow | tile 101 (Metal3); top 4,728 | runs r07, r14 |
-| detailed routing | no violation | tile 0, no antenna net; top 13,959 router markers after two bounded iterations, 229 antenna nets | runs r12, r14 |
-| static IR drop | 1.5% per level | tile 0.18%, top 0.28% (sign-off) | runs r12, r14 |
-| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF FAIL (23 pass, see runs/r14) | runs r12, r14 |
+| cells per tile | about 18,000 | 30,283 synthesized at L = 16 | run r16 |
+| top's own cells | about 13,000 | 18,716 synthesized | run r15 |
+| global routing | no overflow | tile 400; top 1,996 | runs r16, r15 |
+| detailed routing | no violation | tile 0, no antenna net; top 13,971 router markers after two bounded iterations, 219 antenna nets | runs r16, r17 |
+| static IR drop | 1.5% per level | tile 0.13% (sign-off) | run r16 |
+| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF FAIL (see runs/r17) | runs r16, r17 |
 
-Bench figures come from commit 47f80ae, the frozen RTL. The layout figures come from the runs named,
-whose records are in runs/: runs r12 and r14 were made with the flow of commit 205d454 (r12 on the
-route of run r07, r14 on the tile of run r12), run r13 from a clean checkout of commit 1594113, and run
-r11 with the flow of commit 205d454 before two of its settings were taken out again. CI (`make ci`)
-passed on commit 2e40fb2 in 15.5 minutes, with mutants caught (tile 30 of 30 and 19 of 20 in control logic, top 28 of 30 and 17 of 20) and
-coverage of both benches at tile 100% of lines and 99.2% of branches, top 98.5% and 98.0%. At commit 494061e
-the mutant check catches tile 30 of 30 and 19 of 20, top 28 of 30 and 18 of 20, and four of its five
-survivors are proven equivalent (`make mutant-proofs`); coverage is tile 100% of lines and of
-branches, top 98.5% and 98.5%.
+Bench, mutant and coverage figures come from commit ed99be9 and later (RTL of the freezes above):
+mutants caught tile 30 of 30 and 19 of 20 in control logic, top 28 of 30 and 18 of 20, four of the
+five survivors proven equivalent (`make mutant-proofs`); coverage tile 100% of lines and of branches,
+top 98.5% and 98.5%. The layout figures come from the runs named, whose records are in runs/: run r16
+with the flow of commit 9c318e6 (tile), runs r15 and r17 with the flows named in their records.
+CI (`make ci`) passed on commit 9d33ee8 in 14.3 minutes.
 
-Closed: the tile, at sign-off, with its scan shift simulation and floorplan check (run r12); the
-top's rtl, equivalence, gate simulation, structure, crossings, macros, grid, IR, power and levels
-checks (run r14); the scan shift simulation through every chain of the routed netlists of both levels
-and the four-state reset run of both levels (run r13).
+Closed: the tile at sign-off, with its scan shift simulation and floorplan check (run r16); the top's
+lock, design, size, placement, structure, equivalence, grid, parasitics, corners, coverage, bench,
+exceptions, constrained, SDC, macros and power checks (run r17); the scan shift simulation through
+all 20 chains of the routed top and the four-state reset run of both levels on the current RTL.
 
 Open items (each miss of a sign-off check stands in signoff/pending with its figure):
 
-- Top floorplan: the west strip and the two row ends hold the expanders (3,770 of the top's 5,820
-  flops) at 90% density and more after the tree. Hold buffers and repair there moved cells up to
-  606 um at the tree and 705 um at global route, which undid the repair (-0.47 to -9.10 ns, run r11).
-  The SRAM rows end 360 um short of the east core edge, so they can move east to widen the row ends;
-  the tile places its feed pins under the bank SRAMs, so that means a new tile floorplan and route.
-- Top clock tree: skew 1.25 ns over the block's registers, mostly inside the clock gates' tree;
-  port register skew in shift and clock pin slew fail at sign-off. SRAM clocks now reach an earlier
-  tree buffer, which took the hold buffers from 1,609 to 1,418, but six of them come up to 1.22 ns
-  ahead of the block's mean (limit 0.5 ns; run r13: up to 1.0 ns after it) (run r14).
-- Top routing: 4,728 global route overflow (run r14), and the detailed route is bounded at its
-  second iteration, so DRC (3,305 errors), LVS, antenna and the routing check fail on its shorts.
-- The top's own checks on run r14: flat timing (func slow setup -8.17 ns, hold -0.48 ns), clock
-  arrival across the levels and the floorplan check (utilization 0.748 after repair) fail; the scan
-  shift simulation passes.
-- Surviving mutants (verification plan, section Surviving mutants): of the six survivors, the lost
-  reset of `s1_valid` is now caught by a reset pulse in test mode (tile run `+test=pulse`, top
-  resets run), and the lost resets of `pass_u`, `pass_v` and the hit used marks and one bit of the
-  table read wait count are proven equivalent at their modules' ports (`make mutant-proofs`).
-  `previous_valid` set by a start still survives: it is equivalent only under the interface's feed
-  rules, which no proof assumes yet.
+- Top floorplan: the two expanders are 63% of the top's cells and their maps stand at the west ends
+  of the SRAM rows, so their regions hold 75 to 77% of cell area after placement and 82 to 87% after
+  the tree (specification, section Regions). The rows cannot move further east without taking the
+  banks off their feed pins.
+- Top clock tree: the planned tree brought the mean insertion at slow from 4.16 to 3.36 ns and the
+  clock cells from 70,700 to 38,060 um2, but registers still spread over 1.9 ns, the merger's gated
+  registers come 1.1 ns after the mean (port register skew in func), 65 clock pins exceed 150 ps of
+  slew at typ, and hold repair gives up within its setup margin where the tree is wide (run r17).
+- Top routing: 1,996 global route overflow, mostly Metal4 in the feed bands and the channel between
+  the tile rows, where the tree's middle buffers land (run r15); the detailed route stays bounded at
+  its second iteration until global route is clean, so DRC, LVS, antenna and the routing check fail.
+- Top timing: setup -5.73 ns (306 endpoints), recovery -0.57 ns from the clk reset synchronizer
+  (seeded at the south-east end in run r17, left to placement since), output setup -0.43 ns on scan
+  outputs of the tiles (run r17).
+- The top's own checks on run r17: flat timing and clock arrival across the levels fail; the
+  floorplan check fails on utilization after repair (0.708).
+- Review G1 (feed paths up to 1.13 mm) and G4 (SRAM lead against the 500 ps pair limit) stay open
+  (doc/design_review.rst).
+- Surviving mutant: `previous_valid` set by a start survives; it is equivalent only under the
+  interface's feed rules, which no proof assumes yet (verification plan, section Surviving mutants).
 
 ## Use
 
