@@ -111,7 +111,7 @@ $(X)/scan.odb: $(X)/floorplan.odb $(call stamped,$(TOP_SETTINGS) flow/scan_repla
 $(X)/pdn.odb: $(X)/scan.odb $(call stamped,$(TOP_SETTINGS) flow/top_pdn.tcl)
 	$(call openroad_stage,$(TOP),pdn,top_pdn)
 
-$(X)/global.odb: $(X)/pdn.odb $(call stamped,$(TOP_SETTINGS) flow/place_global.tcl flow/top_place.tcl)
+$(X)/global.odb: $(X)/pdn.odb $(call stamped,$(TOP_SETTINGS) flow/place_global.tcl flow/top_place.tcl flow/units.tcl)
 	$(call openroad_stage,$(TOP),global,place_global)
 
 $(X)/stitched.odb: $(X)/global.odb $(call stamped,$(TOP_SETTINGS) flow/scan_stitch.tcl flow/scan_trees.tcl)

@@ -17,37 +17,37 @@ def unit_of(name, units):
     return None
 
 
-def main(dump, png, width, height, units):
+def read_dump(dump, units):
+    """A layout of the dump's outlines, macros and cells, with a layer for each unit."""
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("picture")
-    outline = layout.layer(1, 0)
-    macros = layout.layer(2, 0)
-    other = layout.layer(3, 0)
+    layers = {"outline": layout.layer(1, 0), "macros": layout.layer(2, 0), "other": layout.layer(3, 0)}
     unit_layers = [layout.layer(10 + index, 0) for index in range(len(units))]
-
     for line in open(dump):
         words = line.split()
         if words[0] in ("die", "core"):
             box = db.Box(*map(int, words[1:5]))
-            top.shapes(outline).insert(db.Path([box.p1, db.Point(box.left, box.top), box.p2,
-                                                db.Point(box.right, box.bottom), box.p1], 2000))
+            top.shapes(layers["outline"]).insert(db.Path([box.p1, db.Point(box.left, box.top), box.p2,
+                                                          db.Point(box.right, box.bottom), box.p1], 2000))
             continue
         box = db.Box(*map(int, words[3:7]))
         if words[0] == "macro":
-            top.shapes(macros).insert(box)
+            top.shapes(layers["macros"]).insert(box)
             continue
         index = unit_of(words[1], units)
-        top.shapes(other if index is None else unit_layers[index]).insert(box)
+        top.shapes(layers["other"] if index is None else unit_layers[index]).insert(box)
+    return layout, top, layers, unit_layers
 
+
+def save(layout, styles, png, width, height):
+    """Draws the layers in the given (layer, colour, dither pattern) order into a PNG."""
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.show_layout(layout, False)
     view.max_hier()
     view.clear_layers()
-    styles = [(outline, "#000000", 0), (other, "#c8c8c8", 0), (macros, "#505050", 2)]
-    styles += [(layer, COLOURS[index % len(COLOURS)], 0) for index, layer in enumerate(unit_layers)]
     for layer, colour, pattern in styles:
         properties = lay.LayerPropertiesNode()
         properties.source_layer = layout.get_info(layer).layer
@@ -60,6 +60,13 @@ def main(dump, png, width, height, units):
     view.set_config("cell-box-visible", "false")
     view.zoom_fit()
     view.save_image(png, width, height)
+
+
+def main(dump, png, width, height, units):
+    layout, _, layers, unit_layers = read_dump(dump, units)
+    styles = [(layers["outline"], "#000000", 0), (layers["other"], "#c8c8c8", 0), (layers["macros"], "#505050", 2)]
+    styles += [(layer, COLOURS[index % len(COLOURS)], 0) for index, layer in enumerate(unit_layers)]
+    save(layout, styles, png, width, height)
 
 
 if __name__ == "__main__":
