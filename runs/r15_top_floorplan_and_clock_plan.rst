@@ -46,8 +46,8 @@ Trials
 
 Trials T1 to T3 ran the flow from synthesis to global route in build folders of their own at four
 threads; V7 and V11 ran only the tree stage on an earlier placement. T1 and T2 used the new tile's
-floorplan with the views of run r12, and T3 the tile of run r16 with views written before the
-corner scaling of its extraction.
+floorplan with the views of run r12, and T3 the tile of run r16 with its own views, each corner
+written from its own RC.
 
 .. list-table::
    :header-rows: 1

@@ -4,8 +4,7 @@ Top on the planned tree, bounded route and sign-off
 Trial T3 of run r15 was taken on through a detailed route bounded at its second iteration, the
 pass-through ECO stage and the GDS (``make top-final THREADS=4`` in its own build folder, the stages
 up to global route kept), and ``signoff run`` in full (4 jobs) on it, with the tile of run r16. The
-flow is that of commit c0fdc8c less the geometry words' fences, and the tile's views are those
-written before their extraction was scaled to each corner's RC.
+flow is that of commit c0fdc8c less the geometry words' fences.
 
 Results
 -------
@@ -59,6 +58,10 @@ Results
 Port register skew in shift fell from 4.43 to 1.24 ns: the pclk registers now take clk through the
 test clock mux at the registers' mean, where run r14's tree had padded the mux's input by 4.9 ns.
 The clock pins over the slew limit are fewer, and the worst is a leaf of the expanders.
+
+.. figure:: ../doc/img/akaroa_xs_r17_routed.png
+
+   Run r17 after the bounded route, coloured as in run r15.
 
 Causes and fixes
 ----------------
