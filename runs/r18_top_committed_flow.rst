@@ -113,6 +113,16 @@ registers' mean, about 3.5 ns at slow in place of pclk's 1 ns, so the APB inputs
 (0.1 ns) no longer covers their hold; the flow repairs hold in func only, where these inputs have
 their own clock, and shift-mode hold at the ports is left to the next run.
 
+``make flat-timing``: setup -1.71 ns and hold -0.81 ns at slow in func, hold -0.65 ns at fast and
+-1.25 ns in shift at slow. The worst paths across the tile boundaries (-1.02 ns at slow) run from the
+buffers' DOUT to the tiles' feed registers, the case of review G1, and the clock arrival check shows
+why: routed, the SRAM clocks come 0.54 ns before to 0.51 ns after the registers' mean (``u_seg_u_b``
+0.51 ns after), where the tap rule aimed at 0.45 ns before (review G3). ``make hierarchy-clocks``:
+block skew 1.80 ns at slow and 1.00 ns at fast, crossing skew 1.35 ns, and the tiles' registers
+0.06 ns early at slow and 0.10 ns at fast (review G7). The sign-off run recorded its figures
+(``--record``, runs/signoff.csv); its only failure is the pending row of the crossings check, which
+nothing fails any more.
+
 The floorplan check passes on this run (utilization 0.698 of the free area after repair, 0.70
 allowed; ``scripts/check_floorplan.tcl``), and the scan shift simulation passes through all 20
 chains of the routed netlists.

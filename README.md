@@ -75,7 +75,9 @@ Open items (each miss of a sign-off check stands in signoff/pending with its fig
   route is clean, so DRC, LVS, antenna and the routing check fail.
 - Top timing: setup -1.57 ns (187 endpoints), hold on scan paths -0.76 ns, and in shift mode -1.10 ns
   at the APB inputs, since the pclk registers now take clk at the registers' mean (run r18).
-- The top's own checks: flat timing and clock arrival across the levels fail (run r17).
+- The top's own checks: flat timing (setup -1.71 ns, tile crossings -1.02 ns from the SRAMs' DOUT) and
+  clock arrival across the levels (block skew 1.80 ns, SRAM clocks up to 0.51 ns after the mean where
+  the tap rule aimed at 0.45 ns before) fail (run r18).
 - Review G1 (feed paths up to 1.13 mm) and G4 (SRAM lead against the 500 ps pair limit) stay open
   (doc/design_review.rst).
 - Surviving mutant: `previous_valid` set by a start survives; it is equivalent only under the
