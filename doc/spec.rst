@@ -817,45 +817,69 @@ it serves, and then places the whole top freely at a target density of 66%. The 
      - cell area (um2)
      - free area (um2)
      - density by area
+     - after placement
+     - after the tree
    * - west strip north of the channel, north row end, band under ``u_map_u``
      - ``u_expander_u``, ``g_intake[0]``
      - 183,600
      - 245,000
      - 75%
+     - 73.4%
+     - 81.1%
    * - the same in the south
      - ``u_expander_v``, ``g_intake[1]``
      - 186,500
      - 245,000
      - 76%
+     - 77.3%
+     - 85.5%
    * - west strip at the channel, 150 um, and the channel's west end
      - ``u_sequencer``, ``g_intake[2]``
      - 32,800
      - 57,900
      - 57%
+     - not a fence
+     - not a fence
    * - feed bands and the gaps between the bank's SRAMs
      - ``g_bank[0]``, ``g_bank[1]``
      - 77,100
      - 140,000
      - 55%
+     - 52.6%, 59.1%
+     - 60.2%, 67.0%
    * - south-east row end, beside the APB pins
      - ``u_control``, ``u_apb``
      - 20,900
      - 41,600
      - 50%
+     - 69.6%
+     - 74.5%
    * - north-east row end, beside ``u_geo_lo``
      - ``u_collection_writer``
      - 29,900
      - 41,600
      - 72%
+     - not a fence
+     - not a fence
    * - east strip at the channel
      - ``u_merger`` and the record registers
      - 12,100
      - 62,000
      - 20%
+     - not a fence
+     - not a fence
+   * - bands under the maps and geometry halves
+     - map and geometry words
+     - about 7,000 each
+     - 10,900 to 15,600
+     - 45% to 65%
+     - 48% to 63%
+     - 57% to 74%
 
 Cell areas are the placed cells of each unit, registers by name and logic by the unit of most of its
 neighbours, on the placement of the top with the RTL of the current freeze (scripts/region_density.tcl,
-run r15). The two expanders are 63% of the top's cells, and their maps stand at the west ends of the
+run r15). The last two columns give the cells standing in each fence over its free area, with whatever
+else placement put there, after placement and after the tree and hold repair (run r18). The two expanders are 63% of the top's cells, and their maps stand at the west ends of the
 SRAM rows, so their regions are the densest. The 65% that leaves the tree and hold buffers room within a
 few tens of micrometres would take 0.62 mm2 in the west, against 0.55 mm2 that the west strip, the row
 ends, the bands under the maps and the channel's west end hold. The east end, the east strip and the channel have room that the
