@@ -7,10 +7,13 @@ the south edge. It contains four copies of the hardened tile ``akaroa_tile`` and
 the IHP SG13G2 kit. Ports, formats, registers and resets are specified in the Akaroa-XS interface,
 and the design and its budgets in the Akaroa-XS specification.
 
-The top is not signed off yet. Every figure below that comes from the top's layout was measured on
-run r14, whose detailed route was bounded at its second iteration, and is provisional. The views are
-rebuilt by ``make handoff`` from whatever final databases the build holds, so these notes give the
-method and the present figures, and the figures change with the next run.
+The top is not signed off yet. Figures below that come from the top's layout were measured on run
+r14, whose detailed route was bounded at its second iteration, and are provisional, except power,
+which is given for run r18 on the flow of this release candidate. The views are rebuilt by ``make
+handoff`` from whatever final databases the build holds, so these notes give the method and the
+present figures, and the figures change with the next run. On run r18 (top of the committed flow,
+tile of run r16) ``make handoff`` wrote every view in 238 s at four threads and ``make handoff-check``
+passed.
 
 Views
 -----
@@ -375,32 +378,32 @@ counted from the chip's supply the chip may spend 2.54% on run r14's figures, it
 TopMetal1 straps between its TopMetal2 straps included. The allocation itself leaves the chip
 nothing, so the chip's share is an open item.
 
-.. list-table:: Power at the typical corner on the top bench's workload, mW (run r14, provisional)
+.. list-table:: Power at the typical corner on the top bench's workload, mW (run r18, provisional)
    :header-rows: 1
 
    * - part
      - power
    * - ``u_tile0``, ``u_tile1``, ``u_tile2``, ``u_tile3``
-     - 27.59, 26.54, 27.50, 25.98
+     - 29.10, 27.81, 28.91, 27.45
    * - the four tiles
-     - 107.61
+     - 113.27
    * - the top's own logic, SRAMs included
-     - 56.55
+     - 54.03
    * - the ten SRAMs
      - 8.97
    * - block
-     - 164.17
+     - 167.30
 
 ``make power`` runs the top bench's workload (``+test=workload +seed=1``) on the hand-off netlists
 of both levels in Verilator, without delays, and writes the switching activity as SAIF from the
 ``clk`` edge after RUN is set to the edge after the last record, 8,670 cycles (cycles 42,434 to
 51,104, 61.9 us). Before that, the bench loads the tables while the hit inputs carry beats that the
 block discards. OpenSTA then reads both netlists with the typical corner's cells and parasitics, the
-corner at which sign-off judges power, and the ``func`` SDC, and annotates all 672,363 pins from the
-SAIF. Glitches are not counted, since the simulation has no delays. The tile figures are each tile's
-share of this one run (the tile of run r12), not the tile bench's. Sign-off reports 209.46 mW for the top on run r14, over
-the bench's whole run with table loading, and with each tile's figure from the tile's own bench
-(41.03 mW, run r12).
+corner at which sign-off judges power, and the ``func`` SDC, and annotates every pin from the SAIF (672,363 on
+run r14, 100% on run r18). Glitches are not counted, since the simulation has no
+delays. The tile figures are each tile's share of this one run (the tile of run r16), not the tile
+bench's. Sign-off reports 214.85 mW for the top on run r18, over the bench's whole run with table
+loading, and with each tile's figure from the tile's own bench (42.78 mW, run r16).
 
 Bring-up
 --------

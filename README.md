@@ -51,7 +51,9 @@ mutants caught tile 30 of 30 and 19 of 20 in control logic, top 28 of 30 and 18 
 five survivors proven equivalent (`make mutant-proofs`); coverage tile 100% of lines and of branches,
 top 98.5% and 98.5%. The layout figures come from the runs named, whose records are in runs/: run r16
 with the flow of commit 9c318e6 (tile), run r18 with the flow of commit b159d73 (top), runs r15 and
-r17 with the flows named in their records. CI (`make ci`) passed on commit b159d73 in 14.7 minutes.
+r17 with the flows named in their records. CI (`make ci`) passed on commit fc20e8e in 14.1 minutes in a fresh clone; later commits change only
+documents and run records. Power on the top bench's workload at typ is 167.3 mW for the block
+(`make power` on run r18, provisional; the integration notes give the parts).
 
 Closed: the tile at sign-off, with its scan shift simulation and floorplan check (run r16); the top's
 floorplan check, its crossings, and its lock, design, size, placement, structure, equivalence, rtl,
