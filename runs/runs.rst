@@ -183,3 +183,23 @@ area free of macros and halos (top).
      - 400 at global route
      - 0 router violations, 0 antenna nets, GDS clean in the kit's deck
      - 66.7% after repair
+   * - :doc:`r17_top_planned_tree_signoff`
+     - top
+     - RTL bb57f51, flow c0fdc8c less the geometry words' fences (T3 of run r15), tile of run r16
+     - GDS (detailed route bounded at its second iteration) and a full sign-off run
+     - -5.73 (sign-off); -4.93 after the route (flow, nominal RC)
+     - -232 (sign-off)
+     - -0.47 slow in func and shift, -0.41 fast (sign-off)
+     - 1,996
+     - 13,971 router markers, 2,765 in the kit's deck, 219 antenna nets
+     - 70.8% of the free area after repair
+   * - :doc:`r18_top_committed_flow`
+     - top
+     - RTL bb57f51, flow b159d73, tile of run r16
+     - GDS (detailed route bounded at its second iteration) and a full sign-off run with ``--record``
+     - -1.57 (sign-off); -1.24 at global route (flow)
+     - -48 (sign-off)
+     - -0.76 slow, -0.62 fast in func, -1.10 in shift (sign-off)
+     - 1,488
+     - 13,396 router markers, 2,317 in the kit's deck, 217 antenna nets
+     - 69.8% of the free area after repair
