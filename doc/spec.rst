@@ -879,19 +879,21 @@ it serves, and then places the whole top freely at a target density of 66%. The 
 Cell areas are the placed cells of each unit, registers by name and logic by the unit of most of its
 neighbours, on the placement of the top with the RTL of the current freeze (scripts/region_density.tcl,
 run r15). The last two columns give the cells standing in each fence over its free area, with whatever
-else placement put there, after placement and after the tree and hold repair (run r18). The two expanders are 63% of the top's cells, and their maps stand at the west ends of the
-SRAM rows, so their regions are the densest. The 65% that leaves the tree and hold buffers room within a
-few tens of micrometres would take 0.62 mm2 in the west, against 0.55 mm2 that the west strip, the row
-ends, the bands under the maps and the channel's west end hold. The east end, the east strip and the channel have room that the
-expanders can't use without a long path to their maps.
+else placement put there, after placement and after the tree and hold repair (run r18).
 
-That room is therefore kept for the clock tree and the hold buffers in other ways. The top's own tree
-puts a leaf buffer over each group of eight registers and holds the tree and the registers in place
-while repair and hold buffers are legalized, and a balanced tree needs few hold buffers (section Clock
-tree across the levels). The figures that judge a floorplan are taken after the tree and at global
-route, and recorded with each run: the largest legalization move, the 50 um bins over 85% cell density
-after hold repair, the hold buffers, the global route overflow and setup at the slow corner with global
-route parasitics.
+The two expanders are 63% of the top's cells, and their maps stand at the west ends of the SRAM rows,
+so their regions are the densest. The 65% that leaves the tree and hold buffers room within a few tens
+of micrometres would take 0.62 mm2 in the west, against 0.55 mm2 that the west strip, the row ends,
+the bands under the maps and the channel's west end hold. The east end, the east strip and the channel
+have room that the expanders can't use without a long path to their maps.
+
+The tree and the hold buffers therefore get room in other ways. The top's own tree puts a leaf buffer
+over each group of eight registers and holds the tree and the registers in place while repair and
+hold buffers are legalized, and a balanced tree needs fewer hold buffers, though the SRAMs' inputs
+need hold delay whatever the tree (design review, G6). The figures that judge a floorplan are taken
+after the tree and at global route, and recorded with each run: the largest legalization move, the
+50 um bins over 85% cell density after hold repair, the hold buffers, the global route overflow and
+setup at the slow corner with global route parasitics.
 
 Tile pins
 ^^^^^^^^^
