@@ -203,3 +203,14 @@ area free of macros and halos (top).
      - 1,488
      - 13,396 router markers, 2,317 in the kit's deck, 217 antenna nets
      - 69.8% of the free area after repair
+   * - :doc:`r19_release_run_from_clean_checkout`
+     - both
+     - clean checkout of commit c0fdc8c
+     - ``make signoff THREADS=8``: both levels to GDS, both sign-off runs, the own checks and the hand-off
+       views, 2 h 58 min
+     - tile +0.007 (as run r16); top -2.95 (sign-off)
+     - top -59 (sign-off)
+     - tile +0.045 fast; top -1.18 (sign-off)
+     - tile 400, top not recorded
+     - tile 0; top 2,529 in the kit's deck
+     - top 70.5% of the free area after repair

@@ -21,9 +21,10 @@ serves (runs r15, r17 and r18). On the committed flow (run r18) the top reaches 
 iteration gives setup -1.57 ns (run r14: -8.03 ns), port register skew in shift 1.28 ns (4.43 ns) and
 hold -0.76 ns, and passes the floorplan check. The RTL is frozen at commit 47f80ae for the tile and
 bb57f51 for the top. `make signoff` rebuilds both levels from a clean checkout and runs the sign-off
-command and the project's own checks (run r13 on an earlier flow, 2 h 33 min at 8 threads); on the
-current flow a clean checkout rebuilt the tile's routed database bit for bit, and the whole run has
-not been completed.
+command and the project's own checks. On a clean checkout of commit c0fdc8c it took 2 h 58 min at 8
+threads (run r19): the tile came out bit for bit as in run r16, and the build, the scan shift
+simulation, the reset run, every fault run and the hand-off views passed, while the sign-off runs,
+the floorplan check, flat timing and the clock arrival check failed as listed below.
 
 | target | specification | measured | from |
 |---|---|---|---|
