@@ -209,8 +209,8 @@ area free of macros and halos (top).
      - ``make signoff THREADS=8``: both levels to GDS, both sign-off runs, the own checks and the hand-off
        views, 2 h 58 min
      - tile +0.007 (as run r16); top -2.95 (sign-off)
-     - top -59 (sign-off)
+     - top -59 over 92 endpoints (sign-off)
      - tile +0.045 fast; top -1.18 (sign-off)
-     - tile 400, top not recorded
+     - tile 400, top 1,796
      - tile 0; top 2,529 in the kit's deck
      - top 70.5% of the free area after repair
