@@ -51,14 +51,19 @@ set signal_layers Metal2-Metal5
 # Metal4. In the west strip beside the V expander a 7.2 um cell of the global route had 19 vertical
 # tracks where 22 to 24 were wanted, so the router keeps less of Metal2 to Metal4 for pin access than
 # in a tile: on the placement of run r08 with this tree, overflow fell from 16,000 to 9,000.
-set layer_adjustments {Metal2 0.3 Metal3 0.4 Metal4 0.1 Metal5 0.0}
+# Metal3 was kept back by 0.4 for the same reason, but the feed bands and the channel between the
+# tile rows carry the top's long east-west wires, and run r18's global route then sent wires over the
+# tiles' edges for Metal5, where no Metal2 or Metal4 may climb to it: 1,322 of its 1,488 overflows.
+# On the same placement and tree, 0.2 left 909 and 0.05 left 504. The router's region adjustment
+# gave Metal3 a hundredfold capacity there and was not used.
+set layer_adjustments {Metal2 0.3 Metal3 0.1 Metal4 0.1 Metal5 0.0}
+set place_layer_adjustments {Metal2 0.3 Metal3 0.4 Metal4 0.1 Metal5 0.0}  ;# the placer's view, as in run r18
 # The global router closes the top layer of its range over any macro whose obstructions reach the
 # layer below, which would leave no Metal5 over the tiles and SRAMs. TopMetal1 therefore joins its
 # range with no capacity, so that Metal5 counts there while signals still stop at Metal5. The
 # router then spaces Metal5 wires at the pitch of a TopVia1 landing (0.62 um against 0.42 um
 # tracks), a third fewer than the signals can use, so Metal5 takes no further adjustment.
 set route_ceiling TopMetal1
-
 # SCAN
 set scan_enable_port scan_en
 set scan_chains {scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] scan_out[3]}
@@ -87,6 +92,7 @@ set clock_cluster_diameter 60         ;# um
 set clock_buffer_distance 200         ;# um, between buffers of the root
 set sram_clock_lead {clk 0.45}        ;# clock, lead before the registers' mean in ns
 set sram_clock_reach 600              ;# um, to a tree buffer early enough for that lead
+set clock_attach_rounds {4 0.05}      ;# rounds and tolerance in ns of the pins' measured arrivals
 set clock_gate_step 0.12              ;# ns, balance of the clock gates' tree against the registers'
 # The tree builder's trees were 14 levels deep (4.2 ns) and spread the free registers over 1.1 ns,
 # so the top plans its own: the same depth to every register, gates at the level above the leaves.
@@ -96,7 +102,14 @@ set clock_plan_repeat 400.0          ;# um, repeater spacing on the upper levels
 set clock_plan_balance {0.5 0.05 8}  ;# quantile of the gates and stage buffers, tolerance in ns, rounds
 set clock_plan_pad_delay 0.09         ;# ns, of one pad buffer at the slow corner
 set clock_plan_gate_span 200.0        ;# um, widest group of registers behind one clock gate
+# Run r18's leaf grouping by count alone left 110 of 972 leaf nets wider than 150 um or taller than
+# 100 um, some across a tile row (0.36 pF, 0.52 ns edges), and its halving joined north and south
+# in 19 clock nets across the tile rows. Leaves are now halved to the span, and a set of tree inputs
+# with a tile row between them is split there first.
+set clock_plan_leaf_span 100.0        ;# um, widest or tallest leaf net
+set clock_plan_row_gap 300.0          ;# um, a taller gap between loads holds a tile row
 set test_clock_mux {u_resets.u_pclk_mux.u_cell A1 A0 clk pclk}
+set test_clock_reach 600              ;# um; within the buffer distance, run r18 found no tap early enough
 set hold_clock_cells 1
 set buffer_chain_limit 4              ;# repair buffer chains of this length or more are removed
 set cts_setup_margin 0.0

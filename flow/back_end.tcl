@@ -155,6 +155,84 @@ proc attach_by_arrival {entries clock label {reach ""} {exclude {^clkbuf_(gate|s
     [$term getNet] setSigType CLOCK
   }
   estimate_parasitics -placement
+  if {[info exists ::clock_attach_rounds]} {
+    retune_by_arrival $entries $clock $reach {*}$::clock_attach_rounds
+  }
+}
+
+# The choice above counts an estimate of the wire and the pin's own buffer, which missed by up to
+# 0.5 ns at the top's SRAMs (review G3). Once the pins hang, each pin's arrival is measured, in rounds:
+# a late pin's own buffer moves to the latest tree buffer that still brings it in by its target, and
+# an early pin gets pad buffers in front of its own, one for each pad delay that it is early.
+proc retune_by_arrival {entries clock reach rounds tolerance} {
+  global clock_plan_cells clock_plan_pad_delay
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set wire_delay 0.0005     ;# ns per um of wire from the tree buffer
+  for {set round 1} {$round <= $rounds} {incr round} {
+    sta::worst_slack_cmd max
+    set sources [tree_sources $clock {^clkbuf_(gate|sram|test)}]
+    set moved 0
+    set early {}
+    set worst 0.0
+    foreach entry $entries {
+      lassign $entry term target
+      set at [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [[pin_of $term] vertices] 0] rise] $clock slow]]
+      set error [expr {$at - $target}]
+      set worst [expr {max($worst, abs($error))}]
+      set buffer [driver_inst [$term getNet]]
+      set input [input_term $buffer]
+      if {$error < -$tolerance} {
+        lappend early [list $input [expr {max(1, round(-$error / $clock_plan_pad_delay))}]]
+        puts [format "  %s: %.3f ns against %.3f ns, %d pads" [[$term getInst] getName] $at $target [lindex $early end 1]]
+        continue
+      }
+      if {$error <= $tolerance} continue
+      set wanted [expr {[sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [[pin_of $input] vertices] 0] rise] $clock slow]] - $error}]
+      lassign [$buffer getLocation] x y
+      set best ""
+      for {set i 0} {$i < [llength $sources]} {incr i} {
+        lassign [lindex $sources $i] inst arrival room
+        if {$room <= 0} continue
+        lassign [$inst getLocation] source_x source_y
+        set distance [expr {(abs($source_x - $x) + abs($source_y - $y)) / double($micron)}]
+        if {$distance > $reach} continue
+        set predicted [expr {$arrival + $distance * $wire_delay}]
+        if {$predicted > $wanted + $tolerance} continue
+        if {$best eq "" || $predicted > $best_predicted} {
+          set best $i
+          set best_predicted $predicted
+        }
+      }
+      if {$best eq ""} continue
+      set inst [lindex $sources $best 0]
+      set net [[output_term $inst] getNet]
+      if {$net eq [$input getNet]} continue
+      lset sources $best 2 [expr {[lindex $sources $best 2] - 1}]
+      $input disconnect
+      $input connect $net
+      incr moved
+      puts [format "  %s: %.3f ns against %.3f ns, its buffer now on %s" [[$term getInst] getName] $at $target [$inst getName]]
+    }
+    # Pads go in after the moves and new parasitics, since insert_buffer trips over rewired nets.
+    if {$moved} {
+      estimate_parasitics -placement
+    }
+    foreach entry $early {
+      lassign $entry input pads
+      lassign [[$input getInst] getLocation] x y
+      for {set i 0} {$i < $pads} {incr i} {
+        insert_buffer -buffer_cell [dict get $clock_plan_cells pad] -load_pins [pin_of $input] \
+          -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+          -buffer_name clkbuf_pad -net_name clknet_pad
+        [$input getNet] setSigType CLOCK
+        set input [input_term [driver_inst [$input getNet]]]
+      }
+    }
+    set padded [llength $early]
+    puts [format "%s round %d: worst pin %.3f ns off its target, %d buffers moved, %d padded" $clock $round $worst $moved $padded]
+    if {!$moved && !$padded} break
+    estimate_parasitics -placement
+  }
 }
 
 # An SRAM is clocked a lead before the mean arrival at the registers: its inputs need 0.78 to 1.08 ns
@@ -179,7 +257,8 @@ proc attach_test_clock {mux test_pin functional_pin clock functional_clock} {
   set tree [expr {[level_latency $functional_clock] - $at_input}]
   set target [expr {[level_latency $clock] - $tree}]
   puts [format "test clock: %s tree %.3f ns behind the mux, target %.3f ns" $functional_clock $tree $target]
-  attach_by_arrival [list [list [term_of [get_pins $mux/$test_pin]] $target]] $clock test
+  attach_by_arrival [list [list [term_of [get_pins $mux/$test_pin]] $target]] $clock test \
+    [expr {[info exists ::test_clock_reach] ? $::test_clock_reach : ""}]
 }
 
 # CLOCK CELLS HELD

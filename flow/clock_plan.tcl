@@ -5,10 +5,17 @@
 # drives a compact group, and early groups are padded at the level of the gates.
 
 # Groups of at most size points, halving along the longer side at the median; a point is
-# {term x y} in database units.
+# {term x y} in database units. Loads on either side of a tile row never share a group, and a group
+# wider or taller than the leaf span is halved again, so that no leaf net crosses a tile or runs
+# long enough to slow the clock's edge at its registers.
 proc halve_points {points size} {
   if {[llength $points] <= $size} {
-    return [list $points]
+    return [split_by_extent $points $::clock_plan_leaf_span]
+  }
+  set by_y [lsort -integer -index 2 $points]
+  set split [row_split $by_y]
+  if {$split > 0} {
+    return [concat [halve_points [lrange $by_y 0 [expr {$split - 1}]] $size] [halve_points [lrange $by_y $split end] $size]]
   }
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
@@ -19,6 +26,47 @@ proc halve_points {points size} {
   set split [expr {int(ceil($groups / 2.0)) * int(ceil([llength $points] / double($groups)))}]
   set split [expr {min($split, [llength $points] - 1)}]
   concat [halve_points [lrange $sorted 0 [expr {$split - 1}]] $size] [halve_points [lrange $sorted $split end] $size]
+}
+
+# Where points sorted by y part across the tallest gap between them, if that gap is taller than the
+# row gap (a tile row stands in it); 0 where no such gap is.
+proc row_split {by_y} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set widest [expr {$::clock_plan_row_gap * $micron}]
+  set split 0
+  for {set i 1} {$i < [llength $by_y]} {incr i} {
+    set gap [expr {[lindex $by_y $i 2] - [lindex $by_y [expr {$i - 1}] 2]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set split $i
+    }
+  }
+  return $split
+}
+
+# The two halves of a set of tree inputs: across a tile row where the set spans one, so that the
+# tree joins north and south only near its top; else at the median along the longer side.
+proc natural_halves {points} {
+  set by_y [lsort -integer -index 2 $points]
+  set split [row_split $by_y]
+  if {$split > 0} {
+    return [list [lrange $by_y 0 [expr {$split - 1}]] [lrange $by_y $split end]]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+}
+
+# Levels that a subtree over the points needs when split into natural halves.
+proc subtree_depth {points} {
+  if {[llength $points] <= 1} {
+    return 0
+  }
+  lassign [natural_halves $points] low high
+  expr {1 + max([subtree_depth $low], [subtree_depth $high])}
 }
 
 proc term_points {terms} {
@@ -123,7 +171,7 @@ proc plan_clock_tree {root} {
     set leaves [drive_groups [halve_points [term_points $registers] $clock_cluster_size] [dict get $clock_plan_cells leaf] leaf]
     if {[llength $leaves] > 2} {
       set inputs [term_points [lmap leaf $leaves {input_term $leaf}]]
-      set top [plan_subtree $inputs [expr {int(ceil(log([llength $inputs]) / log(2)))}]]
+      set top [plan_subtree $inputs [subtree_depth $inputs]]
     }
     lappend elements [list $term $registers]
   }
@@ -138,7 +186,7 @@ proc plan_clock_tree {root} {
 
   # upper levels
   set points [term_points [lmap element $elements {lindex $element 0}]]
-  set depth [expr {int(ceil(log([llength $points]) / log(2)))}]
+  set depth [subtree_depth $points]
   set top [plan_subtree $points $depth]
 
   # trunk from the clock's source to the top of the tree
@@ -156,24 +204,23 @@ proc plan_clock_tree {root} {
   return $elements
 }
 
-# A subtree of exactly depth levels over the points, halved along the longer side; returns the
-# clock input at its top.
+# A subtree of exactly depth levels over the points, in natural halves; returns the clock input at
+# its top. The depth is at least subtree_depth of the points. A half that needs fewer levels than its
+# sibling gets one chain of buffers over its own top, not one under each of its loads.
 proc plan_subtree {points depth} {
   global clock_plan_cells
   if {$depth == 0} {
     return [lindex $points 0 0]
   }
-  if {[llength $points] == 1} {
-    set term [plan_subtree $points [expr {$depth - 1}]]
-    return [input_term [drive_at [list $term] [term_point $term] [dict get $clock_plan_cells lower] level$depth]]
+  set need [subtree_depth $points]
+  if {$need < $depth} {
+    set term [plan_subtree $points $need]
+    for {set level [expr {$need + 1}]} {$level <= $depth} {incr level} {
+      set term [input_term [drive_at [list $term] [term_point $term] [dict get $clock_plan_cells lower] level$level]]
+    }
+    return $term
   }
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $points]
-  # Each half must fit a subtree one level shallower.
-  set split [expr {max([llength $points] - (1 << ($depth - 1)), min([llength $points] / 2, 1 << ($depth - 1)))}]
-  set halves [list [lrange $sorted 0 [expr {$split - 1}]] [lrange $sorted $split end]]
+  set halves [natural_halves $points]
   join_pair [lmap half $halves {plan_subtree $half [expr {$depth - 1}]}] $depth
 }
 
@@ -255,8 +302,8 @@ proc element_timing {elements clock} {
 }
 
 # The elements are brought to the given quantile of their mean arrivals in rounds: a late one is
-# lifted one level up the tree, to the driver of its driver, and an early one gets as many pad
-# buffers in front of it as its lead calls for.
+# lifted one level up the tree, to the driver of its driver, and early ones get pad buffers
+# (pad_shared).
 proc balance_elements {elements clock quantile tolerance rounds} {
   global clock_plan_cells clock_plan_pad_delay clock_cluster_size legalize_options
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
@@ -268,10 +315,11 @@ proc balance_elements {elements clock quantile tolerance rounds} {
     # late element climbs to the first tree buffer up its path whose output arrives as early as
     # its input should.
     set lifted 0
-    set early {}
+    set leads {}
     set arrivals [lindex [element_timing $elements $clock] 1]
     foreach element $elements mean $means input $arrivals {
       set term [lindex $element 0]
+      lappend leads [expr {$target - $mean}]
       if {$mean > $target + $tolerance} {
         set wanted [expr {$input - ($mean - $target)}]
         set net [$term getNet]
@@ -291,26 +339,13 @@ proc balance_elements {elements clock quantile tolerance rounds} {
         if {$upper eq ""} continue
         $term disconnect
         $term connect $upper
+        lset leads end 0.0
         incr lifted
-      } elseif {$mean < $target - $tolerance} {
-        lappend early [list $term $mean]
       }
     }
     prune_clock_buffers
     estimate_parasitics -placement
-    foreach entry $early {
-      lassign $entry term mean
-      lassign [lrange [$term getAvgXY] 1 2] x y
-      set pads [expr {max(1, int(($target - $mean) / $clock_plan_pad_delay))}]
-      for {set i 0} {$i < $pads} {incr i} {
-        insert_buffer -buffer_cell [dict get $clock_plan_cells pad] -load_pins [pin_of $term] \
-          -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
-          -buffer_name clkbuf_pad -net_name clknet_pad
-        [$term getNet] setSigType CLOCK
-        set term [input_term [driver_inst [$term getNet]]]
-      }
-    }
-    set padded [llength $early]
+    set padded [pad_shared $elements $leads $tolerance]
     set sorted [lsort -real $means]
     puts [format "%s round %d: elements %.3f to %.3f ns, target %.3f ns, %d lifted, %d padded" $clock $round \
       [lindex $sorted 0] [lindex $sorted end] $target $lifted $padded]
@@ -321,6 +356,74 @@ proc balance_elements {elements clock quantile tolerance rounds} {
   set sorted [lsort -real $means]
   puts [format "%s balanced: elements %.3f to %.3f ns" $clock [lindex $sorted 0] [lindex $sorted end]]
   detailed_placement {*}$legalize_options
+}
+
+# Pads for early elements, shared along the tree. Each tree buffer gets as many pads in front of it as
+# the least lead among all the elements below it allows, from the top down, and an element then pads
+# what is left of its own lead beyond the tolerance. Run r18 padded each element alone: 679 pads,
+# 611 of them among the expanders, which pushed their logic hundreds of micrometres in legalization.
+# Leads are in ns, one for each element; returns the number of places padded.
+proc pad_shared {elements leads tolerance} {
+  global clock_plan_cells clock_plan_pad_delay
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  # each element's path of tree buffers, from the top
+  set least [dict create]
+  set paths {}
+  foreach element $elements lead $leads {
+    set path {}
+    set net [[lindex $element 0] getNet]
+    while {1} {
+      set driver [driver_inst $net]
+      if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} break
+      set path [linsert $path 0 [$driver getName]]
+      set net [[input_term $driver] getNet]
+    }
+    lappend paths $path
+    foreach name $path {
+      if {![dict exists $least $name] || $lead < [dict get $least $name]} {
+        dict set least $name $lead
+      }
+    }
+  }
+  # pads from the top down: a buffer's share is what its least lead leaves over its ancestors' pads
+  set pads [dict create]
+  set places 0
+  set block [ord::get_db_block]
+  foreach element $elements lead $leads path $paths {
+    set above 0.0
+    foreach name $path {
+      if {![dict exists $pads $name]} {
+        set count [expr {max(0, int(([dict get $least $name] - $above) / $clock_plan_pad_delay))}]
+        dict set pads $name $count
+        if {$count} {
+          set inst [$block findInst $name]
+          pad_term [input_term $inst] $count
+          incr places
+        }
+      }
+      set above [expr {$above + [dict get $pads $name] * $clock_plan_pad_delay}]
+    }
+    set rest [expr {$lead - $above}]
+    if {$rest > $tolerance} {
+      pad_term [lindex $element 0] [expr {max(1, int($rest / $clock_plan_pad_delay))}]
+      incr places
+    }
+  }
+  return $places
+}
+
+# Pad buffers in front of a clock input, beside it.
+proc pad_term {term count} {
+  global clock_plan_cells
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [lrange [$term getAvgXY] 1 2] x y
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell [dict get $clock_plan_cells pad] -load_pins [pin_of $term] \
+      -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+      -buffer_name clkbuf_pad -net_name clknet_pad
+    [$term getNet] setSigType CLOCK
+    set term [input_term [driver_inst [$term getNet]]]
+  }
 }
 
 # Tree buffers left without loads go, up the tree.

@@ -233,5 +233,12 @@ dict for {name boxes} $fence_boxes {
 }
 
 # PLACEMENT
+# The routability mode reads the layers' adjustments; the placer keeps the view it placed with
+# before the router's Metal3 adjustment was lowered (place_layer_adjustments).
 set_routing_resources
+if {[info exists place_layer_adjustments]} {
+  foreach {layer adjustment} $place_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 global_placement -density $place_density -overflow $place_overflow -skip_initial_place {*}$place_options
