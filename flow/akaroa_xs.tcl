@@ -120,10 +120,12 @@ set legalize_displacement {1000 600}  ;# um
 set slew_margin 10                    ;# percent below the Liberty limit
 
 # ROUTING REPAIR
-# No timing repair at global route until the west of the top has room. The round of run r11 repaired
-# setup from -3.97 to -0.47 ns, and legalizing its cells moved others up to 705 um in the crowded
-# west, which left -9.10 ns.
-set route_setup {rounds 0 margin 0.3} ;# setup repair at global route, in ns
+# Run r11's round repaired setup from -3.97 to -0.47 ns, and legalizing its cells moved others up to
+# 705 um in the crowded west, which left -9.10 ns, so the top had none. With the tree of the leaf
+# span and shared pads, one round at a 0.3 ns margin on run r18's placement took setup at global
+# route from -0.270 to +0.011 ns and hold to +0.062 ns, with 11 buffers, 65 resized cells and 50
+# hold buffers; its legalization moved a cell up to 399 um (the repair of design rules before it, 72).
+set route_setup {rounds 1 margin 0.3} ;# setup repair at global route, in ns
 set route_eco 0                       ;# no ECO round on the routed database until the route is clean
 
 # REPORTS
