@@ -55,8 +55,11 @@ set signal_layers Metal2-Metal5
 # tile rows carry the top's long east-west wires, and run r18's global route then sent wires over the
 # tiles' edges for Metal5, where no Metal2 or Metal4 may climb to it: 1,322 of its 1,488 overflows.
 # On the same placement and tree, 0.2 left 909 and 0.05 left 504. The router's region adjustment
-# gave Metal3 a hundredfold capacity there and was not used.
-set layer_adjustments {Metal2 0.3 Metal3 0.1 Metal4 0.1 Metal5 0.0}
+# gave Metal3 a hundredfold capacity there and was not used. With the tree of the leaf span, 0.1 on
+# Metal3 left 468, and Metal4, which holds no signal pin at this level, left free 253 (setup -0.32 ns before
+# repair, against -0.27). Forty congestion rounds in place of ten left 90, but took 25 minutes and
+# sent wires round: -2.18 ns.
+set layer_adjustments {Metal2 0.3 Metal3 0.1 Metal4 0.0 Metal5 0.0}
 set place_layer_adjustments {Metal2 0.3 Metal3 0.4 Metal4 0.1 Metal5 0.0}  ;# the placer's view, as in run r18
 # The global router closes the top layer of its range over any macro whose obstructions reach the
 # layer below, which would leave no Metal5 over the tiles and SRAMs. TopMetal1 therefore joins its
