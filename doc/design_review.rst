@@ -187,7 +187,11 @@ Figures in the cases are estimates from the plan and the kit's views, not measur
        after it (0.13 to 0.37 ns), so the pins land 0.08 to 0.32 ns early, not 0.45 ns.
      - serious
      - The choice counts the local buffer and 0.5 ps a micrometre of wire. The arrival at each clock
-       pin is reported after the tree and checked against the lead by the clock arrival check.
+       pin is reported after the tree and checked against the lead by the clock arrival check. Open:
+       routed, the pins came 0.54 ns before to 0.51 ns after the mean (run r18). Since run r21 each
+       pin's arrival is measured once it hangs and retuned in rounds (a late pin to a later tap, an
+       early one padded): 2.86 to 3.22 ns against a mean of 3.48 ns at global route, routed an
+       offset of up to 0.63 ns (run r22, limit 0.5).
      - the tree stage's clock report (pin arrivals of the ten SRAMs), make hierarchy-clocks
    * - G4
      - A pin 450 ps early against a tile register 50 ps late, on a tile whose mean may lie 50 ps after
@@ -214,7 +218,8 @@ Figures in the cases are estimates from the plan and the kit's views, not measur
        106 ps early at fast, with delay cells 191 ps, against the limit of 50 ps.
      - moderate
      - The branch is padded with the root buffer, the trunk's own cell, and the clock arrival check
-       judges both corners.
+       judges both corners. Open: 0.06 ns early at slow and 0.10 ns at fast in run r18, 0.10 to 0.12
+       ns late at slow and 0.05 ns at fast in run r22.
      - make hierarchy-clocks (u_tileN_offset at slow and fast)
    * - G8
      - The placed cells add up to 546,300 um2, 61.6% of the free area, against the 56% target.

@@ -7,13 +7,15 @@ the south edge. It contains four copies of the hardened tile ``akaroa_tile`` and
 the IHP SG13G2 kit. Ports, formats, registers and resets are specified in the Akaroa-XS interface,
 and the design and its budgets in the Akaroa-XS specification.
 
-The top is not signed off yet. Figures below that come from the top's layout were measured on run
-r14, whose detailed route was bounded at its second iteration, and are provisional, except power,
-which is given for run r18 on the flow of this release candidate. The views are rebuilt by ``make
-handoff`` from whatever final databases the build holds, so these notes give the method and the
-present figures, and the figures change with the next run. On run r18 (top of the committed flow,
-tile of run r16) ``make handoff`` wrote every view in 238 s at four threads and ``make handoff-check``
-passed.
+Release 1.0 is commit ab7614a. Its tile is signed off and its top is not: ``signoff run --release``
+fails the top on routing, DRC, LVS, antenna, slack, clocks and electrical (run r20, a clean
+``make signoff`` that rebuilt runs r16 and r18 bit for bit). Figures below that come from the top's
+layout were measured on run r14, whose detailed route was bounded at its second iteration, and are
+provisional, except power, which is given for run r18, the release's own top. The views are rebuilt
+by ``make handoff`` from whatever final databases the build holds, so these notes give the method
+and the present figures, and the figures change with the next run. On run r20 ``make handoff``
+wrote every view, ``make handoff-check`` passed and ``make power`` gave 167.3 mW, as on run r18.
+Later commits change the top's clock tree and route (run r22); their views have not been checked.
 
 Views
 -----

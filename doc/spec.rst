@@ -711,22 +711,31 @@ a tree of their own with the free registers behind it, padded to match. Its tree
 4.2 ns deep at the slow corner, spread the free registers over 1.1 ns, and left 1,418 hold buffers to
 repair (run r14). The planned tree works from the data flow instead:
 
-* Every register belongs to a leaf group of at most eight, driven by a leaf buffer at the group's
-  middle. A clock gate drives the leaf buffers of its own registers, and a free leaf buffer gets a
-  stage buffer in the gate's place, so every register sits below the same number of levels.
+* Every register belongs to a leaf group of at most eight and no wider or taller than 100 um, driven
+  by a leaf buffer at the group's middle; registers on either side of a tile row never share a leaf.
+  A clock gate drives the leaf buffers of its own registers, and a free leaf buffer gets a stage
+  buffer in the gate's place, so every register sits below the same number of levels. Grouped by
+  count alone, 110 of 972 leaf nets ran wider than 150 um or taller than 100 um, and the clock pin
+  slew reached 623 ps (run r18; 131 ps in run r22).
 * A clock gate whose registers spread wider than 200 um is copied over each compact group, with the
   same enable and test enable, and each copy stands at the middle of its registers. A gate with more
   than two leaf groups drives a subtree of its own.
-* The gates and stage buffers are the sinks of the levels above. These halve the set along its longer
-  side, each buffer midway between its two loads with a repeater every 400 um, so that every path from
-  the clock port has the same number of buffers. Repeaters join the top of the tree to the port.
+* The gates and stage buffers are the sinks of the levels above. These split a set first across a
+  tile row where its sinks lie on both sides of one (a gap of over 300 um), else at the median along
+  its longer side, each buffer midway between its two loads with a repeater every 400 um, so that
+  every path from the clock port has the same number of buffers; a half that needs fewer levels gets
+  one chain over its top. North and south thus join only near the top of the tree.
 * At the slow corner the gates and stage buffers are brought to the median of their registers' mean
-  arrivals in rounds: an early one gets pad buffers in front of it, and a late one is lifted one level
-  up the tree.
+  arrivals in rounds: a late one is lifted one level up the tree, and early ones get pad buffers,
+  shared along the tree: each tree buffer takes as many pads as the least lead of all the elements
+  below it allows, from the top down. Padded one element at a time, the expanders' region took 1,670
+  pads, and legalization moved their logic up to 650 um (run r21).
 * The tiles' clock pins get a branch of their own, padded until the tiles' registers meet the top's on
   average. Each SRAM is hung as described above. The test clock mux's clk input is hung where clk
   arrives the pclk tree's latency ahead of the registers, so that the pclk registers shift with the
-  rest in shift mode.
+  rest in shift mode, reaching up to 600 um for a tap early enough. Once hung, each SRAM's and the
+  mux's arrival is measured, for up to four rounds: a pin more than 0.05 ns late moves to the latest
+  tree buffer that still brings it in, an early one gets pads.
 * Once the tree is legalized, its cells and the registers stay where they are while repair and hold
   buffers are legalized, so that only logic moves in a crowded area.
 

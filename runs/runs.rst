@@ -214,3 +214,35 @@ area free of macros and halos (top).
      - tile 400, top 1,796
      - tile 0; top 2,529 in the kit's deck
      - top 70.5% of the free area after repair
+   * - :doc:`r20_release_1_0_from_clean_checkout`
+     - both
+     - clean checkout of commit ab7614a (release 1.0)
+     - ``make signoff THREADS=4``: both levels to GDS, both sign-off runs, the own checks and the
+       hand-off views, 3 h 50 min; ``make power``, ``make handoff-check``, ``signoff run --release``
+     - tile +0.007; top -1.568 (sign-off), both as runs r16 and r18 bit for bit
+     - top -48 (sign-off)
+     - tile +0.045 fast; top -1.102 (shift, sign-off)
+     - tile 400, top 1,488
+     - tile 0; top 2,317 in the kit's deck
+     - top 69.8% of the free area after repair
+   * - :doc:`r21_top_tree_span_and_route_layers`
+     - top
+     - side runs of the tree and global route stages on run r18's placement, flows 0b1da06 to 8cb6e51
+     - clock tree, global route
+     - -1.58 after the tree; -0.27 at global route before repair, +0.011 after one round
+     - not recorded
+     - +0.062 slow at global route after repair
+     - 1,488 to 253
+     - not run
+     - as run r18
+   * - :doc:`r22_top_tree_span_routed`
+     - top
+     - RTL bb57f51, flow 8cb6e51, tile of run r16
+     - GDS: detailed route to the router's end stopped after 28 iterations (204 violations); again
+       bounded at its fifteenth iteration, with a full sign-off run
+     - -0.044 at global route (flow); -1.416 after the bounded route (flow, maximum RC); -1.308 (sign-off)
+     - -18.9 over 73 endpoints (sign-off)
+     - +0.024 slow, +0.029 fast at global route; met in func, -0.150 in shift (sign-off)
+     - 276
+     - 421 router markers, 2 in the kit's deck, 258 antenna nets
+     - 70.4% of the free area after repair

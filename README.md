@@ -8,82 +8,104 @@ built in IHP SG13G2 for 140 MHz as two hardened levels: four identical tiles `ak
 the compare and the assignment, and the top `akaroa_xs` with the hit intake, ten SRAMs, the slice
 sequencer, the record merger and the APB registers.
 
-![Top level after a detailed route bounded at its second iteration (run r18): tiles and SRAMs grey, top logic by unit](doc/img/akaroa_xs_r18_routed.png)
+![Top level after a detailed route bounded at its fifteenth iteration (run r22, commit d1fa6fa): tiles and SRAMs grey, top logic by unit](doc/img/akaroa_xs_r22_routed.png)
 
 ## Status
 
-The tile is signed off: `signoff run` in full gives SIGNOFF PASS on run r16, the tile with its feed
-pins moved east under the banks (setup +0.007 ns at the slow corner with maximum RC, hold +0.045 ns
-at the fast corner). The top is not signed off. Its flow now plans its own clock tree, holds the tree
-and the registers in place through repair, and seeds each unit beside the pins and SRAMs that it
-serves (runs r15, r17 and r18). On the committed flow (run r18) the top reaches global route with
-1,488 overflow and -1.24 ns of setup, and its sign-off run on a detailed route bounded at its second
-iteration gives setup -1.57 ns (run r14: -8.03 ns), port register skew in shift 1.28 ns (4.43 ns) and
-hold -0.76 ns, and passes the floorplan check. The RTL is frozen at commit 47f80ae for the tile and
-bb57f51 for the top. `make signoff` rebuilds both levels from a clean checkout and runs the sign-off
-command and the project's own checks. On a clean checkout of commit c0fdc8c it took 2 h 58 min at 8
-threads (run r19): the tile came out bit for bit as in run r16, and the build, the scan shift
-simulation, the reset run, every fault run and the hand-off views passed, while the sign-off runs,
-the floorplan check, flat timing and the clock arrival check failed as listed below.
+**Release 1.0 is commit ab7614a. The tile is signed off; the top is not.** `make signoff
+THREADS=4` from a clean checkout of ab7614a took 3 h 50 min (run r20). It rebuilt both levels bit
+for bit as runs r16 (tile) and r18 (top). `signoff run --release` gives SIGNOFF PASS on the tile and
+SIGNOFF FAIL on the top: antenna, routing, drc, lvs, slack, clocks and electrical miss their bars,
+each with a row in signoff/pending. The project's flat timing and clock arrival checks fail too.
+The floorplan check, the scan shift simulation, the four-state reset run, every fault run, the
+hand-off views and their check (`make handoff-check`) pass. The release's top keeps its detailed
+route bounded at the second iteration, because its global route overflows.
 
-| target | specification | measured | from |
+Since release 1.0, commits 0b1da06 to 8cb6e51 rebuilt the top's clock plan and route layers
+(runs r21, r22):
+
+- leaf nets are held to 100 um;
+- the tree splits across a tile row first;
+- pads are shared along the tree;
+- SRAM and test clock taps are retuned by their measured arrival;
+- Metal3 and Metal4 have more room at global route;
+- one repair round runs at global route.
+
+On the same placement, clock skew at slow fell from 1.21 to 0.53 ns at global route. Clock pin slew
+fell from 623 to 131 ps, global route overflow from 1,488 to 276, and setup at global route from
+-1.24 to -0.044 ns, with hold met at both corners. The full detailed route did not converge: 204
+shorts were left after 28 iterations, from the global route's spill over the tiles' edges. Release
+1.0 does not contain these changes. With the route bounded at its fifteenth
+iteration (run r22), the top's sign-off run on this flow gives setup -1.31 ns (73 endpoints, on the
+route's detours) and hold met in func at every corner, -0.15 ns in shift. It passes the clocks
+check (port register skew and clock pin slew) and the scan shift simulation. Routing, DRC, LVS,
+antenna and electrical still fail on the route's shorts and detours, and the floorplan check misses
+by 0.004.
+
+The table gives release 1.0's figures (run r20). Where the top moved since, the later figure and its
+run are given too.
+
+| target | specification | release 1.0 (run r20) | since (run r22, commit d1fa6fa) |
 |---|---|---|---|
-| clock at the slow corner | 7.14 ns | tile +0.007 ns (sign-off, maximum RC); top -1.57 ns (sign-off, 187 endpoints, bounded route), -1.24 ns at global route (flow) | runs r16, r18 |
-| hold | met at every corner | tile +0.045 ns (fast); top -0.76 ns at slow and -0.62 ns at fast in func, -1.10 ns in shift (sign-off) | runs r16, r18 |
-| clock tree | fanout 8 at most; skew 0.6 ns over the block | tile skew 0.38 ns slow, insertion 1.91 ns (sign-off); top mean insertion 3.32 ns, spread 1.64 ns at slow (flow, routed), port register skew 0.67 ns in func and 1.28 ns in shift (sign-off) | runs r16, r18 |
-| assignment loop | meets setup, no exception | met at sign-off | run r16 |
-| slice interval | 280 cycles or less | 278 | top bench, workload |
-| input stall cycles | 0 | 0 | top bench, workload |
-| dropped hits in the workload | 0 | 0 | top bench, workload |
-| record latency | 6 cycles or less | 6 | tile bench, latency |
-| tile utilization | 54% | 54.0% placed, 66.7% routed | run r16 |
-| top utilization (free of macros and halos) | 56% | 56.6% placed (outline frozen before the top's last RTL change); 69.8% after repair | run r18 |
-| top outline | 2:1 | 3576.96 x 1787.94 um, 6.395 mm2 | run r18 |
-| channels between tiles | 30 um at most | 29.76 and 29.82 um | run r08 |
-| cells per tile | about 18,000 | 30,283 synthesized at L = 16 | run r16 |
-| top's own cells | about 13,000 | 18,716 synthesized | run r15 |
-| global routing | no overflow | tile 400; top 1,488 | runs r16, r18 |
-| detailed routing | no violation | tile 0, no antenna net; top 13,396 router markers after two bounded iterations, 217 antenna nets | runs r16, r18 |
-| static IR drop | 1.5% per level | tile 0.13% (sign-off) | run r16 |
-| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF FAIL (see runs/r18) | runs r16, r18 |
+| clock at the slow corner | 7.14 ns | tile +0.007 ns (sign-off, maximum RC); top -1.568 ns (sign-off, 187 endpoints, bounded route) | top -1.31 ns (sign-off, 73 endpoints, bounded route); -0.044 ns at global route (flow) |
+| hold | met at every corner | tile +0.045 ns (fast); top -0.76 ns at slow and -0.62 ns at fast in func, -1.10 ns in shift (sign-off) | top met in func at slow, typ and fast; -0.15 ns in shift at the APB inputs (sign-off) |
+| clock tree | fanout 8 at most; skew 0.6 ns over the block | tile skew 0.38 ns slow, insertion 1.91 ns (sign-off); top block skew 1.80 ns at slow (clock arrival check), port register skew 0.67 ns in func and 1.28 ns in shift (sign-off) | top block skew 0.63 ns at slow (clock arrival check), port register skew within its limits in both modes (sign-off) |
+| clock pin slew | 150 ps | top 592 ps at typ on 96 pins (sign-off) | top within 150 ps (sign-off, clocks check passes) |
+| assignment loop | meets setup, no exception | met at sign-off | |
+| slice interval | 280 cycles or less | 278 (top bench, workload) | |
+| input stall cycles | 0 | 0 (top bench, workload) | |
+| dropped hits in the workload | 0 | 0 (top bench, workload) | |
+| record latency | 6 cycles or less | 6 (tile bench, latency) | |
+| tile utilization | 54% | 54.0% placed, 66.7% routed | |
+| top utilization (free of macros and halos) | 56% | 56.6% placed (outline frozen before the top's last RTL change); 69.8% after repair | 70.4% after repair (the floorplan check allows 70%) |
+| top outline | 2:1 | 3576.96 x 1787.94 um, 6.395 mm2 | |
+| channels between tiles | 30 um at most | 29.76 and 29.82 um (run r08) | |
+| cells per tile | about 18,000 | 30,283 synthesized at L = 16 | |
+| top's own cells | about 13,000 | 18,702 synthesized | |
+| global routing | no overflow | tile 400; top 1,488 | top 276 |
+| detailed routing | no violation | tile 0, no antenna net; top 13,396 router markers after two bounded iterations, 217 antenna nets | top 421 router markers after fifteen iterations, 359 shorts at sign-off, 2 errors in the kit's deck, 258 antenna nets (no antenna round) |
+| static IR drop | 1.5% per level | tile 0.13% (sign-off) | |
+| power, typ, top bench's workload | no limit; reported | 167.3 mW: tiles 113.3, top's own logic 54.0 (SRAMs 9.0), all pins annotated (`make power`) | |
+| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (also with `--release`); top SIGNOFF OPEN, and FAIL with `--release` | top SIGNOFF FAIL, only because the pending row for clocks had nothing left under it; every other miss is a pending row |
 
-Bench, mutant and coverage figures come from commit ed99be9 and later (RTL of the freezes above):
-mutants caught tile 30 of 30 and 19 of 20 in control logic, top 28 of 30 and 18 of 20, four of the
-five survivors proven equivalent (`make mutant-proofs`); coverage tile 100% of lines and of branches,
-top 98.5% and 98.5%. The layout figures come from the runs named, whose records are in runs/: run r16
-with the flow of commit 9c318e6 (tile), run r18 with the flow of commit b159d73 (top), runs r15 and
-r17 with the flows named in their records. CI (`make ci`) passed on commit fc20e8e in 14.1 minutes in a fresh clone; later commits change only
-documents and run records. Power on the top bench's workload at typ is 167.3 mW for the block
-(`make power` on run r18, provisional; the integration notes give the parts).
+Bench, mutant and coverage figures come from commit ed99be9 and later (RTL of the freezes: tile
+47f80ae, top bb57f51). Mutants caught: tile 30 of 30 and 19 of 20 in control logic, top 28 of 30
+and 18 of 20. Four of the five survivors are proven equivalent (`make mutant-proofs`). Coverage: tile
+100% of lines and of branches, top 98.5% and 98.5%. The layout figures come from the runs named,
+whose records are in runs/. CI (`make ci`) passed on commit d1fa6fa in 14.6 minutes in a
+fresh clone; later commits change only documents and run records. The power figure is
+provisional: the block's own run at typ on the workload's activity.
+The tile's timing at the top rests on its abstract (Liberty views written from the routed tile); the
+flat timing check reads both routed netlists instead.
 
-Closed: the tile at sign-off, with its scan shift simulation and floorplan check (run r16); the top's
-floorplan check, its crossings, and its lock, design, size, placement, structure, equivalence, rtl,
-gate simulation, grid, IR, parasitics, corners, coverage, bench, exceptions, constrained, SDC, macros
-and power checks (run r18); the scan shift simulation through all 20 chains of the routed top and the
-four-state reset run of both levels on the current RTL.
+Closed: the tile at sign-off, with its scan shift simulation and floorplan check (runs r16, r20).
+On the top (run r20), these checks pass: floorplan, crossings, lock, design, size, placement,
+structure, equivalence, rtl, gate simulation, grid, IR, parasitics, corners, coverage, bench,
+exceptions, constrained, SDC, macros and power. So do the scan shift simulation through all 20
+chains of the routed top, the four-state reset run of both levels, the hand-off views and their
+check.
 
-Open items (each miss of a sign-off check stands in signoff/pending with its figure):
+Open items. Each miss of a sign-off check stands in signoff/pending with its figure.
 
-- Top floorplan: the two expanders are 63% of the top's cells and their maps stand at the west ends
-  of the SRAM rows, so their regions hold 75 to 77% of cell area after placement and 82 to 87% after
-  the tree (specification, section Regions). The rows cannot move further east without taking the
-  banks off their feed pins.
-- Top clock tree: the planned tree brought the mean insertion at slow from 4.16 to 3.32 ns and the
-  clock cells from 70,700 to 38,670 um2, but registers still spread over 1.6 ns, 96 clock pins exceed
-  150 ps of slew at typ, and hold repair gives up within its setup margin where the tree is wide; the
-  tiles are balanced at slow only, 0.08 ns early at fast (runs r17, r18).
-- Top routing: 1,488 global route overflow, mostly Metal4 in the feed bands and the channel between
-  the tile rows, at the ends of the tiles' corridors, where the tree's cross-row branches add to the
-  crossing wires (run r18); the detailed route stays bounded at its second iteration until global
-  route is clean, so DRC, LVS, antenna and the routing check fail.
-- Top timing: setup -1.57 ns (187 endpoints), hold on scan paths -0.76 ns, and in shift mode -1.10 ns
-  at the APB inputs, since the pclk registers now take clk at the registers' mean (run r18).
-- The top's own checks: flat timing (setup -1.71 ns, tile crossings -1.02 ns from the SRAMs' DOUT) and
-  clock arrival across the levels (block skew 1.80 ns, SRAM clocks up to 0.51 ns after the mean where
-  the tap rule aimed at 0.45 ns before) fail (run r18).
-- Review G1 (feed paths up to 1.13 mm) and G4 (SRAM lead against the 500 ps pair limit) stay open
-  (doc/design_review.rst).
-- Surviving mutant: `previous_valid` set by a start survives; it is equivalent only under the
+- Top floorplan: the two expanders are 63% of the top's cells, and their maps stand at the west
+  ends of the SRAM rows. Their regions hold 73 to 77% of cell area after placement and 82 to 86%
+  after the tree (specification, section Regions). The rows cannot move further east without taking
+  the banks off their feed pins.
+- Top routing: the feed bands and the channel between the tile rows are short of east-west room.
+  The global route sends the overflow up to Metal5 over the tiles' edges, where the tiles' abstract
+  blocks the climb: 1,488 overflows at release 1.0, 276 since (run r22). The detailed route leaves
+  these as shorts (204 after 28 iterations), so DRC, LVS, antenna and the routing check fail.
+- Top timing and clocks at release 1.0: setup -1.57 ns, hold -0.76 ns on scan paths, -1.10 ns in
+  shift at the APB inputs, port register skew 1.28 ns in shift, and clock pin slew 592 ps (run r20).
+  Since then: see the table's last column (run r22).
+- The top's own checks fail at release 1.0: flat timing (setup -1.71 ns, tile crossings -1.02 ns
+  from the SRAMs' DOUT) and clock arrival across the levels (block skew 1.80 ns; tiles 0.06 ns early
+  at slow and 0.10 ns at fast) (run r20). Since
+  (run r22): flat timing setup -1.42 ns, tile crossings -0.17 ns, hold -0.13 ns in shift; clock arrival
+  block skew 0.63 ns, tiles 0.10 to 0.12 ns late at slow, SRAM offset 0.63 ns.
+- Review G1 (feed paths up to 1.13 mm), G4 (SRAM lead against the 500 ps pair limit) and G7 (the
+  tiles' balance at the fast corner) stay open (doc/design_review.rst).
+- Surviving mutant: `previous_valid` set by a start survives. It is equivalent only under the
   interface's feed rules, which no proof assumes yet (verification plan, section Surviving mutants).
 
 ## Use
@@ -114,9 +136,9 @@ build/handoff, and `make signoff` ends with it. `make handoff-check` times each 
 the block and checks the LEF against the GDS, and `make power` gives the power of both levels on the
 top bench's workload, as the integration notes describe.
 A bounded detailed route is asked for with `ROUTE_ITERATIONS=N` (the router's last iteration, both
-levels) or `TOP_ROUTE_ITERATIONS=N` (the top only). The top's route is bounded at its second iteration
-by default (`TOP_ROUTE_ITERATIONS=1`, as in run r10) while its global route overflows, which also skips
-its antenna round; `TOP_ROUTE_ITERATIONS=` runs it to the router's end. The eco
+levels) or `TOP_ROUTE_ITERATIONS=N` (the top only). The top's route is bounded at its fifteenth iteration
+by default (`TOP_ROUTE_ITERATIONS=14`, run r22; release 1.0 stopped after the second) while its global
+route overflows, which also skips its antenna round; `TOP_ROUTE_ITERATIONS=` runs it to the router's end. The eco
 stage mends the last capacitance and setup misses on the routed database in two rounds, each from
 its extraction at the maximum capacitance. It sizes cells in place (a resized cell that would move
 more than 10 um keeps its old size), keeps the cells on clock nets, and routes only the changed nets
