@@ -51,3 +51,17 @@ route and routed databases bit for bit as runs r16 and r18 (the same MD5 of ``ro
 
 The release run's own record of the figures is runs/signoff.csv as recorded by run r18, which these
 equal.
+
+Release bars, power and the views' check
+----------------------------------------
+
+.. code-block:: text
+
+   SIGNOFF PASS akaroa_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF FAIL akaroa_xs (not signed off): 24 passed; failed: routing, antenna, drc, lvs, slack,
+                clocks, electrical; not applicable: frozen, rebuilt, faults
+
+Both ``signoff run --release`` runs compared the lock and passed it. ``make power`` gave 167.30 mW at
+typ on the top bench's workload with every pin annotated: tiles 113.27 mW (27.45 to 29.10 each), the
+top's own logic 54.03 mW, of which the SRAMs 8.97 mW, as on run r18. ``make handoff-check`` passed
+(each Liberty view against the block within 0.002 ns on the port paths, the LEF against the GDS).
