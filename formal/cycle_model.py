@@ -76,6 +76,14 @@ class Netlist:
             "connections": {"A": [condition], "EN": ["1"]},
         }
 
+    def assume(self, condition):
+        self.count += 1
+        self.cells[f"$formal$assume${self.count}"] = {
+            "hide_name": 1, "type": "$assume", "attributes": {}, "parameters": {},
+            "port_directions": {"A": "input", "EN": "input"},
+            "connections": {"A": [condition], "EN": ["1"]},
+        }
+
     def wire(self, name):
         if name not in self.nets:
             raise NetlistError(f"no wire {name}")
@@ -200,7 +208,7 @@ def outputs(cell):
             if cell["port_directions"][port] == "output" for bit in bits]
 
 
-def product(netlist, change, groups):
+def product(netlist, change, groups, assumed):
     cells = netlist.cells
     changed = changed_cells(netlist, change)
     choice = dict(zip(changed, choices(netlist, changed)))
@@ -223,7 +231,7 @@ def product(netlist, change, groups):
             pending.append(bit)
     readers = {}
     for name, cell in cells.items():
-        if cell["type"] in REGISTERS or cell["type"] == "$assert":
+        if cell["type"] in REGISTERS or cell["type"] in ("$assert", "$assume"):
             continue
         for port, bits in cell["connections"].items():
             if cell["port_directions"][port] == "input":
@@ -247,6 +255,14 @@ def product(netlist, change, groups):
         if name in choice:
             apply_change(netlist, cell, change, choice[name])
         cells[f"{name}$changed"] = cell
+
+    # ASSUMPTIONS
+    # A rule reads only what both designs share, and holds in every step.
+    for name in assumed:
+        bits = netlist.wire(name)
+        if mapped(bits) != bits:
+            raise NetlistError(f"the assumed {name} may differ")
+        netlist.assume(bits[0])
 
     # CHECKS
     def next_value(cell, ports):
@@ -317,9 +333,9 @@ def save(design, netlist, module_name, target):
         json.dump(design, handle)
 
 
-def build_product(source, target, module_name, change, groups):
+def build_product(source, target, module_name, change, groups, assumed=()):
     design, netlist = load(source, module_name)
     cycle_model(netlist)
-    product(netlist, change, groups)
+    product(netlist, change, groups, assumed)
     save(design, netlist, module_name, target)
     return netlist.checks

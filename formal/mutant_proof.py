@@ -13,6 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import cycle_model  # noqa: E402
 
 STUB = "formal/clock_gate_stub.v"
+ASSUMED = "assumed"
 
 
 def run(command, log, cwd=None, timeout=None):
@@ -33,17 +34,27 @@ def yosys(folder, name, lines):
 
 
 # The module as one flat netlist of plain registers, with every unknown value taken as zero in both
-# designs alike.
+# designs alike. An assumed rule is a module bound into it by port names, and its output holds is
+# kept for the prover to assume.
 def netlist(mutant, folder):
     with open(mutant["design"]) as handle:
         files = json.load(handle)["files"]
     module = mutant["module"]
+    rule = mutant.get("assume")
+    if rule:
+        with open(f"{folder}/assume.sv", "w") as handle:
+            handle.write(f"bind {module} {rule['module']} {ASSUMED} (.*, .holds());\n")
+        files = files + [rule["file"], f"{folder}/assume.sv"]
     lines = [
         f"read_verilog -sv {STUB}",
         f"read_slang --top {module} --ignore-timing --ignore-assertions {' '.join(files)}",
         f"hierarchy -top {module}",
         "proc",
         "flatten",
+    ]
+    if rule:
+        lines += [f"select -assert-count 1 w:{ASSUMED}.holds", f"setattr -set keep 1 w:{ASSUMED}.holds"]
+    lines += [
         "delete t:$scopeinfo t:$print",
         "memory",
         "opt_expr -mux_undef",
@@ -66,8 +77,9 @@ def prove(mutant, out):
     start = time.time()
     try:
         netlist(mutant, folder)
+        assumed = [f"{ASSUMED}.holds"] if "assume" in mutant else []
         checks = cycle_model.build_product(f"{folder}/netlist.json", f"{folder}/product.json", module,
-                                           mutant["change"], mutant.get("apart", []))
+                                           mutant["change"], mutant.get("apart", []), assumed)
         yosys(folder, "model", [f"read_json {folder}/product.json", f"rename {module} model",
                                 "hierarchy -top model", "setundef -zero -init", f"write_rtlil {folder}/model.il"])
     except (cycle_model.NetlistError, OSError) as error:
