@@ -300,7 +300,9 @@ mutant-proofs-fault:
 	grep "^FAIL" $(PROOFS)/faults.log
 	grep -q "^FAIL tile_s1_valid_reset: the next value of s2_valid differs after" $(PROOFS)/faults.log
 	grep -q "^FAIL control_wait_bit_0: .* differs after" $(PROOFS)/faults.log
-	grep -q "^0 passed, 2 failed" $(PROOFS)/faults.log
+	grep -q "^FAIL links_previous_valid_free: the next value of shared differs after" $(PROOFS)/faults.log
+	grep -q "^FAIL links_previous_valid_word_with_start: the next value of shared differs after" $(PROOFS)/faults.log
+	grep -q "^0 passed, 4 failed" $(PROOFS)/faults.log
 
 .PHONY: mutant-proofs mutant-proofs-fault
 
