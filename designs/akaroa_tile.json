@@ -36,7 +36,9 @@
     "top": "akaroa_tile_tb",
     "files": [
       "tb/akaroa_tb_pkg.sv",
-      "tb/akaroa_tile_tb.sv"
+      "tb/akaroa_tile_tb.sv",
+      "tb/akaroa_links_feed_rule.sv",
+      "tb/akaroa_links_feed_check.sv"
     ],
     "inc": [],
     "data": [
