@@ -244,6 +244,7 @@ ci-floorplan-fault: $(T)/stitched.odb
 ci-proofs:
 	$(MAKE) mutant-proofs
 	$(MAKE) mutant-proofs-fault
+	$(MAKE) feed-rule-fault
 
 FORCE:
 .PHONY: FORCE tile top ci-place early-inputs check-floorplan ci ci-model ci-function ci-early ci-floorplan-fault ci-proofs \
@@ -305,6 +306,23 @@ mutant-proofs-fault:
 	grep -q "^0 passed, 4 failed" $(PROOFS)/faults.log
 
 .PHONY: mutant-proofs mutant-proofs-fault
+
+# FEED RULE FAULT
+# The proof of the segment links assumes their feed rule, which the benches check at every instance.
+# Here the tile bench sends a V word along with every slice start, and the check must stop the run
+# at the first one.
+BENCH_FAULT := $(BUILD)/bench-fault
+
+feed-rule-fault:
+	@mkdir -p $(BENCH_FAULT)
+	! scripts/bench_run.sh $(TILE) $(BENCH_FAULT)/$(TILE) $$(cat tests/cases/tile_word_with_start.args) \
+	  > $(BENCH_FAULT)/feed_rule.log 2>&1
+	grep "^BENCH FAIL" $(BENCH_FAULT)/feed_rule.log
+	grep -q "^BENCH FAIL at .*: feed rule of akaroa_tile_tb.dut.v_links.u_feed_check broken (start 1" \
+	  $(BENCH_FAULT)/feed_rule.log
+	test "$$(grep -c "^BENCH FAIL" $(BENCH_FAULT)/feed_rule.log)" -eq 1
+
+.PHONY: feed-rule-fault
 
 # FLAT TIMING
 # Both levels timed as one design in sta from the netlists and parasitics that sign-off leaves, each

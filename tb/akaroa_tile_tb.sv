@@ -22,6 +22,7 @@ module akaroa_tile_tb;
   bit measure_latency;
   int reset_period;         // every so many slices one is cut by rst_n, 0 for never
   int pulse_period;         // every so many slices one is cut by a reset pulse in test mode
+  bit word_with_start;      // a V word along with every slice start, against the feed rules
   bench_random random;
 
   // CLOCK AND RESET
@@ -347,12 +348,13 @@ module akaroa_tile_tb;
   logic [1:0] drive_bank [2];
   logic [LANE_BITS-1:0] drive_lane [2];
   logic [31:0] drive_data [2];
+  logic start_word = 1'b0;
 
   assign feed_u_valid = drive_valid[0];
   assign feed_u_bank = drive_bank[0][0];
   assign feed_u_lane = drive_lane[0];
   assign feed_u_data = drive_data[0];
-  assign feed_v_valid = drive_valid[1];
+  assign feed_v_valid = drive_valid[1] || start_word;
   assign feed_v_bank = drive_bank[1];
   assign feed_v_lane = drive_lane[1];
   assign feed_v_data = drive_data[1];
@@ -613,6 +615,7 @@ module akaroa_tile_tb;
       slice_useg <= 7'(useg_count[k]);
       slice_vseg <= 7'(vseg_count[k]);
       cfg_tol <= header_tol[k];
+      start_word <= word_with_start;
       active_slice = k;
       started[k] = 1'b1;
       start_edge[k] = cycle + 1;
@@ -624,6 +627,7 @@ module akaroa_tile_tb;
       feed_wait_limit = 400;
       @(negedge clk);
       drive_header_noise();
+      start_word <= 1'b0;
       @(negedge clk);
       drive_header_noise();
       if (slice_idle && rst_n) begin
@@ -823,6 +827,7 @@ module akaroa_tile_tb;
     measure_latency = 1'b0;
     reset_period = 0;
     pulse_period = 0;
+    word_with_start = $test$plusargs("word_with_start");
 
     case (test_name)
       "random", "reset", "pulse": begin
