@@ -4,6 +4,7 @@ Akaroa-XS verification
 We verify Akaroa-XS with two self-checking testbenches, one for the tile ``akaroa_tile`` and one for
 the top level ``akaroa_xs``. Both are written from the interface note and the specification, and
 neither looks inside the design: every stimulus goes in at a port and every check is made at a port.
+The one exception is the feed rule check of the segment links (see Surviving mutants).
 Expected results come from case files that the reference model writes (``model/make_cases.py``),
 so the benches hold no copy of the algorithm.
 
@@ -419,6 +420,12 @@ runs take 2 to 4 s, of which the two runs of ``tile_links`` take most. With the 
 cell models in place of plain functional ones the top runs take about three times as long, because
 of the clock gate's model.
 
+The feed rule check of the segment links (see Surviving mutants) was timed outside the sign-off
+command, from a Verilator build with the settings of ``scripts/bench_run.sh``, with two runs at a
+time. The ten top runs took 31.0 to 34.0 s of CPU time without it and 29.2 to 32.9 s with it, and
+the twelve tile runs 1.9 to 2.1 s in both cases (three rounds each, alternately on the shared
+machine). The sign-off bench check was not run for this change.
+
 Known weaknesses
 ----------------
 
@@ -480,7 +487,8 @@ the check itself and two set aside). Its survivors, and one that a new test now 
      - proven equivalent, ``control_wait_bit_2``
    * - top 94
      - ``u_tile0.v_links.previous_valid`` set, in place of cleared, by a start
-     - survives, see below
+     - proven equivalent at the ports of ``akaroa_segment_links`` under its feed rule,
+       ``links_previous_valid_start``. The rule is checked in the benches, not proven.
 
 ``s1_valid`` takes ``issue`` at every edge, and ``issue`` is low in reset, so an edge inside a reset
 clears it. Only a reset that meets no clock edge shows its lost reset, which needs ``test_mode``
@@ -490,28 +498,53 @@ RTL with that reset removed, the tile's pulse run stops at its watchdog with 6 o
 the top's resets run misses every record of the five slices after the pulse. Both runs pass on the
 unchanged RTL.
 
-The proofs are in ``formal/mutants.toml`` and run with ``make mutant-proofs`` (about 20 s). Each takes
+The proofs are in ``formal/mutants.toml`` and run with ``make mutant-proofs`` (about 15 s). Each takes
 the module that holds the change (the tile for the tile's registers, ``akaroa_control`` for the wait
 count) from the RTL that ``read_slang`` reads, flattened, with unknown values taken as zero in both
 designs, and makes each register take its input only in steps with a clock edge. A free input says
 which steps have one, and an asserted reset acts in every step, so a reset pulse that meets no edge
 is among the behaviours. A clock gate becomes the enable of the registers behind it. From a common
 start of zeros, as in the sign-off proof, and for free inputs, the proof shows that every port of
-the module takes the same values in both designs. Registers outside a short list are shared by the
+the module takes the same values in both designs. A proof can instead assume a rule on the inputs
+(``assume``), given as a module that is bound into the proven one by port names and whose output
+``holds`` is assumed in every step. Registers outside a short list are shared by the
 two designs, so their next values must agree. The listed registers may differ, each only while its
 guards are low (for ``pass_v`` the V chunk of a pipeline stage while the stage is not valid). SBY
 proves this with two steps of induction (``smtbmc``), and ``abc pdr`` for the wait count, whose
 relation to the original's it finds itself. An undecided or timed-out proof fails. The fault run
-(``make mutant-proofs-fault``, cases in ``tests/cases/mutant_faults.toml``) must fail on two
-mutants that change a port. With ``s1_valid`` unreset it finds, after 5 steps, a reset pulse in test
-mode between two edges that leaves ``s2_valid`` to differ, and with bit 0 of the wait count inverted,
-``state_q`` differs after 7 steps.
+(``make mutant-proofs-fault``, cases in ``tests/cases/mutant_faults.toml``) must fail on four
+cases. With ``s1_valid`` unreset it finds, after 5 steps, a reset pulse in test mode between two
+edges that leaves ``s2_valid`` to differ, and with bit 0 of the wait count inverted, ``state_q``
+differs after 7 steps. The other two are the links proof without its rule and with a weaker one.
 
 ``previous_valid`` of the segment links only decides whether the first word after a start can link
-to the word before it. That word is lane 0 of chunk 0, because the top answers the requests in order
-and in lane order, and lane 0 of chunk 0 never follows another word. No test that keeps the interface
-rules can catch the change. With free inputs it is not equivalent: a word can arrive in the cycle
-of a start, and the next word then links to it in the changed tile only. A proof would need the feed
-rules of the interface as assumptions (words only in answer to a request, in lane order, no start
-while an answer is open), together with invariants that tie the tile's requests to them. We have not
-written these, so mutant 94 stays a survivor.
+to the word before it. With free inputs the change is not equivalent, because a word can arrive in
+the cycle of a start, or the first word after a start can follow the stored word. The tile feeds
+both instances (``u_links`` and ``v_links``) by this rule:
+
+* ``word_valid`` is low in every cycle in which ``start`` is high.
+* The first word after a start is lane 0 of chunk 0.
+
+``start`` is the registered ``slice_start``, which the top raises only while ``slice_idle`` is high.
+That needs the previous slice's end record, which needs its last hit issued, and a hit is issued
+only once its banks are ready, which they become at the last lane of their answers. The top sends
+words only in answer to requests, in request order and in lane order, so no answer is open at a
+start. After a start the tile's first request of each view names chunk 0 on bank 0, and it goes out
+in the cycle after the start at the earliest. Lane 0 of chunk 0 never follows another word, so the
+stored word is never linked, and no test that keeps the rule can catch the change.
+
+The proof ``links_previous_valid_start`` takes ``akaroa_segment_links`` alone and assumes this rule,
+written as ``akaroa_links_feed_rule`` (``tb/akaroa_links_feed_rule.sv``). ``previous_valid`` may
+differ only between a start and the next word. It passes with two steps of induction in about a
+second. Its two fault cases fail after one step with ``shared`` differing, one without the rule and
+one with a weaker rule under which a word that comes with a start counts as the first word.
+
+We have not proven that the tile and the top keep the rule. The benches check it instead:
+``akaroa_links_feed_check`` (``tb/akaroa_links_feed_check.sv``) is bound into every instance of
+``akaroa_segment_links``, two in the tile bench and eight in the top bench, and stops the run with a
+``BENCH FAIL`` line at the first break of the rule. All 12 tile and 10 top runs pass with it in our
+own Verilator build (see Run time). Given
+``+word_with_start``, the tile bench sends a V word along with every slice start, and ``make
+feed-rule-fault`` (part of ``make ci``) checks that such a run stops at the first start, at
+``v_links``, with a single failure. On a netlist the links are flattened, so the bind finds no
+instance and the rule is not checked there.
