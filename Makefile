@@ -244,6 +244,7 @@ ci-floorplan-fault: $(T)/stitched.odb
 ci-proofs:
 	$(MAKE) mutant-proofs
 	$(MAKE) mutant-proofs-fault
+	$(MAKE) feed-rule
 	$(MAKE) feed-rule-fault
 
 FORCE:
@@ -307,22 +308,27 @@ mutant-proofs-fault:
 
 .PHONY: mutant-proofs mutant-proofs-fault
 
-# FEED RULE FAULT
-# The proof of the segment links assumes their feed rule, which the benches check at every instance.
-# Here the tile bench sends a V word along with every slice start, and the check must stop the run
-# at the first one.
-BENCH_FAULT := $(BUILD)/bench-fault
+# FEED RULE
+# The proof of the segment links assumes their feed rule. Every bench run of both levels is built
+# again with a check of that rule bound into each instance (the sign-off bench may not reach inside
+# the design). In the fault run the tile bench sends a V word along with every slice start, and the
+# check must stop the run at the first one.
+FEED_RULE := $(BUILD)/feed-rule
+
+feed-rule:
+	scripts/feed_rule_run.sh $(TILE) $(FEED_RULE)/$(TILE)
+	scripts/feed_rule_run.sh $(TOP) $(FEED_RULE)/$(TOP)
 
 feed-rule-fault:
-	@mkdir -p $(BENCH_FAULT)
-	! scripts/bench_run.sh $(TILE) $(BENCH_FAULT)/$(TILE) $$(cat tests/cases/tile_word_with_start.args) \
-	  > $(BENCH_FAULT)/feed_rule.log 2>&1
-	grep "^BENCH FAIL" $(BENCH_FAULT)/feed_rule.log
+	@mkdir -p $(FEED_RULE)
+	! scripts/feed_rule_run.sh $(TILE) $(FEED_RULE)/fault "$$(cat tests/cases/tile_word_with_start.args)" \
+	  > $(FEED_RULE)/fault.log 2>&1
+	grep "^BENCH FAIL" $(FEED_RULE)/fault.log
 	grep -q "^BENCH FAIL at .*: feed rule of akaroa_tile_tb.dut.v_links.u_feed_check broken (start 1" \
-	  $(BENCH_FAULT)/feed_rule.log
-	test "$$(grep -c "^BENCH FAIL" $(BENCH_FAULT)/feed_rule.log)" -eq 1
+	  $(FEED_RULE)/fault.log
+	test "$$(grep -c "^BENCH FAIL" $(FEED_RULE)/fault.log)" -eq 1
 
-.PHONY: feed-rule-fault
+.PHONY: feed-rule feed-rule-fault
 
 # FLAT TIMING
 # Both levels timed as one design in sta from the netlists and parasitics that sign-off leaves, each

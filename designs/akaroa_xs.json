@@ -66,9 +66,7 @@
     "top": "akaroa_xs_tb",
     "files": [
       "tb/akaroa_tb_pkg.sv",
-      "tb/akaroa_xs_tb.sv",
-      "tb/akaroa_links_feed_rule.sv",
-      "tb/akaroa_links_feed_check.sv"
+      "tb/akaroa_xs_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -78,7 +78,8 @@ The table gives release 1.0's figures (run r20) and the latest figures with thei
 Bench, mutant and coverage figures come from commit ed99be9 and later (RTL of the freezes: tile
 47f80ae, top bb57f51). Mutants caught: tile 30 of 30 and 19 of 20 in control logic, top 28 of 30
 and 18 of 20. All five survivors are proven equivalent (`make mutant-proofs`), the last only under
-the feed rule of the segment links, which the benches check. Coverage: tile
+the feed rule of the segment links, which every bench run checks in a build of its own (`make
+feed-rule`). Coverage: tile
 100% of lines and of branches, top 98.5% and 98.5%. The layout figures come from the runs named,
 whose records are in runs/. CI (`make ci`) passed on commit 5a1f18c in 14.5 minutes in a
 fresh clone; later commits change only documents and run records. The power figure is
@@ -126,8 +127,8 @@ Open items. Each miss of a sign-off check stands in signoff/pending with its fig
   tiles' balance) and H1, H2, H4, H6 and H10 (the SRAM lift and Metal1 at the top) stay open
   (doc/design_review.rst).
 - Surviving mutant: `previous_valid` set by a start is proven equivalent only under the feed rule
-  of the segment links. The benches check that rule at every instance, but no proof shows that the
-  tile and the top keep it (verification plan, section Surviving mutants).
+  of the segment links. Every bench run checks that rule at every instance, in a build of its own
+  (`make feed-rule`), but no proof shows that the tile and the top keep it (verification plan, section Surviving mutants).
 
 ## Use
 
@@ -141,7 +142,8 @@ It runs the model's unit tests, `signoff run --only lock,design,bench,mutants,co
 tile through global placement with the floorplan check, `signoff run --early` on the placed tile
 and the top's netlist, the floorplan check on a database with known faults, which must fail, and
 the mutant proofs with their fault run (`make mutant-proofs`, `make mutant-proofs-fault`, which need
-SBY and Yices), and the fault run of the benches' feed rule check (`make feed-rule-fault`).
+SBY and Yices), and the bench runs with the feed rule check of the segment links and its fault run
+(`make feed-rule`, `make feed-rule-fault`).
 
 Other targets: `make tile-STAGE` and `make top-STAGE` stop after a stage (synth, floorplan, scan,
 pdn, global, stitch, repair, place, cts, route, eco, final). OpenROAD's results depend on its thread
