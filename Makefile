@@ -165,12 +165,12 @@ $(1)/final.gds: $(1)/final.def $$(call stamped,$(STREAM)) $(foreach block,$(4),$
 	$$(call run_stage,$(3),stream,BLOCKS="$(4)" $(PYTHON_EXE) $(STREAM))
 endef
 
-# The top's detailed route stops after its fifteenth iteration (the router's iteration 14) while its
-# global route still overflows. Run to its end on flow 8cb6e51 (run r22), the router was left with
-# 204 shorts after 28 iterations and two hours, from the global route's spill over the tiles' edges;
-# by iteration 14 it had come from 33,696 violations to 450. Give TOP_ROUTE_ITERATIONS= (empty) for
-# the full route. ROUTE_ITERATIONS on make's command line bounds both levels.
-TOP_ROUTE_ITERATIONS ?= 14
+# The top's detailed route runs to the router's end with its antenna round, and the ECO rounds mend
+# what it leaves. Its global route still overflows (46, run r23), but stopped after the fifteenth
+# iteration (run r22) the route left 450 violations, and run to its end 11 (run r23). Give
+# TOP_ROUTE_ITERATIONS=N for a bounded first look; ROUTE_ITERATIONS on make's command line bounds
+# both levels.
+TOP_ROUTE_ITERATIONS ?=
 TOP_ROUTE_ENV := $(if $(TOP_ROUTE_ITERATIONS),ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS))
 
 # Arguments: folder, settings, level, folders of the hardened blocks below it, settings of the

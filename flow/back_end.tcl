@@ -784,6 +784,28 @@ proc drc_count {path} {
   regexp -all -line {^\s*violation type:} [read_text $path]
 }
 
+# Signal nets in the detailed router's report.
+proc violating_nets {path} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [read_text $path]] {
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {![regexp {^net:(.+)$} $source -> name]} continue
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "no net $name of $path in the database"
+      }
+      if {[$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict values $nets
+}
+
 proc read_text {path} {
   set file [open $path]
   set text [read $file]

@@ -64,13 +64,21 @@ report_stage_timing ${output}_before
 # A driver over its capacitance limit gets a buffer beside it that drives all of its loads. Repair
 # placed its buffers along the long wires of two register outputs, and the wire up to them stayed
 # over the limit; it also loses the extracted load of a net that it has changed, so this comes first.
+# A weak driver on a long net breaks the slew limit at the far pins while its load stays under the
+# limit (a pair of gates at 4.6 ns on the top's first ECO), so the driver of every net with a pin over
+# the slew limit gets the same buffer.
 report_check_types -max_capacitance -violators -digits 4 > $out/${output}_capacitance.rpt
-set overloaded {}
-foreach line [split [read_text $out/${output}_capacitance.rpt] \n] {
-  if {[regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
-    lappend overloaded $pin
+report_check_types -max_slew -violators -digits 4 > $out/${output}_slew.rpt
+proc violating_pins {path} {
+  set pins {}
+  foreach line [split [read_text $path] \n] {
+    if {[regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
   }
+  return $pins
 }
+
 # The report writes an instance's name without the escapes that the database keeps in it.
 proc iterm_by_name {name} {
   set block [ord::get_db_block]
@@ -85,13 +93,26 @@ proc iterm_by_name {name} {
   }
   error "no pin $name in the database"
 }
-foreach pin $overloaded {
-  set driver [iterm_by_name $pin]
+
+set drivers [dict create]
+foreach pin [violating_pins $out/${output}_capacitance.rpt] {
+  dict set drivers $pin [iterm_by_name $pin]
+}
+foreach pin [violating_pins $out/${output}_slew.rpt] {
+  set net [[iterm_by_name $pin] getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      dict set drivers "[[$term getInst] getName]/[[$term getMTerm] getName]" $term
+    }
+  }
+}
+set micron [$block getDbUnitsPerMicron]
+dict for {pin driver} $drivers {
   set loads [lmap term [[$driver getNet] getITerms] {
     if {$term eq $driver || ![$term isInputSignal]} continue
     pin_of $term
   }]
-  set micron [$block getDbUnitsPerMicron]
   lassign [lrange [$driver getAvgXY] 1 2] x y
   insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
     -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
@@ -106,12 +127,16 @@ foreach pin $overloaded {
 # ones. In the compare array a resized cell found room only up to 135 um away, and its longer nets
 # cost more than the repair had won, so a resized cell that moves further than eco_cell_move goes
 # back to its old size and place, and repair runs again without it.
+# Only placed cells are locked and released, so that macros stay fixed.
 proc legalize_changes {} {
   global block before
+  set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 3] eq [lrange [cell_state $inst] 0 3]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lrange [dict get $before $name] 0 3] eq [lrange [cell_state $inst] 0 3]} {
       $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
   if {[info exists ::legalize_displacement]} {
@@ -119,10 +144,8 @@ proc legalize_changes {} {
   } else {
     detailed_placement
   }
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
 
@@ -205,6 +228,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Nets that the router of the input stage left in a violation lose their wiring too, and are routed
+# again from the new global route.
+set violating [violating_nets [expr {$input eq "routed" ? "$out/route_drc.rpt" : "$out/${input}_drc.rpt"}]]
+foreach net $violating {
+  touch $net
+}
+puts "[llength $violating] nets in the router's violations are routed again"
 
 dict for {name net} $touched {
   set wire [$net getWire]

@@ -13,6 +13,7 @@ if {[info exists route_eco] && !$route_eco} {
 }
 set eco_antenna_rounds 3        ;# rounds of diodes and rerouting at most
 set eco_antenna_margin 10       ;# percent below the antenna ratio
+set eco_repair_rounds 2         ;# rounds of rerouting the nets left in a violation
 
 # ROUTING
 # In a session of its own: in the session of the global route, the detailed router refused the
@@ -24,6 +25,22 @@ detailed_route {*}$route_options
 # Nets over the antenna ratio, or within the margin below it, get diodes and are routed again.
 for {set round 0} {$round < $eco_antenna_rounds && [check_antennas]} {incr round} {
   repair_antennas [lindex $antenna_diode 0] -iterations 3 -ratio_margin $eco_antenna_margin
+  detailed_route {*}$route_options
+}
+
+# ROUTE REPAIR
+# A net that the router leaves in a violation loses its wiring, takes a new global route beside the
+# others' guides and is routed again. On the top's first ECO, one net of the channel between the tile
+# rows was left shorted to a tile's supply strap.
+for {set round 0} {$round < $eco_repair_rounds && [drc_count $out/${output}_drc.rpt]} {incr round} {
+  set_routing_resources
+  global_route -start_incremental
+  set nets [violating_nets $out/${output}_drc.rpt]
+  foreach net $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  puts "Repair round $round: [llength $nets] nets routed again"
   detailed_route {*}$route_options
 }
 
