@@ -157,7 +157,15 @@ set route_setup {rounds 1 margin 0.3} ;# setup repair at global route, in ns
 # same (-0.21 ns); the detailed route of t9's ten-round global route still had 25 Metal5 shorts after
 # its 23rd iteration.
 set route_congestion_iterations 40
-set route_eco 0                       ;# no ECO round on the routed database until the route is clean
+# ECO
+# The first round mends hold in shift, at the APB inputs, and the second sizes for setup and mends
+# hold in func, so that the setup repair comes last. The flow's extraction gave the top's long nets
+# about 10% less capacitance than sign-off's and the last path 0.3 ns more slack, hence the margin.
+# A resized cell may move 25 um: at 10 um, 90 of the first round's 200 resized cells went back.
+set route_eco 1
+set eco_modes {shift func}
+set eco_cell_move 25.0                ;# um, that a resized cell may move
+set eco_setup_margin {0.0 0.3}        ;# ns, at the maximum RC, in each round
 
 # REPORTS
 set loop_registers {}
