@@ -159,9 +159,9 @@ set route_setup {rounds 1 margin 0.3} ;# setup repair at global route, in ns
 set route_congestion_iterations 40
 # ECO
 # The first round mends hold in shift, at the APB inputs, and the second sizes for setup and mends
-# hold in func, so that the setup repair comes last. The flow's extraction gave the top's long nets
-# about 10% less capacitance than sign-off's and the last path 0.3 ns more slack, hence the margin.
-# A resized cell may move 25 um: at 10 um, 90 of the first round's 200 resized cells went back.
+# hold in func, so that the setup repair comes last. After the route the flow's report read the last
+# path 0.3 ns better than sign-off did (+0.17 against -0.14 ns, trial e1 of run r25), hence the
+# margin. A resized cell may move 25 um: at 10 um, 90 of e1's 200 resized cells went back.
 set route_eco 1
 set eco_modes {shift func}
 set eco_cell_move 25.0                ;# um, that a resized cell may move

@@ -269,3 +269,13 @@ area free of macros and halos (top).
      - 276
      - as runs r16 and r22
      - as runs r16 and r22
+   * - :doc:`r25_top_eco_rounds`
+     - top
+     - t10's route (flow deb01d2) with the ECO rounds of commits 2dcc504 and 3a5c9e0
+     - GDS, sign-off of the layout checks (trials e1, e2; e3 still routing)
+     - -0.139 (sign-off, e1; e2 -0.299)
+     - -0.139
+     - met at every corner in both modes
+     - 46 (t10)
+     - 1 Metal5 short, 0 antenna nets (e1)
+     - 71.1% after the ECO rounds

@@ -25,38 +25,31 @@ electrical; the clocks check passes), and SIGNOFF FAIL with `--release`, where t
 floorplan, flat timing and clock arrival checks fail on it, as on run r22. It is not named a release,
 since the flow at the head gives a better top.
 
-Since a65dba5, commits 387f2ba to deb01d2 give the top's feed bands more wiring room (run r23):
+Since a65dba5, commits 387f2ba to deb01d2 give the top's feed bands more wiring room (run r23): the
+SRAM rows stand 7.56 um outside the core with their keep-outs where they were, Metal3 is left whole
+to the global router, signals route on Metal1 too, and the first global route takes forty
+congestion rounds. Global route overflow fell from 276 (run r22) to 46, and the detailed route, run
+to its end, left 11 Metal5 shorts where run r22's stopped at 204 (trial t10). Its sign-off still
+found setup -1.90 ns on 17 endpoints, hold misses in shift at the APB inputs, 63 antenna nets and
+47 pins over the slew limit.
 
-- the SRAM rows stand 7.56 um outside the core, with their keep-outs where they were, so that the
-  cells keep their area and the wires between the SRAM pins and the tiles gain 7.56 um;
-- Metal3 is left whole to the global router;
-- the top routes signals on Metal1 too (clock nets from Metal2, a resistance-aware global route),
-  while the placer keeps its layer range;
-- the first global route takes forty congestion rounds;
-- ECO rounds may run in a mode of their own (not yet used at the top).
-
-On the same placement, global route overflow fell from 231 to 87 with Metal1 and to 46 with forty
-rounds (run r22: 276). Run to its end, the detailed route left 16 Metal5 shorts (11 with forty rounds),
-where run r22's stopped at 204 after 28 iterations. Its antenna round then added about 810 diodes, and
-the router's second pass left 31 (trial t9).
-
-`signoff run` on that route (trial t9, flow of commit 8d42748) gives SIGNOFF FAIL only because the
-pending row for DRC had nothing left under it, and the row is removed: the kit's DRC deck passes.
-Routing has 15 Metal5 shorts (run r22: 359), LVS 2 shorts (6) and antenna 57 nets (258). Setup is
--0.81 ns on 7 endpoints (-1.31 ns on 73). Hold is met in func but for one endpoint at -0.007 ns, and
--0.17 ns in shift at the APB inputs. The grid, IR and clocks checks pass. The floorplan check misses
-by 0.007, and the flat timing and clock arrival checks fail (block skew 0.80 ns, tiles 0.14 ns late
-at slow). The head's forty congestion rounds (trial t10) leave fewer shorts and worse timing: routing
-8 Metal5 shorts, LVS 1 short and antenna 63 nets, but setup -1.90 ns on 17 endpoints, with 47 pins
-over the slew limit (sign-off, run r23).
+Since deb01d2, the top runs its two ECO rounds on the routed database (commits 2dcc504 and 3a5c9e0,
+run r25). On t10's route, trials e1 and e2 gave at sign-off: setup -0.139 and -0.299 ns on one
+endpoint, hold met at every corner in both modes, no antenna net, 1 and 2 Metal5 shorts (1 LVS
+short), DRC clean, and 25 and 0 pins over the slew limit. The flow now reroutes the nets that the
+router leaves in a violation, which routed e1's last short clean in a session of its own; the
+head's order of the rounds, shift first and setup repair last (trial e3), had not reached sign-off
+when this was written. The floorplan check (utilization 0.711 against 0.70), flat timing (setup
+-0.34 ns from an SRAM read into tile 1) and the clock arrival check (block skew 0.74 ns, tiles
+0.14 ns late at slow) still fail.
 
 The table gives release 1.0's figures (run r20) and the latest figures with their run.
 
 | target | specification | release 1.0 (run r20) | latest |
 |---|---|---|---|
-| clock at the slow corner | 7.14 ns | tile +0.007 ns (sign-off, maximum RC); top -1.568 ns (sign-off, 187 endpoints, bounded route) | top -0.81 ns (sign-off, 7 endpoints, route to the end; run r23, trial t9); -1.31 ns in runs r22 and r24 (bounded route) |
-| hold | met at every corner | tile +0.045 ns (fast); top -0.76 ns at slow and -0.62 ns at fast in func, -1.10 ns in shift (sign-off) | top met in func but one endpoint at -0.007 ns (fast), -0.17 ns in shift at the APB inputs (sign-off, run r23, trial t9) |
-| clock tree | fanout 8 at most; skew 0.6 ns over the block | tile skew 0.38 ns slow, insertion 1.91 ns (sign-off); top block skew 1.80 ns at slow (clock arrival check), port register skew 0.67 ns in func and 1.28 ns in shift (sign-off) | top block skew 0.80 ns at slow (clock arrival check, run r23, trial t9; 0.63 ns in runs r22 and r24), port register skew within its limits in both modes (sign-off) |
+| clock at the slow corner | 7.14 ns | tile +0.007 ns (sign-off, maximum RC); top -1.568 ns (sign-off, 187 endpoints, bounded route) | top -0.139 ns on one endpoint (sign-off, run r25, trial e1 with ECO rounds); -1.90 ns on 17 without them (run r23, trial t10) |
+| hold | met at every corner | tile +0.045 ns (fast); top -0.76 ns at slow and -0.62 ns at fast in func, -1.10 ns in shift (sign-off) | top met at every corner in both modes (sign-off, run r25, trials e1 and e2) |
+| clock tree | fanout 8 at most; skew 0.6 ns over the block | tile skew 0.38 ns slow, insertion 1.91 ns (sign-off); top block skew 1.80 ns at slow (clock arrival check), port register skew 0.67 ns in func and 1.28 ns in shift (sign-off) | top block skew 0.74 ns at slow (clock arrival check, run r25, trial e1; 0.63 ns in runs r22 and r24), port register skew within its limits in both modes (sign-off) |
 | clock pin slew | 150 ps | top 592 ps at typ on 96 pins (sign-off) | top within 150 ps (sign-off clocks check passes, runs r22, r24) |
 | assignment loop | meets setup, no exception | met at sign-off | |
 | slice interval | 280 cycles or less | 278 (top bench, workload) | |
@@ -64,16 +57,16 @@ The table gives release 1.0's figures (run r20) and the latest figures with thei
 | dropped hits in the workload | 0 | 0 (top bench, workload) | |
 | record latency | 6 cycles or less | 6 (tile bench, latency) | |
 | tile utilization | 54% | 54.0% placed, 66.7% routed | |
-| top utilization (free of macros and halos) | 56% | 56.6% placed (outline frozen before the top's last RTL change); 69.8% after repair | 70.7% after repair (run r23, trial t9; the floorplan check allows 70%) |
+| top utilization (free of macros and halos) | 56% | 56.6% placed (outline frozen before the top's last RTL change); 69.8% after repair | 71.1% after the ECO rounds (run r25, trial e1; the floorplan check allows 70%) |
 | top outline | 2:1 | 3576.96 x 1787.94 um, 6.395 mm2 | |
 | channels between tiles | 30 um at most | 29.76 and 29.82 um (run r08) | |
 | cells per tile | about 18,000 | 30,283 synthesized at L = 16 | |
 | top's own cells | about 13,000 | 18,702 synthesized | |
-| global routing | no overflow | tile 400; top 1,488 | top 87 (run r23, trial t9), 46 with forty rounds (trial t10) |
-| detailed routing | no violation | tile 0, no antenna net; top 13,396 router markers after two bounded iterations, 217 antenna nets | top 15 Metal5 shorts at sign-off, none in the kit's deck, 2 LVS shorts, 57 antenna nets after the antenna round (run r23, trial t9) |
+| global routing | no overflow | tile 400; top 1,488 | top 46 (run r23, trial t10) |
+| detailed routing | no violation | tile 0, no antenna net; top 13,396 router markers after two bounded iterations, 217 antenna nets | top 1 Metal5 short at sign-off, none in the kit's deck, 1 LVS short, no antenna net (run r25, trial e1) |
 | static IR drop | 1.5% per level | tile 0.13% (sign-off) | |
 | power, typ, top bench's workload | no limit; reported | 167.3 mW: tiles 113.3, top's own logic 54.0 (SRAMs 9.0), all pins annotated (`make power`) | |
-| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (also with `--release`); top SIGNOFF OPEN, and FAIL with `--release` | top SIGNOFF FAIL only because the pending row for DRC had nothing under it (run r23, trial t9); a65dba5 top SIGNOFF OPEN (run r24) |
+| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (also with `--release`); top SIGNOFF OPEN, and FAIL with `--release` | top open on routing, lvs, slack and electrical (run r25, trials e1 and e2, checks of the layout only); a65dba5 top SIGNOFF OPEN (run r24) |
 
 Bench, mutant and coverage figures come from commit ed99be9 and later (RTL of the freezes: tile
 47f80ae, top bb57f51). Mutants caught: tile 30 of 30 and 19 of 20 in control logic, top 28 of 30
@@ -81,8 +74,8 @@ and 18 of 20. All five survivors are proven equivalent (`make mutant-proofs`), t
 the feed rule of the segment links, which every bench run checks in a build of its own (`make
 feed-rule`). Coverage: tile
 100% of lines and of branches, top 98.5% and 98.5%. The layout figures come from the runs named,
-whose records are in runs/. CI (`make ci`) passed on commit 5a1f18c in 14.5 minutes in a
-fresh clone; later commits change only documents and run records. The power figure is
+whose records are in runs/. CI (`make ci`) passed on commit 3a5c9e0 in 14.6 minutes in a
+fresh clone; later commits change only documents, run records and a comment. The power figure is
 provisional: the block's own run at typ on the workload's activity.
 The tile's timing at the top rests on its abstract (Liberty views written from the routed tile); the
 flat timing check reads both routed netlists instead.
@@ -102,27 +95,25 @@ Open items. Each miss of a sign-off check stands in signoff/pending with its fig
   after the tree (specification, section Regions). The rows cannot move further east without taking
   the banks off their feed pins.
 - Top routing: the feed bands and the channel between the tile rows are short of east-west room.
-  The global route sends the overflow up to Metal5 over the tiles' edges, where the tiles' abstract
-  blocks the climb, and the detailed route leaves these as shorts, so LVS, antenna and the routing
-  check fail (the kit's DRC deck passes since run r23). Overflow: 1,488 at release 1.0, 276 in runs r22 and r24, 87 and 46 since (run
-  r23), most of it now in the west half of the channel between the tile rows, which repair and
-  legalization fill with about 900 cells. The antenna round after a route to the end adds about 810
-  diodes and routes everything again (run r23).
-- Top timing and clocks at release 1.0: setup -1.57 ns, hold -0.76 ns on scan paths, -1.10 ns in
-  shift at the APB inputs, port register skew 1.28 ns in shift, and clock pin slew 592 ps (run r20).
-  Later figures are in the table's last column.
-- The top's own checks fail at release 1.0: flat timing (setup -1.71 ns, tile crossings -1.02 ns
-  from the SRAMs' DOUT) and clock arrival across the levels (block skew 1.80 ns; tiles 0.06 ns early
-  at slow and 0.10 ns at fast) (run r20). In runs r22 and r24: flat timing setup -1.42 ns, tile
-  crossings -0.17 ns, hold -0.13 ns in shift; clock arrival block skew 0.63 ns, tiles 0.10 to
-  0.12 ns late at slow, SRAM offset 0.63 ns. In run r23 (trial t9):
-  flat timing setup -0.89 ns, tile crossings -0.14 ns, hold -0.024 ns at fast in func and -0.14 ns
-  in shift; clock arrival block skew 0.80 ns, tiles 0.135 to 0.142 ns late at slow, SRAM offset
-  0.61 ns. The tiles come late because the placement estimates at the tree stage overstate the leaf
-  nets' delay by about 0.13 ns and not the tiles' trunk (run r23).
-- The top's ECO rounds are not used yet (`route_eco 0`). A round in shift mode mended the 58 shift
-  hold misses at the APB inputs on run r22's routed top (commit 8897888), but no routed run has
-  taken it to sign-off.
+  The global route still overflows by 46, most of it in the west half of the channel between the
+  tile rows, where the slice buses run from the sequencer to all four tiles (run r23; the buses
+  read in run r25). After the ECO
+  rounds one net crosses a tile's supply strap next to the channel on Metal5, which is the last
+  routing and LVS short (run r25).
+- Top timing after the ECO rounds: one endpoint misses setup by 0.139 ns (`table_field[1]` to
+  `response_data[0]`, through eight repeaters). Sizing alone does not reach it, and the flow's own
+  report after the route read this path 0.3 ns better than sign-off (run r25). Three pins in shift
+  and one SRAM output are a few percent over their capacitance limit (trial e2).
+- The top's own checks fail. Flat timing: setup -0.34 ns from SRAM `u_col_b`'s read into tile 1,
+  whose feed net runs across both tiles of the row; hold is met in both modes (run r25, e1).
+  Clock arrival across the levels: block skew 0.74 ns, tiles 0.14 ns late at slow, SRAM offset
+  0.62 ns, crossing skew 0.41 ns. The tree is balanced on placement estimates. Once routed, the
+  clock nets in the bands load their buffers 1.5 to 2.2 times as much as estimated and those
+  registers come up to 0.33 ns later, while the expanders' registers come up to 0.17 ns earlier.
+  No uniform wire model removes the spread (trial t10, read in run r25). The floorplan check finds 71.1% utilization
+  after the ECO rounds against 70%.
+- Release 1.0's top figures (run r20): setup -1.57 ns, hold -0.76 ns on scan paths, -1.10 ns in
+  shift at the APB inputs, flat timing setup -1.71 ns, block skew 1.80 ns.
 - Review G1 (feed paths up to 1.13 mm), G4 (SRAM lead against the 500 ps pair limit), G7 (the
   tiles' balance) and H1, H2, H4, H6 and H10 (the SRAM lift and Metal1 at the top) stay open
   (doc/design_review.rst).
@@ -158,16 +149,17 @@ hold, netlists, SPEF, plain SDC per mode, the tile's abstract) from the final da
 build/handoff, and `make signoff` ends with it. `make handoff-check` times each Liberty view against
 the block and checks the LEF against the GDS, and `make power` gives the power of both levels on the
 top bench's workload, as the integration notes describe.
-A bounded detailed route is asked for with `ROUTE_ITERATIONS=N` (the router's last iteration, both
-levels) or `TOP_ROUTE_ITERATIONS=N` (the top only). The top's route is bounded at its fifteenth iteration
-by default (`TOP_ROUTE_ITERATIONS=14`, run r22; release 1.0 stopped after the second) while its global
-route overflows, which also skips its antenna round; `TOP_ROUTE_ITERATIONS=` runs it to the router's end
-and through its antenna round (run r23: about two and a half hours at 4 threads). The eco
-stage mends the last capacitance and setup misses on the routed database in two rounds, each from
-its extraction at the maximum capacitance. It sizes cells in place (a resized cell that would move
-more than 10 um keeps its old size), keeps the cells on clock nets, and routes only the changed nets
-again, with up to three antenna rounds. A level whose route is not clean yet passes its database
-through (`route_eco 0`, the top). Build output goes to build/.
+Both levels route to the router's end with an antenna round (the top takes about two and a half
+hours at 4 threads, run r23); `ROUTE_ITERATIONS=N` (both levels) or `TOP_ROUTE_ITERATIONS=N` (the
+top only) stops the detailed route after iteration N for a first look, which also skips the antenna
+round. The eco stage mends the last design-rule, setup and hold misses on the routed database in two
+rounds, each from its extraction at the maximum capacitance. A buffer goes beside each driver over
+its capacitance limit or with a pin over the slew limit, cells are sized in place (a resized cell
+that would move more than 10 um in the tile, 25 um at the top, keeps its old size), the cells on
+clock nets keep their size, and hold buffers follow. Only the changed nets and the nets left in a
+router violation are routed again, with up to three antenna rounds and two rounds that reroute the
+nets still in a violation. The tile runs both rounds in func; the top runs the first in shift (hold
+at the APB inputs) and the second in func. Build output goes to build/.
 
 ## Layout of the repository
 
