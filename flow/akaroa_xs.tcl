@@ -158,14 +158,14 @@ set route_setup {rounds 1 margin 0.3} ;# setup repair at global route, in ns
 # its 23rd iteration.
 set route_congestion_iterations 40
 # ECO
-# The first round mends hold in shift, at the APB inputs, and the second sizes for setup and mends
-# hold in func, so that the setup repair comes last. After the route the flow's report read the last
-# path 0.3 ns better than sign-off did (+0.17 against -0.14 ns, trial e1 of run r25), hence the
-# margin. A resized cell may move 25 um: at 10 um, 90 of e1's 200 resized cells went back.
+# The first round sizes for setup and mends hold in func, the second mends hold in shift at the APB
+# inputs. With the rounds the other way round and resized cells free to move 25 um (trial e3 of run
+# r25), the router's report after the last route held 41 Metal5 shorts in the channel between the tile
+# rows, against 2 in this order.
 set route_eco 1
-set eco_modes {shift func}
-set eco_cell_move 25.0                ;# um, that a resized cell may move
-set eco_setup_margin {0.0 0.3}        ;# ns, at the maximum RC, in each round
+set eco_modes {func shift}
+set eco_cell_move 10.0                ;# um, that a resized cell may move
+set eco_setup_margin {0.3 0.05}       ;# ns, at the maximum RC, in each round
 
 # REPORTS
 set loop_registers {}

@@ -109,17 +109,21 @@ rows of signoff/pending carry the figures of e1 and e2. The worst flat path star
 along the south band to the feed pins of tiles 1 and 3, and reaches ``u_tile1/c_word[6]`` 0.34 ns
 late. The top's own timing takes the tile's input from its abstract and does not miss there.
 
-Trial e3: the head's order of the rounds
+Trial e3: the rounds the other way round
 ----------------------------------------
 
 Trial e3 runs the flow of commit 3a5c9e0: round 1 in shift (55 buffers for capacitance and slew, 67
 hold buffers), round 2 in func with setup repair to 0.3 ns and resized cells free to move 25 um. Its
 round 1 route ran three antenna rounds and two repair rounds (4 nets each), and ended with 23 Metal5
-shorts and one antenna net: both repair rounds routed the same four nets again and left them shorted. Round 2
-began at -0.763 ns in the ECO's own view and its sizing reached +0.163 ns, then -0.002 ns after 52
-resized cells went back (32 of them in the first pass, against 49 at 10 um in e1). Its route was
-still running when this record was written, two and a half hours into its rounds, so e3 has no sign-off
-figures here.
+shorts and one antenna net: both repair rounds routed the same four nets again and left them shorted.
+Round 2 began at -0.763 ns in the ECO's own view and its sizing reached +0.163 ns, then -0.002 ns
+after 52 resized cells went back (32 of them in the first pass, against 49 at 10 um in e1). Its
+route, antenna round and two repair rounds (6 nets each) ended with 41 Metal5 shorts in the router's
+report, all in the channel between the tile rows at x 800 to 1,000 um (``slice_vseg[0]`` and five
+other nets against the tiles' VSS straps), one antenna net, no pin over the slew or capacitance
+limit and setup +0.132 ns in the flow's report. The rounds took 3 h 14 min. The head goes back to
+e2's rounds (func first, 10 um), with the repair rounds kept. e3's sign-off was started after the
+flow was changed back and is not part of this record.
 
 Where the remaining misses come from
 ------------------------------------

@@ -37,9 +37,9 @@ Since deb01d2, the top runs its two ECO rounds on the routed database (commits 2
 run r25). On t10's route, trials e1 and e2 gave at sign-off: setup -0.139 and -0.299 ns on one
 endpoint, hold met at every corner in both modes, no antenna net, 1 and 2 Metal5 shorts (1 LVS
 short), DRC clean, and 25 and 0 pins over the slew limit. The flow now reroutes the nets that the
-router leaves in a violation, which routed e1's last short clean in a session of its own; the
-head's order of the rounds, shift first and setup repair last (trial e3), had not reached sign-off
-when this was written. The floorplan check (utilization 0.711 against 0.70), flat timing (setup
+router leaves in a violation, which routed e1's last short clean in a session of its own. With the
+rounds the other way round (trial e3) the router's own report held 41 Metal5 shorts after the last
+route, so the head keeps e2's order. The floorplan check (utilization 0.711 against 0.70), flat timing (setup
 -0.34 ns from an SRAM read into tile 1) and the clock arrival check (block skew 0.74 ns, tiles
 0.14 ns late at slow) still fail.
 
@@ -155,11 +155,11 @@ top only) stops the detailed route after iteration N for a first look, which als
 round. The eco stage mends the last design-rule, setup and hold misses on the routed database in two
 rounds, each from its extraction at the maximum capacitance. A buffer goes beside each driver over
 its capacitance limit or with a pin over the slew limit, cells are sized in place (a resized cell
-that would move more than 10 um in the tile, 25 um at the top, keeps its old size), the cells on
+that would move more than 10 um keeps its old size), the cells on
 clock nets keep their size, and hold buffers follow. Only the changed nets and the nets left in a
 router violation are routed again, with up to three antenna rounds and two rounds that reroute the
-nets still in a violation. The tile runs both rounds in func; the top runs the first in shift (hold
-at the APB inputs) and the second in func. Build output goes to build/.
+nets still in a violation. The tile runs both rounds in func; the top runs the second in shift, for
+hold at the APB inputs. Build output goes to build/.
 
 ## Layout of the repository
 
