@@ -122,8 +122,8 @@ route, antenna round and two repair rounds (6 nets each) ended with 41 Metal5 sh
 report, all in the channel between the tile rows at x 800 to 1,000 um (``slice_vseg[0]`` and five
 other nets against the tiles' VSS straps), one antenna net, no pin over the slew or capacitance
 limit and setup +0.132 ns in the flow's report. The rounds took 3 h 14 min. The head goes back to
-e2's rounds (func first, 10 um), with the repair rounds kept. e3's sign-off was started after the
-flow was changed back and is not part of this record.
+e2's rounds (func first, 10 um), with the repair rounds kept. e3's sign-off run had not ended when
+this record was written and is not part of it.
 
 Where the remaining misses come from
 ------------------------------------
