@@ -160,8 +160,8 @@ set route_congestion_iterations 40
 # ECO
 # The first round sizes for setup and mends hold in func, the second mends hold in shift at the APB
 # inputs. With the rounds the other way round and resized cells free to move 25 um (trial e3 of run
-# r25), the router's report after the last route held 41 Metal5 shorts in the channel between the tile
-# rows, against 2 in this order.
+# r25), sign-off met setup, but the last route left 7 Metal5 shorts in the channel between the tile
+# rows and an antenna net, against 2 shorts in this order.
 set route_eco 1
 set eco_modes {func shift}
 set eco_cell_move 10.0                ;# um, that a resized cell may move

@@ -121,9 +121,15 @@ after 52 resized cells went back (32 of them in the first pass, against 49 at 10
 route, antenna round and two repair rounds (6 nets each) ended with 41 Metal5 shorts in the router's
 report, all in the channel between the tile rows at x 800 to 1,000 um (``slice_vseg[0]`` and five
 other nets against the tiles' VSS straps), one antenna net, no pin over the slew or capacitance
-limit and setup +0.132 ns in the flow's report. The rounds took 3 h 14 min. The head goes back to
-e2's rounds (func first, 10 um), with the repair rounds kept. e3's sign-off run had not ended when
-this record was written and is not part of it.
+limit and setup +0.132 ns in the flow's report. The rounds took 3 h 14 min.
+
+Its sign-off (the same checks as e1 and e2) meets setup and hold at every corner in both modes, so
+nothing fails under the pending row for slack. It leaves 7 Metal5 shorts and 1 LVS short, one
+antenna net (``net17292`` on Metal4, ratio 718 against 200) and four pins a few percent over their
+capacitance limit (an SRAM output in func, three fanout buffers in shift). The head stays with e2's
+rounds (func first, 10 um) and the repair rounds: against e2, e3 closes setup but opens antenna and
+has more shorts, and both leave four checks open. Setup repair last with a channel that routes clean
+is the next step. The floorplan check, flat timing and clock arrival were not run on e3.
 
 Where the remaining misses come from
 ------------------------------------

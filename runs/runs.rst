@@ -272,7 +272,7 @@ area free of macros and halos (top).
    * - :doc:`r25_top_eco_rounds`
      - top
      - t10's route (flow deb01d2) with the ECO rounds of commits 2dcc504 and 3a5c9e0
-     - GDS, sign-off of the layout checks (trials e1, e2); e3 to GDS only
+     - GDS, sign-off of the layout checks (trials e1, e2, e3)
      - -0.139 (sign-off, e1; e2 -0.299)
      - -0.139
      - met at every corner in both modes

@@ -38,8 +38,8 @@ run r25). On t10's route, trials e1 and e2 gave at sign-off: setup -0.139 and -0
 endpoint, hold met at every corner in both modes, no antenna net, 1 and 2 Metal5 shorts (1 LVS
 short), DRC clean, and 25 and 0 pins over the slew limit. The flow now reroutes the nets that the
 router leaves in a violation, which routed e1's last short clean in a session of its own. With the
-rounds the other way round (trial e3) the router's own report held 41 Metal5 shorts after the last
-route, so the head keeps e2's order. The floorplan check (utilization 0.711 against 0.70), flat timing (setup
+rounds the other way round, setup repair last (trial e3), sign-off meets setup and hold, but 7
+Metal5 shorts and one antenna net remain, so the head keeps e2's order for now. The floorplan check (utilization 0.711 against 0.70), flat timing (setup
 -0.34 ns from an SRAM read into tile 1) and the clock arrival check (block skew 0.74 ns, tiles
 0.14 ns late at slow) still fail.
 
