@@ -74,8 +74,8 @@ and 18 of 20. All five survivors are proven equivalent (`make mutant-proofs`), t
 the feed rule of the segment links, which every bench run checks in a build of its own (`make
 feed-rule`). Coverage: tile
 100% of lines and of branches, top 98.5% and 98.5%. The layout figures come from the runs named,
-whose records are in runs/. CI (`make ci`) passed on commit 3a5c9e0 in 14.6 minutes in a
-fresh clone; later commits change only documents, run records and a comment. The power figure is
+whose records are in runs/. CI (`make ci`) passed on commit 0192131 in 15.2 minutes in a
+fresh clone; later commits change only documents, run records, pending rows and a comment. The power figure is
 provisional: the block's own run at typ on the workload's activity.
 The tile's timing at the top rests on its abstract (Liberty views written from the routed tile); the
 flat timing check reads both routed netlists instead.
