@@ -33,15 +33,15 @@ to its end, left 11 Metal5 shorts where run r22's stopped at 204 (trial t10). It
 found setup -1.90 ns on 17 endpoints, hold misses in shift at the APB inputs, 63 antenna nets and
 47 pins over the slew limit.
 
-Since deb01d2, the top runs its two ECO rounds on the routed database (commits 2dcc504 and 3a5c9e0,
-run r25). On t10's route, trials e1 and e2 gave at sign-off: setup -0.139 and -0.299 ns on one
+Since deb01d2, the top runs its two ECO rounds on the routed database (commits 2dcc504, 3a5c9e0 and
+49433d3, run r25). On t10's route, trials e1 and e2 gave at sign-off: setup -0.139 and -0.299 ns on one
 endpoint, hold met at every corner in both modes, no antenna net, 1 and 2 Metal5 shorts (1 LVS
 short), DRC clean, and 25 and 0 pins over the slew limit. The flow now reroutes the nets that the
 router leaves in a violation, which routed e1's last short clean in a session of its own. With the
 rounds the other way round, setup repair last (trial e3), sign-off meets setup and hold, but 7
-Metal5 shorts and one antenna net remain, so the head keeps e2's order for now. The floorplan check (utilization 0.711 against 0.70), flat timing (setup
--0.34 ns from an SRAM read into tile 1) and the clock arrival check (block skew 0.74 ns, tiles
-0.14 ns late at slow) still fail.
+Metal5 shorts and one antenna net remain, so the head keeps e2's order for now. The floorplan
+check (utilization 0.711 against 0.70), flat timing (setup -0.34 ns from an SRAM read into tile 1) and the clock
+arrival check (block skew 0.74 ns, tiles 0.14 ns late at slow) still fail.
 
 The table gives release 1.0's figures (run r20) and the latest figures with their run.
 
