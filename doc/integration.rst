@@ -96,7 +96,9 @@ arrival lies nearest the mean of the block's registers at every corner, and is w
 register as ``-reference_pin``. The files name only ports, clocks and pins of ``akaroa_xs.v``, and
 source nothing.
 
-The tile's views are copied as the top's build reads them. They are written from the tile's nominal
+The tile's views are copied as the top's build reads them. Every input but ``clk`` carries a
+``max_transition`` of 0.5 ns: the arcs are written for a sharp edge, and a slower edge costs the
+tile's input buffers time that the arcs do not show. They are written from the tile's nominal
 extraction at every corner, not from the corner's capacitance. Written again from the slow and fast
 parasitics of the hand-off for comparison, the tile's functional ports moved by up to 0.109 ns of
 setup (``rec_out_ready``) and 0.087 ns of clock to output (``rec_out_data[31]``) at slow, and at

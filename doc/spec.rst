@@ -670,7 +670,12 @@ are the project's own and leave the wire to the top.
   the larger share of the period. For tiles 2 and 3 the merger's ready depends on the tile's own
   ``rec_out_valid``, so that path leaves the tile and returns within one cycle.
 
-The figures are those of the tile's ``func`` constraints.
+The figures are those of the tile's ``func`` constraints. The tile's timing views are written for a
+sharp edge at each input, and the input buffers behind the pins slow by about a quarter of any extra
+input slew. On run r25's route the top drove 381 of the tile's 852 input pins with edges over 0.5 ns,
+up to 2.25 ns, and an SRAM word reached tile 1 at 1.75 ns, 0.34 ns late in the flat timing while the
+top's own timing met. The views therefore carry a transition limit of 0.5 ns at every input but
+``clk``, which the top's repair holds and its sign-off checks.
 
 Clock tree across the levels
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -701,7 +706,8 @@ The SRAMs need 0.78 to 1.08 ns of hold on their inputs at the slow corner (the b
 against setup times below zero on the data and address inputs (0.31 to 0.85 ns on the enables), so
 each SRAM clock pin gets a buffer beside it, fed from the
 register tree buffer within 600 um whose arrival, with the wire and that buffer, comes closest to
-450 ps ahead of the mean arrival at the top's registers, within the 500 ps above. Only tree buffers
+400 ps ahead of the mean arrival at the top's registers, within the 500 ps above. At 450 ps, the
+route moved u_map_v to 620 ps ahead of the block's mean (run r25). Only tree buffers
 with no clock gate above them serve, and no leaf or stage buffer, so an SRAM's clock never stops with
 a gate's enable. The tree buffers within 200 um of an SRAM are leaves that come after the mean, and
 SRAMs hung on them were clocked 0.2 to 0.5 ns after it (run r10).
@@ -731,7 +737,8 @@ repair (run r14). The planned tree works from the data flow instead:
   below it allows, from the top down. Padded one element at a time, the expanders' region took 1,670
   pads, and legalization moved their logic up to 650 um (run r21).
 * The tiles' clock pins get a branch of their own, padded until the tiles' registers meet the top's on
-  average. Each SRAM is hung as described above. The test clock mux's clk input is hung where clk
+  average, less 115 ps: routed, the tiles' registers came that much later against the top's than the
+  tree stage's estimate (run r25). Each SRAM is hung as described above. The test clock mux's clk input is hung where clk
   arrives the pclk tree's latency ahead of the registers, so that the pclk registers shift with the
   rest in shift mode, reaching up to 600 um for a tap early enough. Once hung, each SRAM's and the
   mux's arrival is measured, for up to four rounds: a pin more than 0.05 ns late moves to the latest

@@ -79,3 +79,33 @@ if {$stage eq "placed"} {
   annotate_extracted $out/abstract_$view.spef $capacitance_scale
 }
 write_timing_model -library_name ${block_name}_$view -cell_name $block_name $out/${block_name}_$view.lib
+
+# INPUT EDGES
+# The arcs are written for a sharp edge at each input (no driver), and the input buffers behind the
+# pins slow by about a quarter of any extra input slew: on run r25's routed top, 381 of the tile's 852
+# input pins saw edges over 0.5 ns, up to 2.25 ns, and an SRAM word reached tile 1 at 1.75 ns, which
+# cost 0.34 ns in the flat timing that the top's own timing did not see. Each input but the clock
+# therefore carries a transition limit, which the level above repairs to and sign-off checks there.
+set input_slew_limit 0.5   ;# ns
+set path $out/${block_name}_$view.lib
+set file [open $path]
+set lines [split [read $file] \n]
+close $file
+set kept {}
+set pin ""
+set limited 0
+foreach line $lines {
+  regexp {^\s*(?:pin|bus)\("?([^")]+)"?\)} $line -> pin
+  lappend kept $line
+  if {[regexp {^(\s*)direction : input;} $line -> indent] && $pin ne "clk"} {
+    lappend kept "${indent}max_transition : $input_slew_limit;"
+    incr limited
+  }
+}
+if {!$limited} {
+  error "no input pin found in $path"
+}
+set file [open $path w]
+puts -nonewline $file [join $kept \n]
+close $file
+puts "Limited the transition at $limited input pins and buses to $input_slew_limit ns"

@@ -116,8 +116,14 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8              ;# the Liberty fanout limit binds clock nets too
 set clock_cluster_diameter 60         ;# um
 set clock_buffer_distance 200         ;# um, between buffers of the root
-set sram_clock_lead {clk 0.45}        ;# clock, lead before the registers' mean in ns
+# Routed, the SRAMs' clocks moved up to 0.17 ns from the tree stage's estimate against the block's
+# mean (run r25), so a lead of 0.45 ns left u_map_v 0.62 ns early against the 0.5 ns limit.
+set sram_clock_lead {clk 0.40}        ;# clock, lead before the registers' mean in ns
 set sram_clock_reach 600              ;# um, to a tree buffer early enough for that lead
+# The tiles' clock pins are padded to the registers' mean at the tree stage's estimates. Routed, the
+# tiles' registers came 0.115 ns later against the top's than estimated (+0.140 against +0.025, run
+# r25), so the tree aims them that much early.
+set block_clock_target -0.115         ;# ns, tiles' registers against the top's at the estimates
 set clock_attach_rounds {4 0.05}      ;# rounds and tolerance in ns of the pins' measured arrivals
 set clock_gate_step 0.12              ;# ns, balance of the clock gates' tree against the registers'
 # The tree builder's trees were 14 levels deep (4.2 ns) and spread the free registers over 1.1 ns,

@@ -547,9 +547,13 @@ proc attach_block_clocks {detached} {
     # padding
     set clock [clock_of_port [$port getName]]
     set block_pins [lmap term $terms {pin_of $term}]
+    # A level may aim the blocks early or late of its registers (block_clock_target, in ns), where
+    # the route is known to move them against the estimates.
+    set target [expr {[info exists ::block_clock_target] ? $::block_clock_target : 0.0}]
     for {set step 1} {$step <= 40} {incr step} {
-      set offset [expr {[block_latency $block_pins $clock] - [level_latency $clock]}]
-      puts [format "blocks on %s arrive %+.3f ns from the registers of this level" $name $offset]
+      set arrival [expr {[block_latency $block_pins $clock] - [level_latency $clock]}]
+      puts [format "blocks on %s arrive %+.3f ns from the registers of this level, target %+.3f ns" $name $arrival $target]
+      set offset [expr {$arrival - $target}]
       if {abs($offset) < 0.06} break
       set loads $branch_load
       if {$offset > 0} {
