@@ -132,6 +132,7 @@ $(X)/congestion.log: $(X)/placed.odb $(call stamped,$(TOP_SETTINGS) flow/congest
 # the top.
 BACK_END := flow/back_end.tcl
 ECO = $(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/eco_common.tcl
 ECO_ROUTE = $(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco_route.tcl
 STREAM := flow/stream.py
 PYTHON_EXE ?= python3
@@ -146,17 +147,23 @@ $(1)/global_route.odb: $(1)/cts.odb $$(call stamped,$(2) $(BACK_END) flow/route_
 $(1)/routed.odb: $(1)/global_route.odb $$(call stamped,$(2) $(BACK_END) flow/route_detail.tcl)
 	$$(call run_stage,$(3),route_detail,$(5) $(OPENROAD) -no_init -exit -threads $(THREADS) flow/route_detail.tcl)
 
-$(1)/eco_global.odb: $(1)/routed.odb $$(call stamped,$(2) $(BACK_END) flow/eco.tcl)
+$(1)/eco_global.odb: $(1)/routed.odb $$(call stamped,$(2) $(BACK_END) $(ECO_SCRIPTS))
 	$$(call run_stage,$(3),eco,ECO_ROUND=1 ECO_INPUT=routed ECO_OUTPUT=eco_global $(ECO))
 
 $(1)/eco_routed.odb: $(1)/eco_global.odb $$(call stamped,$(2) $(BACK_END) $(EXTRACT) flow/eco_route.tcl)
-	$$(call run_stage,$(3),eco_route,ECO_INPUT=eco_global ECO_OUTPUT=eco_routed $(ECO_ROUTE))
+	$$(call run_stage,$(3),eco_route,ECO_ROUND=1 ECO_INPUT=eco_global ECO_OUTPUT=eco_routed $(ECO_ROUTE))
 
-$(1)/eco2_global.odb: $(1)/eco_routed.odb $$(call stamped,$(2) $(BACK_END) flow/eco.tcl)
+$(1)/eco2_global.odb: $(1)/eco_routed.odb $$(call stamped,$(2) $(BACK_END) $(ECO_SCRIPTS))
 	$$(call run_stage,$(3),eco2,ECO_ROUND=2 ECO_INPUT=eco_routed ECO_OUTPUT=eco2_global $(ECO))
 
-$(1)/final.odb: $(1)/eco2_global.odb $$(call stamped,$(2) $(BACK_END) $(EXTRACT) flow/eco_route.tcl)
-	$$(call run_stage,$(3),eco2_route,ECO_INPUT=eco2_global ECO_OUTPUT=final $(ECO_ROUTE))
+$(1)/eco2_routed.odb: $(1)/eco2_global.odb $$(call stamped,$(2) $(BACK_END) $(EXTRACT) flow/eco_route.tcl)
+	$$(call run_stage,$(3),eco2_route,ECO_ROUND=2 ECO_INPUT=eco2_global ECO_OUTPUT=eco2_routed $(ECO_ROUTE))
+
+$(1)/eco3_global.odb: $(1)/eco2_routed.odb $$(call stamped,$(2) $(BACK_END) $(ECO_SCRIPTS))
+	$$(call run_stage,$(3),eco3,ECO_ROUND=3 ECO_INPUT=eco2_routed ECO_OUTPUT=eco3_global $(ECO))
+
+$(1)/final.odb: $(1)/eco3_global.odb $$(call stamped,$(2) $(BACK_END) $(EXTRACT) flow/eco_route.tcl)
+	$$(call run_stage,$(3),eco3_route,ECO_ROUND=3 ECO_INPUT=eco3_global ECO_OUTPUT=final $(ECO_ROUTE))
 
 $(1)/final.def $(1)/final.v $(1)/final_power.v &: $(1)/final.odb $$(call stamped,$(2) $(EXTRACT) flow/final.tcl)
 	$$(call openroad_stage,$(3),final,final)

@@ -169,7 +169,10 @@ set route_congestion_iterations 40
 # r25), sign-off met setup, but the last route left 7 Metal5 shorts in the channel between the tile
 # rows and an antenna net, against 2 shorts in this order.
 set route_eco 1
-set eco_modes {func shift}
+# A third round buffers the drivers that the first two rounds' routes left over a design rule limit
+# (trial e2 of run r25: an SRAM output and two scan enable buffers at sign-off) and routes again the
+# nets left in the second route's violations.
+set eco_modes {func shift drv}
 set eco_cell_move 10.0                ;# um, that a resized cell may move
 set eco_setup_margin {0.3 0.05}       ;# ns, at the maximum RC, in each round
 

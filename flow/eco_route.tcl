@@ -4,11 +4,17 @@ source flow/extract.tcl
 set ::clock_tree_built 1
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
+set round $::env(ECO_ROUND)
 open_stage $input
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-if {[info exists route_eco] && !$route_eco} {
+# A round that the level does not run (eco.tcl) passes the database through.
+set modes [expr {[info exists eco_modes] ? $eco_modes : {func func}}]
+if {([info exists route_eco] && !$route_eco) || $round > [llength $modes]} {
   save_stage $output
+  if {[file exists $out/${input}_max.spef]} {
+    file copy -force $out/${input}_max.spef $out/${output}_max.spef
+  }
   exit
 }
 set eco_antenna_rounds 3        ;# rounds of diodes and rerouting at most

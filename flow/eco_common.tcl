@@ -1,0 +1,144 @@
+# ECO ON THE ROUTED DATABASE: what the ECO rounds and their routes share.
+
+# Instance, master, place, orientation and the net on each pin.
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [cell_state $inst]
+  }
+  return $states
+}
+
+proc cell_state {inst} {
+  set nets [lmap term [$inst getITerms] {
+    set net [$term getNet]
+    expr {$net eq "NULL" ? "" : [$net getName]}
+  }]
+  list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] $nets
+}
+
+proc violating_pins {path} {
+  set pins {}
+  foreach line [split [read_text $path] \n] {
+    if {[regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# The report writes an instance's name without the escapes that the database keeps in it.
+proc iterm_by_name {name} {
+  set block [ord::get_db_block]
+  set cut [string last / $name]
+  set inst_name [string range $name 0 [expr {$cut - 1}]]
+  set term_name [string range $name [expr {$cut + 1}] end]
+  foreach candidate [list $inst_name [string map {[ \\[ ] \\]} $inst_name]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return [$inst findITerm $term_name]
+    }
+  }
+  error "no pin $name in the database"
+}
+
+# A driver over its capacitance limit, and the driver of every net with a pin over the slew limit,
+# gets a buffer beside it that drives all of its loads. In func the checks run with scan_en free,
+# since the functional constraints hold it constant and the checks then skip the scan enable tree,
+# which sign-off checks in shift. Reports go to prefix_capacitance.rpt and prefix_slew.rpt; returns
+# the number of drivers buffered.
+proc buffer_drivers {prefix mode} {
+  set checks {
+    report_check_types -max_capacitance -violators -digits 4 > ${prefix}_capacitance.rpt
+    report_check_types -max_slew -violators -digits 4 > ${prefix}_slew.rpt
+  }
+  if {$mode eq "func"} {
+    scan_enable_free $checks
+  } else {
+    eval $checks
+  }
+  set drivers [dict create]
+  foreach pin [violating_pins ${prefix}_capacitance.rpt] {
+    dict set drivers $pin [iterm_by_name $pin]
+  }
+  foreach pin [violating_pins ${prefix}_slew.rpt] {
+    set net [[iterm_by_name $pin] getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        dict set drivers "[[$term getInst] getName]/[[$term getMTerm] getName]" $term
+      }
+    }
+  }
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  dict for {pin driver} $drivers {
+    set loads [lmap term [[$driver getNet] getITerms] {
+      if {$term eq $driver || ![$term isInputSignal]} continue
+      pin_of $term
+    }]
+    lassign [lrange [$driver getAvgXY] 1 2] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+      -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+      -buffer_name eco_load -net_name eco_load_net
+    puts "Buffered the [llength $loads] loads of $pin"
+  }
+  dict size $drivers
+}
+
+# Cells left as they were in the cell states before are locked, so that legalization moves only new
+# and resized ones. Only placed cells are locked and released, so that macros stay fixed.
+proc legalize_changes {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lrange [dict get $before $name] 0 3] eq [lrange [cell_state $inst] 0 3]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  if {[info exists ::legalize_displacement]} {
+    detailed_placement -max_displacement $::legalize_displacement
+  } else {
+    detailed_placement
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Nets to route again after the changes since the cell states before, by name. Nets on a new,
+# resized or moved cell lose their wiring and are routed again. Of a cell that was only rewired (a
+# register behind a new hold buffer), only the nets of the rewired pins do: routed again, the clock
+# leaf net of such a register came out at twice its capacitance. Sets ::changed_cells.
+proc changed_nets {before} {
+  set block [ord::get_db_block]
+  set touched [dict create]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [cell_state $inst]
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    incr changed
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 3] eq [lrange $state 0 3]} {
+      foreach term [$inst getITerms] old [lindex [dict get $before $name] 4] new [lindex $state 4] {
+        if {$old eq $new} continue
+        lappend nets [$term getNet]
+        if {$old ne ""} {
+          lappend nets [$block findNet $old]
+        }
+      }
+    } else {
+      foreach term [$inst getITerms] {
+        lappend nets [$term getNet]
+      }
+    }
+  }
+  foreach net [expr {[info exists nets] ? $nets : {}}] {
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+  set ::changed_cells $changed
+  return $touched
+}
