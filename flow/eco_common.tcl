@@ -17,10 +17,14 @@ proc cell_state {inst} {
   list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] $nets
 }
 
-proc violating_pins {path} {
+# Pins of a limit report over their limit or within a margin (percent) below it. Sign-off extracts on
+# its own: on trial e2 of run r25 its loads at the three pins over their limit lay up to 0.6% from
+# the flow's.
+proc pins_near_limit {path {margin 1.0}} {
   set pins {}
   foreach line [split [read_text $path] \n] {
-    if {[regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+    if {[regexp {^(\S+/\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((VIOLATED|MET)\)} $line -> pin limit value]
+        && $value > $limit * (1.0 - $margin / 100.0)} {
       lappend pins $pin
     }
   }
@@ -48,9 +52,12 @@ proc iterm_by_name {name} {
 # which sign-off checks in shift. Reports go to prefix_capacitance.rpt and prefix_slew.rpt; returns
 # the number of drivers buffered.
 proc buffer_drivers {prefix mode} {
+  # The list of violators (-violators) leaves out the SRAMs' outputs: trial e2 of run r25 had an
+  # SRAM output at 64.8 fF against 64 that only the list of the worst pins showed. The checks
+  # therefore list the worst thousand pins, of which the violating ones count.
   set checks {
-    report_check_types -max_capacitance -violators -digits 4 > ${prefix}_capacitance.rpt
-    report_check_types -max_slew -violators -digits 4 > ${prefix}_slew.rpt
+    report_check_types -max_capacitance -max_count 1000 -digits 4 > ${prefix}_capacitance.rpt
+    report_check_types -max_slew -max_count 1000 -digits 4 > ${prefix}_slew.rpt
   }
   if {$mode eq "func"} {
     scan_enable_free $checks
@@ -58,10 +65,10 @@ proc buffer_drivers {prefix mode} {
     eval $checks
   }
   set drivers [dict create]
-  foreach pin [violating_pins ${prefix}_capacitance.rpt] {
+  foreach pin [pins_near_limit ${prefix}_capacitance.rpt] {
     dict set drivers $pin [iterm_by_name $pin]
   }
-  foreach pin [violating_pins ${prefix}_slew.rpt] {
+  foreach pin [pins_near_limit ${prefix}_slew.rpt] {
     set net [[iterm_by_name $pin] getNet]
     if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
     foreach term [$net getITerms] {
@@ -70,19 +77,24 @@ proc buffer_drivers {prefix mode} {
       }
     }
   }
-  set micron [[ord::get_db_block] getDbUnitsPerMicron]
   dict for {pin driver} $drivers {
-    set loads [lmap term [[$driver getNet] getITerms] {
-      if {$term eq $driver || ![$term isInputSignal]} continue
-      pin_of $term
-    }]
-    lassign [lrange [$driver getAvgXY] 1 2] x y
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
-      -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
-      -buffer_name eco_load -net_name eco_load_net
-    puts "Buffered the [llength $loads] loads of $pin"
+    buffer_loads $pin $driver
   }
   dict size $drivers
+}
+
+# A buffer beside a driver that drives all of its loads.
+proc buffer_loads {name driver} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set loads [lmap term [[$driver getNet] getITerms] {
+    if {$term eq $driver || ![$term isInputSignal]} continue
+    pin_of $term
+  }]
+  lassign [lrange [$driver getAvgXY] 1 2] x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+    -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+    -buffer_name eco_load -net_name eco_load_net
+  puts "Buffered the [llength $loads] loads of $name"
 }
 
 # Cells left as they were in the cell states before are locked, so that legalization moves only new
