@@ -132,7 +132,7 @@ $(X)/congestion.log: $(X)/placed.odb $(call stamped,$(TOP_SETTINGS) flow/congest
 # the top.
 BACK_END := flow/back_end.tcl
 ECO = $(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco.tcl
-ECO_SCRIPTS := flow/eco.tcl flow/eco_common.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/eco_common.tcl flow/clock_eco.tcl flow/clock_plan.tcl
 ECO_ROUTE = $(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco_route.tcl
 STREAM := flow/stream.py
 PYTHON_EXE ?= python3

@@ -51,6 +51,14 @@ remove_fillers
 set before [cell_states]
 report_stage_timing ${output}_before
 
+# A level with its own clock tree may balance it again in the first round, on the route's own
+# extraction (eco_clock_spread, clock_eco.tcl).
+if {[info exists eco_clock_spread] && $round == 1} {
+  source flow/clock_plan.tcl
+  source flow/clock_eco.tcl
+  clock_balance_routed [lindex $clock_plan 0] $eco_clock_spread [lindex $clock_plan_balance 1]
+}
+
 # A driver over its capacitance limit gets a buffer beside it that drives all of its loads. Repair
 # placed its buffers along the long wires of two register outputs, and the wire up to them stayed
 # over the limit; it also loses the extracted load of a net that it has changed, so this comes first.
