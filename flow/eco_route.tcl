@@ -20,6 +20,7 @@ if {([info exists route_eco] && !$route_eco) || $round > [llength $modes]} {
 set eco_antenna_rounds 3        ;# rounds of diodes and rerouting at most
 set eco_antenna_margin 10       ;# percent below the antenna ratio
 set eco_repair_rounds 2         ;# rounds of rerouting the nets left in a violation
+set eco_repair_iterations 8     ;# detailed route iterations of each such round
 
 # ROUTING
 # In a session of its own: in the session of the global route, the detailed router refused the
@@ -47,7 +48,9 @@ for {set round 0} {$round < $eco_repair_rounds && [drc_count $out/${output}_drc.
   }
   global_route -end_incremental
   puts "Repair round $round: [llength $nets] nets routed again"
-  detailed_route {*}$route_options
+  # A round either routes the few nets clean in its first iterations or not at all: on trial e2's
+  # second route, a round went through 64 iterations at 4 violations (run r26).
+  detailed_route {*}$route_options -droute_end_iter $eco_repair_iterations
 }
 
 # FILL
