@@ -64,20 +64,21 @@ proc buffer_drivers {prefix mode} {
   } else {
     eval $checks
   }
+  # Drivers by their database pin, since the reports write names without the escapes.
   set drivers [dict create]
   foreach pin [pins_near_limit ${prefix}_capacitance.rpt] {
-    dict set drivers $pin [iterm_by_name $pin]
+    dict set drivers [iterm_by_name $pin] $pin
   }
   foreach pin [pins_near_limit ${prefix}_slew.rpt] {
     set net [[iterm_by_name $pin] getNet]
     if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
     foreach term [$net getITerms] {
       if {[$term isOutputSignal]} {
-        dict set drivers "[[$term getInst] getName]/[[$term getMTerm] getName]" $term
+        dict set drivers $term "[[$term getInst] getName]/[[$term getMTerm] getName]"
       }
     }
   }
-  dict for {pin driver} $drivers {
+  dict for {driver pin} $drivers {
     buffer_loads $pin $driver
   }
   dict size $drivers
