@@ -64,24 +64,53 @@ proc buffer_drivers {prefix mode} {
   } else {
     eval $checks
   }
-  # Drivers by their database pin, since the reports write names without the escapes.
+  # Drivers by their database pin, since the reports write names without the escapes. An input of a
+  # block over its slew limit (a tile's, 0.5 ns) gets a buffer of its own beside it instead, since
+  # its net may be long or driven from a port under case analysis, which repair leaves alone
+  # (test_mode reached the tiles at 1.5 ns on trial t11's global route).
   set drivers [dict create]
+  set block_inputs [dict create]
   foreach pin [pins_near_limit ${prefix}_capacitance.rpt] {
     dict set drivers [iterm_by_name $pin] $pin
   }
   foreach pin [pins_near_limit ${prefix}_slew.rpt] {
-    set net [[iterm_by_name $pin] getNet]
+    set term [iterm_by_name $pin]
+    set net [$term getNet]
     if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        dict set drivers $term "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    if {[[[$term getInst] getMaster] isBlock] && [$term isInputSignal]} {
+      dict set block_inputs $term $pin
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        dict set drivers $driver "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
       }
     }
   }
   dict for {driver pin} $drivers {
     buffer_loads $pin $driver
   }
-  dict size $drivers
+  dict for {term pin} $block_inputs {
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [pin_of $term] -location [beside_block $term] \
+      -buffer_name eco_pin -net_name eco_pin_net
+    puts "Buffered the block input $pin"
+  }
+  expr {[dict size $drivers] + [dict size $block_inputs]}
+}
+
+# A point in microns just outside a block's keep-out, across the edge nearest to its pin. Inserted on
+# the block itself, a buffer stopped the session in the legalizer (signal 8 in pointOffMacro).
+proc beside_block {term} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [[$term getInst] getBBox]
+  lassign [lrange [$term getAvgXY] 1 2] x y
+  set reach [expr {round(([[[$term getInst] getMaster] getName] in $::sram_masters ? $::sram_halo + $::sram_lift : $::tile_halo) * $micron) + 2 * $micron}]
+  set sides [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $reach}] $y] \
+    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $reach}] $y] \
+    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $reach}]] \
+    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $reach}]]]
+  lassign [lindex [lsort -integer -index 0 $sides] 0] - x y
+  list [expr {$x / double($micron)}] [expr {$y / double($micron)}]
 }
 
 # A buffer beside a driver that drives all of its loads.
