@@ -745,6 +745,15 @@ repair (run r14). The planned tree works from the data flow instead:
   tree buffer that still brings it in, an early one gets pads.
 * Once the tree is legalized, its cells and the registers stay where they are while repair and hold
   buffers are legalized, so that only logic moves in a crowded area.
+* The first ECO round balances the tree again on the route's own extraction (flow/clock_eco.tcl).
+  Routed, the arrivals move by region against the tree stage's estimate (-0.17 to +0.33 ns on trial
+  t10, run r25), and a late tail of registers in the bands rides on whole upper branches, whose long
+  wires the ECO can't shorten. The round therefore pads every first-level element earlier than the
+  latest one less 0.35 ns up to that point, with the pads shared along the tree; then it sets the
+  tiles' branch to the top's mean with the pad cell that comes nearest, and pads each SRAM tap that
+  stands more than its lead ahead of the block's mean. On trial t10's route, in the flow's own view,
+  the top's registers went from 0.76 to 0.52 ns of spread and the tiles from +0.10 to +0.01 ns
+  against the top's registers, with 574 cells added (run r26).
 
 Memories
 --------
@@ -816,6 +825,17 @@ Metal1 (section Layers and power grid; run r23).
 * A bank stands over the feed pins of its two tiles, U buffer to the west, collection buffer to the
   east. The channel map stands to the west of the bank and the geometry half to the east.
 * Macros in a row stand 60 um apart to leave routing to their pins.
+
+The channel between the tile rows carries the slice buses from the sequencer in the west strip to
+the channel-side pins of all four tiles, and in its west half every wire to the east tiles. From
+100 um east of the west tiles' channel-side pins to the column channel, placement and its repair
+keep out of it; the keep-out goes at the clock tree stage, whose buffers join the north and south
+halves of the tree there. On trial t10's global route (run r23) the wires that found no room in
+that half went down into the tiles on Metal4 outside the tiles' corridors, which was most of the
+overflow, and the detailed route left them as Metal5 shorts across a tile's first supply strap (run
+r26); cells placed in the channel, such as gates 700 to 1,100 um east of the buffer that drove them,
+added to its load. With the channel's rows cut instead, legalization pushed the tree's joining
+buffers away and the tree spread over 2.1 ns (trial t12, run r26).
 
 DOUT of a buffer goes straight to the feed registers of both tiles of its bank. Each feed pin group
 lies at the same place on every tile, one SRAM pitch (476.64 um) from the next, and a bank's buffers

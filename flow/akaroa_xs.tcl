@@ -30,7 +30,7 @@ set fences {
 # route's overflow from 276 to 217, and with all of Metal3 left to the router, to 61 (run r23).
 set sram_lift 7.56            ;# um, three quarters of the margin, 3.78 um left to the die edge
 set fence_gap 150.0           ;# west strip left open at the channel, for the sequencer and collection intake
-set channel_wires_only 100.0  ;# um east of the west tiles' channel-side pins, no cells to the column channel
+set channel_keepout 100.0     ;# um east of the west tiles' channel-side pins, placement keeps out to the column channel
 set east_fences {
   south {u_control u_apb}
 }

@@ -18,6 +18,28 @@ foreach group [[ord::get_db_block] getGroups] {
 foreach region [[ord::get_db_block] getRegions] {
   odb::dbRegion_destroy $region
 }
+# So do the placement keep-outs that cover no macro (top_place.tcl): the tree's buffers and the
+# repair buffers may stand there.
+set macro_boxes [lmap inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  $inst getBBox
+}]
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  set covers 0
+  foreach macro $macro_boxes {
+    if {[$box xMin] < [$macro xMax] && [$macro xMin] < [$box xMax] && [$box yMin] < [$macro yMax] && [$macro yMin] < [$box yMax]} {
+      set covers 1
+      break
+    }
+  }
+  if {!$covers} {
+    odb::dbBlockage_destroy $blockage
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    puts "Removed the placement keep-out [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($units)}}]"
+  }
+}
 
 # SCAN ENABLE
 # Placement left scan_en as one net from its port, since buffer_ports skips an input under case

@@ -203,61 +203,6 @@ foreach channel [list [list $west_right $bottom $east_left $top] [list $left $so
   $blockage setSoft
 }
 
-# ROUTING CHANNEL
-# The west half of the channel between the tile rows carries the slice buses to the east tiles. On
-# trial t10's global route (run r23) the wires that found no room there dropped into the tiles on
-# Metal4 outside the tiles' corridors, which the detailed route left as Metal5 shorts across a
-# tile's supply strap; cells in the channel add to its load (net16982 of trial e2 ran from a buffer
-# beside the west tiles' pins to gates 700 to 1,100 um further east in the channel). A level may
-# leave that part of the channel to the wires (channel_wires_only, in um east of the west tiles'
-# channel-side pins): its rows are cut there, so that no cell can stand in it.
-if {[info exists channel_wires_only]} {
-  set west_tile [dict get $tiles 0]
-  set tile_bottom [[$west_tile getBBox] yMin]
-  set clock_nets {}
-  foreach clock [all_clocks] {
-    foreach port [get_full_name [get_property $clock sources]] {
-      lappend clock_nets [[[$block findBTerm $port] getNet] getName]
-    }
-  }
-  set pins_east 0
-  foreach term [$west_tile getITerms] {
-    if {[$term getNet] eq "NULL" || [[$term getNet] getName] in $clock_nets} continue
-    set box [$term getBBox]
-    if {[$box yMin] <= $tile_bottom + $micron && [$box xMax] > $pins_east} {
-      set pins_east [$box xMax]
-    }
-  }
-  set cut_west [expr {$pins_east + round($channel_wires_only * $micron)}]
-  set cut_east $west_right
-  set cut_rows 0
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] >= $north_bottom || [$box yMax] <= $south_top || [$box xMax] <= $cut_west || [$box xMin] >= $cut_east} continue
-    set site [$row getSite]
-    set site_width [$site getWidth]
-    lassign [$row getOrigin] origin_x origin_y
-    set orient [$row getOrient]
-    set direction [$row getDirection]
-    set spacing [$row getSpacing]
-    set count [$row getSiteCount]
-    set name [$row getName]
-    set west_sites [expr {max(0, ($cut_west - $origin_x) / $site_width)}]
-    set east_first [expr {int(ceil(($cut_east - $origin_x) / double($site_width)))}]
-    odb::dbRow_destroy $row
-    if {$west_sites > 0} {
-      odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient $direction $west_sites $spacing
-    }
-    if {$east_first < $count} {
-      odb::dbRow_create $block ${name}_east $site [expr {$origin_x + $east_first * $site_width}] $origin_y \
-        $orient $direction [expr {$count - $east_first}] $spacing
-    }
-    incr cut_rows
-  }
-  puts [format "Channel between the tile rows left to the wires from x %.1f to %.1f um: %d rows cut" \
-    [microns $cut_west] [microns $cut_east] $cut_rows]
-}
-
 # PINS
 # Hits enter west between the SRAM rows, records leave east at the channel, and APB, clocks,
 # resets, test and scan pins sit on the south edge where the SRAM row leaves room. The U and V hits

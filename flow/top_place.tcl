@@ -152,6 +152,45 @@ foreach {pattern registers} $table_registers {
   dict set fence_boxes $registers [list [lmap value $bounds {expr {round($value * $micron)}}]]
 }
 
+# CHANNEL KEEP-OUT
+# The west half of the channel between the tile rows carries the slice buses to the east tiles. On
+# trial t10's global route (run r23) the wires that found no room there dropped into the tiles on
+# Metal4 outside the tiles' corridors, which the detailed route left as Metal5 shorts across a
+# tile's supply strap; cells placed in the channel added to its load (trial e2's net16982 ran from a
+# buffer beside the west tiles' pins to gates 700 to 1,100 um further east in the channel). From
+# channel_keepout um east of the west tiles' channel-side pins to the column channel, placement and
+# its repair keep out, so that the channel carries wires. The keep-out goes at the clock tree stage,
+# whose buffers join the north and south halves of the tree in the channel: with the rows there cut
+# (trial t12, run r26), legalization pushed them away and the tree spread over 2.1 ns.
+if {[info exists channel_keepout]} {
+  set west_tile ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tile_master && [regexp $tile_index [$inst getName] -> index] && $index == 0} {
+      set west_tile $inst
+    }
+  }
+  set clock_nets {}
+  foreach clock [all_clocks] {
+    foreach port [get_full_name [get_property $clock sources]] {
+      lappend clock_nets [[[$block findBTerm $port] getNet] getName]
+    }
+  }
+  set tile_bottom [[$west_tile getBBox] yMin]
+  set pins_east 0
+  foreach term [$west_tile getITerms] {
+    if {[$term getNet] eq "NULL" || [[$term getNet] getName] in $clock_nets} continue
+    set box [$term getBBox]
+    if {[$box yMin] <= $tile_bottom + $micron && [$box xMax] > $pins_east} {
+      set pins_east [$box xMax]
+    }
+  }
+  set keepout [list [expr {$pins_east + round($channel_keepout * $micron)}] [$south_tile yMax] \
+    [[$west_tile getBBox] xMax] [$north_tile yMin]]
+  odb::dbBlockage_create $block {*}$keepout
+  puts [format "Placement keeps out of the channel between the tile rows from x %.1f to %.1f um" \
+    [microns [lindex $keepout 0]] [microns [lindex $keepout 2]]]
+}
+
 # The fences and their members, for the region reports of later stages.
 set file [open $out/fences.txt w]
 dict for {name boxes} $fence_boxes {
