@@ -2,14 +2,19 @@ source flow/common.tcl
 open_stage repaired
 
 # LEGALIZATION
-# Repair puts buffers on the straight line of a net, which at the top may cross a tile, so the
-# cells that legalization moved far are repaired once more and legalized again.
-detailed_placement
+# Repair puts buffers on the straight line of a net, which at the top may cross a tile or its
+# channel's keep-out, so the cells that legalization moved far are repaired once more and legalized
+# again. A level may let cells move further than the legalizer's default (legalize_displacement).
+set legalize_options {}
+if {[info exists legalize_displacement]} {
+  set legalize_options [list -max_displacement $legalize_displacement]
+}
+detailed_placement {*}$legalize_options
 set_dont_use $dont_use
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
-detailed_placement
+detailed_placement {*}$legalize_options
 optimize_mirroring
 
 # REPAIR AT GLOBAL ROUTE
@@ -24,7 +29,7 @@ if {[info exists route_repair]} {
     report_worst_slack -max
     repair_design
     repair_timing -setup -repair_tns 100 -setup_margin [dict get $route_repair margin]
-    detailed_placement
+    detailed_placement {*}$legalize_options
   }
 }
 check_placement -verbose

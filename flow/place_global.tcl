@@ -56,10 +56,16 @@ foreach inst $pinned {
   $inst setPlacementStatus PLACED
 }
 
-# The placer leaves some cells on the macros. Legalizing now moves them out before the chains are
-# stitched and timing is repaired, so repair sees the wires they really get.
+# The placer leaves some cells on the macros and in keep-outs. Legalizing now moves them out before
+# the chains are stitched and timing is repaired, so repair sees the wires they really get. A level
+# may let cells move further than the legalizer's default (legalize_displacement): within it, 20
+# cells of the top found no place outside the channel's keep-out (trial t12, run r26).
 if {[llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] isBlock}] 1]]} {
-  detailed_placement
+  if {[info exists legalize_displacement]} {
+    detailed_placement -max_displacement $legalize_displacement
+  } else {
+    detailed_placement
+  }
 }
 report_design_area
 
