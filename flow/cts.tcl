@@ -35,9 +35,10 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     }
   }
   if {!$covers} {
-    odb::dbBlockage_destroy $blockage
     set units [[ord::get_db_block] getDbUnitsPerMicron]
-    puts "Removed the placement keep-out [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($units)}}]"
+    set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($units)}}]
+    odb::dbBlockage_destroy $blockage
+    puts "Removed the placement keep-out $corners"
   }
 }
 
