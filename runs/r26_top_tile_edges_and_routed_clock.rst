@@ -1,0 +1,94 @@
+Top: tile input edges, a routed clock balance and a third ECO round
+==================================================================
+
+Run r25 left the top with four sign-off checks open (routing, LVS, slack, electrical) and three of
+the project's own checks failing (floorplan, flat timing, clock arrival across the levels). This run
+reads the causes that r25 had left open, changes the flow at each, and tries the changes in trials
+of their own, each in a build folder of its own at four threads: t11 and t12 from the tile's
+abstract through the top's ECO rounds, e4 and e5 as ECO rounds on earlier routes. The bench,
+coverage, mutant, gate simulation, rtl and power checks were not run: the RTL and the synthesized
+netlists are those of run r23.
+
+What was read
+-------------
+
+**Flat timing.** Trial e1's worst flat path (-0.340 ns) runs from SRAM ``u_col_b``'s read through
+one buffer that drives 0.794 pF across both tiles of the south row. It reaches
+``u_tile1/input18036/A`` with a 1.750 ns edge, and that input buffer then takes 0.455 ns; into tile
+3 the edge is 1.308 ns and the buffer 0.407 ns. The tile's timing views are written for a sharp edge
+at each input (no driver), with scalar setup arcs, so the top's own timing met this path. Timed
+with the route's extraction, 381 of the tile's 852 input pins saw edges over 0.5 ns and 176 over
+1 ns, up to 2.25 ns (``slice_vseg[5]`` of tiles 2 and 3): the kit's own limit of 2.51 ns was the only
+one that repair held.
+
+**The flow's timing after the route.** The flow's final report reads the final extraction at
+nominal RC (``final.tcl``), which is why it read e1's worst path 0.31 ns better than sign-off in run
+r25 (``place14386`` drives 188 fF there, 209 fF at the maximum RC, 188 x 1.12 = 211). A session that
+extracts, scales and reads the SPEF back reports 209.5 fF, as sign-off does, so the route stages'
+own reports were right. The final report now reads the last route's extraction at the maximum RC.
+
+**Design rules that the ECO did not see.** Trial e2's sign-off found two scan enable buffers
+(``fanout18474``, ``fanout18938``) and one SRAM output over their capacitance limit. The scan enable
+tree is constant under the functional constraints, which the rounds' checks used in func; and the
+list of violators (``report_check_types -violators``) leaves out the SRAMs' outputs, which the list
+of the worst pins shows (``u_map_v.u_macro/A_DOUT[5]``, 64.8 fF against 64).
+
+**Clock arrival: estimates against the route.** On t10's tree, the per-register clock arrivals of
+the tree stage's placement estimates correlate with the routed ones at 0.64 (routed less estimated:
+mean -0.014 ns, standard deviation 0.118 ns), those of the global route's parasitics at -0.52 (mean
++0.381, standard deviation 0.219 ns). The global route's parasitics are no better base for a
+balance than the placement's. The late tail of the routed top (4.02 to 4.04 ns at slow: the
+collection writer's slot counters, ``col_address``, ``geo_write_data``) was the latest part of the
+tree already in the estimate (3.71 to 3.77 ns) and rides on whole upper branches of the tree in the
+bands: at the fast corner 0.16 and 0.23 ns of its path lie in two repeater stages behind wires
+loaded with 0.25 and 0.30 pF.
+
+**The channel between the tile rows.** The guides of e2's two shorted nets show the mechanism of
+the global route's overflow: where the channel's west half had no room left, the global route went
+down into the south tile on Metal4 outside the tile's corridors (``net16982`` at x 1,325 um, from
+y 849.6 to 885.6 um), where the tile's abstract blocks Metal4, and ran on Metal5 over the tile below
+its first supply strap. The detailed route can reach that Metal5 only across the strap, and leaves
+a short there. ``net16982`` itself runs from a buffer beside the west tiles' pins (x 649 um) to gates
+placed in the channel 700 to 1,100 um further east.
+
+Changes
+-------
+
+- The tile's timing views carry a transition limit of 0.5 ns on every input but ``clk``
+  (``abstract.tcl``), which the top's repair holds and its sign-off checks (commit 0f8c58c).
+- The tiles' clock branch aims 0.115 ns early at the tree stage, and the SRAM lead is 0.40 ns
+  (0f8c58c).
+- A third ECO round (``eco_modes {func shift drv}``) buffers the drivers over a design rule limit
+  after the second round's route and routes again the nets left in its violations; the checks read
+  the worst thousand pins with scan_en free and count pins within 1% of their limit; a block's input
+  over its slew limit gets a buffer of its own beside the block (8b9af7c, 3860388, f7fc565,
+  5d037cf).
+- The first ECO round balances the top's clock tree again on the route's extraction
+  (``clock_eco.tcl``, 27db64a): the early first-level elements are padded up to 0.35 ns below the
+  latest, the tiles' branch is set to the top's mean with the pad cell that comes nearest, and SRAM
+  taps more than their lead ahead of the block's mean are padded. On t10's route, in the flow's own
+  view, it took the top's registers from 3.297-4.056 ns to 3.506-4.024 ns and the tiles from +0.10
+  to +0.01 ns against the top's registers, with 574 cells added.
+- A repair round of the ECO route stops after eight detailed route iterations (5e3e6c8): on e2's
+  second route one ran through 64 iterations at four violations.
+- The final report times at the maximum RC (8b9af7c).
+- Placement keeps out of the channel's west half until the clock tree (8d72af5). A first version
+  cut the channel's rows (bfe0026); trial t12's tree stage then balanced its elements only to 4.46
+  to 6.53 ns (skew 2.11 ns, setup -6.29 ns), because the buffers that join the north and south
+  halves of the tree stand in the channel and legalization pushed them away. That trial was stopped
+  at the tree stage.
+
+Trial e4: the third round on e2's route
+---------------------------------------
+
+Trial e4 took e2's final database as the second round's route and ran the third round of commit
+8b9af7c (before the checks read the worst pins). It buffered the two scan enable buffers, routed
+their nets and e2's two shorted nets again, and its repair rounds (without the bound on their
+iterations) stayed at four violations; the route ended with 6 router violations and no antenna net
+in 36 minutes. Sign-off (the same checks as run r25): setup -0.299 ns on the same endpoint as e2,
+hold met, the two scan enable buffers within their limit, the SRAM output ``u_map_v`` A_DOUT[5]
+now 66.86 fF against 64 (it gained a diode), the same two Metal5 shorts and one LVS short; DRC,
+antenna, IR and the other checks pass. On e2's second route the checks of commit 3860388 find the
+SRAM output too (three pins over, four within 1%).
+
+PENDING

@@ -152,14 +152,17 @@ top bench's workload, as the integration notes describe.
 Both levels route to the router's end with an antenna round (the top takes about two and a half
 hours at 4 threads, run r23); `ROUTE_ITERATIONS=N` (both levels) or `TOP_ROUTE_ITERATIONS=N` (the
 top only) stops the detailed route after iteration N for a first look, which also skips the antenna
-round. The eco stage mends the last design-rule, setup and hold misses on the routed database in two
-rounds, each from its extraction at the maximum capacitance. A buffer goes beside each driver over
-its capacitance limit or with a pin over the slew limit, cells are sized in place (a resized cell
-that would move more than 10 um keeps its old size), the cells on
-clock nets keep their size, and hold buffers follow. Only the changed nets and the nets left in a
-router violation are routed again, with up to three antenna rounds and two rounds that reroute the
-nets still in a violation. The tile runs both rounds in func; the top runs the second in shift, for
-hold at the APB inputs. Build output goes to build/.
+round. The eco stage mends the last design-rule, setup and hold misses on the routed database in up
+to three rounds, each from its extraction at the maximum capacitance. A buffer goes beside each
+driver over or within 1% of its capacitance limit or with a pin over the slew limit (a block input
+over its limit gets a buffer of its own), cells are sized in place (a resized cell that would move
+more than 10 um keeps its old size), the cells on clock nets keep their size, and hold buffers
+follow. Only the changed nets and the nets left in a router violation are routed again, with up to
+three antenna rounds and two rounds of eight iterations that reroute the nets still in a violation.
+The tile runs two rounds in func and passes its database through the third. The top first balances
+its clock tree again on the route's extraction (pads on the early side, the tiles' branch and the
+SRAM taps set to the top's mean), runs the second round in shift for hold at the APB inputs, and
+the third for design rules only. Build output goes to build/.
 
 ## Layout of the repository
 
