@@ -745,15 +745,16 @@ repair (run r14). The planned tree works from the data flow instead:
   tree buffer that still brings it in, an early one gets pads.
 * Once the tree is legalized, its cells and the registers stay where they are while repair and hold
   buffers are legalized, so that only logic moves in a crowded area.
-* The first ECO round balances the tree again on the route's own extraction (flow/clock_eco.tcl).
-  Routed, the arrivals move by region against the tree stage's estimate (-0.17 to +0.33 ns on trial
-  t10, run r25), and a late tail of registers in the bands rides on whole upper branches, whose long
-  wires the ECO can't shorten. The round therefore pads every first-level element earlier than the
-  latest one less 0.35 ns up to that point, with the pads shared along the tree; then it sets the
-  tiles' branch to the top's mean with the pad cell that comes nearest, and pads each SRAM tap that
-  stands more than its lead ahead of the block's mean. On trial t10's route, in the flow's own view,
-  the top's registers went from 0.76 to 0.52 ns of spread and the tiles from +0.10 to +0.01 ns
-  against the top's registers, with 574 cells added (run r26).
+* The first ECO round sets the tiles' branch to the top's mean on the route's own extraction, with
+  the pad cell that comes nearest, and pads each SRAM tap that stands more than its lead ahead of
+  the block's mean (flow/clock_eco.tcl). Routed, the arrivals move by region against the tree
+  stage's estimate (-0.17 to +0.33 ns on trial t10, run r25), and a late tail of registers in the
+  bands rides on whole upper branches, whose long wires an ECO can't shorten. Padding the early
+  side of the tree up to 0.35 ns below the latest element took the top's registers on t10's route
+  from 0.76 to 0.52 ns of spread before the round's route, with pads in 542 places, but 0.78 ns
+  after it, since many pads found room only far from their loads, and the route left 102
+  violations where it had left 27 without them (trial e5, run r26). The round does not pad the
+  elements.
 
 Memories
 --------

@@ -174,11 +174,13 @@ set route_eco 1
 # (trial e2 of run r25: an SRAM output and two scan enable buffers at sign-off) and routes again the
 # nets left in the second route's violations.
 set eco_modes {func shift drv}
-# The first round pads the early side of the tree on the route's extraction, up to this far below
-# its latest element (clock_eco.tcl). On the route of trial t10 (run r23), 0.35 ns took the top's
-# registers from 0.76 to 0.52 ns of spread in the flow's own view, with pads in 542 places, and the
-# tiles from +0.10 to +0.01 ns against the top's registers.
-set eco_clock_spread 0.35             ;# ns
+# The first round sets the tiles' clock branch and the SRAM taps against the top's registers on the
+# route's extraction (clock_eco.tcl). It may also pad the early side of the tree up to a spread
+# below its latest element, but that did not hold once routed: on trial t10's route, 0.35 ns took
+# the top's registers from 0.76 to 0.52 ns of spread in the flow's view before the round's route,
+# with pads in 542 places, and after it they spread over 0.78 ns, and the route left 102 violations
+# where trial e1's left 27 (trial e5, run r26). The spread is therefore left empty.
+set eco_clock_spread {}
 set eco_cell_move 10.0                ;# um, that a resized cell may move
 set eco_setup_margin {0.3 0.05}       ;# ns, at the maximum RC, in each round
 

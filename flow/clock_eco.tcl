@@ -121,23 +121,27 @@ proc remove_clock_pad {pad} {
   odb::dbNet_destroy $output
 }
 
+# With no spread (an empty one), the elements are left as they are and only the tiles' branch and
+# the SRAM taps are set.
 proc clock_balance_routed {clock spread tolerance} {
   global clock_plan_pad_delay sram_masters
   sta::worst_slack_cmd max
-  set elements [routed_elements $clock]
-  set means [element_arrivals $elements $clock]
-  set sorted [lsort -real $means]
-  set latest [lindex $sorted end]
-  set target [expr {$latest - $spread}]
-  puts [format "%s: %d elements from %.3f to %.3f ns, padded up to %.3f ns" $clock [llength $elements] \
-    [lindex $sorted 0] $latest $target]
-  set leads [lmap mean $means {expr {max(0.0, $target - $mean)}}]
-  set padded [pad_shared $elements $leads $tolerance]
-  sta::worst_slack_cmd max
-  set after [lsort -real [element_arrivals $elements $clock]]
+  if {$spread ne ""} {
+    set elements [routed_elements $clock]
+    set means [element_arrivals $elements $clock]
+    set sorted [lsort -real $means]
+    set latest [lindex $sorted end]
+    set target [expr {$latest - $spread}]
+    puts [format "%s: %d elements from %.3f to %.3f ns, padded up to %.3f ns" $clock [llength $elements] \
+      [lindex $sorted 0] $latest $target]
+    set leads [lmap mean $means {expr {max(0.0, $target - $mean)}}]
+    set padded [pad_shared $elements $leads $tolerance]
+    sta::worst_slack_cmd max
+    set after [lsort -real [element_arrivals $elements $clock]]
+    puts [format "%s: %d places padded; elements now %.3f to %.3f ns" $clock $padded [lindex $after 0] [lindex $after end]]
+  }
   set top_mean [level_latency $clock]
-  puts [format "%s: %d places padded; elements now %.3f to %.3f ns, registers' mean %.3f ns" $clock $padded \
-    [lindex $after 0] [lindex $after end] $top_mean]
+  puts [format "%s: registers' mean %.3f ns" $clock $top_mean]
 
   # The tiles' branch: pads taken away while the tiles are late, then the pad cell of the buffers
   # that brings them nearest the top's registers added while they are early. One pad buffer moves
