@@ -835,8 +835,10 @@ halves of the tree there. On trial t10's global route (run r23) the wires that f
 that half went down into the tiles on Metal4 outside the tiles' corridors, which was most of the
 overflow, and the detailed route left them as Metal5 shorts across a tile's first supply strap (run
 r26); cells placed in the channel, such as gates 700 to 1,100 um east of the buffer that drove them,
-added to its load. With the channel's rows cut instead, legalization pushed the tree's joining
-buffers away and the tree spread over 2.1 ns (trial t12, run r26).
+added to its load. With the keep-out, the global route had no overflow (46 and 73 without it) and
+the detailed route's main loop came down to 1 violation (trial t12, run r26). With the channel's
+rows cut instead, legalization pushed the tree's joining buffers away and the tree spread over
+2.1 ns.
 
 DOUT of a buffer goes straight to the feed registers of both tiles of its bank. Each feed pin group
 lies at the same place on every tile, one SRAM pitch (476.64 um) from the next, and a bank's buffers

@@ -63,12 +63,11 @@ Changes
   the worst thousand pins with scan_en free and count pins within 1% of their limit; a block's input
   over its slew limit gets a buffer of its own beside the block (8b9af7c, 3860388, f7fc565,
   5d037cf).
-- The first ECO round balances the top's clock tree again on the route's extraction
-  (``clock_eco.tcl``, 27db64a): the early first-level elements are padded up to 0.35 ns below the
-  latest, the tiles' branch is set to the top's mean with the pad cell that comes nearest, and SRAM
-  taps more than their lead ahead of the block's mean are padded. On t10's route, in the flow's own
-  view, it took the top's registers from 3.297-4.056 ns to 3.506-4.024 ns and the tiles from +0.10
-  to +0.01 ns against the top's registers, with 574 cells added.
+- The first ECO round sets the tiles' clock branch against the top's registers with the pad cell
+  that comes nearest, and pads SRAM taps more than their lead ahead of the block's mean, on the
+  route's extraction (``clock_eco.tcl``, 27db64a, 2f232a4). As first written (27db64a) it also
+  padded the early first-level elements up to 0.35 ns below the latest; trial e5 below shows why
+  that went out again.
 - A repair round of the ECO route stops after eight detailed route iterations (5e3e6c8): on e2's
   second route one ran through 64 iterations at four violations.
 - The final report times at the maximum RC (8b9af7c).
@@ -76,7 +75,9 @@ Changes
   cut the channel's rows (bfe0026); trial t12's tree stage then balanced its elements only to 4.46
   to 6.53 ns (skew 2.11 ns, setup -6.29 ns), because the buffers that join the north and south
   halves of the tree stand in the channel and legalization pushed them away. That trial was stopped
-  at the tree stage.
+  at the tree stage and run again as a keep-out (below). Legalization after global placement and
+  repair may now move cells as far as the level allows (bc61a6c): with the keep-out, 20 cells found
+  no place within the legalizer's default reach.
 
 Trial e4: the third round on e2's route
 ---------------------------------------
@@ -90,5 +91,45 @@ hold met, the two scan enable buffers within their limit, the SRAM output ``u_ma
 now 66.86 fF against 64 (it gained a diode), the same two Metal5 shorts and one LVS short; DRC,
 antenna, IR and the other checks pass. On e2's second route the checks of commit 3860388 find the
 SRAM output too (three pins over, four within 1%).
+
+Trial e5: the routed clock balance on t10's route
+-------------------------------------------------
+
+Trial e5 took t10's routed database through the first round of commit 27db64a. In the round's own
+view (the route's extraction) the top's 789 first-level elements spread from 3.297 to 4.054 ns;
+pads in 542 places brought them to 3.551 to 4.044 ns, the top's registers from 3.297-4.056 ns to
+3.506-4.024 ns, the tiles' branch got a buffer of ``sg13g2_buf_16`` (-0.077 to +0.007 ns against
+the top's registers) and all ten SRAM taps got pads. The new pads stood a median 11 um from their
+loads, but 278 of them more than 30 um and up to 179 um away (the tree stage's pads: 17 of 398).
+The round's route then took 2 h 52 min and ended with 102 router violations (e1: 27). Timed on its
+extraction, the top's registers spread from 3.568 to 4.346 ns (0.78 ns), with their mean at 3.816
+ns and the tiles 0.070 ns early; the SRAM taps stood 0.27 to 0.48 ns ahead of the block's mean.
+The balance made the spread no smaller once routed, so the first round no longer pads the elements
+(2f232a4); it still sets the tiles' branch and the SRAM taps. The trial was stopped in its second
+round.
+
+Trial t11: the tile's input limit and the tree aims
+---------------------------------------------------
+
+Trial t11 ran the top from its floorplan with the tile's new views (commit 0f8c58c). Repair at
+placement added 1,419 buffers where t10 added 1,110, and at the repair stage 363 where t10 added
+224. The tree stage balanced its elements to 3.682-4.132 ns at slow (t10: 3.594-3.854) and set the
+tiles' branch at -0.169 ns against the target of -0.115 ns. Global route: overflow 73 (t10: 46),
+setup -1.347 ns before repair and +0.290 ns after it, hold met; 19 pins over a slew limit, of which
+the four tiles' ``test_mode`` at 1.5 ns (its net comes from a port under case analysis, which
+repair leaves alone; the ECO now buffers such block inputs). The detailed route's main loop ended
+at 22 violations (t10: 11), 401 nets then got diodes, and the trial was stopped in the antenna
+round's route at about 40 violations, when trial t12 had shown the better route.
+
+Trial t12: the channel left to the wires
+----------------------------------------
+
+Trial t12 is t11 with the channel's keep-out (commits 8d72af5 and bc61a6c), from t11's power grid.
+After placement no cell stood in the keep-out (x 644 to 1,839 um; t10: 403 cells there). The tree stage
+balanced its elements to 3.590-4.070 ns and the tiles' branch to -0.089 ns. The global route had
+no overflow, the first time at the top (t10: 46, t11: 73); setup was -0.488 ns before the repair
+round and -0.147 ns after it, hold met. The detailed route's main loop came down to 1 violation
+(t10: 11, t11: 22) in 77 minutes. 401 nets then got diodes, and the antenna round's route started
+again from 50,901 violations.
 
 PENDING
