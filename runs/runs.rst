@@ -279,3 +279,14 @@ area free of macros and halos (top).
      - 46 (t10)
      - 1 Metal5 short, 0 antenna nets (e1)
      - 71.1% after the ECO rounds
+   * - :doc:`r26_top_tile_edges_and_routed_clock`
+     - top
+     - flow 8d72af5 and bc61a6c with the tile views of 0f8c58c (trial t12; t11 without the channel's
+       keep-out)
+     - detailed route, stopped in its antenna round (t12 at 48 violations, t11 at about 40)
+     - -0.147 at global route after repair (t11 +0.290)
+     - -0.301
+     - met at global route
+     - 0 (t12; t11 73)
+     - main loop 1 (t12), 22 (t11)
+     - not measured

@@ -43,6 +43,19 @@ Metal5 shorts and one antenna net remain, so the head keeps e2's order for now. 
 check (utilization 0.711 against 0.70), flat timing (setup -0.34 ns from an SRAM read into tile 1) and the clock
 arrival check (block skew 0.74 ns, tiles 0.14 ns late at slow) still fail.
 
+Since f614fdc (run r26, commits 0f8c58c to 2f232a4): the top's global route has no overflow for the
+first time. Placement and its repair keep out of the west half of the channel between the tile rows
+until the clock tree stage, so that the channel carries the slice buses to the east tiles; on trial
+t12 the global route had no overflow (46 on t10, 73 on t11) and the detailed route's main loop came
+down to 1 violation (t10: 11). The tile's timing views now limit the transition at every input but
+`clk` to 0.5 ns: the arcs are written for a sharp edge, and the top had driven 381 of the 852 tile
+inputs with slower edges, up to 2.25 ns, which cost the flat timing's worst path 0.34 ns. The ECO
+gets a third round for design rules after the second round's route; its checks now see the SRAM
+outputs and the scan enable tree, which trial e2's rounds had missed. A routed clock balance that
+padded the early side of the tree did not hold once routed (trial e5: 0.78 ns of spread after the
+round's route, 102 router violations) and was taken out; the first round still sets the tiles'
+clock branch and the SRAM taps. T12_STATUS
+
 The table gives release 1.0's figures (run r20) and the latest figures with their run.
 
 | target | specification | release 1.0 (run r20) | latest |
