@@ -130,6 +130,60 @@ balanced its elements to 3.590-4.070 ns and the tiles' branch to -0.089 ns. The 
 no overflow, the first time at the top (t10: 46, t11: 73); setup was -0.488 ns before the repair
 round and -0.147 ns after it, hold met. The detailed route's main loop came down to 1 violation
 (t10: 11, t11: 22) in 77 minutes. 401 nets then got diodes, and the antenna round's route started
-again from 50,901 violations.
+again from 50,901 violations; it ended at 1 violation (a Metal5 marker between two signal nets at
+229.4, 865.1 um) and 74 antenna nets after 3 h 13 min, the whole route stage. Timed at the maximum
+RC: setup -1.864 ns, hold -0.064 ns at fast, 49 pins over a slew limit and 64 over a capacitance
+limit, which the ECO rounds are for.
 
-PENDING
+Sign-off of t12's route, without the ECO rounds (the routed database taken as final, then
+``final.tcl``, the stream and ``signoff run --only`` with every check of the layout, at 10 jobs):
+
+.. figure:: ../doc/img/akaroa_xs_r26_routed.png
+
+   Trial t12 after its detailed route with its antenna round, before the ECO rounds: cells by unit
+   as in run r23's picture; the channel's west half holds only the clock tree's and repair's cells
+   (scripts/layout_dump.tcl, scripts/layout_picture.py).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - t12's route (run r26)
+     - t10's route (run r23)
+   * - routing: shorts; LVS
+     - none; LVS clean (sign-off asks to remove both pending rows)
+     - 8 Metal5 shorts; 1 LVS short
+   * - antenna nets; kit's DRC deck
+     - 74; clean
+     - 63; clean
+   * - setup at slow; hold
+     - -1.824 ns, 98 endpoints (``geo_low_word[8]`` to the collection writer); -0.012 ns at fast in
+       func, -0.032 ns in shift at the APB inputs
+     - -1.90 ns, 17 endpoints; -0.145 ns in shift
+   * - pins over the slew limit at slow; over the capacitance limit
+     - 48 (the tiles' ``test_mode`` among them, 1.10 ns against 0.5 at typ); 60
+     - 47; 37
+   * - grid, IR, clocks, macros, equiv, crossings, sdc, placement, structure, parasitics, corners
+     - pass
+     - pass
+
+The project's own checks on it: the floorplan check fails only on utilization (0.719 against
+0.70; the macros are fixed); flat timing fails on setup (-1.864 ns, crossings -0.275 to -0.534 ns);
+the clock arrival across the levels now meets the tiles' offset and the crossing skew with SRAMs
+at slow, and fails on block skew (0.844 ns), SRAM offset (0.572 ns) and crossing skew (0.528 ns).
+These are the route's figures before the ECO rounds, which mend setup, hold, design rules and the
+antenna nets.
+
+t12's ECO rounds (commit 2f232a4, four threads) were started on its routed database; their first
+round set the tiles' branch at -0.040 ns against the top's registers and padded two SRAM taps. They
+had not finished when this record was written, and their figures are not part of it.
+
+Where this leaves the top
+-------------------------
+
+The channel's keep-out removed the global route's overflow and the routing and LVS shorts of the
+route; this is the route that the ECO rounds should start from. The flat timing and clock arrival
+checks can be judged only after the ECO rounds. Block skew stays the largest clock miss: the late
+tail in the bands rides on upper branches of the tree whose routed wires are longer than estimated,
+and padding the early side on the route did not hold (e5). The floorplan check's utilization rose
+with the tile's input limit (0.719 on t12's route before the ECO rounds).

@@ -283,10 +283,11 @@ area free of macros and halos (top).
      - top
      - flow 8d72af5 and bc61a6c with the tile views of 0f8c58c (trial t12; t11 without the channel's
        keep-out)
-     - detailed route, stopped in its antenna round (t12 at 48 violations, t11 at about 40)
-     - -0.147 at global route after repair (t11 +0.290)
-     - -0.301
-     - met at global route
+     - t12: detailed route with its antenna round, sign-off of the layout checks before the ECO
+       rounds; t11 stopped in its antenna round
+     - -1.824 (sign-off, t12 routed, before the ECO rounds); -0.147 at global route
+     - -41.68
+     - -0.032 in shift (sign-off, t12 routed)
      - 0 (t12; t11 73)
-     - main loop 1 (t12), 22 (t11)
-     - not measured
+     - 1 router marker, no short at sign-off, LVS clean, 74 antenna nets (t12)
+     - 71.9% (t12 routed)

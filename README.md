@@ -8,7 +8,7 @@ built in IHP SG13G2 for 140 MHz as two hardened levels: four identical tiles `ak
 the compare and the assignment, and the top `akaroa_xs` with the hit intake, ten SRAMs, the slice
 sequencer, the record merger and the APB registers.
 
-![Top level after its detailed route to the end, with its antenna round (run r23, trial t9, commit 8d42748): tiles and SRAMs grey, top logic by unit](doc/img/akaroa_xs_r23_routed.png)
+![Top level after its detailed route to the end, with its antenna round, before the ECO rounds (run r26, trial t12, flow of commit bc61a6c): tiles and SRAMs grey, top logic by unit](doc/img/akaroa_xs_r26_routed.png)
 
 ## Status
 
@@ -49,12 +49,16 @@ until the clock tree stage, so that the channel carries the slice buses to the e
 t12 the global route had no overflow (46 on t10, 73 on t11) and the detailed route's main loop came
 down to 1 violation (t10: 11). The tile's timing views now limit the transition at every input but
 `clk` to 0.5 ns: the arcs are written for a sharp edge, and the top had driven 381 of the 852 tile
-inputs with slower edges, up to 2.25 ns, which cost the flat timing's worst path 0.34 ns. The ECO
+inputs with slower edges, up to 2.25 ns, and the flat timing's worst path missed by 0.34 ns there. The ECO
 gets a third round for design rules after the second round's route; its checks now see the SRAM
 outputs and the scan enable tree, which trial e2's rounds had missed. A routed clock balance that
 padded the early side of the tree did not hold once routed (trial e5: 0.78 ns of spread after the
 round's route, 102 router violations) and was taken out; the first round still sets the tiles'
-clock branch and the SRAM taps. T12_STATUS
+clock branch and the SRAM taps. Signed off as routed, before its ECO rounds,
+t12's top has no routing or LVS short and a clean DRC deck, with 74 antenna nets, setup -1.82 ns on
+98 endpoints, small hold misses and 48 pins over a slew limit left for the ECO rounds; its ECO
+rounds have not finished (run r26). The figures of the last sign-off after ECO rounds stay those
+of run r25 below.
 
 The table gives release 1.0's figures (run r20) and the latest figures with their run.
 
@@ -75,8 +79,8 @@ The table gives release 1.0's figures (run r20) and the latest figures with thei
 | channels between tiles | 30 um at most | 29.76 and 29.82 um (run r08) | |
 | cells per tile | about 18,000 | 30,283 synthesized at L = 16 | |
 | top's own cells | about 13,000 | 18,702 synthesized | |
-| global routing | no overflow | tile 400; top 1,488 | top 46 (run r23, trial t10) |
-| detailed routing | no violation | tile 0, no antenna net; top 13,396 router markers after two bounded iterations, 217 antenna nets | top 1 Metal5 short at sign-off, none in the kit's deck, 1 LVS short, no antenna net (run r25, trial e1) |
+| global routing | no overflow | tile 400; top 1,488 | top 0 (run r26, trial t12, with the channel's keep-out); 46 without it (run r23) |
+| detailed routing | no violation | tile 0, no antenna net; top 13,396 router markers after two bounded iterations, 217 antenna nets | top 1 Metal5 short at sign-off, none in the kit's deck, 1 LVS short, no antenna net after the ECO rounds (run r25, trial e1); routed before the ECO rounds no short, LVS clean, 74 antenna nets (run r26, trial t12) |
 | static IR drop | 1.5% per level | tile 0.13% (sign-off) | |
 | power, typ, top bench's workload | no limit; reported | 167.3 mW: tiles 113.3, top's own logic 54.0 (SRAMs 9.0), all pins annotated (`make power`) | |
 | sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (also with `--release`); top SIGNOFF OPEN, and FAIL with `--release` | top open on routing, lvs, slack and electrical (run r25, trials e1 and e2, checks of the layout only); a65dba5 top SIGNOFF OPEN (run r24) |
@@ -87,8 +91,8 @@ and 18 of 20. All five survivors are proven equivalent (`make mutant-proofs`), t
 the feed rule of the segment links, which every bench run checks in a build of its own (`make
 feed-rule`). Coverage: tile
 100% of lines and of branches, top 98.5% and 98.5%. The layout figures come from the runs named,
-whose records are in runs/. CI (`make ci`) passed on commit 0192131 in 15.2 minutes in a
-fresh clone; later commits change only documents, run records, pending rows and a comment. The power figure is
+whose records are in runs/. CI (`make ci`) passed on commit 54293b6 in a fresh clone in about 18
+minutes, with trial runs beside it; CI_LINE The power figure is
 provisional: the block's own run at typ on the workload's activity.
 The tile's timing at the top rests on its abstract (Liberty views written from the routed tile); the
 flat timing check reads both routed netlists instead.
@@ -107,24 +111,31 @@ Open items. Each miss of a sign-off check stands in signoff/pending with its fig
   ends of the SRAM rows. Their regions hold 73 to 77% of cell area after placement and 82 to 86%
   after the tree (specification, section Regions). The rows cannot move further east without taking
   the banks off their feed pins.
-- Top routing: the feed bands and the channel between the tile rows are short of east-west room.
-  The global route still overflows by 46, most of it in the west half of the channel between the
-  tile rows, where the slice buses run from the sequencer to all four tiles (run r23; the buses
-  read in run r25). After the ECO
-  rounds one net crosses a tile's supply strap next to the channel on Metal5, which is the last
-  routing and LVS short (run r25).
+- Top routing: on t10's route the global route overflowed by 46 in the west half of the channel
+  between the tile rows, where its wires dropped into the tiles outside their corridors, and after
+  the ECO rounds one or two nets crossed a tile's supply strap there on Metal5, the last routing and
+  LVS shorts (runs r23, r25). With the channel's keep-out the global route has no overflow and the
+  route has no short before the ECO rounds (run r26, t12); whether the ECO rounds' routes keep it
+  so is not yet known.
 - Top timing after the ECO rounds: one endpoint misses setup by 0.139 ns (`table_field[1]` to
-  `response_data[0]`, through eight repeaters). Sizing alone does not reach it, and the flow's own
-  report after the route read this path 0.3 ns better than sign-off (run r25). Three pins in shift
-  and one SRAM output are a few percent over their capacitance limit (trial e2).
+  `response_data[0]`, through eight repeaters). Sizing alone does not reach it. The flow's final
+  report read this path 0.3 ns better than sign-off because it timed at nominal RC; it now times at
+  the maximum RC (run r26). Three pins in shift and one SRAM output are a few percent over their
+  capacitance limit (trial e2); the third ECO round now finds them (run r26, e4 on e2's route).
 - The top's own checks fail. Flat timing: setup -0.34 ns from SRAM `u_col_b`'s read into tile 1,
-  whose feed net runs across both tiles of the row; hold is met in both modes (run r25, e1).
+  whose feed net reached the tile's input buffer with a 1.75 ns edge; hold is met in both modes
+  (run r25, e1). The tile's inputs now carry a 0.5 ns transition limit, with which no top has
+  been timed after its ECO rounds yet (run r26).
   Clock arrival across the levels: block skew 0.74 ns, tiles 0.14 ns late at slow, SRAM offset
   0.62 ns, crossing skew 0.41 ns. The tree is balanced on placement estimates. Once routed, the
   clock nets in the bands load their buffers 1.5 to 2.2 times as much as estimated and those
   registers come up to 0.33 ns later, while the expanders' registers come up to 0.17 ns earlier.
-  No uniform wire model removes the spread (trial t10, read in run r25). The floorplan check finds 71.1% utilization
-  after the ECO rounds against 70%.
+  No uniform wire model removes the spread (trial t10, read in run r25), global-route parasitics
+  track the routed arrivals worse than the placement's, and padding the early side on the route
+  did not hold once routed (trial e5, run r26). On t12's route before its ECO rounds the tiles'
+  offset and the SRAM crossing skew meet their limits, block skew is 0.84 ns, SRAM offset 0.57 ns
+  and crossing skew 0.53 ns (run r26). The floorplan check finds 71.1% utilization after the ECO
+  rounds against 70% (run r25), and 71.9% on t12's route before them.
 - Release 1.0's top figures (run r20): setup -1.57 ns, hold -0.76 ns on scan paths, -1.10 ns in
   shift at the APB inputs, flat timing setup -1.71 ns, block skew 1.80 ns.
 - Review G1 (feed paths up to 1.13 mm), G4 (SRAM lead against the 500 ps pair limit), G7 (the
