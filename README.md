@@ -91,8 +91,8 @@ and 18 of 20. All five survivors are proven equivalent (`make mutant-proofs`), t
 the feed rule of the segment links, which every bench run checks in a build of its own (`make
 feed-rule`). Coverage: tile
 100% of lines and of branches, top 98.5% and 98.5%. The layout figures come from the runs named,
-whose records are in runs/. CI (`make ci`) passed on commit 54293b6 in a fresh clone in about 18
-minutes, with trial runs beside it; CI_LINE The power figure is
+whose records are in runs/. CI (`make ci`) passed on commit af0178c in a fresh clone in 13.7
+minutes; later commits change only documents, run records and pending rows. The power figure is
 provisional: the block's own run at typ on the workload's activity.
 The tile's timing at the top rests on its abstract (Liberty views written from the routed tile); the
 flat timing check reads both routed netlists instead.
@@ -136,6 +136,9 @@ Open items. Each miss of a sign-off check stands in signoff/pending with its fig
   offset and the SRAM crossing skew meet their limits, block skew is 0.84 ns, SRAM offset 0.57 ns
   and crossing skew 0.53 ns (run r26). The floorplan check finds 71.1% utilization after the ECO
   rounds against 70% (run r25), and 71.9% on t12's route before them.
+- The tile has not been built again with the head's flow. Its views now carry the input transition
+  limit, and the ECO's design rule checks now also take pins within 1% of a limit and the scan
+  enable tree, which may change the tile's ECO rounds; its sign-off stands from runs r16 and r20.
 - Release 1.0's top figures (run r20): setup -1.57 ns, hold -0.76 ns on scan paths, -1.10 ns in
   shift at the APB inputs, flat timing setup -1.71 ns, block skew 1.80 ns.
 - Review G1 (feed paths up to 1.13 mm), G4 (SRAM lead against the 500 ps pair limit), G7 (the
