@@ -4,7 +4,7 @@ Top: tile input edges, a routed clock balance and a third ECO round
 Run r25 left the top with four sign-off checks open (routing, LVS, slack, electrical) and three of
 the project's own checks failing (floorplan, flat timing, clock arrival across the levels). This run
 reads the causes that r25 had left open, changes the flow at each, and tries the changes in trials
-of their own, each in a build folder of its own at four threads: t11 and t12 from the tile's
+of their own, each in a build folder of its own, the flow at four threads: t11 and t12 from the tile's
 abstract through the top's ECO rounds, e4 and e5 as ECO rounds on earlier routes. The bench,
 coverage, mutant, gate simulation, rtl and power checks were not run: the RTL and the synthesized
 netlists are those of run r23.
