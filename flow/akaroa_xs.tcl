@@ -183,6 +183,11 @@ set eco_modes {func shift drv}
 set eco_clock_spread {}
 set eco_cell_move 10.0                ;# um, that a resized cell may move
 set eco_setup_margin {0.3 0.05}       ;# ns, at the maximum RC, in each round
+# On trial t12's first round (run r27) the route of 844 changed nets stood at 31 Metal5 shorts at
+# its 21st iteration and at 24 to 31 from there to its 53rd, one to two minutes an iteration, when
+# the run was stopped. The rounds' routes stop after the 24th iteration and leave the rest to the
+# route repair, which routes the nets still in a violation again from guides of their own.
+set eco_route_iterations 24
 
 # REPORTS
 set loop_registers {}

@@ -27,12 +27,18 @@ set eco_repair_iterations 8     ;# detailed route iterations of each such round
 # guides after the first round of diodes (DRT-0352, congested guides).
 set_routing_layers -signal $signal_layers
 set route_options [list -output_drc $out/${output}_drc.rpt -verbose 1]
-detailed_route {*}$route_options
+# A level may bound the round's route and its antenna rounds (eco_route_iterations); the nets still
+# in a violation then go to the route repair below, with guides of their own.
+set first_options $route_options
+if {[info exists eco_route_iterations]} {
+  lappend first_options -droute_end_iter $eco_route_iterations
+}
+detailed_route {*}$first_options
 
 # Nets over the antenna ratio, or within the margin below it, get diodes and are routed again.
 for {set round 0} {$round < $eco_antenna_rounds && [check_antennas]} {incr round} {
   repair_antennas [lindex $antenna_diode 0] -iterations 3 -ratio_margin $eco_antenna_margin
-  detailed_route {*}$route_options
+  detailed_route {*}$first_options
 }
 
 # ROUTE REPAIR
