@@ -121,6 +121,12 @@ set clock_buffer_distance 200         ;# um, between buffers of the root
 # mean (run r25), so a lead of 0.45 ns left u_map_v 0.62 ns early against the 0.5 ns limit.
 set sram_clock_lead {clk 0.40}        ;# clock, lead before the registers' mean in ns
 set sram_clock_reach 600              ;# um, to a tree buffer early enough for that lead
+# On trial t12 (run r27) an SRAM's buffer hung from a pad buffer (sg13g2_buf_2) 500 um away: the pad
+# drove the wire, took 0.31 ns at the tree stage's estimate and 0.45 ns routed, and the 28 registers
+# below it came latest of the level (4.04 to 4.12 ns against a mean of 3.53 ns). The pins now hang on the tree's level buffers and
+# repeaters only, each with its own buffer beside that tree buffer.
+set clock_tap_exclude {^clkbuf_(gate|sram|test|pad|stage|leaf)}
+set clock_tap_at_source 1
 # The tiles' clock pins are padded to the registers' mean at the tree stage's estimates. Routed, the
 # tiles' registers came 0.115 ns later against the top's than estimated (+0.140 against +0.025, run
 # r25), so the tree aims them that much early.

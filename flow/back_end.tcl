@@ -90,6 +90,9 @@ proc tree_sources {clock {exclude {^clkbuf_(gate|sram)}}} {
   return $sources
 }
 
+# A level may keep the pins off some tree buffers (clock_tap_exclude, a pattern of names) and put
+# each pin's own buffer beside its tree buffer rather than at the pin (clock_tap_at_source), so that
+# the wire to the pin hangs on the pin's own buffer and not on the tree.
 proc attach_by_arrival {entries clock label {reach ""} {exclude {^clkbuf_(gate|sram)}}} {
   global clock_buffers clock_buffer_distance
   if {$reach eq ""} {
@@ -99,6 +102,9 @@ proc attach_by_arrival {entries clock label {reach ""} {exclude {^clkbuf_(gate|s
   set micron [$block getDbUnitsPerMicron]
   set own_delay 0.15        ;# ns, the pin's own buffer at the slow corner
   set wire_delay 0.0005     ;# ns per um of wire from the tree buffer
+  if {[info exists ::clock_tap_exclude]} {
+    set exclude $::clock_tap_exclude
+  }
   set sources [tree_sources $clock $exclude]
   if {![llength $sources]} {
     puts "$clock: no tree buffers to hang pins on"
@@ -149,6 +155,9 @@ proc attach_by_arrival {entries clock label {reach ""} {exclude {^clkbuf_(gate|s
   foreach pair $chosen {
     lassign $pair term inst
     lassign [lrange [$term getAvgXY] 1 2] x y
+    if {[info exists ::clock_tap_at_source] && $::clock_tap_at_source} {
+      lassign [$inst getLocation] x y
+    }
     insert_buffer -buffer_cell [lindex $clock_buffers end] -load_pins [pin_of $term] \
       -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
       -buffer_name clkbuf_$label -net_name clknet_$label
@@ -170,7 +179,7 @@ proc retune_by_arrival {entries clock reach rounds tolerance} {
   set wire_delay 0.0005     ;# ns per um of wire from the tree buffer
   for {set round 1} {$round <= $rounds} {incr round} {
     sta::worst_slack_cmd max
-    set sources [tree_sources $clock {^clkbuf_(gate|sram|test)}]
+    set sources [tree_sources $clock [expr {[info exists ::clock_tap_exclude] ? $::clock_tap_exclude : {^clkbuf_(gate|sram|test)}}]]
     set moved 0
     set early {}
     set worst 0.0
@@ -210,6 +219,9 @@ proc retune_by_arrival {entries clock reach rounds tolerance} {
       lset sources $best 2 [expr {[lindex $sources $best 2] - 1}]
       $input disconnect
       $input connect $net
+      if {[info exists ::clock_tap_at_source] && $::clock_tap_at_source} {
+        $buffer setLocation {*}[$inst getLocation]
+      }
       incr moved
       puts [format "  %s: %.3f ns against %.3f ns, its buffer now on %s" [[$term getInst] getName] $at $target [$inst getName]]
     }
