@@ -123,8 +123,8 @@ set sram_clock_lead {clk 0.40}        ;# clock, lead before the registers' mean 
 set sram_clock_reach 600              ;# um, to a tree buffer early enough for that lead
 # On trial t12 (run r27) an SRAM's buffer hung from a pad buffer (sg13g2_buf_2) 500 um away: the pad
 # drove the wire, took 0.31 ns at the tree stage's estimate and 0.45 ns routed, and the 28 registers
-# below it came latest of the level (4.04 to 4.12 ns against a mean of 3.53 ns). The pins now hang on the tree's level buffers and
-# repeaters only, each with its own buffer beside that tree buffer.
+# below it came latest of the level (4.04 to 4.12 ns against a mean of 3.53 ns). The pins now hang
+# on the tree's level buffers and repeaters only, each with its own buffer beside that tree buffer.
 set clock_tap_exclude {^clkbuf_(gate|sram|test|pad|stage|leaf)}
 set clock_tap_at_source 1
 # The tiles' clock pins are padded to the registers' mean at the tree stage's estimates. Routed, the
