@@ -138,7 +138,12 @@ set clock_gate_step 0.12              ;# ns, balance of the clock gates' tree ag
 set clock_plan {clk clk pclk pclk_root}  ;# clock, root net
 set clock_plan_cells {leaf sg13g2_buf_4 stage sg13g2_buf_2 lower sg13g2_buf_8 upper sg13g2_buf_16 pad sg13g2_buf_2}
 set clock_plan_repeat 400.0          ;# um, repeater spacing on the upper levels
-set clock_plan_balance {0.5 0.05 8}  ;# quantile of the gates and stage buffers, tolerance in ns, rounds
+# Balanced to the median of the gates and stage buffers, 361 of 783 came late and were lifted up the
+# tree onto nets spanning up to 1.3 mm, and the latest were left 0.42 ns over the target; the top's
+# registers spread over 0.51 ns at the tree stage's estimate and 0.84 ns routed (trial t12). Aimed
+# at the 85th percentile, with pads on the early side, they spread over 0.23 ns at the estimate for
+# 0.32 ns more insertion and 441 more tree cells (trial c2 of run r27).
+set clock_plan_balance {0.85 0.05 8} ;# quantile of the gates and stage buffers, tolerance in ns, rounds
 set clock_plan_pad_delay 0.09         ;# ns, of one pad buffer at the slow corner
 set clock_plan_gate_span 200.0        ;# um, widest group of registers behind one clock gate
 # Run r18's leaf grouping by count alone left 110 of 972 leaf nets wider than 150 um or taller than
