@@ -707,9 +707,12 @@ against setup times below zero on the data and address inputs (0.31 to 0.85 ns o
 each SRAM clock pin gets a buffer beside it, fed from the
 register tree buffer within 600 um whose arrival, with the wire and that buffer, comes closest to
 400 ps ahead of the mean arrival at the top's registers, within the 500 ps above. At 450 ps, the
-route moved u_map_v to 620 ps ahead of the block's mean (run r25). Only tree buffers
-with no clock gate above them serve, and no leaf or stage buffer, so an SRAM's clock never stops with
-a gate's enable. The tree buffers within 200 um of an SRAM are leaves that come after the mean, and
+route moved u_map_v to 620 ps ahead of the block's mean (run r25). Only level buffers and repeaters
+with no clock gate above them serve, and no leaf, stage or pad buffer, so an SRAM's clock never stops
+with a gate's enable. The SRAM's buffer stands beside that tree buffer and drives the wire to the
+SRAM itself: hung at the SRAM from a pad buffer 500 um away, one SRAM's wire took that pad from 0.31 ns
+at the tree stage's estimate to 0.45 ns routed, and the 28 registers below it became the latest of
+the top (trial t12, run r27). The tree buffers within 200 um of an SRAM are leaves that come after the mean, and
 SRAMs hung on them were clocked 0.2 to 0.5 ns after it (run r10).
 
 The top plans its own tree (flow/clock_plan.tcl). The tree builder put the top's 300 clock gates on
@@ -731,11 +734,15 @@ repair (run r14). The planned tree works from the data flow instead:
   its longer side, each buffer midway between its two loads with a repeater every 400 um, so that
   every path from the clock port has the same number of buffers; a half that needs fewer levels gets
   one chain over its top. North and south thus join only near the top of the tree.
-* At the slow corner the gates and stage buffers are brought to the median of their registers' mean
-  arrivals in rounds: a late one is lifted one level up the tree, and early ones get pad buffers,
-  shared along the tree: each tree buffer takes as many pads as the least lead of all the elements
-  below it allows, from the top down. Padded one element at a time, the expanders' region took 1,670
-  pads, and legalization moved their logic up to 650 um (run r21).
+* At the slow corner the gates and stage buffers are brought to the 85th percentile of their
+  registers' mean arrivals in rounds: a late one is lifted one level up the tree, and early ones get
+  pad buffers, shared along the tree: each tree buffer takes as many pads as the least lead of all
+  the elements below it allows, from the top down. Padded one element at a time, the expanders'
+  region took 1,670 pads, and legalization moved their logic up to 650 um (run r21). Brought to the
+  median, 361 of 783 elements were lifted onto nets up to 1.3 mm wide, the latest stayed 0.42 ns
+  over the target, and the registers spread over 0.51 ns at the estimate and 0.84 ns routed (trial
+  t12); at the 85th percentile they spread over 0.23 ns at the estimate, for 0.32 ns more insertion
+  and 441 more tree cells (trial c2, run r27).
 * The tiles' clock pins get a branch of their own, padded until the tiles' registers meet the top's on
   average, less 115 ps: routed, the tiles' registers came that much later against the top's than the
   tree stage's estimate (run r25). Each SRAM is hung as described above. The test clock mux's clk input is hung where clk
