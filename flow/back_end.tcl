@@ -801,6 +801,18 @@ proc drc_count {path} {
 }
 
 # Signal nets in the detailed router's report.
+# The level's global route of every net, as the global routing stage runs it; the ECO's rounds give
+# the changed nets their guides with it (eco.tcl). Returns the count of congested places left.
+proc level_global_route {report args} {
+  global route_resistance_aware route_congestion_iterations
+  set resistance [expr {[info exists route_resistance_aware] && $route_resistance_aware ? "-resistance_aware" : ""}]
+  set rounds [expr {[info exists route_congestion_iterations] ? $route_congestion_iterations : 10}]
+  file delete -force $report
+  global_route -congestion_iterations $rounds -critical_nets_percentage 10 -allow_congestion {*}$resistance \
+    -congestion_report_file $report {*}$args
+  expr {[file exists $report] ? [regexp -all -line {^violation type:} [read_text $report]] : 0}
+}
+
 proc violating_nets {path} {
   set block [ord::get_db_block]
   set nets [dict create]

@@ -146,7 +146,10 @@ dict for {name net} $touched {
 puts "$changed_cells cells changed; [dict size $touched] nets to route again"
 
 # A global route of every net gives the changed ones their guides. Repair inside the router's
-# incremental mode stopped on a net whose global route it could not read back (RSZ-0074).
+# incremental mode stopped on a net whose global route it could not read back (RSZ-0074). It is the
+# level's own global route (level_global_route): with ten congestion rounds, trial t12's first round
+# left 93 congested places, among them Metal4 guides through a tile's obstruction, and its route
+# left 41 Metal5 shorts across the tile's supply strap at exactly those places (run r27).
 set_routing_resources
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $out/${output}_congestion.rpt
+puts "[level_global_route $out/${output}_congestion.rpt] congested places left by the global route"
 save_stage $output

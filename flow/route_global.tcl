@@ -62,10 +62,7 @@ if {$diodes} {
 # A level that routes signals on Metal1 has the router weigh each layer's resistance, so that long
 # nets keep off it.
 set_routing_resources
-set resistance [expr {[info exists route_resistance_aware] && $route_resistance_aware ? "-resistance_aware" : ""}]
-set rounds [expr {[info exists route_congestion_iterations] ? $route_congestion_iterations : 10}]
-global_route -congestion_iterations $rounds -critical_nets_percentage 10 -allow_congestion {*}$resistance \
-  -congestion_report_file $out/route_global_congestion.rpt -verbose
+level_global_route $out/route_global_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing route_global_before_repair
 
