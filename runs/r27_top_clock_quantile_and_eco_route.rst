@@ -1,0 +1,115 @@
+Top: the clock tree's late tail, SRAM taps, and the ECO rounds on t12's route
+===========================================================================
+
+Run r26 left trial t12 (the head's placement and route, no global route overflow, no short before
+the ECO rounds) with its ECO rounds unfinished, and the clock arrival check failing on its route
+(block skew 0.844 ns, SRAM offset 0.572 ns, crossing skew 0.528 ns). This run reads where the
+clock's late tail comes from, changes the tree stage at the two causes found, and finishes t12's
+ECO rounds. Trials, each in a build folder of its own: t12's ECO rounds (from its first round's
+database, at eight threads), c1 and c2 (the tree stage again on t12's placement, then c2's route at
+four threads), and tile27 (the tile from its sources with the flow of commit fb44030, at four
+threads). The bench, coverage, mutant, gate simulation, rtl and power checks were not run: the RTL
+and the synthesized netlists are those of run r23.
+
+What was read
+-------------
+
+**t12's first ECO round.** The round resized 859 cells (setup at the maximum RC from -1.500 to
+-0.532 ns, worst endpoint the enable of a copy of the sequencer's header clock gate), buffered 76
+drivers and 19 block inputs, and added 27 hold buffers: 662 cells changed, 844 nets routed again.
+The round's detailed route stood at 31 violations, all Metal5 shorts, at its 21st iteration and at
+24 to 31 from there to its 53rd, one to two minutes an iteration, when run r26's session ended. Two
+of the hold buffers stand in the channel between the tile rows, 1.07 and 1.16 mm from the nearest
+pin of their nets: they sit midway on scan hops of 1.7 mm (``published[24]`` to
+``u_sequencer.poison_lap_q[0]``, ``g_bank[0].u_feeder.start_slice[1]`` to ``count_clear_all``),
+where repair put them.
+
+**The clock's late tail.** Per-register clock arrivals at the slow corner, at the tree stage's
+placement estimates and on the route's extraction at the maximum RC (t12, 5,824 registers of the
+top): the estimate spread over 0.507 ns (3.431 to 3.938 ns), the route over 0.844 ns (3.280 to
+4.124 ns). The two correlate at 0.846 (routed less estimated: mean -0.017 ns, standard deviation
+0.079 ns), and 230 of the 267 registers later than 3.85 ns routed were later than 3.75 ns already
+at the estimate. The tail is therefore mostly the tree stage's own, and two causes were found in
+it:
+
+- The stage balanced the gates and stage buffers (783 elements) to the median of their mean
+  arrivals. 361 were late in the first round and lifted up the tree onto upper nets; two such nets
+  of ``sg13g2_buf_16`` span 1.28 and 1.14 mm with eight loads each (``clkbuf_level623493``,
+  ``clkbuf_level523461``: 0.18 and 0.20 ns at the estimate, 0.255 and 0.224 ns routed), and the 219
+  registers below the first came at 3.88 ns on average routed. After eight rounds the latest
+  elements stood 0.42 ns over the target (3.590 to 4.070 ns against 3.647 ns).
+- SRAM ``u_map_v``'s clock buffer hung from a pad buffer (``clkbuf_pad23924``, ``sg13g2_buf_2``)
+  500 um away and stood at the SRAM, so the pad drove the wire: 0.311 ns at the estimate, 0.446 ns
+  routed. The 28 registers below that pad (the V expander's hit queue in the south-west corner)
+  were the latest of the level, 4.041 to 4.124 ns.
+
+**The ECO route's Metal5 shorts.** Stopped at its 24th iteration (commit fb44030), the round's
+route had 47 violations, 41 of them Metal5 shorts across tile 3's first supply strap (VDD, 180.98
+to 183.58 um, 8.8 um inside the tile's south edge), e.g. ``net18542`` and ``eco_load_net25683``.
+Their guides climb on Metal4 inside tile 3 outside its two Metal4 corridors (x 2527 and 2649 um,
+where the tile's abstract blocks Metal4 from 2 to 704.86 um), so the detailed router can only come
+down across the strap on Metal5. The ECO's global route had left exactly those places congested
+(capacity 0, usage 1): it ran ten congestion rounds with congestion allowed, where the level's own
+global routing stage runs forty, routes the critical nets first and weighs the layers' resistance,
+and left 93 congested places. With the level's own global route (commit 43a92a5) it left 30, all
+but three in the cross between the four tiles where the ECO's buffers on the tiles' record inputs
+stand, and the round's route ended its 24th iteration at 4 violations.
+
+Across all tree cells, the routed delay exceeds the estimate most on weak cells that drive long
+nets: ``sg13g2_buf_2`` over 600 um by 0.135 ns, clock gates (``sg13g2_slgcp_1``) over 100 to 300 um
+by 0.030 ns on average and 0.115 ns at most, ``sg13g2_buf_16`` over 600 um by 0.017 ns on average.
+
+Changes
+-------
+
+- SRAM, test clock and block pins hang only on the tree's level buffers and repeaters, never on a
+  pad, stage or leaf buffer, and each pin's own buffer stands beside its tree buffer, so that the
+  wire to the pin hangs on that buffer (``clock_tap_exclude``, ``clock_tap_at_source``, commit
+  f8d15b3).
+- The tree stage brings the elements to the 85th percentile of their mean arrivals in place of the
+  median (``clock_plan_balance``, commit 6937432).
+- The ECO's global route of every net, which gives the changed nets their guides, is the level's own
+  (``level_global_route``: forty congestion rounds at the top, critical nets first, resistance
+  aware), commit 43a92a5.
+- An ECO round's detailed route and its antenna rounds stop after the 24th iteration at the top
+  (``eco_route_iterations``); the nets still in a violation go to the route repair, which routes
+  them again from guides of their own (commit fb44030).
+
+Trials
+------
+
+Tree stage on t12's placement (estimates at the slow corner, 5,824 registers of the top):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - elements after balance
+     - registers: spread (p1 to p99)
+     - tree cells (pads)
+   * - t12
+     - (run r26)
+     - 3.590 to 4.070 ns, target 3.647
+     - 0.507 ns (0.419)
+     - 3,073 (388)
+   * - c1
+     - SRAM taps
+     - 3.590 to 4.070 ns, target 3.647
+     - 0.504 ns (0.397)
+     - 3,093 (408)
+   * - c2
+     - SRAM taps, 85th percentile
+     - 3.938 to 4.039 ns, target 3.988
+     - 0.229 ns (0.151)
+     - 3,514 (536)
+
+c1's SRAM taps needed more rounds: its last round started 0.513 ns off one SRAM's target, where
+c2's started 0.052 ns off. c2's mean register arrival is 0.32 ns later (3.857 against 3.535 ns).
+
+c2's global route: no overflow (t12: none), setup at the slow corner with the global route's
+parasitics -0.599 ns before its repair round and -0.015 ns after (t12: -0.488 and -0.147), hold
+-0.008 ns at slow, 21 slew and 2 capacitance pins. Register clock skew with the global route's
+parasitics 0.568 ns (t12: 0.738 ns), which correlate poorly with the routed arrivals (run r26).
+
+PENDING: c2's detailed route and sign-off as routed; t12's ECO rounds; tile27.
