@@ -35,9 +35,10 @@ if {[info exists eco_route_iterations]} {
 }
 detailed_route {*}$first_options
 
-# Nets over the antenna ratio, or within the margin below it, get diodes and are routed again.
+# Nets over the antenna ratio, or within the margin below it, get diodes and are routed again, one
+# pass of diodes a round (route_detail.tcl).
 for {set round 0} {$round < $eco_antenna_rounds && [check_antennas]} {incr round} {
-  repair_antennas [lindex $antenna_diode 0] -iterations 3 -ratio_margin $eco_antenna_margin
+  repair_antennas [lindex $antenna_diode 0] -iterations 1 -ratio_margin $eco_antenna_margin
   detailed_route {*}$first_options
 }
 

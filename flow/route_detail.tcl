@@ -19,9 +19,13 @@ detailed_route {*}$route_options
 
 # Nets that the router left over the ratio get diodes and are routed again. A bounded route leaves
 # shorts that make the antenna figures meaningless, and its diodes found no room at the top.
+# One pass of diodes a round, as the router asks on a detailed route (GRT-0121): on trial c2's top
+# (run r27) the second of three passes legalized all 30,636 cells and added jumpers, and the route
+# after it began at 53,499 violations, more than the first route of the whole top (38,484), and
+# took 70 minutes.
 set antenna_rounds [expr {[info exists ::env(ROUTE_ITERATIONS)] ? 0 : 1}]
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
-  repair_antennas [lindex $antenna_diode 0] -iterations 3
+  repair_antennas [lindex $antenna_diode 0] -iterations 1
   detailed_route {*}$route_options
 }
 

@@ -112,4 +112,54 @@ parasitics -0.599 ns before its repair round and -0.015 ns after (t12: -0.488 an
 -0.008 ns at slow, 21 slew and 2 capacitance pins. Register clock skew with the global route's
 parasitics 0.568 ns (t12: 0.738 ns), which correlate poorly with the routed arrivals (run r26).
 
-PENDING: c2's detailed route and sign-off as routed; t12's ECO rounds; tile27.
+c2's detailed route (2 h 10 min, t12: 2 h 48 min) came to no violation at its 21st iteration (t12:
+one at its end); its antenna round found 387 nets and ended at one Metal5 short. Signed off as
+routed, before any ECO round (trial c2r, ``signoff run --only`` of the layout checks, the project's
+own checks by hand), against t12's route signed off the same way in run r26:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - t12 routed (run r26)
+     - c2 routed
+   * - routing, LVS
+     - pass, pass
+     - 1 Metal5 short (``net15276`` to ``net18866`` at 386.78, 922.74 um, across tile 0's first
+       supply strap), 1 LVS short from it
+   * - antenna
+     - 74 nets
+     - 73 nets
+   * - setup at slow (sign-off)
+     - -1.824 ns, 98 endpoints
+     - -1.482 ns, 146 endpoints (``geo_low_word[8]`` to ``u_collection_writer.write_data[8]``)
+   * - hold (sign-off)
+     - -0.012 ns fast func, -0.032 ns shift
+     - -0.141 ns in shift at the APB inputs (38 endpoints at slow); met in func at every corner
+   * - DRC deck, clocks check
+     - pass, pass
+     - pass, pass
+   * - block skew (clock arrival check, slow)
+     - 0.844 ns (3.280 to 4.124)
+     - **0.528 ns** (3.580 to 4.108), within the 0.600 ns limit
+   * - tiles' offset against the top
+     - +0.007 to +0.017 ns
+     - +0.042 to +0.052 ns (tile 1 over the 0.050 ns limit)
+   * - SRAM offset, crossing skew, SRAM crossing skew
+     - 0.572, 0.528, 0.462 ns
+     - 0.626 (``u_seg_v_b``, 3.202 ns against the block's 3.828), 0.312, 0.661 ns
+   * - flat timing
+     - setup -1.864 ns
+     - setup -1.525 ns, crossings -0.351 to -0.631 ns, hold in shift -0.120 ns
+   * - utilization (floorplan check)
+     - 0.719
+     - 0.731 (tree cells 51,507 um2 against 43,058; hold buffers 561 against 463)
+
+The balance at the 85th percentile brings the top's register spread within its limit on the
+route, before any ECO round. The SRAMs now stand 0.28 to 0.63 ns ahead of the block's mean (the
+lead is 0.40 ns): with each SRAM's buffer beside its tree buffer, the wire to the SRAM lies behind
+that buffer, and the routed arrivals moved by up to 0.23 ns from the tree stage's aim. The first
+ECO round pads the SRAM taps that stand more than the lead ahead (``u_col_b`` 0.520 ns,
+``u_seg_v_b`` 0.591 ns on c2's extraction).
+
+PENDING: the ECO rounds of t12 and c2; tile27.

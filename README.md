@@ -60,13 +60,27 @@ t12's top has no routing or LVS short and a clean DRC deck, with 74 antenna nets
 rounds have not finished (run r26). The figures of the last sign-off after ECO rounds stay those
 of run r25 below.
 
+Since 3e52e14 (run r27, commits fb44030 to 43a92a5): the top's clock tree is balanced to the 85th
+percentile of its gates and stage buffers in place of the median, and the SRAM, test clock and tile
+pins hang only on the tree's level buffers and repeaters, each pin's buffer beside its tree buffer.
+On t12's placement (trial c2) the routed top's registers spread over 0.528 ns at slow, within the
+0.6 ns limit for the first time (t12: 0.844 ns), before any ECO round; the SRAM offset (0.626 ns),
+the crossing skews (0.312 and 0.661 ns) and one tile's offset (0.052 ns) still miss. c2's global
+route has no overflow, and its detailed route reached no violation at its 21st iteration, with one
+Metal5 short after its antenna round. The ECO's guides now come from the level's own global route:
+with ten congestion rounds t12's first ECO round had left Metal4 guides through a tile's
+obstruction, and 41 Metal5 shorts across the tile's strap there; with the level's forty rounds its
+route came to 4 violations. The rounds' routes stop after their 24th iteration and leave the rest
+to the route repair. The tile, built again from its sources with the flow of fb44030 (trial
+tile27), gave the same netlist and DEF as run r16 and SIGNOFF PASS with the same figures.
+
 The table gives release 1.0's figures (run r20) and the latest figures with their run.
 
 | target | specification | release 1.0 (run r20) | latest |
 |---|---|---|---|
 | clock at the slow corner | 7.14 ns | tile +0.007 ns (sign-off, maximum RC); top -1.568 ns (sign-off, 187 endpoints, bounded route) | top -0.139 ns on one endpoint (sign-off, run r25, trial e1 with ECO rounds); -1.90 ns on 17 without them (run r23, trial t10) |
 | hold | met at every corner | tile +0.045 ns (fast); top -0.76 ns at slow and -0.62 ns at fast in func, -1.10 ns in shift (sign-off) | top met at every corner in both modes (sign-off, run r25, trials e1 and e2) |
-| clock tree | fanout 8 at most; skew 0.6 ns over the block | tile skew 0.38 ns slow, insertion 1.91 ns (sign-off); top block skew 1.80 ns at slow (clock arrival check), port register skew 0.67 ns in func and 1.28 ns in shift (sign-off) | top block skew 0.74 ns at slow (clock arrival check, run r25, trial e1; 0.63 ns in runs r22 and r24), port register skew within its limits in both modes (sign-off) |
+| clock tree | fanout 8 at most; skew 0.6 ns over the block | tile skew 0.38 ns slow, insertion 1.91 ns (sign-off); top block skew 1.80 ns at slow (clock arrival check), port register skew 0.67 ns in func and 1.28 ns in shift (sign-off) | top block skew 0.528 ns at slow (clock arrival check, run r27, trial c2, routed before the ECO rounds; 0.74 ns after them in run r25, trial e1), port register skew within its limits in both modes (sign-off) |
 | clock pin slew | 150 ps | top 592 ps at typ on 96 pins (sign-off) | top within 150 ps (sign-off clocks check passes, runs r22, r24) |
 | assignment loop | meets setup, no exception | met at sign-off | |
 | slice interval | 280 cycles or less | 278 (top bench, workload) | |
@@ -74,12 +88,12 @@ The table gives release 1.0's figures (run r20) and the latest figures with thei
 | dropped hits in the workload | 0 | 0 (top bench, workload) | |
 | record latency | 6 cycles or less | 6 (tile bench, latency) | |
 | tile utilization | 54% | 54.0% placed, 66.7% routed | |
-| top utilization (free of macros and halos) | 56% | 56.6% placed (outline frozen before the top's last RTL change); 69.8% after repair | 71.1% after the ECO rounds (run r25, trial e1; the floorplan check allows 70%) |
+| top utilization (free of macros and halos) | 56% | 56.6% placed (outline frozen before the top's last RTL change); 69.8% after repair | 71.1% after the ECO rounds (run r25, trial e1; the floorplan check allows 70%); 73.1% routed before them (run r27, trial c2) |
 | top outline | 2:1 | 3576.96 x 1787.94 um, 6.395 mm2 | |
 | channels between tiles | 30 um at most | 29.76 and 29.82 um (run r08) | |
 | cells per tile | about 18,000 | 30,283 synthesized at L = 16 | |
 | top's own cells | about 13,000 | 18,702 synthesized | |
-| global routing | no overflow | tile 400; top 1,488 | top 0 (run r26, trial t12, with the channel's keep-out); 46 without it (run r23) |
+| global routing | no overflow | tile 400; top 1,488 | top 0 (run r26, trial t12, with the channel's keep-out; run r27, trial c2); 46 without it (run r23) |
 | detailed routing | no violation | tile 0, no antenna net; top 13,396 router markers after two bounded iterations, 217 antenna nets | top 1 Metal5 short at sign-off, none in the kit's deck, 1 LVS short, no antenna net after the ECO rounds (run r25, trial e1); routed before the ECO rounds no short, LVS clean, 74 antenna nets (run r26, trial t12) |
 | static IR drop | 1.5% per level | tile 0.13% (sign-off) | |
 | power, typ, top bench's workload | no limit; reported | 167.3 mW: tiles 113.3, top's own logic 54.0 (SRAMs 9.0), all pins annotated (`make power`) | |
