@@ -162,4 +162,42 @@ that buffer, and the routed arrivals moved by up to 0.23 ns from the tree stage'
 ECO round pads the SRAM taps that stand more than the lead ahead (``u_col_b`` 0.520 ns,
 ``u_seg_v_b`` 0.591 ns on c2's extraction).
 
-PENDING: the ECO rounds of t12 and c2; tile27.
+**Antenna rounds.** The detailed route's antenna round and the ECO's antenna rounds called the
+router's antenna repair for three passes. On c2's main route the first pass added 741 diodes for
+387 nets and 17 jumpers; the second legalized all 30,636 cells (``Total cells: 30636`` in its
+placement summary, against 314 in the first) for two more diodes, and the route after it began at
+53,499 violations, more than the first route of the whole top (38,484), and took 70 minutes. The
+router warns that a detailed route takes one pass (GRT-0121). In c2's first ECO round the same
+second pass (30,951 cells) left the round's antenna route at 5,473 violations after its fifth
+iteration, 50 minutes in; that round was stopped. The antenna repair now makes one pass a round
+(commit 9ed8277). In the tile's route the first pass cleared every net (112 found, 164 diodes, 0
+left, tile27), so the tile's stages are as before.
+
+ECO rounds
+----------
+
+t12, first round, with the level's global route (flow 43a92a5, four threads): the round's route
+came to 4 violations at its 24th iteration, its first antenna round (21 nets, three passes) to 9
+Metal5 shorts at its 24th; the run was stopped in its second antenna round to free the threads
+for c2. t12's rounds are not finished, and t12 is not signed off after any ECO round.
+
+c2, first round (flow 43a92a5, eight threads): the clock step padded SRAMs ``u_col_b`` (0.520 ns
+ahead) and ``u_seg_v_b`` (0.591 ns); setup repair by sizing reached -0.889 ns at the maximum RC
+(the enable of a copy of the sequencer's header clock gate: ``u_sequencer.tile_upper_q[3]`` to
+``u_header_gate.u_cell_clone4``, six gates and a chain of repeaters across the die), 15 hold
+buffers, 721 cells changed, 891 nets routed again; the guide route left 66 congested places. The
+round's route came to 3 violations at its 24th iteration; its antenna round was stopped as above,
+and the round started again from its global route with one antenna pass a round (flow 9ed8277).
+
+The tile
+--------
+
+tile27: the tile from its sources with the flow of fb44030, four threads, 2 h 20 min to its views.
+Its netlist and DEF are the same, byte for byte, as run r16's; its sign-off run gives SIGNOFF PASS
+with the figures of runs r16 and r20 (setup +0.0074 ns, hold +0.0452 ns, 768,478 um2 of cells),
+and its floorplan check passes. Its GDS differs from r16's only in the time stamps of its library and structure records (61
+records, read record by record). Since
+then, the ECO's guide route of the tile also routes its critical nets first (43a92a5); trial tileE
+runs the tile's ECO rounds again from tile27's route with that flow.
+
+PENDING: c2's first round again; tileE.
