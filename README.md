@@ -78,7 +78,7 @@ The table gives release 1.0's figures (run r20) and the latest figures with thei
 
 | target | specification | release 1.0 (run r20) | latest |
 |---|---|---|---|
-| clock at the slow corner | 7.14 ns | tile +0.007 ns (sign-off, maximum RC); top -1.568 ns (sign-off, 187 endpoints, bounded route) | top -0.139 ns on one endpoint (sign-off, run r25, trial e1 with ECO rounds); -1.90 ns on 17 without them (run r23, trial t10) |
+| clock at the slow corner | 7.14 ns | tile +0.007 ns (sign-off, maximum RC); top -1.568 ns (sign-off, 187 endpoints, bounded route) | top -0.139 ns on one endpoint (sign-off, run r25, trial e1 with ECO rounds); -1.90 ns on 17 without them (run r23, trial t10); -1.48 ns on 146 without them (run r27, trial c2) |
 | hold | met at every corner | tile +0.045 ns (fast); top -0.76 ns at slow and -0.62 ns at fast in func, -1.10 ns in shift (sign-off) | top met at every corner in both modes (sign-off, run r25, trials e1 and e2) |
 | clock tree | fanout 8 at most; skew 0.6 ns over the block | tile skew 0.38 ns slow, insertion 1.91 ns (sign-off); top block skew 1.80 ns at slow (clock arrival check), port register skew 0.67 ns in func and 1.28 ns in shift (sign-off) | top block skew 0.528 ns at slow (clock arrival check, run r27, trial c2, routed before the ECO rounds; 0.74 ns after them in run r25, trial e1), port register skew within its limits in both modes (sign-off) |
 | clock pin slew | 150 ps | top 592 ps at typ on 96 pins (sign-off) | top within 150 ps (sign-off clocks check passes, runs r22, r24) |
@@ -94,7 +94,7 @@ The table gives release 1.0's figures (run r20) and the latest figures with thei
 | cells per tile | about 18,000 | 30,283 synthesized at L = 16 | |
 | top's own cells | about 13,000 | 18,702 synthesized | |
 | global routing | no overflow | tile 400; top 1,488 | top 0 (run r26, trial t12, with the channel's keep-out; run r27, trial c2); 46 without it (run r23) |
-| detailed routing | no violation | tile 0, no antenna net; top 13,396 router markers after two bounded iterations, 217 antenna nets | top 1 Metal5 short at sign-off, none in the kit's deck, 1 LVS short, no antenna net after the ECO rounds (run r25, trial e1); routed before the ECO rounds no short, LVS clean, 74 antenna nets (run r26, trial t12) |
+| detailed routing | no violation | tile 0, no antenna net; top 13,396 router markers after two bounded iterations, 217 antenna nets | top 1 Metal5 short at sign-off, none in the kit's deck, 1 LVS short, no antenna net after the ECO rounds (run r25, trial e1); routed before the ECO rounds no short, LVS clean, 74 antenna nets (run r26, trial t12); 1 Metal5 short, 73 antenna nets (run r27, trial c2) |
 | static IR drop | 1.5% per level | tile 0.13% (sign-off) | |
 | power, typ, top bench's workload | no limit; reported | 167.3 mW: tiles 113.3, top's own logic 54.0 (SRAMs 9.0), all pins annotated (`make power`) | |
 | sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (also with `--release`); top SIGNOFF OPEN, and FAIL with `--release` | top open on routing, lvs, slack and electrical (run r25, trials e1 and e2, checks of the layout only); a65dba5 top SIGNOFF OPEN (run r24) |
@@ -125,34 +125,34 @@ Open items. Each miss of a sign-off check stands in signoff/pending with its fig
   ends of the SRAM rows. Their regions hold 73 to 77% of cell area after placement and 82 to 86%
   after the tree (specification, section Regions). The rows cannot move further east without taking
   the banks off their feed pins.
-- Top routing: on t10's route the global route overflowed by 46 in the west half of the channel
-  between the tile rows, where its wires dropped into the tiles outside their corridors, and after
-  the ECO rounds one or two nets crossed a tile's supply strap there on Metal5, the last routing and
-  LVS shorts (runs r23, r25). With the channel's keep-out the global route has no overflow and the
-  route has no short before the ECO rounds (run r26, t12); whether the ECO rounds' routes keep it
-  so is not yet known.
+- Top routing: with the channel's keep-out the global route has no overflow (runs r26, r27). The
+  detailed route ends with no short on t12 and one Metal5 short on c2 (across tile 0's first supply
+  strap next to the channel), and about 73 antenna nets before the ECO rounds. The ECO rounds'
+  routes left Metal5 shorts across a tile's strap where their guides had been left congested
+  (runs r25, r27); with the level's own global route for the guides, t12's first round came to 4
+  violations, 9 after its first antenna round (run r27). Antenna repair on a detailed route now
+  makes one pass a round, since a second pass legalized every cell and the route after it took 70
+  minutes (run r27). No top has finished its ECO rounds with the head's flow.
 - Top timing after the ECO rounds: one endpoint misses setup by 0.139 ns (`table_field[1]` to
-  `response_data[0]`, through eight repeaters). Sizing alone does not reach it. The flow's final
-  report read this path 0.3 ns better than sign-off because it timed at nominal RC; it now times at
-  the maximum RC (run r26). Three pins in shift and one SRAM output are a few percent over their
-  capacitance limit (trial e2); the third ECO round now finds them (run r26, e4 on e2's route).
+  `response_data[0]`, through eight repeaters; run r25). On c2's route the first round's sizing
+  reaches -0.889 ns at the enable of a copy of the sequencer's header clock gate, whose enable runs
+  through six gates and a chain of repeaters across the die (run r27); sizing alone does not reach
+  it. Three pins in shift and one SRAM output are a few percent over their capacitance limit
+  (trial e2); the third ECO round now finds them (run r26, e4 on e2's route).
 - The top's own checks fail. Flat timing: setup -0.34 ns from SRAM `u_col_b`'s read into tile 1,
   whose feed net reached the tile's input buffer with a 1.75 ns edge; hold is met in both modes
-  (run r25, e1). The tile's inputs now carry a 0.5 ns transition limit, with which no top has
-  been timed after its ECO rounds yet (run r26).
-  Clock arrival across the levels: block skew 0.74 ns, tiles 0.14 ns late at slow, SRAM offset
-  0.62 ns, crossing skew 0.41 ns. The tree is balanced on placement estimates. Once routed, the
-  clock nets in the bands load their buffers 1.5 to 2.2 times as much as estimated and those
-  registers come up to 0.33 ns later, while the expanders' registers come up to 0.17 ns earlier.
-  No uniform wire model removes the spread (trial t10, read in run r25), global-route parasitics
-  track the routed arrivals worse than the placement's, and padding the early side on the route
-  did not hold once routed (trial e5, run r26). On t12's route before its ECO rounds the tiles'
-  offset and the SRAM crossing skew meet their limits, block skew is 0.84 ns, SRAM offset 0.57 ns
-  and crossing skew 0.53 ns (run r26). The floorplan check finds 71.1% utilization after the ECO
-  rounds against 70% (run r25), and 71.9% on t12's route before them.
-- The tile has not been built again with the head's flow. Its views now carry the input transition
-  limit, and the ECO's design rule checks now also take pins within 1% of a limit and the scan
-  enable tree, which may change the tile's ECO rounds; its sign-off stands from runs r16 and r20.
+  (run r25, e1). On c2's route before its ECO rounds the tile crossings miss setup by 0.35 to 0.63
+  ns (run r27).
+  Clock arrival across the levels: on c2's route, before its ECO rounds, block skew is 0.528 ns
+  (limit 0.6), the tiles' registers 0.042 to 0.052 ns late (limit 0.05), the SRAMs 0.28 to 0.63
+  ns ahead of the block's mean (limit 0.5; lead 0.40 ns), crossing skew 0.312 ns (limit 0.3) and
+  0.661 ns with the SRAMs (limit 0.5) (run r27). The first ECO round pads the SRAM taps that stand
+  more than the lead ahead. The floorplan check finds 71.1% utilization after the ECO rounds
+  against 70% (run r25), 71.9% on t12's route and 73.1% on c2's before them: c2's tree has
+  8,449 um2 more cells.
+- The tile, built again from its sources with the flow of fb44030, gave the same netlist and DEF as
+  run r16 and SIGNOFF PASS (run r27, tile27). The ECO's guide route now routes the critical nets
+  first at the tile too (43a92a5); the tile's ECO rounds with it are run again in trial tileE.
 - Release 1.0's top figures (run r20): setup -1.57 ns, hold -0.76 ns on scan paths, -1.10 ns in
   shift at the APB inputs, flat timing setup -1.71 ns, block skew 1.80 ns.
 - Review G1 (feed paths up to 1.13 mm), G4 (SRAM lead against the 500 ps pair limit), G7 (the
@@ -198,12 +198,13 @@ to three rounds, each from its extraction at the maximum capacitance. A buffer g
 driver over or within 1% of its capacitance limit or with a pin over the slew limit (a block input
 over its limit gets a buffer of its own), cells are sized in place (a resized cell that would move
 more than 10 um keeps its old size), the cells on clock nets keep their size, and hold buffers
-follow. Only the changed nets and the nets left in a router violation are routed again, with up to
-three antenna rounds and two rounds of eight iterations that reroute the nets still in a violation.
-The tile runs two rounds in func and passes its database through the third. The top first balances
-its clock tree again on the route's extraction (pads on the early side, the tiles' branch and the
-SRAM taps set to the top's mean), runs the second round in shift for hold at the APB inputs, and
-the third for design rules only. Build output goes to build/.
+follow. Only the changed nets and the nets left in a router violation are routed again, on guides
+from the level's own global route, with up to three antenna rounds of one pass of diodes each and
+two rounds of eight iterations that reroute the nets still in a violation; at the top each route
+of a round stops after its 24th iteration. The tile runs two rounds in func and passes its
+database through the third. The top first sets its tiles' clock branch and pads the SRAM taps that
+stand more than their lead ahead, on the route's extraction, runs the second round in shift for
+hold at the APB inputs, and the third for design rules only. Build output goes to build/.
 
 ## Layout of the repository
 
