@@ -105,7 +105,7 @@ and 18 of 20. All five survivors are proven equivalent (`make mutant-proofs`), t
 the feed rule of the segment links, which every bench run checks in a build of its own (`make
 feed-rule`). Coverage: tile
 100% of lines and of branches, top 98.5% and 98.5%. The layout figures come from the runs named,
-whose records are in runs/. CI (`make ci`) passed on commit af0178c in a fresh clone in 13.7
+whose records are in runs/. CI (`make ci`) passed on commit 9ed8277 in a fresh clone in 17.3
 minutes; later commits change only documents, run records and pending rows. The power figure is
 provisional: the block's own run at typ on the workload's activity.
 The tile's timing at the top rests on its abstract (Liberty views written from the routed tile); the
