@@ -188,6 +188,11 @@ ahead) and ``u_seg_v_b`` (0.591 ns); setup repair by sizing reached -0.889 ns at
 buffers, 721 cells changed, 891 nets routed again; the guide route left 66 congested places. The
 round's route came to 3 violations at its 24th iteration; its antenna round was stopped as above,
 and the round started again from its global route with one antenna pass a round (flow 9ed8277).
+Run again, the round's route repeated the first run's figures iteration by iteration (3 violations
+at its 24th); the one antenna pass found 91 nets, added 167 diodes and legalized 102 cells, and the
+route after it began at 22,130 violations (34,033 after three passes) and came down to 310 by
+its 7th iteration, about two minutes an iteration. The round was still running when this record
+was written; c2 has no figures after an ECO round.
 
 The tile
 --------
@@ -197,7 +202,11 @@ Its netlist and DEF are the same, byte for byte, as run r16's; its sign-off run 
 with the figures of runs r16 and r20 (setup +0.0074 ns, hold +0.0452 ns, 768,478 um2 of cells),
 and its floorplan check passes. Its GDS differs from r16's only in the time stamps of its library and structure records (61
 records, read record by record). Since
-then, the ECO's guide route of the tile also routes its critical nets first (43a92a5); trial tileE
-runs the tile's ECO rounds again from tile27's route with that flow.
+then, the ECO's guide route of the tile also routes its critical nets first (43a92a5), and the
+antenna repair makes one pass a round (9ed8277). Trial tileE ran the tile's ECO rounds again from
+tile27's route with the flow of 5b87e31: its first round repeated tile27's, line for line, so the
+guide route's change leaves the tile as it was. But the tile's ECO rounds used the second and third
+antenna passes (8 nets, 11 diodes, then 1 and 6 more, with all 41,184 cells legalized), which the
+head's flow no longer makes, so tileE was stopped and trial tileH runs the tile's ECO rounds from
+tile27's route with the head's flow (the tile's own route used one pass, so it stands as it is).
 
-PENDING: c2's first round again; tileE.
