@@ -291,3 +291,15 @@ area free of macros and halos (top).
      - 0 (t12; t11 73)
      - 1 router marker, no short at sign-off, LVS clean, 74 antenna nets (t12)
      - 71.9% (t12 routed)
+   * - :doc:`r27_top_clock_quantile_and_eco_route`
+     - top, tile
+     - top: t12's placement with the tree stage of 6937432 (trial c2), routed with flow 6937432;
+       tile: from its sources with flow fb44030 (tile27)
+     - top: detailed route with its antenna round, sign-off of the layout checks before the ECO
+       rounds (c2r), first ECO round running; tile: GDS, sign-off (SIGNOFF PASS)
+     - top -1.482 (sign-off, c2 routed, before the ECO rounds); -0.015 at global route; tile +0.007
+     - top -47.38
+     - top -0.141 in shift at the APB inputs (sign-off, c2 routed); tile +0.045
+     - 0 (c2)
+     - top 1 Metal5 short, 1 LVS short, 73 antenna nets (c2 routed); tile clean
+     - top 73.1% (c2 routed); tile as run r16
