@@ -155,6 +155,11 @@ own checks by hand), against t12's route signed off the same way in run r26:
      - 0.719
      - 0.731 (tree cells 51,507 um2 against 43,058; hold buffers 561 against 463)
 
+.. figure:: ../doc/img/akaroa_xs_r27_routed.png
+
+   Trial c2 after its detailed route with its antenna round, before the ECO rounds: cells by unit as
+   in run r23's picture, clock cells pink (scripts/layout_dump.tcl, scripts/layout_picture.py).
+
 The balance at the 85th percentile brings the top's register spread within its limit on the
 route, before any ECO round. The SRAMs now stand 0.28 to 0.63 ns ahead of the block's mean (the
 lead is 0.40 ns): with each SRAM's buffer beside its tree buffer, the wire to the SRAM lies behind

@@ -8,7 +8,7 @@ built in IHP SG13G2 for 140 MHz as two hardened levels: four identical tiles `ak
 the compare and the assignment, and the top `akaroa_xs` with the hit intake, ten SRAMs, the slice
 sequencer, the record merger and the APB registers.
 
-![Top level after its detailed route to the end, with its antenna round, before the ECO rounds (run r26, trial t12, flow of commit bc61a6c): tiles and SRAMs grey, top logic by unit](doc/img/akaroa_xs_r26_routed.png)
+![Top level after its detailed route to the end, with its antenna round, before the ECO rounds (run r27, trial c2, flow of commit 6937432): tiles and SRAMs grey, top logic by unit, clock cells pink](doc/img/akaroa_xs_r27_routed.png)
 
 ## Status
 
