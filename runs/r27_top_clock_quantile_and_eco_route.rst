@@ -196,8 +196,9 @@ and the round started again from its global route with one antenna pass a round 
 Run again, the round's route repeated the first run's figures iteration by iteration (3 violations
 at its 24th); the one antenna pass found 91 nets, added 167 diodes and legalized 102 cells, and the
 route after it began at 22,130 violations (34,033 after three passes) and came down to 310 by
-its 7th iteration, about two minutes an iteration. The round was still running when this record
-was written; c2 has no figures after an ECO round.
+its 7th iteration, about two minutes an iteration, and ended its 24th at 5. The second antenna
+round found 30 nets (49 diodes), and its route stood at 11 violations after its 14th iteration when
+the session's runs ended. c2 has no figures after an ECO round.
 
 The tile
 --------
@@ -212,6 +213,9 @@ antenna repair makes one pass a round (9ed8277). Trial tileE ran the tile's ECO 
 tile27's route with the flow of 5b87e31: its first round repeated tile27's, line for line, so the
 guide route's change leaves the tile as it was. But the tile's ECO rounds used the second and third
 antenna passes (8 nets, 11 diodes, then 1 and 6 more, with all 41,184 cells legalized), which the
-head's flow no longer makes, so tileE was stopped and trial tileH runs the tile's ECO rounds from
-tile27's route with the head's flow (the tile's own route used one pass, so it stands as it is).
-
+head's flow no longer makes, so tileE was stopped and trial tileH ran the tile's ECO rounds from
+tile27's route with the flow of 9ed8277 (the tile's own route used one pass, so it stands as it
+is), four threads, 49 minutes to its views. Its rounds end with no router violation and no antenna
+net, and its sign-off run gives SIGNOFF PASS: setup +0.0067 ns, hold +0.0468 ns, 768,430 um2 of
+cells (tile27: +0.0074, +0.0452, 768,478); its floorplan check passes. The tile is thus signed off
+with the head's flow.

@@ -294,9 +294,11 @@ area free of macros and halos (top).
    * - :doc:`r27_top_clock_quantile_and_eco_route`
      - top, tile
      - top: t12's placement with the tree stage of 6937432 (trial c2), routed with flow 6937432;
-       tile: from its sources with flow fb44030 (tile27)
+       tile: from its sources with flow fb44030 (tile27), its ECO rounds again with flow 9ed8277
+       (tileH)
      - top: detailed route with its antenna round, sign-off of the layout checks before the ECO
-       rounds (c2r), first ECO round running; tile: GDS, sign-off (SIGNOFF PASS)
+       rounds (c2r), first ECO round unfinished; tile: GDS, sign-off (SIGNOFF PASS, tile27 and
+       tileH)
      - top -1.482 (sign-off, c2 routed, before the ECO rounds); -0.015 at global route; tile +0.007
      - top -47.38
      - top -0.141 in shift at the APB inputs (sign-off, c2 routed); tile +0.045

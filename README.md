@@ -72,7 +72,9 @@ with ten congestion rounds t12's first ECO round had left Metal4 guides through 
 obstruction, and 41 Metal5 shorts across the tile's strap there; with the level's forty rounds its
 route came to 4 violations. The rounds' routes stop after their 24th iteration and leave the rest
 to the route repair. The tile, built again from its sources with the flow of fb44030 (trial
-tile27), gave the same netlist and DEF as run r16 and SIGNOFF PASS with the same figures.
+tile27), gave the same netlist and DEF as run r16 and SIGNOFF PASS with the same figures; its ECO
+rounds run again with the head's flow (one antenna pass a round) give SIGNOFF PASS too (trial
+tileH: setup +0.0067 ns, hold +0.0468 ns).
 
 The table gives release 1.0's figures (run r20) and the latest figures with their run.
 
@@ -112,6 +114,8 @@ The tile's timing at the top rests on its abstract (Liberty views written from t
 flat timing check reads both routed netlists instead.
 
 Closed: the tile at sign-off, with its scan shift simulation and floorplan check (runs r16, r20).
+With the head's flow its sign-off and floorplan check pass again (run r27, trial tileH; the scan
+shift simulation was not run on it).
 On the top (run r20), these checks pass: floorplan, crossings, lock, design, size, placement,
 structure, equivalence, rtl, gate simulation, grid, IR, parasitics, corners, coverage, bench,
 exceptions, constrained, SDC, macros and power. Since run r22 the clocks check passes too, and in run
@@ -150,9 +154,6 @@ Open items. Each miss of a sign-off check stands in signoff/pending with its fig
   more than the lead ahead. The floorplan check finds 71.1% utilization after the ECO rounds
   against 70% (run r25), 71.9% on t12's route and 73.1% on c2's before them: c2's tree has
   8,449 um2 more cells.
-- The tile, built again from its sources with the flow of fb44030, gave the same netlist and DEF as
-  run r16 and SIGNOFF PASS (run r27, tile27). The ECO's guide route now routes the critical nets
-  first at the tile too (43a92a5); the tile's ECO rounds with it are run again in trial tileE.
 - Release 1.0's top figures (run r20): setup -1.57 ns, hold -0.76 ns on scan paths, -1.10 ns in
   shift at the APB inputs, flat timing setup -1.71 ns, block skew 1.80 ns.
 - Review G1 (feed paths up to 1.13 mm), G4 (SRAM lead against the 500 ps pair limit), G7 (the
