@@ -4,12 +4,14 @@ Top: the clock tree's late tail, SRAM taps, and the ECO rounds on t12's route
 Run r26 left trial t12 (the head's placement and route, no global route overflow, no short before
 the ECO rounds) with its ECO rounds unfinished, and the clock arrival check failing on its route
 (block skew 0.844 ns, SRAM offset 0.572 ns, crossing skew 0.528 ns). This run reads where the
-clock's late tail comes from, changes the tree stage at the two causes found, and finishes t12's
-ECO rounds. Trials, each in a build folder of its own: t12's ECO rounds (from its first round's
-database, at eight threads), c1 and c2 (the tree stage again on t12's placement, then c2's route at
-four threads), and tile27 (the tile from its sources with the flow of commit fb44030, at four
-threads). The bench, coverage, mutant, gate simulation, rtl and power checks were not run: the RTL
-and the synthesized netlists are those of run r23.
+clock's late tail comes from and why t12's first ECO round left Metal5 shorts, and changes the
+flow at the causes found. Trials, each in a build folder of its own: t12's first ECO round (eight
+threads, then again at four with the ECO's new global route), c1 and c2 (the tree stage again on
+t12's placement, then c2's route and first ECO round), c2r (c2's route signed off as routed),
+tile27 (the tile from its sources with the flow of commit fb44030, four threads), tileE and tileH
+(the tile's ECO rounds again from tile27's route). No top finished its ECO rounds. For the top,
+the bench, coverage, mutant, gate simulation, rtl and power checks were not run: the RTL and the
+synthesized netlists are those of run r23; the tile's sign-off runs ran them all.
 
 What was read
 -------------
