@@ -90,13 +90,31 @@ proc check_constraints {} {
 }
 
 # Sign-off times setup with the extracted capacitance raised by 12%, so the estimates that repair
-# works from carry the same factor.
+# works from carry the same factor. A level may set its own figures for the layers (layer_rc: layer,
+# kOhm/um and pF/um before that factor), the vias (via_resistance, kOhm a cut) and the layer mix of
+# placement estimates (wire_rc: signal and clock), fitted to its routed extraction by
+# scripts/layer_rc_fit.py; the kit's platform file gives the rest.
 proc set_parasitic_estimates {} {
   set file [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
   set lines [split [read $file] \n]
   close $file
   if {[info exists ::metal1_capacitance]} {
     lappend lines "set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance $::metal1_capacitance"
+  }
+  if {[info exists ::layer_rc]} {
+    dict for {layer figures} $::layer_rc {
+      lappend lines "set_layer_rc -layer $layer -resistance [lindex $figures 0] -capacitance [lindex $figures 1]"
+    }
+  }
+  if {[info exists ::wire_rc]} {
+    dict for {kind figures} $::wire_rc {
+      lappend lines "set_wire_rc -$kind -resistance [lindex $figures 0] -capacitance [lindex $figures 1]"
+    }
+  }
+  if {[info exists ::via_resistance]} {
+    dict for {via resistance} $::via_resistance {
+      lappend lines "set_layer_rc -via $via -resistance $resistance"
+    }
   }
   foreach line $lines {
     if {[regexp {^(set_layer_rc -layer \S+|set_wire_rc -\S+) -resistance (\S+) -capacitance (\S+)} $line -> command resistance capacitance]} {
