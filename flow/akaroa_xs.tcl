@@ -65,7 +65,7 @@ set south_pins {
 set signal_layers Metal1-Metal5
 set clock_bottom_layer Metal2
 set route_resistance_aware 1
-# The parasitic estimates of placement, the tree and global route take the layers' figures fitted
+# The parasitic estimates of placement, repair and global route take the layers' figures fitted
 # to c2's route and its sign-off extraction (scripts/layer_rc_fit.py, 11,807 signal nets of 50 um or
 # more, extracted over fitted capacitance 0.81 to 1.17 from the 10th to the 90th percentile; run
 # r28). The platform's figures put Metal5, which carries a third of the level's signal wire over the
@@ -73,7 +73,7 @@ set route_resistance_aware 1
 # and 0.17 against 0.23 and 0.20, and the vias at 2 ohm against sign-off's 20. On c2 a wire round a
 # tile (1,460 um on Metal4 and Metal5) was estimated at 0.22 pF at global route and extracted at
 # 0.36 pF; repair left its weak drivers, and the path lost 3.4 ns between the two (-1.48 ns
-# routed). Metal1 had no capacitance in the platform's figures.
+# routed).
 set layer_rc {
   Metal1 {6.89004E-04 1.70964E-04}
   Metal2 {4.39621E-04 1.63006E-04}
@@ -81,7 +81,13 @@ set layer_rc {
   Metal4 {4.39072E-04 1.95018E-04}
   Metal5 {4.40176E-04 1.71845E-04}
 }
-set wire_rc {signal {4.50282E-04 1.90590E-04} clock {4.40364E-04 1.91517E-04}}
+# Placement estimates have no vias, so the signal nets take their total resistance and capacitance
+# against their length, vias included. The clock nets keep the platform's figures, on which the
+# tree's targets were measured (block_clock_target, sram_clock_lead): per register, c2's routed
+# clock arrivals correlate with the tree stage's estimates at 0.455 on the platform's figures and
+# at 0.551 on the fitted ones (1.88 fF/um, 2.03 ohm/um), but the fitted ones move the tiles' pins
+# 0.14 ns early against the registers, a target that only a route would measure again (run r28).
+set wire_rc {signal {1.00084E-03 1.87996E-04}}
 set via_resistance {Via1 20.0E-3 Via2 20.0E-3 Via3 20.0E-3 Via4 20.0E-3}
 # North-south wires have only the strips and the channel between the tile columns, on Metal2 and
 # Metal4. In the west strip beside the V expander a 7.2 um cell of the global route had 19 vertical
@@ -144,12 +150,11 @@ set sram_clock_reach 600              ;# um, to a tree buffer early enough for t
 # on the tree's level buffers and repeaters only, each with its own buffer beside that tree buffer.
 set clock_tap_exclude {^clkbuf_(gate|sram|test|pad|stage|leaf)}
 set clock_tap_at_source 1
-# The tiles' clock pins are padded to the registers' mean at the tree stage's estimates. With the
-# platform's wire figures the tiles' registers came 0.115 ns later against the top's routed than
-# estimated (run r25), and the tree aimed them that much early. With the fitted figures (layer_rc),
-# c2's tree put them +0.060 to +0.067 ns against the top's at the estimates and -0.000 to +0.009 ns
-# routed (run r28), so the tree aims them that much late.
-set block_clock_target 0.06           ;# ns, tiles' registers against the top's at the estimates
+# The tiles' clock pins are padded to the registers' mean at the tree stage's estimates. Routed, the
+# tiles' registers came 0.115 ns later against the top's than estimated (+0.140 against +0.025, run
+# r25), so the tree aims them that much early. On c2 (run r27) that put them at -0.138 ns at the
+# estimates and +0.002 ns routed.
+set block_clock_target -0.115         ;# ns, tiles' registers against the top's at the estimates
 set clock_attach_rounds {4 0.05}      ;# rounds and tolerance in ns of the pins' measured arrivals
 set clock_gate_step 0.12              ;# ns, balance of the clock gates' tree against the registers'
 # The tree builder's trees were 14 levels deep (4.2 ns) and spread the free registers over 1.1 ns,

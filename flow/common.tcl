@@ -91,8 +91,8 @@ proc check_constraints {} {
 
 # Sign-off times setup with the extracted capacitance raised by 12%, so the estimates that repair
 # works from carry the same factor. A level may set its own figures for the layers (layer_rc: layer,
-# kOhm/um and pF/um before that factor), the vias (via_resistance, kOhm a cut) and the layer mix of
-# placement estimates (wire_rc: signal and clock), fitted to its routed extraction by
+# kOhm/um and pF/um before that factor), the vias (via_resistance, kOhm a cut) and the placement
+# estimates (wire_rc: signal or clock nets), fitted to its routed extraction by
 # scripts/layer_rc_fit.py; the kit's platform file gives the rest.
 proc set_parasitic_estimates {} {
   set file [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]

@@ -10,8 +10,9 @@
 # units, before its C_UNIT scale), and solves least squares: capacitance against the layer lengths,
 # resistance against the layer lengths and the via count. It prints the flow's set_layer_rc lines
 # (kOhm/um and pF/um, as the kit's platform file writes them), the set_wire_rc figures for signal
-# and clock nets at their measured mix of layers, and the fit's spread. A SPEF net that the database
-# does not hold, or a SPEF that holds none of the nets, stops the script.
+# and clock nets (their total resistance and capacitance against their total length), and the
+# fit's spread. A SPEF net that the database does not hold, or a SPEF that holds none of the nets,
+# stops the script.
 import sys
 
 import numpy
@@ -127,14 +128,16 @@ def main():
         else:
             print(f"# {layer}: no signal wire")
     print(f"# via resistance {fit[-1]:.2f} ohm")
+    # Placement estimates have no vias, so their figures are the nets' total resistance and
+    # capacitance against their total length, vias included.
     for kind in ("SIGNAL", "CLOCK"):
         if not rows[kind]:
             print(f"# no {kind.lower()} nets")
             continue
-        total = numpy.array([row[0] for row in rows[kind]]).sum(axis=0)
-        mix = total / total.sum()
-        print(f"set_wire_rc -{kind.lower()} -resistance {mix @ per_ohm / 1000:.5E} "
-              f"-capacitance {mix @ per_cap:.5E}   ;# {len(rows[kind])} nets")
-
+        total = numpy.array([[sum(row[0])] for row in rows[kind]])
+        ohm = numpy.linalg.lstsq(total, numpy.array([row[3] for row in rows[kind]]), rcond=None)[0][0]
+        cap = numpy.linalg.lstsq(total, numpy.array([row[2] for row in rows[kind]]), rcond=None)[0][0]
+        print(f"set_wire_rc -{kind.lower()} -resistance {ohm / 1000:.5E} -capacitance {cap:.5E}"
+              f"   ;# {len(rows[kind])} nets, vias included")
 
 main()
