@@ -221,8 +221,10 @@ The sequencer starts slices in order. It starts slice s when all of these hold:
 * tile ``s mod 4`` shows ``slice_idle``.
 
 With ``slice_start`` it sends the slice number, the kept counts of collection hits, U segments and
-V segments, and the current TOL on ``cfg_tol``. A dropped slice leaves its tile idle for that turn. A
-slice closed with no hits is still started and ends with its end record. The top then sends the
+V segments, and the current TOL on ``cfg_tol``. These header registers load every cycle and hold
+the slice's values in the cycle of ``slice_start``, the only cycle in which a tile or a bank reader
+samples them; no enable has to reach them across the die. A dropped slice leaves its tile idle for
+that turn. A slice closed with no hits is still started and ends with its end record. The top then sends the
 slice's collection words once, in index order.
 
 A plane has closed s once its closing beat has passed the drop rule of the expander or the collection

@@ -295,16 +295,11 @@ module akaroa_sequencer
   end
 
   // SLICE HEADER
-  logic header_clk;
-
-  akaroa_clock_gate u_header_gate (
-    .clk         (clk),
-    .enable      (start_now),
-    .test_enable (scan_en),
-    .gated_clk   (header_clk)
-  );
-
-  always_ff @(posedge header_clk) begin
+  // The header follows the sequencer every cycle. Its readers, the tiles and the bank readers,
+  // sample it only with their slice_start bit, the cycle after start_now, when it holds the values
+  // of that cycle (Tile ports, in the interface). Its registers stand beside those readers across
+  // the die, so an enable of start_now would have to reach them all within the cycle.
+  always_ff @(posedge clk) begin
     slice_number <= next_q;
     slice_hits <= count_c;
     slice_useg <= count_u;
