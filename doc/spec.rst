@@ -1067,7 +1067,7 @@ RTL freeze
 
 The tile's RTL (rtl/tile, with rtl/lib and the package) is frozen at commit 47f80ae, whose last
 change narrowed the feed words to the 26 bits that the tile reads. The top's RTL (rtl/top) is frozen
-at commit bb57f51. Later changes are ECOs.
+at commit a2aa171. Later changes are ECOs.
 
 Runs r10 and r11 called for no RTL change, since the top's worst paths after placement had twelve to
 fifteen gates and missed by 0.37 ns at most with ideal clocks. Run r14 then missed setup by 8.03 ns
@@ -1096,6 +1096,13 @@ commit da18a7c). Commit bb57f51 keeps the collection writer's write registers in
 synthesis had named them after bank A's feeder as well; it changes no cell. The outline stays that of
 the first freeze (section Outline), so the top's placed area with scan and ties, 503,395 um2, fills
 56.7% of the free area instead of 56%.
+
+Commit a2aa171 lets the sequencer's slice header load every cycle (section Slice sequencer). Its
+clock gate's enable, ``start_now``, had to reach 22 copies of the gate that the tree stage put over
+the header's registers, which placement spreads beside their readers across the die; on trial c2's
+route (run r27) that enable missed setup by 1.36 ns, and the first ECO round's sizing left it at
+-0.889 ns. The synthesized top has 18,801 cells and 411,803 um2 (run r28), against 18,716 cells and
+411,150 um2 for commit bb57f51 (run r23).
 
 The next misses of run r14 also lie inside the expanders (-7.93 ns into ``u_expander_v.charge_q`` and
 -7.30 ns into ``u_expander_u.head_q`` through the segment queue's read multiplexer), on nets of up to
