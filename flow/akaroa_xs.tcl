@@ -65,30 +65,30 @@ set south_pins {
 set signal_layers Metal1-Metal5
 set clock_bottom_layer Metal2
 set route_resistance_aware 1
-# The parasitic estimates of placement, repair and global route take the layers' figures fitted
-# to c2's route and its sign-off extraction (scripts/layer_rc_fit.py, 11,807 signal nets of 50 um or
-# more, extracted over fitted capacitance 0.81 to 1.17 from the 10th to the 90th percentile; run
-# r28). The platform's figures put Metal5, which carries a third of the level's signal wire over the
-# tiles and along the feed bands, at 0.086 fF/um against 0.172 extracted, Metal3 and Metal4 at 0.18
-# and 0.17 against 0.23 and 0.20, and the vias at 2 ohm against sign-off's 20. On c2 a wire round a
-# tile (1,460 um on Metal4 and Metal5) was estimated at 0.22 pF at global route and extracted at
-# 0.36 pF; repair left its weak drivers, and the path lost 3.4 ns between the two (-1.48 ns
-# routed).
+# The global route's parasitic estimates, which its repair and the ECO rounds work from, take the
+# layers' capacitance fitted to c2's route and its sign-off extraction (scripts/layer_rc_fit.py,
+# 11,807 signal nets of 50 um or more, extracted over fitted capacitance 0.81 to 1.17 from the 10th
+# to the 90th percentile; run r28). The platform's figures put Metal5, which carries a third of the
+# level's signal wire over the tiles and along the feed bands, at 0.086 fF/um against 0.172
+# extracted, and Metal3 and Metal4 at 0.18 and 0.17 against 0.23 and 0.20. On c2 a wire round a tile
+# (1,460 um on Metal4 and Metal5) was estimated at 0.22 pF at global route and extracted at 0.36 pF;
+# repair left its weak drivers, and the path lost 3.4 ns between the two (-1.48 ns routed).
+# The layers keep the platform's resistance, which the router weighs (route_resistance_aware). On
+# t13's placement, the fitted figures (0.44 ohm/um on Metal2 to Metal5 alike, 20 ohm a via) left 32
+# overflows after forty congestion rounds and 5.93 m of wire, setup -8.24 ns before repair; the
+# platform's left 9, 5.83 m and -6.73 ns (trial t13b, run r28).
 set layer_rc {
-  Metal1 {6.89004E-04 1.70964E-04}
-  Metal2 {4.39621E-04 1.63006E-04}
-  Metal3 {4.40724E-04 2.27160E-04}
-  Metal4 {4.39072E-04 1.95018E-04}
-  Metal5 {4.40176E-04 1.71845E-04}
+  Metal1 {8.54576E-03 1.70964E-04}
+  Metal2 {2.53519E-03 1.63006E-04}
+  Metal3 {1.54329E-03 2.27160E-04}
+  Metal4 {6.31424E-04 1.95018E-04}
+  Metal5 {6.84051E-04 1.71845E-04}
 }
-# Placement estimates have no vias, so the signal nets take their total resistance and capacitance
-# against their length, vias included. The clock nets keep the platform's figures, on which the
-# tree's targets were measured (block_clock_target, sram_clock_lead): per register, c2's routed
-# clock arrivals correlate with the tree stage's estimates at 0.455 on the platform's figures and
-# at 0.551 on the fitted ones (1.88 fF/um, 2.03 ohm/um), but the fitted ones move the tiles' pins
-# 0.14 ns early against the registers, a target that only a route would measure again (run r28).
-set wire_rc {signal {1.00084E-03 1.87996E-04}}
-set via_resistance {Via1 20.0E-3 Via2 20.0E-3 Via3 20.0E-3 Via4 20.0E-3}
+# Placement estimates keep the platform's figures, with which t12 was placed. Global placement
+# diverged and fell back to a snapshot at 19% overflow on t12 and at 25% on t13 (the nets' fitted
+# figures, 1.00 ohm/um and 0.188 fF/um), whose placement then congested the global route with c2's
+# flow too (trial E2); with the platform's figures and the head's RTL it did not diverge but ended
+# at twice t12's wire length (trial t14, run r28).
 # North-south wires have only the strips and the channel between the tile columns, on Metal2 and
 # Metal4. In the west strip beside the V expander a 7.2 um cell of the global route had 19 vertical
 # tracks where 22 to 24 were wanted, so the router keeps less of Metal2 to Metal4 for pin access than
