@@ -1098,8 +1098,8 @@ the first freeze (section Outline), so the top's placed area with scan and ties,
 56.7% of the free area instead of 56%.
 
 Commit a2aa171 lets the sequencer's slice header load every cycle (section Slice sequencer). Its
-clock gate's enable, ``start_now``, had to reach 22 copies of the gate that the tree stage put over
-the header's registers, which placement spreads beside their readers across the die; on trial c2's
+clock gate's enable, ``start_now``, had to reach the gate and its 21 copies that the tree stage put
+over the header's registers, which placement spreads beside their readers across the die; on trial c2's
 route (run r27) that enable missed setup by 1.36 ns, and the first ECO round's sizing left it at
 -0.889 ns. The synthesized top has 18,801 cells and 411,803 um2 (run r28), against 18,716 cells and
 411,150 um2 for commit bb57f51 (run r23).

@@ -305,3 +305,15 @@ area free of macros and halos (top).
      - 0 (c2)
      - top 1 Metal5 short, 1 LVS short, 73 antenna nets (c2 routed); tile clean
      - top 73.1% (c2 routed); tile as run r16
+   * - :doc:`r28_top_parasitic_estimates_and_slice_header`
+     - top
+     - RTL a2aa171 with the fitted estimates of 1a944c2 (t13; t13b with the platform's layer
+       resistance), the flow of 157a23a (t14); c2's tree stage with the flow of 157a23a (c3)
+     - global route and its repair (c3); t13 and t13b stopped in their repair, t14 in its tree
+       stage
+     - c3 -1.019 at global route after repair (-1.889 before; c2 -0.015 and -0.599 on the platform's figures)
+     - c3 -16.24
+     - c3 +0.026 (fast), +0.036 (slow)
+     - c3 0; t13 32, t13b 9 (E2 8 congested places)
+     - not routed
+     - synthesized 411,803 um2 (a2aa171)

@@ -76,6 +76,24 @@ tile27), gave the same netlist and DEF as run r16 and SIGNOFF PASS with the same
 rounds run again with the head's flow (one antenna pass a round) give SIGNOFF PASS too (trial
 tileH: setup +0.0067 ns, hold +0.0468 ns).
 
+Since 667c0cc (run r28, commits 0952af6 to 157a23a): c2's route lost 1.5 to 3.4 ns on its
+worst paths between global route and sign-off because the platform's wire figures put Metal5, a
+third of the top's signal wire, at half its extracted capacitance (and Metal3 and Metal4 at 0.8 and
+0.85 of it); a wire that goes round a tile was estimated at 0.22 pF and extracted at 0.36 pF. The
+top's estimates now take each layer's capacitance fitted to c2's routed extraction
+(`scripts/layer_rc_fit.py`). The sequencer's slice header loads every cycle, without the clock gate
+whose 21 copies across the die its enable had to reach (-1.36 ns routed on c2); the top's RTL
+freeze is now a2aa171, and its bench, coverage and mutant figures are unchanged. No top was routed
+with these changes: trial t13's placement (with fitted placement estimates too) congested the global
+route (32 overflows, 5.93 m of wire against c2's 5.31 m, setup -8.24 ns before repair), with c2's
+flow as well (trial E2), while c2's own tree stage routed without congestion with the fitted
+capacitance (E1). The top's global placement does not settle: t12's and t13's fell back to a
+snapshot with 19% and 25% overflow, and t14's (the platform's placement estimates, the new RTL) ran
+to its target and doubled its wire (5.41 m of HPWL against 2.84 m), so the floorplan's room for the
+expanders stays the first open item. On c2's tree stage, the head's
+global route with the fitted capacitance has no overflow and shows setup -1.019 ns after its repair
+(c2 showed -0.015 ns there and -1.482 ns at sign-off once routed), inside the V expander (trial c3).
+
 The table gives release 1.0's figures (run r20) and the latest figures with their run.
 
 | target | specification | release 1.0 (run r20) | latest |
@@ -101,14 +119,15 @@ The table gives release 1.0's figures (run r20) and the latest figures with thei
 | power, typ, top bench's workload | no limit; reported | 167.3 mW: tiles 113.3, top's own logic 54.0 (SRAMs 9.0), all pins annotated (`make power`) | |
 | sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (also with `--release`); top SIGNOFF OPEN, and FAIL with `--release` | top open on routing, lvs, slack and electrical (run r25, trials e1 and e2, checks of the layout only); a65dba5 top SIGNOFF OPEN (run r24) |
 
-Bench, mutant and coverage figures come from commit ed99be9 and later (RTL of the freezes: tile
-47f80ae, top bb57f51). Mutants caught: tile 30 of 30 and 19 of 20 in control logic, top 28 of 30
+Bench, mutant and coverage figures come from commit a2aa171 for the top and ed99be9 for the tile
+(RTL of the freezes: tile 47f80ae, top a2aa171). Mutants caught: tile 30 of 30 and 19 of 20 in control logic, top 28 of 30
 and 18 of 20. All five survivors are proven equivalent (`make mutant-proofs`), the last only under
 the feed rule of the segment links, which every bench run checks in a build of its own (`make
 feed-rule`). Coverage: tile
 100% of lines and of branches, top 98.5% and 98.5%. The layout figures come from the runs named,
-whose records are in runs/. CI (`make ci`) passed on commit 9ed8277 in a fresh clone in 17.3
-minutes; later commits change only documents, run records and pending rows. The power figure is
+whose records are in runs/. CI (`make ci`) passed on commit eaa95a2 in a fresh clone in 17.5
+minutes; later commits change only documents, run records, pending rows and the top's estimates
+(which CI does not reach). The power figure is
 provisional: the block's own run at typ on the workload's activity.
 The tile's timing at the top rests on its abstract (Liberty views written from the routed tile); the
 flat timing check reads both routed netlists instead.
@@ -140,8 +159,10 @@ Open items. Each miss of a sign-off check stands in signoff/pending with its fig
 - Top timing after the ECO rounds: one endpoint misses setup by 0.139 ns (`table_field[1]` to
   `response_data[0]`, through eight repeaters; run r25). On c2's route the first round's sizing
   reaches -0.889 ns at the enable of a copy of the sequencer's header clock gate, whose enable runs
-  through six gates and a chain of repeaters across the die (run r27); sizing alone does not reach
-  it. Three pins in shift and one SRAM output are a few percent over their capacitance limit
+  through five gates and a chain of repeaters across the die (run r27); sizing alone does not reach
+  it. The gate is gone from the RTL (a2aa171, run r28), which no routed top has yet. c2's other worst
+  paths lost their slack to the estimates' capacitance, which the top's estimates now take from its
+  routed extraction (run r28); no top has been routed with them. Three pins in shift and one SRAM output are a few percent over their capacitance limit
   (trial e2); the third ECO round now finds them (run r26, e4 on e2's route).
 - The top's own checks fail. Flat timing: setup -0.34 ns from SRAM `u_col_b`'s read into tile 1,
   whose feed net reached the tile's input buffer with a 1.75 ns edge; hold is met in both modes
