@@ -125,9 +125,8 @@ and 18 of 20. All five survivors are proven equivalent (`make mutant-proofs`), t
 the feed rule of the segment links, which every bench run checks in a build of its own (`make
 feed-rule`). Coverage: tile
 100% of lines and of branches, top 98.5% and 98.5%. The layout figures come from the runs named,
-whose records are in runs/. CI (`make ci`) passed on commit eaa95a2 in a fresh clone in 17.5
-minutes; later commits change only documents, run records, pending rows and the top's estimates
-(which CI does not reach). The power figure is
+whose records are in runs/. CI (`make ci`) passed on commit 157a23a in a fresh clone in 18.2
+minutes; later commits change only documents, run records and a layout picture. The power figure is
 provisional: the block's own run at typ on the workload's activity.
 The tile's timing at the top rests on its abstract (Liberty views written from the routed tile); the
 flat timing check reads both routed netlists instead.
