@@ -291,7 +291,9 @@ at -2.944 ns, at the enable of ``u_merger.u_spare_gate.u_cell_clone22`` (another
 over a wide group, as the header gate was), and ended at -0.486 ns on its own estimate with 536
 cells resized and 78 buffers. After the incremental route the worst path runs inside the V expander,
 ``u_expander_v.p5_count_q[1]`` to ``u_expander_v.slot_count_q[18]``, through buffers driving up to
-0.586 pF across the expander's spread (-1.019 ns). With estimates that match the extraction, the
+0.586 pF across the expander's spread (-1.019 ns). The 20 worst endpoints are the V expander's
+slot counters (12) and the sequencer's poison registers (8, from the intakes' refused slices); the
+merger's gate copy is not among them. With estimates that match the extraction, the
 global route now shows the misses that c2's route showed only at sign-off: repair cannot close them
 where the expanders' cells stand far apart, which is again the floorplan's open item.
 
