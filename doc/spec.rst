@@ -864,7 +864,10 @@ Regions
 ^^^^^^^
 
 There is no fixed logic band. Placement starts each unit in a region beside the pins and SRAMs that
-it serves, and then places the whole top freely at a target density of 66%. The regions:
+it serves, and then places the whole top freely at a target density of 74%. The top's cells fill 69%
+of the area that placement may use, so a lower target leaves the expanders no room beside their
+maps. One row in three of each feed band is kept free until the clock tree stage, for the leaf
+buffers, pads and SRAM taps of the feed registers (run r29). The regions:
 
 .. list-table::
    :header-rows: 1
@@ -881,15 +884,15 @@ it serves, and then places the whole top freely at a target density of 66%. The 
      - 183,600
      - 245,000
      - 75%
-     - 73.4%
-     - 81.1%
+     - 79.6%
+     - 90.7%
    * - the same in the south
      - ``u_expander_v``, ``g_intake[1]``
      - 186,500
      - 245,000
      - 76%
-     - 77.3%
-     - 85.5%
+     - 79.9%
+     - 88.9%
    * - west strip at the channel, 150 um, and the channel's west end
      - ``u_sequencer``, ``g_intake[2]``
      - 32,800
@@ -902,15 +905,15 @@ it serves, and then places the whole top freely at a target density of 66%. The 
      - 77,100
      - 140,000
      - 55%
-     - 52.6%, 59.1%
-     - 60.2%, 67.0%
+     - 54.5%, 51.1%
+     - 66.4%, 63.1%
    * - south-east row end, beside the APB pins
      - ``u_control``, ``u_apb``
      - 20,900
      - 41,600
      - 50%
-     - 69.6%
-     - 74.5%
+     - 69.3%
+     - 77.1%
    * - north-east row end, beside ``u_geo_lo``
      - ``u_collection_writer``
      - 29,900
@@ -930,13 +933,14 @@ it serves, and then places the whole top freely at a target density of 66%. The 
      - about 7,000 each
      - 10,900 to 15,600
      - 45% to 65%
-     - 48% to 63%
-     - 57% to 74%
+     - 38% to 43%
+     - 48% to 59%
 
 Cell areas are the placed cells of each unit, registers by name and logic by the unit of most of its
 neighbours, on the placement of the top with the RTL of the current freeze (scripts/region_density.tcl,
 run r15). The last two columns give the cells standing in each fence over its free area, with whatever
-else placement put there, after placement and after the tree and hold repair (run r18).
+else placement put there, after placement and after the tree and hold repair (run r29, trial p6, at
+the target density of 74%).
 
 The two expanders are 63% of the top's cells, and their maps stand at the west ends of the SRAM rows,
 so their regions are the densest. The 65% that leaves the tree and hold buffers room within a few tens

@@ -31,6 +31,7 @@ set fences {
 set sram_lift 7.56            ;# um, three quarters of the margin, 3.78 um left to the die edge
 set fence_gap 150.0           ;# west strip left open at the channel, for the sequencer and collection intake
 set channel_keepout 100.0     ;# um east of the west tiles' channel-side pins, placement keeps out to the column channel
+set band_reserve_pitch 3       ;# one row in this many of each feed band is kept for the tree stage
 set east_fences {
   south {u_control u_apb}
 }
@@ -128,10 +129,20 @@ set core_straps {TopMetal1 2.2 50.4 10.08}     ;# layer, width, pitch, offset
 set sram_straps {Metal5 2.2 20.16 5.04}
 
 # PLACEMENT
-set place_overflow 0.1            ;# at 0.05 placement stalled at 6.4% overflow and diverged: the west is fuller than 66%
-set place_density 0.66           ;# below 0.72, which packed the expanders solid and left the tree no room
+# The top's cells fill 0.69 of the area that placement may use (0.655 before the band reserve), so
+# a target of 0.66 left the placer no slack: the expanders had to spread over the whole die, and
+# placement either fell back to an overlapping snapshot (t12, t13) or doubled its wire (t14, 5.41 m
+# of HPWL). At 0.74 it reaches its target in under 400 iterations (run r29).
+set place_overflow 0.1
+set place_density 0.74
 set place_script flow/top_place.tcl
-set place_options {-timing_driven -routability_driven}
+# The timing-driven passes keep only the second pass's repair (below overflow 0.25), which the
+# placer then spreads with the other cells. Kept from the first pass (overflow 0.35), the repair
+# added 24% of cell area that the second removed again (t14); kept from neither, the repair stage
+# buffered 1,367 nets along their straight lines and legalization moved cells 15 um on average into
+# the bands (p5). The routability mode is off: its inflation never reached its target and filled the
+# feed bands (p1, run r29).
+set place_options {-timing_driven -keep_resize_below_overflow 0.25}
 set port_registers {}
 
 # CLOCK TREE

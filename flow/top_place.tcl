@@ -191,6 +191,44 @@ if {[info exists channel_keepout]} {
     [microns [lindex $keepout 0]] [microns [lindex $keepout 2]]]
 }
 
+# BAND RESERVE
+# The tree stage puts the feed registers' leaf buffers, pads and the SRAM taps in the feed bands.
+# Placed at the level's density, the bands had no room left for them, and legalization after the
+# tree moved 2,700 band cells by more than 50 um (trial p2, run r29). One row in band_reserve_pitch
+# of each band, from the channel map's west edge to the east tile's east edge, is kept free until
+# the tree stage, which removes the keep-outs.
+if {[info exists band_reserve_pitch]} {
+  set band_rows 0
+  foreach row {north south} {
+    set pattern [dict get $sram_rows $row west]
+    set map [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $pattern] 0]
+    set map [[$block findInst $map] getBBox]
+    set west [expr {[$map xMin] - round($sram_halo * $micron)}]
+    set east [expr {round($east_right * $micron)}]
+    if {$row eq "north"} {
+      set bottom [expr {[$north_tile yMax] + round($tile_halo * $micron)}]
+      set top [expr {[$map yMin] - round(($sram_halo + $sram_lift) * $micron)}]
+    } else {
+      set bottom [expr {[$map yMax] + round(($sram_halo + $sram_lift) * $micron)}]
+      set top [expr {[$south_tile yMin] - round($tile_halo * $micron)}]
+    }
+    set levels {}
+    foreach site_row [$block getRows] {
+      set box [$site_row getBBox]
+      if {[$box yMin] >= $bottom && [$box yMax] <= $top} {
+        lappend levels [list [$box yMin] [$box yMax]]
+      }
+    }
+    set index 0
+    foreach level [lsort -unique -integer -index 0 $levels] {
+      if {[incr index] % $band_reserve_pitch} continue
+      odb::dbBlockage_create $block $west [lindex $level 0] $east [lindex $level 1]
+      incr band_rows
+    }
+  }
+  puts "Placement keeps out of $band_rows rows in the feed bands until the tree stage"
+}
+
 # The fences and their members, for the region reports of later stages.
 set file [open $out/fences.txt w]
 dict for {name boxes} $fence_boxes {

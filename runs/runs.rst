@@ -317,3 +317,15 @@ area free of macros and halos (top).
      - c3 0; t13 32, t13b 9 (E2 8 congested places)
      - not routed
      - synthesized 411,803 um2 (a2aa171)
+   * - :doc:`r29_top_routed_estimates_and_placement_density`
+     - top
+     - c3 (run r28) routed in detail with the flow of 157a23a; RTL a2aa171 placed with trial
+       settings (p1 to p6; p6's became the head's)
+     - c3: detailed route with its antenna round, sign-off of the layout checks as routed (c3r);
+       p5, p6: global route
+     - c3 -1.357 (sign-off, routed, before the ECO rounds); p6 -9.21 at global route before repair
+     - c3 -19.33; p6 -1,395
+     - c3 -0.008 (fast, func), -0.207 in shift (sign-off)
+     - c3 0; p6 66, p5 490, p1 11,157, p2 28,065
+     - c3 routing check clean, 55 antenna nets
+     - c3 73.5% after repair (floorplan check)

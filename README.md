@@ -94,11 +94,25 @@ expanders stays the first open item. On c2's tree stage, the head's
 global route with the fitted capacitance has no overflow and shows setup -1.019 ns after its repair
 (c2 showed -0.015 ns there and -1.482 ns at sign-off once routed), inside the V expander (trial c3).
 
+Since 6f9bcf8 (run r29): c3's route, signed off as routed before any ECO round, has setup -1.357
+ns on 55 endpoints (c2: -1.482 ns on 146), a clean routing check, 55 antenna nets and a passing
+clocks check. It lost 0.34 ns between global route and sign-off, where c2 lost 1.47 ns, so the
+fitted capacitance holds; its misses come from t12's placement, whose V expander stands in pieces
+700 um apart. The top's placement did not settle because its target density (0.66) was the minimum
+feasible one (its cells fill 0.655 of the area that placement may use). The top now places at 0.74,
+keeps the timing-driven repair of the placer's second pass only, runs without the routability mode,
+and keeps one row in three of each feed band free for the clock tree stage, whose leaf buffers,
+pads and SRAM taps had found no room there (trials p1 to p6). On the current RTL this placement
+converges in 378 iterations, the tree's register skew is 0.305 ns at the tree stage's estimates
+with 430 hold buffers, and the global route has 66 overflows, along the south band under
+`u_map_v` (trial p6); the flow before it stopped in the tree stage's legalization on 245 cells
+(t14). No top with this placement has been routed in detail.
+
 The table gives release 1.0's figures (run r20) and the latest figures with their run.
 
 | target | specification | release 1.0 (run r20) | latest |
 |---|---|---|---|
-| clock at the slow corner | 7.14 ns | tile +0.007 ns (sign-off, maximum RC); top -1.568 ns (sign-off, 187 endpoints, bounded route) | top -0.139 ns on one endpoint (sign-off, run r25, trial e1 with ECO rounds); -1.90 ns on 17 without them (run r23, trial t10); -1.48 ns on 146 without them (run r27, trial c2) |
+| clock at the slow corner | 7.14 ns | tile +0.007 ns (sign-off, maximum RC); top -1.568 ns (sign-off, 187 endpoints, bounded route) | top -0.139 ns on one endpoint (sign-off, run r25, trial e1 with ECO rounds); -1.90 ns on 17 without them (run r23, trial t10); -1.48 ns on 146 without them (run r27, trial c2); -1.357 ns on 55 without them (run r29, trial c3) |
 | hold | met at every corner | tile +0.045 ns (fast); top -0.76 ns at slow and -0.62 ns at fast in func, -1.10 ns in shift (sign-off) | top met at every corner in both modes (sign-off, run r25, trials e1 and e2) |
 | clock tree | fanout 8 at most; skew 0.6 ns over the block | tile skew 0.38 ns slow, insertion 1.91 ns (sign-off); top block skew 1.80 ns at slow (clock arrival check), port register skew 0.67 ns in func and 1.28 ns in shift (sign-off) | top block skew 0.528 ns at slow (clock arrival check, run r27, trial c2, routed before the ECO rounds; 0.74 ns after them in run r25, trial e1), port register skew within its limits in both modes (sign-off) |
 | clock pin slew | 150 ps | top 592 ps at typ on 96 pins (sign-off) | top within 150 ps (sign-off clocks check passes, runs r22, r24) |
@@ -114,7 +128,7 @@ The table gives release 1.0's figures (run r20) and the latest figures with thei
 | cells per tile | about 18,000 | 30,283 synthesized at L = 16 | |
 | top's own cells | about 13,000 | 18,702 synthesized | |
 | global routing | no overflow | tile 400; top 1,488 | top 0 (run r26, trial t12, with the channel's keep-out; run r27, trial c2); 46 without it (run r23) |
-| detailed routing | no violation | tile 0, no antenna net; top 13,396 router markers after two bounded iterations, 217 antenna nets | top 1 Metal5 short at sign-off, none in the kit's deck, 1 LVS short, no antenna net after the ECO rounds (run r25, trial e1); routed before the ECO rounds no short, LVS clean, 74 antenna nets (run r26, trial t12); 1 Metal5 short, 73 antenna nets (run r27, trial c2) |
+| detailed routing | no violation | tile 0, no antenna net; top 13,396 router markers after two bounded iterations, 217 antenna nets | top 1 Metal5 short at sign-off, none in the kit's deck, 1 LVS short, no antenna net after the ECO rounds (run r25, trial e1); routed before the ECO rounds no short, LVS clean, 74 antenna nets (run r26, trial t12); 1 Metal5 short, 73 antenna nets (run r27, trial c2); routing check clean, 55 antenna nets (run r29, trial c3) |
 | static IR drop | 1.5% per level | tile 0.13% (sign-off) | |
 | power, typ, top bench's workload | no limit; reported | 167.3 mW: tiles 113.3, top's own logic 54.0 (SRAMs 9.0), all pins annotated (`make power`) | |
 | sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (also with `--release`); top SIGNOFF OPEN, and FAIL with `--release` | top open on routing, lvs, slack and electrical (run r25, trials e1 and e2, checks of the layout only); a65dba5 top SIGNOFF OPEN (run r24) |
@@ -144,9 +158,11 @@ check.
 Open items. Each miss of a sign-off check stands in signoff/pending with its figure.
 
 - Top floorplan: the two expanders are 63% of the top's cells, and their maps stand at the west
-  ends of the SRAM rows. Their regions hold 73 to 77% of cell area after placement and 82 to 86%
-  after the tree (specification, section Regions). The rows cannot move further east without taking
-  the banks off their feed pins.
+  ends of the SRAM rows. Their regions hold 80% of cell area after placement and 89 to 91% after
+  the tree (specification, section Regions; run r29, trial p6). The rows cannot move further east
+  without taking the banks off their feed pins. With the current RTL and placement the global route
+  has 66 overflows in the south band under `u_map_v` and setup -9.21 ns before its repair (p6); the
+  repair at global route was not finished when run r29 was recorded.
 - Top routing: with the channel's keep-out the global route has no overflow (runs r26, r27). The
   detailed route ends with no short on t12 and one Metal5 short on c2 (across tile 0's first supply
   strap next to the channel), and about 73 antenna nets before the ECO rounds. The ECO rounds'
