@@ -94,7 +94,7 @@ expanders stays the first open item. On c2's tree stage, the head's
 global route with the fitted capacitance has no overflow and shows setup -1.019 ns after its repair
 (c2 showed -0.015 ns there and -1.482 ns at sign-off once routed), inside the V expander (trial c3).
 
-Since 6f9bcf8 (run r29): c3's route, signed off as routed before any ECO round, has setup -1.357
+Since 6f9bcf8 (run r29, commit 373dcc6): c3's route, signed off as routed before any ECO round, has setup -1.357
 ns on 55 endpoints (c2: -1.482 ns on 146), a clean routing check, 55 antenna nets and a passing
 clocks check. It lost 0.34 ns between global route and sign-off, where c2 lost 1.47 ns, so the
 fitted capacitance holds; its misses come from t12's placement, whose V expander stands in pieces
@@ -139,8 +139,8 @@ and 18 of 20. All five survivors are proven equivalent (`make mutant-proofs`), t
 the feed rule of the segment links, which every bench run checks in a build of its own (`make
 feed-rule`). Coverage: tile
 100% of lines and of branches, top 98.5% and 98.5%. The layout figures come from the runs named,
-whose records are in runs/. CI (`make ci`) passed on commit 157a23a in a fresh clone in 18.2
-minutes; later commits change only documents, run records and a layout picture. The power figure is
+whose records are in runs/. CI (`make ci`) passed on commit 373dcc6 in a fresh clone in 18.7
+minutes; later commits change only documents. The power figure is
 provisional: the block's own run at typ on the workload's activity.
 The tile's timing at the top rests on its abstract (Liberty views written from the routed tile); the
 flat timing check reads both routed netlists instead.
