@@ -158,8 +158,10 @@ buffers), the place stage's legalization moved cells 2.9 um on average, and the 
 stood at 0.80 after placement and 0.89 to 0.91 after the tree, against 0.75 to 0.77 and 0.82 to 0.84
 on t12's placement: the kept buffers went where their nets are, in the west. Setup before the repair
 at global route (-9.21 ns, TNS -1,395 ns) is set by drivers that the repair of design rules had not
-reached yet (an input's ``sg13g2_nor2_1`` driving 0.585 pF with a 7.5 ns edge); the repair at
-global route had not finished when this record was written.
+reached yet (an input's ``sg13g2_nor2_1`` driving 0.585 pF with a 7.5 ns edge). That repair added
+324 buffers on 331 nets, and the setup repair after it began at -10.39 ns on 1,702 endpoints
+(worst at ``u_collection_writer``); p6 was stopped there, so its repair at global route has no
+result.
 
 .. figure:: ../doc/img/akaroa_xs_r29_p6_placed.png
 

@@ -161,8 +161,8 @@ Open items. Each miss of a sign-off check stands in signoff/pending with its fig
   ends of the SRAM rows. Their regions hold 80% of cell area after placement and 89 to 91% after
   the tree (specification, section Regions; run r29, trial p6). The rows cannot move further east
   without taking the banks off their feed pins. With the current RTL and placement the global route
-  has 66 overflows in the south band under `u_map_v` and setup -9.21 ns before its repair (p6); the
-  repair at global route was not finished when run r29 was recorded.
+  has 66 overflows in the south band under `u_map_v` and setup -9.21 ns before its repair (p6); its
+  setup repair began at -10.39 ns on 1,702 endpoints and was stopped unfinished (run r29).
 - Top routing: with the channel's keep-out the global route has no overflow (runs r26, r27). The
   detailed route ends with no short on t12 and one Metal5 short on c2 (across tile 0's first supply
   strap next to the channel), and about 73 antenna nets before the ECO rounds. The ECO rounds'
