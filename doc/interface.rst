@@ -46,7 +46,8 @@ Clocks and resets
      - scan chain outputs, in the same order
 
 Each reset is released through a two-stage synchronizer in its own domain. The minimum lengths
-below hold with both clocks running.
+below hold with both clocks running. ``pclk`` may stop between APB accesses; the minimum length of
+``rst_n`` still counts ``pclk`` cycles. The solver runs on while ``pclk`` is stopped.
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +143,9 @@ Hit intake
   closing beat is discarded unless it is such a hit. The first slice that a plane keeps is thus
   received from its beginning, and the first hit seen closes nothing.
 * The sequencer starts with the first slice that all three planes keep. A plane's kept slices
-  before that one are dropped and counted in ``DROP_SLICE``.
+  before that one are dropped and counted in ``DROP_SLICE``. When a hit of a later slice arms a
+  plane, the slices after that of the first beat seen count as kept, so each one before the first
+  common slice is dropped and counted.
 * A U or V hit is looked up in its channel map. Its segments are the valid fields of the map word,
   in field order 0, 1, 2. A hit whose segments would take the slice's segment count past ``S`` is
   dropped and counted in ``DROP_HIT_U`` or ``DROP_HIT_V``; a later hit of the same slice with fewer
@@ -154,7 +157,8 @@ Hit intake
   its own slice's trailer. A trailer of a slice earlier than the open slice is ignored and not
   counted. A distance of exactly 1024 slices counts as earlier.
 * A slice whose buffer slot still holds an unfinished slice is dropped whole and counted once in
-  ``DROP_SLICE``; its hits are not counted again. A slice whose tile is still busy waits for it,
+  ``DROP_SLICE``; its hits are not counted again. Hits counted before their slice is dropped stay
+  counted. A slice whose tile is still busy waits for it,
   and is dropped and counted in the same way once the next slice is ready to start.
 * The kept induction hits of a slice are numbered 0, 1, 2 and so on in arrival order on their plane
   (the hit index); the kept collection hits likewise. The segments of one hit are written to
@@ -312,7 +316,8 @@ wait states.
      - STATUS
      - RO
      - ``clk``
-     - bit 0 RUN, bit 1 IDLE (no slice received, queued, in a tile or in the merger)
+     - bit 0 RUN, bit 1 IDLE (no slice received, queued, in a tile or in the merger); with RUN high,
+       IDLE is high only while every plane is still arming
    * - ``0x0010``
      - DROP_HIT_U
      - RO
@@ -337,12 +342,12 @@ wait states.
      - SLICES
      - RO
      - ``clk``
-     - end records sent
+     - end records sent, counted when the record is taken on ``rec_*``
    * - ``0x0024``
      - CROSSINGS
      - RO
      - ``clk``
-     - crossing records sent
+     - crossing records sent, counted when the record is taken on ``rec_*``
    * - ``0x0028``
      - CLEAR
      - WO
@@ -352,12 +357,13 @@ wait states.
      - MAP_U
      - RW
      - ``clk``, table
-     - field ``k`` (0 to 2) of channel ``ch`` of the U channel map, bits ``[15:0]``
+     - field ``k`` (0 to 2) of channel ``ch`` of the U channel map, bits ``[15:0]``; bits ``[31:16]``
+       read 0 and are ignored on writes
    * - ``0x2000`` + 16 ch + 4 k
      - MAP_V
      - RW
      - ``clk``, table
-     - the same for the V channel map
+     - the same for the V channel map; bits ``[31:16]`` read 0 and are ignored on writes
    * - ``0x3000`` + 4 w
      - GEOMETRY
      - RW
@@ -366,8 +372,8 @@ wait states.
 
 The six counters are 16 bits wide, read as bits ``[15:0]``, and wrap. SLICES counts the end
 records of empty slices too. A slice dropped at a stop is counted once in ``DROP_SLICE`` for each
-slice number. A write to a read-only register (ID, STATUS or a counter) ends with PSLVERR, and so
-does any other address, including field 3 of a map channel. A write of 0 to CLEAR has no effect.
+slice number. A write to a read-only register (ID, STATUS or a counter), and any access to another
+address, including field 3 of a map channel, ends with PSLVERR. A write of 0 to CLEAR has no effect.
 
 RUN is cleared by a write of CTRL. Hit beats taken at the ``clk`` edge at which RUN falls, or later,
 are discarded, as while RUN is low. A slice that is partly received then is dropped and counted in

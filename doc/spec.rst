@@ -77,7 +77,9 @@ slice, in which case it is the first beat kept. The first slice that a plane kee
 received from its beginning.
 
 The sequencer starts with the first slice that all three planes keep. A slice that some planes kept
-before it is dropped and counted once in ``DROP_SLICE``. A sender that opens with a trailer loses
+before it is dropped and counted once in ``DROP_SLICE``. When a hit of a later slice arms a plane, the
+slices after that of the first beat seen count as kept, so each one before the first common slice is
+dropped and counted. A sender that opens with a trailer loses
 nothing, and the top testbench does so.
 
 When RUN falls the trackers return to stopped. A slice that is kept on some plane but not yet closed
