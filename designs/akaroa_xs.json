@@ -84,7 +84,9 @@
       "+test=stall +seed=3",
       "+test=tol0 +seed=2",
       "+test=hold +seed=10",
-      "+test=random +seed=6"
+      "+test=random +seed=6",
+      "+test=restart +seed=12",
+      "+test=late +seed=13"
     ]
   },
   "spec": "doc/spec.rst",

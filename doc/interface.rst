@@ -128,8 +128,12 @@ The senders must keep these rules, which the throughput figures rest on:
   280 ``clk`` cycles apart.
 * Every plane closes every slice, also one in which it has no hits, because a slice is started only
   when all three planes have closed it.
-* No plane runs more than seven slices ahead of another, because a buffer slot is reused eight
-  slices later.
+* Every plane closes each slice at most 840 ``clk`` cycles (three slice periods) after the first
+  plane that closes it, because a buffer slot is held from the slice's first beat until its tile has
+  finished it, and is wanted again eight slices later. A plane further behind costs slices, which are
+  dropped and counted.
+* No plane runs eight or more slices ahead of another, because the block then cannot tell apart the
+  two slices of one slot that it refused, and can process one of them with hits missing.
 * A slice carries at most 64 collection hits and at most ``S`` U segments and ``S`` V segments,
   where ``S`` is ``4L`` capped at 64. Hits beyond that are dropped and counted, as below.
 
@@ -158,8 +162,9 @@ Hit intake
   counted. A distance of exactly 1024 slices counts as earlier.
 * A slice whose buffer slot still holds an unfinished slice is dropped whole and counted once in
   ``DROP_SLICE``; its hits are not counted again. Hits counted before their slice is dropped stay
-  counted. A slice whose tile is still busy waits for it,
-  and is dropped and counted in the same way once the next slice is ready to start.
+  counted. A slice whose tile is still busy waits for it. If it still waits when some plane opens
+  the slice seven after it, it is dropped and counted in the same way, so that the slice eight
+  after it finds the slot free.
 * The kept induction hits of a slice are numbered 0, 1, 2 and so on in arrival order on their plane
   (the hit index); the kept collection hits likewise. The segments of one hit are written to
   consecutive entries of the segment buffer, so lanes that carry the same hit are at most two
@@ -377,8 +382,11 @@ address, including field 3 of a map channel, ends with PSLVERR. A write of 0 to 
 
 RUN is cleared by a write of CTRL. Hit beats taken at the ``clk`` edge at which RUN falls, or later,
 are discarded, as while RUN is low. A slice that is partly received then is dropped and counted in
-``DROP_SLICE``, and slices already closed on all three planes are processed to the end. TOL is
-sampled when a slice is started, so a change applies from the next slice that starts.
+``DROP_SLICE``, and slices already closed on all three planes are processed to the end. RUN may be
+set again at once. The planes then arm while those slices are still processed, and the new run's
+slices are processed, or dropped and counted as section Hit intake states. Until those slices are
+done the new run's slice numbers must be later than theirs, as the senders' common tick origin gives. TOL is sampled when a slice
+is started, so a change applies from the next slice that starts.
 
 .. list-table:: Channel map field (16 bits, three per channel)
    :header-rows: 1

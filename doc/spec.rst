@@ -46,7 +46,9 @@ Slice numbers
 The slice of a beat is ``tick[12:2]``. Slice numbers are 11 bits wide and are compared modulo 2048 as
 the Akaroa-XS interface states in section Hit inputs. Each plane keeps its current slice. A trailer
 closes the slice it names, and a beat of a later slice closes every earlier slice of that plane, so a
-lost trailer loses no data. A closed slice is never opened again.
+lost trailer loses no data. A closed slice is never opened again. A number that the block holds while
+others advance, such as the first common slice of a run, is compared only until the sequencer has
+reached it, because 1,024 slices on the modulo compare would read it as later again.
 
 Intake and arming
 ^^^^^^^^^^^^^^^^^
@@ -64,7 +66,7 @@ tracker with three states:
      - at reset, and when RUN falls
      - accepted and discarded, not counted
    * - arming
-     - when RUN rises
+     - when RUN is high and the last fall of RUN has been taken
      - discarded, not counted, until the plane has closed one slice
    * - running
      - when the plane closes a slice while arming
@@ -82,8 +84,15 @@ slices after that of the first beat seen count as kept, so each one before the f
 dropped and counted. A sender that opens with a trailer loses
 nothing, and the top testbench does so.
 
-When RUN falls the trackers return to stopped. A slice that is kept on some plane but not yet closed
-on all three is dropped and counted once. Slices closed on all three planes are processed to the end.
+When RUN falls the trackers return to stopped. Five cycles later the last closes and refusals of the
+planes have passed the drop rules, and the sequencer takes the stop. A slice that is kept on some plane
+but not yet closed on all three is then counted once in ``DROP_SLICE``, and the trackers forget their
+slices. Slices closed on all three planes are processed to the end.
+
+The trackers arm again as soon as RUN is high after the stop, so software may set RUN again at once.
+The new run's slices are kept and written under the slot rule while the stopped run's closed slices
+still wait for their tiles, and the sequencer turns to the new run once those are done (section Slice
+sequencer).
 
 Where each drop is decided
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -95,6 +104,9 @@ Where each drop is decided
 * A hit of a slice that its plane has already closed is dropped by the tracker.
 * A slice whose buffer slot still holds an unfinished slice is dropped at its first kept beat on any
   plane. The decision holds for all three planes, and the slice is counted once.
+* A slice that is closed on all three planes but still waits for its tile is dropped by the sequencer
+  once some plane has opened the slice seven after it. Its slot is then free before the slice eight
+  after it can open.
 
 Expanders and collection writer
 -------------------------------
@@ -203,11 +215,23 @@ is the slot followed by the 6-bit entry. Bank A is ``u_seg_u_a``, ``u_seg_v_a`` 
 the same with ``_b``. Tiles 0 and 2 read bank A and tiles 1 and 3 bank B. These six buffer reads are
 the only SRAM traffic toward the tiles.
 
-A slot is taken at the slice's first kept beat and freed when the tile pulses ``slice_done``, or at
-once when the slice is dropped. A slice occupies its slot for about 1,200 cycles after its trailer
-(estimate), and the slot is next wanted by slice s+8, which opens at least 1,960 cycles after that
-trailer. A slot is therefore still busy only
-when records back up behind a low ``rec_tready``, and the slice that finds it busy is dropped.
+A slot is taken at the slice's first kept beat on any plane and freed when the tile pulses
+``slice_done``, or at once when the slice is dropped. At full load a slice starts about 6 cycles after
+the last plane closes it, and ``slice_done`` follows at most about 1,116 cycles after that close
+(section Throughput). The slot is next wanted by slice s+8. A leading plane can open s+8 right after
+its trailer of s+7, which comes at least 7 x 280 = 1,960 cycles after its trailer of s. A plane that
+closes s d cycles after the first plane therefore leaves the slot free in time while
+d + 1,116 <= 1,960, that is for d up to 844 cycles. The interface asks for 840 cycles, three slice
+periods. A plane k slice periods behind keeps about k + 5 slices in flight, one per slot, so the eight
+slots that two 256-word buffers per view give cannot carry more skew than that.
+
+Within that bound a slot is still busy only when records back up behind a low ``rec_tready``, and the
+slice that finds it busy is dropped and counted. The sequencer marks such a slice by bit 3 of its
+number in its slot, which names it only while a slot never holds two refused slices. That holds while
+no plane is eight or more slices ahead of another plane or of the sequencer. The senders keep the
+first, and the sequencer keeps the second by dropping a slice that waits for its tile once a plane
+has opened the slice seven after it. A plane eight or more slices behind another can have a slice
+processed with hits missing and not counted.
 
 Each buffer makes one access a cycle. A write goes first. The requests of the two tiles of a bank take
 turns when both wait, and each is answered with its L words in a row, less the cycles that writes
@@ -221,6 +245,13 @@ The sequencer starts slices in order. It starts slice s when all of these hold:
 
 * all three planes have closed s, and s was not dropped,
 * tile ``s mod 4`` shows ``slice_idle``.
+
+A slice whose tile is still busy waits for it. A slice that closes late runs into its tile's next
+turn, and a tile wins back only a few tens of cycles a turn, so the next slice of that tile can wait
+longer than a slice period. It is dropped only once some plane has opened the slice seven after it,
+which with the senders' rules happens only while records back up behind a low ``rec_tready``. Waiting
+longer would let the slice eight after it be refused while the waiting slice still owns the slot
+(section Buffers).
 
 With ``slice_start`` it sends the slice number, the kept counts of collection hits, U segments and
 V segments, and the current TOL on ``cfg_tol``. These header registers load every cycle and hold
@@ -242,7 +273,26 @@ after the write of its word. Waiting for the whole slice costs nothing against w
 chunk. All segments of a started slice are already queued and are written back to back, and with
 writes first no chunk of the slice could be read earlier. When only one tile of a bank can be
 answered, it goes first. The flag holds until the tile's next start, because the report is void from
-the rise of RUN to the first close, while slices of the old run may still be read.
+the rise of RUN to the first close, while slices of the old run may still be read. A mark reached in
+the cycle in which a plane arms still sets the report, since a started slice of the stopped run may
+be waiting for it.
+
+Stop
+^^^^
+
+The sequencer takes the stop five cycles after RUN falls and records two limits from the trackers:
+the first slice that is not closed on every plane, and the slice after the last one that any plane
+kept. Slices before the first limit are started or dropped as usual. Those between the limits are
+counted at once in ``DROP_SLICE`` and passed over at one every third cycle, which clears the kept
+counts and the poison mark of their slots. A run that never started has all its kept slices counted
+and passed over in the same way. Once the sequencer reaches the second limit it is stopped, and it
+takes up the next run at that run's first common slice. A stop that comes while an earlier run is
+still finishing counts the kept slices of the run in between and moves the second limit up.
+
+The planes arm again right after the stop, so the next run's slices can be kept while the stopped
+run finishes. They are written when their slot is free and the sequencer is less than eight slices
+behind them, and are refused and later dropped and counted otherwise. This rests on the next run
+numbering its slices after the stopped one, as the common tick origin of the senders gives.
 
 A slice can be dropped, or can finish without reading a chunk, while some of its segments are still
 queued. They are written to the freed slot ahead of every segment of the slice eight later, which
@@ -462,7 +512,9 @@ Each tile takes every fourth slice and so has 4 x 280 = 1,120 cycles per slice. 
      - 33 to 49
 
 That leaves at least 47 cycles for stalls. The derivations below show that there are none at full
-load with ``rec_tready`` high, so the margin covers the estimates.
+load with ``rec_tready`` high, so the margin covers the estimates. A slice that starts late, because
+one plane closed it late, delays the next slice of its tile, which waits for the tile rather than
+being dropped. Every later turn wins back the unused margin, so the delay dies out within a few turns.
 
 Bank read slots
 ^^^^^^^^^^^^^^^
@@ -531,7 +583,7 @@ of the segment queue derivation on both views, and crossings placed so that all 
 bursts together.
 
 Note that ``slice_interval`` counts latency as well as rate. A slice starts about 6 cycles after its
-last trailer. When its segments arrive as a burst just before the trailer, the last of them is
+last trailer when its tile is free. When its segments arrive as a burst just before the trailer, the last of them is
 written about 45 cycles after the trailer, since one of its two views passes a write stage. Writes
 go first, so the tile reads its first chunks only after that, but its start and first requests are
 already done. With the worst overhead above, the last record then leaves at most about 1,116 cycles

@@ -389,8 +389,8 @@ class AkaroaModel:
         if self.run and not run:
             self._drop_partial_slices()
             self._restart_intake()
-            # The bench sets RUN again only once STATUS.IDLE is high, so every
-            # slice started so far has sent all its records by then.
+            # Every slice started so far is processed to the end, whenever RUN
+            # is set again, so a later reset cannot cut its records.
             self._certain = len(self.results)
         if run and not self.run:
             self._restart_intake()

@@ -30,6 +30,7 @@ CASE_DIR = REPO / "tests" / "cases"
 
 SLICE_CYCLES = 280
 WRAP_STEP = 96      # coordinate step between the segments of a wrapped wire
+TIMED_CODES = (7, 8)
 
 # Burst regions. Sums of two coordinates of one region cannot be reached by a
 # pair that has a coordinate outside it, as long as the other segments of the
@@ -51,6 +52,7 @@ class Tables:
     map_v: list
     geometry: list
     dead: dict
+    wires: list = None      # collection wires that hits may use, all when None
 
     def fields(self, view, channel):
         table = self.map_u if view == U else self.map_v
@@ -185,10 +187,10 @@ class PairIndex:
         return False
 
 
-def wire_categories(index, tol, avoid_u=(), avoid_v=()):
+def wire_categories(index, tol, avoid_u=(), avoid_v=(), wires=None):
     """Collection wires of a slice sorted into crossing categories."""
     categories = {name: [] for name in ("match", "near", "face", "none", "d0", "d1", "d2")}
-    for wire in range(512):
+    for wire in range(512) if wires is None else wires:
         expected = wire_sum(wire)
         face = wire >> 8
         pairs = index.matches(face, expected, tol)
@@ -347,7 +349,7 @@ def build_slice(rng, tables, lanes, tol, nu, nv, nc, bursts=(), mix=DEFAULT_MIX,
             wires[c] = rng.choice(options)
 
     index = PairIndex(slice_input.u_segments, slice_input.v_segments, lanes)
-    categories = wire_categories(index, tol, avoid_u, avoid_v)
+    categories = wire_categories(index, tol, avoid_u, avoid_v, tables.wires)
     for c in range(nc):
         if wires[c] is None:
             name = draw_category(rng, mix, categories)
@@ -931,6 +933,7 @@ class Stream:
     tol: int
     tables: Tables
     events: list = field(default_factory=list)     # (cycle, order, kind, values)
+    optional: set = field(default_factory=set)     # slices that a busy slot may drop
 
     def beat(self, cycle, plane, tdata, last=False):
         self.events.append((cycle, 1 + plane, "beat", (plane, tdata, int(last))))
@@ -961,7 +964,7 @@ def check_stream(stream):
     arming = {U: None, V: None, C: None}
     for cycle, _, kind, values in stream.ordered():
         if kind != "beat":
-            if values[0] in (1, 3, 4, 6):
+            if values[0] in (1, 3, 4, 6, 8):
                 arming = {U: None, V: None, C: None}
             continue
         plane, tdata, last = values
@@ -1016,6 +1019,8 @@ def run_stream(stream, lanes):
         elif code in (3, 4):
             model.write_ctrl(run=False, tol=stream.tol)
             model.write_ctrl(run=True, tol=stream.tol)
+        elif code in TIMED_CODES:
+            model.write_ctrl(run=code == 8, tol=stream.tol)
         # Code 5 only holds rec_tready, which changes no result.
     return model
 
@@ -1034,10 +1039,16 @@ def top_lines(stream, model):
         if kind == "beat":
             plane, tdata, last = values
             lines.append(line(0x24, plane << 104 | cycle << 64 | last << 32 | tdata))
+        elif values[0] in TIMED_CODES:
+            lines.append(line(0x25, values[0] << 64 | cycle << 32))
         else:
             lines.append(line(0x25, values[0] << 64))
     for result in model.checked_results():
         lines.extend(line(0x26, record) for record in result.records)
+    checked = {result.number for result in model.checked_results()}
+    for number in sorted(stream.optional):
+        assert number in checked, f"{stream.name}: optional slice {number} is not checked"
+        lines.append(line(0x28, number))
     for address in COUNTER_NAMES:
         lines.append(line(0x27, address << 64 | model.counter(address)))
     lines.append(line(0x00, 0))
@@ -1578,6 +1589,271 @@ def top_random(tables, lanes):
     return stream
 
 
+# LONG RUNS, LATE CLOSES, RESTARTS AND SKEW
+def narrow_tables(tables, seed, live=40, wires=160):
+    """The same tables with only some channels of each view mapped and some collection wires used, so
+    that a run loads fewer words."""
+    rng = random.Random(seed)
+    maps = {U: list(tables.map_u), V: list(tables.map_v)}
+    dead = {}
+    for view in (U, V):
+        mapped = [channel for channel in range(256) if channel not in tables.dead[view]]
+        kept = set(rng.sample(mapped, live))
+        dead[view] = [channel for channel in range(256) if channel not in kept]
+        for channel in dead[view]:
+            maps[view][channel] = 0
+    used_wires = sorted(rng.sample(range(512), wires))
+    return Tables(map_u=maps[U], map_v=maps[V], geometry=tables.geometry, dead=dead, wires=used_wires)
+
+
+def full_slice(rng, tables, lanes, tol):
+    limit = segment_limit(lanes)
+    return sized_slice(rng, tables, lanes, tol, (limit, limit, MAX_HITS), DENSE_MIX)
+
+
+def wrapped_slice(rng, tables, lanes, tol):
+    """A full slice whose U and V segments come from as many three-segment hits as fit."""
+    limit = segment_limit(lanes)
+    used = set()
+    hits = SliceHits(
+        u=[new_hit(rng, channel) for channel in three_segment_burst(rng, tables, U, limit, used)],
+        v=[new_hit(rng, channel) for channel in three_segment_burst(rng, tables, V, limit, used)],
+        c=[],
+    )
+    slice_input, _ = assemble(hits, tables, lanes)
+    index = PairIndex(slice_input.u_segments, slice_input.v_segments, lanes)
+    categories = wire_categories(index, tol, wires=tables.wires)
+    hits.c = [new_hit(rng, rng.choice(categories[draw_category(rng, DENSE_MIX, categories)]))
+              for _ in range(MAX_HITS)]
+    return hits
+
+
+def small_slice(rng, tables, lanes, tol):
+    return sized_slice(rng, tables, lanes, tol, (rng.randrange(4, 13), rng.randrange(4, 13), rng.randrange(4, 13)))
+
+
+def all_trailers(stream, number, cycle):
+    for plane in (U, V, C):
+        stream.trailer(cycle, plane, number)
+
+
+def top_longrun(tables, lanes):
+    rng = random.Random(30)
+    stream = Stream(
+        "top_longrun",
+        "Continuous running past 1,025 slices: full slices from the first common slice 531 on and again "
+        "from 1549 to 1570, empty slices closed by their trailers between, every slice processed.",
+        0,
+        narrow_tables(tables, 30),
+    )
+    first = 531
+    count = 1040
+    full = set(range(8)) | set(range(count - 22, count))
+    leading_trailers(stream, first - 1)
+    for k in range(count):
+        number = first + k
+        window_start = SLICE_CYCLES * k
+        window_end = window_start + SLICE_CYCLES
+        if k not in full:
+            all_trailers(stream, number, window_end)
+            continue
+        hits = full_slice(rng, stream.tables, lanes, stream.tol)
+        place_regular(stream, rng, number, hits, window_start, window_end,
+                      {U: window_end, V: window_end, C: window_end}, u_offset=37 * k + 11, v_offset=37 * k + 101)
+    return stream
+
+
+def late_window(stream, rng, number, hits, window_start, window_end, first_cycle):
+    """V and collection hits from first_cycle on, U hits packed into the last 64 cycles."""
+    for plane, view_hits in ((V, hits.v), (C, hits.c)):
+        cycles = [first_cycle] + spread(rng, len(view_hits) - 1, first_cycle + 1, window_end - 1)
+        stream.place(plane, number, view_hits, cycles)
+    stream.place(U, number, hits.u, spread(rng, len(hits.u), window_end - 64, window_end - 1))
+
+
+def top_late(tables, lanes):
+    rng = random.Random(31)
+    stream = Stream(
+        "top_late",
+        "Slices that close late: U loses the trailer of 81, no plane has a beat of 82, and U closes both "
+        "with its beats of 83 just before their trailer. After RUN is cleared and set again, U loses the "
+        "trailer of 1240 and has no hit of 1241, so 1240 closes with the trailer of 1241. No slice is lost.",
+        1,
+        narrow_tables(tables, 31),
+    )
+    leading_trailers(stream, 75)
+    cycle = 0
+    for number in range(76, 93):
+        window_start = cycle
+        window_end = cycle + SLICE_CYCLES
+        cycle = window_end
+        if number == 82:
+            continue
+        hits = full_slice(rng, stream.tables, lanes, stream.tol)
+        if number == 83:
+            late_window(stream, rng, number, hits, window_start, window_end, window_start + 2)
+            all_trailers(stream, number, window_end)
+            continue
+        place_regular(stream, rng, number, hits, window_start, window_end,
+                      {U: None if number == 81 else window_end, V: window_end, C: window_end},
+                      u_offset=29 * number, v_offset=29 * number + 90)
+
+    # New run from slice 1235
+    cycle += 100
+    stream.control(cycle, 3)
+    cycle += 2000
+    leading_trailers(stream, 1234, cycle)
+    for number in range(1235, 1253):
+        window_start = cycle
+        window_end = cycle + SLICE_CYCLES
+        cycle = window_end
+        hits = full_slice(rng, stream.tables, lanes, stream.tol)
+        if number == 1241:
+            hits.u = []
+        place_regular(stream, rng, number, hits, window_start, window_end,
+                      {U: None if number == 1240 else window_end, V: window_end, C: window_end},
+                      u_offset=29 * number, v_offset=29 * number + 90)
+    return stream
+
+
+def restart_slice(stream, rng, lanes, number, window_start, window_end, collection_from):
+    """A full slice with its U and V hits as a burst just before the trailer, which the segment queues
+    take about 45 cycles after the trailer to write."""
+    hits = wrapped_slice(rng, stream.tables, lanes, stream.tol)
+    for plane, view_hits in ((U, hits.u), (V, hits.v)):
+        stream.place(plane, number, view_hits, block(window_end - len(view_hits), len(view_hits)))
+    stream.place(C, number, hits.c, spread(rng, len(hits.c), collection_from, window_end - 1))
+    all_trailers(stream, number, window_end)
+
+
+def top_restart(tables, lanes):
+    rng = random.Random(32)
+    stream = Stream(
+        "top_restart",
+        "RUN cleared and set again before the old run has stopped: 20 cycles after a trailer while the "
+        "segment bursts are still queued, then with the next slice partly received, then with rec_tready "
+        "low and two closed slices waiting for their tiles. The new run's slices that find their slot busy "
+        "may be dropped.",
+        0,
+        narrow_tables(tables, 32),
+    )
+
+    # Beats keep clear of the two CTRL writes, which take about 50 cycles from the trailer's 20th.
+    toggle = 20
+    quiet = 100
+    number = 2036
+    leading_trailers(stream, number - 1)
+    cycle = 0
+
+    # Nothing of the next slice received
+    for k in range(6):
+        restart_slice(stream, rng, lanes, number, cycle, cycle + SLICE_CYCLES, cycle + quiet)
+        cycle += SLICE_CYCLES
+        if k == 1:
+            stream.control(cycle + toggle, 7)
+            stream.control(cycle + toggle + 1, 8)
+        number = (number + 1) % 2048
+
+    # Next slice partly received
+    for k in range(6):
+        window_start = cycle
+        cycle += SLICE_CYCLES
+        if k != 2:
+            restart_slice(stream, rng, lanes, number, window_start, cycle, window_start + quiet)
+            number = (number + 1) % 2048
+            continue
+        hits = wrapped_slice(rng, stream.tables, lanes, stream.tol)
+        for plane, view_hits in ((U, hits.u), (V, hits.v), (C, hits.c)):
+            early = 6 if plane == C else 12
+            cycles = block(window_start + 1, early) + block(window_start + quiet, len(view_hits) - early)
+            stream.place(plane, number, view_hits, cycles)
+        all_trailers(stream, number, cycle)
+        stream.control(window_start + toggle, 7)
+        stream.control(window_start + toggle + 1, 8)
+        number = (number + 1) % 2048
+
+    # Two closed slices waiting behind a low rec_tready
+    cycle += 3000
+    stream.control(cycle, 5)
+    for k in range(6):
+        restart_slice(stream, rng, lanes, number, cycle, cycle + SLICE_CYCLES, cycle + 1)
+        cycle += SLICE_CYCLES
+        number = (number + 1) % 2048
+    stream.control(cycle + 200, 7)
+    stream.control(cycle + 400, 8)
+
+    # The new run opens two slice numbers on. Its slices may find the slots of the old run's six busy.
+    number = (number + 1) % 2048
+    cycle += 450
+    leading_trailers(stream, number, cycle)
+    release = cycle + 1000
+    for k in range(10):
+        number = (number + 1) % 2048
+        window_start = cycle
+        cycle += SLICE_CYCLES
+        hits = small_slice(rng, stream.tables, lanes, stream.tol)
+        place_regular(stream, rng, number, hits, window_start, cycle, {U: cycle, V: cycle, C: cycle})
+        stream.optional.add(number)
+        if window_start < release <= cycle:
+            stream.control(release, 5)
+    return stream
+
+
+def top_skew(tables, lanes):
+    rng = random.Random(33)
+    stream = Stream(
+        "top_skew",
+        "Full slices every 280 cycles on every plane; the bench delays one plane by the skew it is given, "
+        "and every slice must be processed.",
+        1,
+        narrow_tables(tables, 33),
+    )
+    first = 1540
+    count = 32
+    leading_trailers(stream, first - 1)
+    for k in range(count):
+        window_start = SLICE_CYCLES * k
+        window_end = window_start + SLICE_CYCLES
+        hits = full_slice(rng, stream.tables, lanes, stream.tol)
+        place_regular(stream, rng, first + k, hits, window_start, window_end,
+                      {U: window_end, V: window_end, C: window_end}, u_offset=41 * k + 3, v_offset=41 * k + 77)
+    return stream
+
+
+def top_burst(tables, lanes):
+    rng = random.Random(34)
+    stream = Stream(
+        "top_burst",
+        "Full slices with their U and V hits as a burst right after the previous trailer and the collection "
+        "plane 253 to 269 cycles behind, for the delay from a slice's last trailer to its records.",
+        0,
+        narrow_tables(tables, 34),
+    )
+    first = 200
+    count = 100
+    lags = [253 + k % 17 for k in range(count)]
+
+    # The collection lag grows by one a slice, so its trailers are 281 cycles apart. When the lag
+    # falls back, the U and V trailers wait 16 cycles more to keep the collection ones 280 apart.
+    for plane in (U, V):
+        stream.trailer(0, plane, first - 1)
+    stream.trailer(lags[0], C, first - 1)
+    trailer = 0
+    for k in range(count):
+        previous = trailer
+        trailer += SLICE_CYCLES + (lags[k - 1] - lags[k] if k and lags[k] < lags[k - 1] else 0)
+        number = first + k
+        hits = full_slice(rng, stream.tables, lanes, stream.tol)
+        for plane, view_hits in ((U, hits.u), (V, hits.v)):
+            stream.place(plane, number, view_hits, block(previous + 1, len(view_hits)))
+            stream.trailer(trailer, plane, number)
+        collection_start = previous + (lags[k - 1] if k else lags[0])
+        collection_end = trailer + lags[k]
+        stream.place(C, number, hits.c, spread(rng, len(hits.c), collection_start + 1, collection_end - 1))
+        stream.trailer(collection_end, C, number)
+    return stream
+
+
 # MAIN
 def main():
     lanes = read_lanes(PACKAGE_PATH)
@@ -1616,6 +1892,11 @@ def main():
         top_presetn(tables, lanes),
         top_random(tables, lanes),
         top_hold(tables, lanes),
+        top_longrun(tables, lanes),
+        top_late(tables, lanes),
+        top_restart(tables, lanes),
+        top_skew(tables, lanes),
+        top_burst(tables, lanes),
     ]
     for stream in streams:
         check_stream(stream)

@@ -10,10 +10,10 @@ mkdir -p "$out"
 
 # SOURCES
 # The design file names the RTL, the bench and its runs. The feed rule check is bound into the
-# segment links, and at the top the table read check into the control, here and not in the design
-# file, because the sign-off bench must not reach inside the design. The clock gate runs as a latch
-# model, the other cells in their functional form from the kit's Liberty, and the SRAMs in their
-# functional form.
+# segment links, and at the top the table read and table port checks into the control, here and not
+# in the design file, because the sign-off bench must not reach inside the design. The clock gate
+# runs as a latch model, the other cells in their functional form from the kit's Liberty, and the
+# SRAMs in their functional form.
 mapfile -t fields < <(python3 -c "
 import json
 design = json.load(open('designs/$level.json'))
@@ -40,7 +40,7 @@ srams=(
 # CHECKS
 checks=(tb/akaroa_links_feed_rule.sv tb/akaroa_links_feed_check.sv)
 if [[ " $rtl " == *" rtl/top/akaroa_control.sv "* ]]; then
-  checks+=(tb/akaroa_table_read_check.sv)
+  checks+=(tb/akaroa_table_read_check.sv tb/akaroa_table_port_check.sv)
 fi
 
 # BUILD
@@ -52,7 +52,8 @@ verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
   || { tail -20 "$out/verilator.log"; echo "FAIL the bench of $level does not build"; exit 1; }
 
 # RUNS
-# Two at a time. A run passes when its last verdict is BENCH PASS.
+# FEED_RULE_JOBS at a time, two unless set. A run passes when its last verdict is BENCH PASS.
+jobs=${FEED_RULE_JOBS:-2}
 run() {
   local index=$1
   shift
@@ -68,7 +69,7 @@ index=0
 for plusargs in "${runs[@]}"; do
   index=$((index + 1))
   run $index $plusargs > "$out/verdict$index.txt" &
-  if (( index % 2 == 0 )); then
+  if (( index % jobs == 0 )); then
     wait
   fi
 done

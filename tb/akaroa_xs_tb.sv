@@ -14,6 +14,7 @@ module akaroa_xs_tb;
   localparam logic [15:0] ADDR_CTRL = 16'h0004;
   localparam logic [15:0] ADDR_STATUS = 16'h0008;
   localparam logic [15:0] ADDR_DROP_HIT_U = 16'h0010;
+  localparam logic [15:0] ADDR_DROP_SLICE = 16'h001C;
   localparam logic [15:0] ADDR_SLICES = 16'h0020;
   localparam logic [15:0] ADDR_CROSSINGS = 16'h0024;
   localparam logic [15:0] ADDR_CLEAR = 16'h0028;
@@ -28,7 +29,11 @@ module akaroa_xs_tb;
   bit reset_sweep;
   bit presetn_noise;
   bit print_figures;
+  bit print_delays;
+  bit stop_at_end;          // RUN cleared after the counters, and IDLE awaited
   int restart_at = 0;       // case line at which the stream is cut by both resets, 0 for never
+  int skew_cycles = 0;      // delay of every beat of skew_plane
+  int skew_plane = 2;
   bench_random random;
 
   // CLOCKS
@@ -219,6 +224,7 @@ module akaroa_xs_tb;
   int expect_first [2048];
   int expect_count [2048];
   int expect_next [2048];
+  bit optional [2048];      // may be dropped while its slot holds an unfinished slice
   logic [10:0] listed_numbers [2048];
   int listed_count = 0;
   int counter_lines [$];
@@ -285,7 +291,7 @@ module akaroa_xs_tb;
         8'h25: begin
           if (case_lines[i][71:64] == 8'd1 || case_lines[i][71:64] == 8'd6) begin
             reset_events++;
-          end else if (case_lines[i][71:64] < 8'd2 || case_lines[i][71:64] > 8'd6) begin
+          end else if (case_lines[i][71:64] < 8'd2 || case_lines[i][71:64] > 8'd8) begin
             fail($sformatf("case line %0d: unknown control event %0d", i, case_lines[i][71:64]));
           end
         end
@@ -311,6 +317,9 @@ module akaroa_xs_tb;
         end
         8'h27: begin
           counter_lines.push_back(i);
+        end
+        8'h28: begin
+          optional[case_lines[i][10:0]] = 1'b1;
         end
         default: begin
           fail($sformatf("case line %0d has the unknown kind %02h", i, kind));
@@ -340,6 +349,11 @@ module akaroa_xs_tb;
       number = listed_numbers[s];
       if (!case_lines[expect_first[number] + expect_count[number] - 1][63]) begin
         fail($sformatf("case slice %0d does not end with its end record", number));
+      end
+    end
+    for (int n = 0; n < 2048; n++) begin
+      if (optional[n] && !listed[n]) begin
+        fail($sformatf("case marks slice %0d as optional but gives no records for it", n));
       end
     end
     if (line_count == 0) begin
@@ -569,8 +583,10 @@ module akaroa_xs_tb;
 
   beat_t beat_queue [$];
   longint close_edge [3][2048];
+  longint first_beat_edge [2048]; // first beat that names the slice, on any plane
   logic [10:0] first_slice [3];   // slice of the first beat of each plane
   logic [10:0] junk_slice [3];
+  bit ctrl_busy = 1'b0;     // a CTRL write of a timed event is in flight
   bit junk_enabled = 1'b0;
   int junk_beats = 0;
 
@@ -578,6 +594,9 @@ module akaroa_xs_tb;
     logic [10:0] number;
     logic [10:0] listed_number;
     number = data[31:21];
+    if (first_beat_edge[number] < 0) begin
+      first_beat_edge[number] = sample_edge;
+    end
     if (last && close_edge[plane][number] < 0) begin
       close_edge[plane][number] = sample_edge;
     end
@@ -599,6 +618,8 @@ module akaroa_xs_tb;
         fail($sformatf("beat for edge %0d could not be driven in time", beat_queue[0].target));
       end else if (driven[beat_queue[0].plane]) begin
         fail("two beats of one plane in one cycle in the case file");
+      end else if (ctrl_busy) begin
+        fail($sformatf("beat for edge %0d meets a CTRL write, the case leaves too short a gap", beat_queue[0].target));
       end else begin
         driven[beat_queue[0].plane] = 1'b1;
         hit_valid[beat_queue[0].plane] <= 1'b1;
@@ -667,6 +688,7 @@ module akaroa_xs_tb;
   // RECORDS
   bit ended [2048];
   longint end_edge [2048];
+  longint first_record_edge [2048];
   int end_records_seen = 0;
   int crossings_seen = 0;
   bit held_valid = 1'b0;
@@ -685,6 +707,9 @@ module akaroa_xs_tb;
     number = record_slice(record);
     last_record_edge = cycle;
     records_total++;
+    if (first_record_edge[number] < 0) begin
+      first_record_edge[number] = cycle;
+    end
     if (ended[number]) begin
       fail($sformatf("record %s after the end record of its slice", record_text(record)));
     end
@@ -773,10 +798,57 @@ module akaroa_xs_tb;
     int left;
     left = 0;
     for (int s = 0; s < listed_count; s++) begin
-      left += expect_count[listed_numbers[s]] - expect_next[listed_numbers[s]];
+      if (!(optional[listed_numbers[s]] && expect_next[listed_numbers[s]] == 0)) begin
+        left += expect_count[listed_numbers[s]] - expect_next[listed_numbers[s]];
+      end
     end
     return left;
   endfunction
+
+  // OPTIONAL SLICES
+  // An optional slice with no record was dropped. That is allowed only when an
+  // earlier slice of its slot was processed and sent its end record after the
+  // dropped slice's first beat, so the slot may still have been busy then.
+  int optional_dropped = 0;
+  int optional_crossings = 0;
+
+  function automatic bit optional_pending();
+    for (int s = 0; s < listed_count; s++) begin
+      if (optional[listed_numbers[s]] && expect_next[listed_numbers[s]] == 0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic judge_optional();
+    logic [10:0] number;
+    logic [10:0] other;
+    bit busy;
+    for (int s = 0; s < listed_count; s++) begin
+      number = listed_numbers[s];
+      if (!optional[number] || expect_next[number] > 0) begin
+        continue;
+      end
+      busy = 1'b0;
+      for (int r = 0; r < listed_count; r++) begin
+        other = listed_numbers[r];
+        if (other[2:0] == number[2:0] && slice_later(number, other) && ended[other]
+            && end_edge[other] > first_beat_edge[number]) begin
+          busy = 1'b1;
+        end
+      end
+      if (!busy) begin
+        fail($sformatf("slice %0d dropped although no earlier slice of its slot was unfinished at its first beat",
+                       number));
+      end
+      optional_dropped++;
+      optional_crossings += expect_count[number] - 1;
+    end
+    if (optional_dropped > 0) begin
+      $display("%0d slices dropped for a busy slot", optional_dropped);
+    end
+  endtask
 
   // A checked slice closed on all three planes and not ended yet
   function automatic bit slice_in_flight();
@@ -1245,6 +1317,30 @@ module akaroa_xs_tb;
     main_sequence = 1'b0;
   endtask
 
+  // TIMED EVENTS
+  // Codes 7 and 8 clear and set RUN at their own cycle while the beats go on.
+  // A code 8 starts once the CTRL write before it has ended.
+  typedef struct packed {
+    longint target;
+    logic [7:0] code;
+  } timed_event_t;
+
+  timed_event_t timed_events [$];
+
+  task automatic timed_controls();
+    timed_event_t next_event;
+    forever begin
+      @(negedge clk);
+      if (timed_events.size() == 0 || cycle + 1 < timed_events[0].target) begin
+        continue;
+      end
+      next_event = timed_events.pop_front();
+      ctrl_busy = 1'b1;
+      write_ok(ADDR_CTRL, {30'd0, case_tol, next_event.code == 8'd8});
+      ctrl_busy = 1'b0;
+    end
+  endtask
+
   // Runs the stream up to the beat of line stop_line, or to its end when
   // stop_line is negative.
   task automatic run_stream(int stop_line);
@@ -1253,7 +1349,9 @@ module akaroa_xs_tb;
     longint last_target;
     longint event_edge;
     beat_t beat;
+    timed_event_t timed;
     logic [7:0] kind;
+    int position;
 
     base = cycle + 2;
     offset = 0;
@@ -1268,8 +1366,21 @@ module akaroa_xs_tb;
         beat.plane = case_lines[i][105:104];
         beat.last = case_lines[i][32];
         beat.data = case_lines[i][31:0];
-        beat_queue.push_back(beat);
-        last_target = beat.target;
+        if (skew_cycles > 0 && beat.plane == 2'(skew_plane)) begin
+          beat.target += skew_cycles;
+        end
+        position = beat_queue.size();
+        while (position > 0 && beat_queue[position - 1].target > beat.target) begin
+          position--;
+        end
+        beat_queue.insert(position, beat);
+        if (beat.target > last_target) begin
+          last_target = beat.target;
+        end
+      end else if (kind == 8'h25 && (case_lines[i][71:64] == 8'd7 || case_lines[i][71:64] == 8'd8)) begin
+        timed.target = base + 64'(case_lines[i][63:32]) + offset;
+        timed.code = case_lines[i][71:64];
+        timed_events.push_back(timed);
       end else if (kind == 8'h25) begin
         while (beat_queue.size() > 0 || cycle < last_target) begin
           @(negedge clk);
@@ -1303,8 +1414,25 @@ module akaroa_xs_tb;
         last_target = event_edge;
       end
     end
-    while (beat_queue.size() > 0 || cycle < last_target) begin
+    while (beat_queue.size() > 0 || cycle < last_target || timed_events.size() > 0 || ctrl_busy) begin
       @(negedge clk);
+    end
+  endtask
+
+  // FINAL STOP
+  task automatic stop_and_wait_idle();
+    logic [31:0] status;
+    bit error;
+    int polls;
+
+    write_ok(ADDR_CTRL, {30'd0, case_tol, 1'b0});
+    polls = 0;
+    do begin
+      apb_read(ADDR_STATUS, status, error);
+      polls++;
+    end while ((error || status[1:0] != 2'b10) && polls < 200);
+    if (error || status[1:0] != 2'b10) begin
+      fail($sformatf("STATUS reads %08h after RUN was cleared at the end, expected IDLE set and RUN clear", status));
     end
   endtask
 
@@ -1355,7 +1483,15 @@ module akaroa_xs_tb;
       expected = case_lines[counter_lines[i]][15:0];
       if (address < ADDR_DROP_HIT_U || address > ADDR_CROSSINGS || address[1:0] != 2'd0) begin
         fail($sformatf("case expects a counter at %04h", address));
-      end else if (counter_value[(address - ADDR_DROP_HIT_U) / 4][15:0] != expected) begin
+        continue;
+      end
+      case (address)
+        ADDR_DROP_SLICE: expected += 16'(optional_dropped);
+        ADDR_SLICES: expected -= 16'(optional_dropped);
+        ADDR_CROSSINGS: expected -= 16'(optional_crossings);
+        default: ;
+      endcase
+      if (counter_value[(address - ADDR_DROP_HIT_U) / 4][15:0] != expected) begin
         fail($sformatf("counter %04h reads %0d, expected %0d", address, counter_value[(address - ADDR_DROP_HIT_U) / 4][15:0], expected));
       end
     end
@@ -1403,8 +1539,66 @@ module akaroa_xs_tb;
     $display("FIGURE dropped_hits %0d", counter_value[0][15:0] + counter_value[1][15:0] + counter_value[2][15:0] + counter_value[3][15:0]);
   endtask
 
+  // SLICE DELAYS
+  // From a slice's last closing beat to its first record and to its end
+  // record. A backlog that builds up shows as a later half of the run whose
+  // worst delay exceeds that of the earlier half.
+  localparam int DELAY_WARMUP = 4;      // slices left out of the halves
+  localparam int DELAY_GROWTH = 8;      // cycles
+
+  task automatic print_slice_delays();
+    longint closed;
+    longint first_delay;
+    longint end_delay;
+    longint worst_first;
+    longint worst_end;
+    longint worst_half [2];
+    int half;
+    logic [10:0] number;
+
+    worst_first = 0;
+    worst_end = 0;
+    worst_half[0] = 0;
+    worst_half[1] = 0;
+    for (int s = 0; s < listed_count; s++) begin
+      number = listed_numbers[s];
+      if (close_edge[0][number] < 0 || close_edge[1][number] < 0 || close_edge[2][number] < 0 || !ended[number]) begin
+        fail($sformatf("slice %0d has no closing beat on every plane or no end record", number));
+        continue;
+      end
+      closed = close_edge[0][number];
+      for (int p = 1; p < 3; p++) begin
+        if (close_edge[p][number] > closed) begin
+          closed = close_edge[p][number];
+        end
+      end
+      first_delay = first_record_edge[number] - closed;
+      end_delay = end_edge[number] - closed;
+      if (first_delay > worst_first) begin
+        worst_first = first_delay;
+      end
+      if (end_delay > worst_end) begin
+        worst_end = end_delay;
+      end
+      if (s >= DELAY_WARMUP) begin
+        half = (s - DELAY_WARMUP) * 2 / (listed_count - DELAY_WARMUP);
+        if (end_delay > worst_half[half]) begin
+          worst_half[half] = end_delay;
+        end
+      end
+    end
+    $display("slice delay over %0d slices: worst %0d cycles from the last trailer to the first record, %0d to the end record",
+             listed_count, worst_first, worst_end);
+    $display("worst delay to the end record: %0d cycles in the first half, %0d in the second", worst_half[0],
+             worst_half[1]);
+    if (worst_half[1] > worst_half[0] + DELAY_GROWTH) begin
+      fail($sformatf("delay to the end record grows from %0d to %0d cycles", worst_half[0], worst_half[1]));
+    end
+  endtask
+
   // SETTINGS
   task automatic read_settings();
+    string skew_name;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -1425,9 +1619,27 @@ module akaroa_xs_tb;
     reset_sweep = 1'b0;
     presetn_noise = 1'b0;
     print_figures = 1'b0;
+    print_delays = 1'b0;
+    stop_at_end = 1'b0;
+
+    void'($value$plusargs("skew_cycles=%d", skew_cycles));
+    if ($value$plusargs("skew_plane=%s", skew_name)) begin
+      case (skew_name)
+        "u": skew_plane = 0;
+        "v": skew_plane = 1;
+        "c": skew_plane = 2;
+        default: begin
+          fail($sformatf("unknown skew plane %s", skew_name));
+          finish_run();
+        end
+      endcase
+    end
 
     case (test_name)
       "workload": print_figures = 1'b1;
+      "longrun", "late", "skew": ;
+      "restart": stop_at_end = 1'b1;
+      "burst": print_delays = 1'b1;
       "tol0", "tol1", "overflow", "reset", "hold": ready_random = 1'b1;
       "random": ready_random = 1'b1;
       "overload", "runclear": ;
@@ -1446,13 +1658,16 @@ module akaroa_xs_tb;
     rst_length_ns = 16.0 * period_ns > 4.0 * pclk_ns ? 16.0 * period_ns : 4.0 * pclk_ns;
     presetn_length_ns = 4.0 * pclk_ns;
     $display("test %s, seed %0d, cases %s, clk %0.3f ns, pclk %0.3f ns", test_name, seed, case_path, period_ns, pclk_ns);
+    if (skew_cycles > 0) begin
+      $display("plane %s %0d cycles behind the others", skew_plane == 0 ? "u" : skew_plane == 1 ? "v" : "c", skew_cycles);
+    end
   endtask
 
   // WATCHDOG
   initial begin : watchdog
     real limit_ns;
     wait (line_count > 0);
-    limit_ns = real'(last_beat_cycle + 60000) * period_ns + real'(reset_events + 2) * real'(table_writes + 200) * 40.0 * pclk_ns
+    limit_ns = real'(last_beat_cycle + skew_cycles + 60000) * period_ns + real'(reset_events + 2) * real'(table_writes + 200) * 40.0 * pclk_ns
                + (reset_sweep ? 300000.0 : 0.0);
     #(limit_ns);
     fail($sformatf("watchdog: run not finished after %0.0f ns", limit_ns));
@@ -1470,6 +1685,10 @@ module akaroa_xs_tb;
       for (int n = 0; n < 2048; n++) begin
         close_edge[p][n] = -1;
       end
+    end
+    for (int n = 0; n < 2048; n++) begin
+      first_beat_edge[n] = -1;
+      first_record_edge[n] = -1;
     end
     read_settings();
     read_cases();
@@ -1504,6 +1723,9 @@ module akaroa_xs_tb;
         presetn_noise_loop();
       join_none
     end
+    fork
+      timed_controls();
+    join_none
     if (restart_at > 0) begin
       run_stream(restart_at);
       restart_stream();
@@ -1518,6 +1740,9 @@ module akaroa_xs_tb;
     end
     if (listed_left() > 0) begin
       for (int s = 0; s < listed_count; s++) begin
+        if (optional[listed_numbers[s]] && expect_next[listed_numbers[s]] == 0) begin
+          continue;
+        end
         if (expect_next[listed_numbers[s]] < expect_count[listed_numbers[s]]) begin
           fail($sformatf("slice %0d: %0d of %0d records seen", listed_numbers[s], expect_next[listed_numbers[s]],
                          expect_count[listed_numbers[s]]));
@@ -1528,13 +1753,22 @@ module akaroa_xs_tb;
     while (cycle - last_record_edge < 1500) begin
       @(negedge clk);
     end
+
+    // An optional slice that waits for its tile can be silent for longer.
+    while (listed_left() == 0 && optional_pending() && cycle - last_record_edge < 4000) begin
+      @(negedge clk);
+    end
     stream_done = 1'b1;
     while (presetn_busy) begin
       @(negedge clk);
     end
 
+    judge_optional();
     check_counters();
     read_expect(ADDR_STATUS, ctrl_value & 32'h1, 32'h1);
+    if (stop_at_end) begin
+      stop_and_wait_idle();
+    end
     if (refused_writes > 0) begin
       $display("%0d table writes refused with slices in flight", refused_writes);
     end
@@ -1551,6 +1785,9 @@ module akaroa_xs_tb;
              records_checked, listed_count, records_total, junk_beats);
     if (print_figures) begin
       print_workload_figures();
+    end
+    if (print_delays) begin
+      print_slice_delays();
     end
     finish_run();
   end

@@ -342,6 +342,56 @@ def test_run_clear_drops_partly_received_slices_only():
     assert all(result.checked for result in model.results)
 
 
+def test_run_set_again_at_once_keeps_closed_slices_and_arms():
+    # RUN falls with 101 closed on every plane and 102 kept on U alone, and rises in the next
+    # access. 101 is processed, 102 is dropped once, and the planes arm again: the beats of 102
+    # close nothing they keep, and 103 is the first slice of the new run.
+    model = small_model()
+    trailers(model, 100)
+    for plane in (U, V, C):
+        hit(model, plane, 101, 5)
+    trailers(model, 101)
+    hit(model, U, 102, 5)
+    model.write_ctrl(run=False, tol=0)
+    model.write_ctrl(run=True, tol=0)
+    hit(model, U, 102, 6)
+    hit(model, V, 102, 6)
+    trailers(model, 102)
+    for plane in (U, V, C):
+        hit(model, plane, 103, 5)
+    trailers(model, 103)
+    assert started(model) == [101, 103]
+    assert model.counter(DROP_SLICE) == 1
+    assert all(result.checked for result in model.results)
+
+
+def test_slices_go_on_past_1024_from_the_first():
+    model = small_model()
+    trailers(model, 530)
+    for k in range(1100):
+        trailers(model, (531 + k) % 2048)
+    assert started(model) == [(531 + k) % 2048 for k in range(1100)]
+    assert model.counter(DROP_SLICE) == 0
+
+
+def test_late_close_after_a_lost_trailer_loses_nothing():
+    # U loses the trailer of 81, and no plane has a beat of 82. V and C close 82 with their first
+    # beat of 83, U closes 81 and 82 with its first beat of 83.
+    model = small_model()
+    trailers(model, 80)
+    for plane in (U, V, C):
+        hit(model, plane, 81, 5)
+    trailers(model, 81, (V, C))
+    hit(model, V, 83, 6)
+    hit(model, C, 83, 6)
+    hit(model, U, 83, 6)
+    trailers(model, 83)
+    assert started(model) == [81, 82, 83]
+    assert model.results[0].records == [end_record(81, 0, 1, 1, 1)]
+    assert model.results[1].records == [end_record(82, 0, 0, 0, 0)]
+    assert model.counter(DROP_SLICE) == 0
+
+
 def test_presetn_changes_nothing():
     model = small_model()
     trailers(model, 80)
@@ -448,9 +498,13 @@ def check_top_case(name, words, lanes):
         elif kind == 0x25 and (value >> 64) & 0xFF in (3, 4):
             model.write_ctrl(run=False, tol=tol)
             model.write_ctrl(run=True, tol=tol)
+        elif kind == 0x25 and (value >> 64) & 0xFF in (7, 8):
+            model.write_ctrl(run=(value >> 64) & 0xFF == 8, tol=tol)
     expected = [value & ((1 << 64) - 1) for kind, value in zip(kinds, field) if kind == 0x26]
     actual = [record for result in model.checked_results() for record in result.records]
     assert compare_records(expected, actual) == [], name
     counters = {(value >> 64) & 0xFFFF: value & 0xFFFF for kind, value in zip(kinds, field) if kind == 0x27}
     assert counters == {address: model.counter(address) for address in COUNTER_NAMES}, name
+    optional = {value & 0x7FF for kind, value in zip(kinds, field) if kind == 0x28}
+    assert optional <= {result.number for result in model.checked_results()}, name
     assert kinds[-1] == 0

@@ -57,7 +57,6 @@ module akaroa_collection_writer
   output logic [3:0]             refuse_slice,
   input  logic [2:0]             count_slot,
   input  logic                   count_clear,
-  input  logic                   count_clear_all,
   output logic [COUNT_BITS-1:0]  count
 );
 
@@ -289,7 +288,7 @@ module akaroa_collection_writer
       end
     end else begin
       for (int slot = 0; slot < 8; slot++) begin
-        if (count_clear_all || (count_clear && (count_slot == 3'(slot)))) begin
+        if (count_clear && (count_slot == 3'(slot))) begin
           slot_count_q[slot] <= '0;
         end else if (write_valid && ({write_address[7:6], write_bank} == 3'(slot))) begin
           slot_count_q[slot] <= COUNT_BITS'(write_address[5:0]) + 1'b1;

@@ -246,7 +246,7 @@ module akaroa_control
 
   // TABLE PORT
   always_ff @(posedge clk) begin
-    if (state_q == IDLE) begin
+    if (state_q == IDLE && request_sync) begin
       read_geometry_q <= is_geometry;
       read_map_u_q <= is_map_u;
       table_write <= request_write;

@@ -56,7 +56,6 @@ module akaroa_expander
   output logic [3:0]             refuse_slice,
   input  logic [2:0]             count_slot,
   input  logic                   count_clear,
-  input  logic                   count_clear_all,
   output logic [COUNT_BITS-1:0]  count
 );
 
@@ -474,7 +473,7 @@ module akaroa_expander
       end
     end else begin
       for (int slot = 0; slot < 8; slot++) begin
-        if (count_clear_all || (count_clear && (count_slot == 3'(slot)))) begin
+        if (count_clear && (count_slot == 3'(slot))) begin
           slot_count_q[slot] <= '0;
         end else if (keep && (p4_slice_q[2:0] == 3'(slot))) begin
           slot_count_q[slot] <= count_kept;
@@ -505,16 +504,18 @@ module akaroa_expander
   // WRITE PROGRESS
   // Every segment of the slices before written has been sent to the buffer. The progress
   // passes a slice in the cycle in which its last segment is presented at the buffer port.
+  // A mark reached as the plane arms wins, because a started slice of the stopped run may
+  // still wait for that mark.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       written_valid <= 1'b0;
       written <= '0;
     end else begin
-      if (arm_start) begin
-        written_valid <= 1'b0;
-      end else if (mark_reached) begin
+      if (mark_reached) begin
         written_valid <= 1'b1;
         written <= mark_reached_value;
+      end else if (arm_start) begin
+        written_valid <= 1'b0;
       end
     end
   end

@@ -30,7 +30,6 @@ module akaroa_sequencer
   output logic [SLICE_BITS-1:0] next,
   output logic [2:0]            count_slot,
   output logic                  count_clear,
-  output logic                  count_clear_all,
   input  logic [COUNT_BITS-1:0] count_u,
   input  logic [COUNT_BITS-1:0] count_v,
   input  logic [COUNT_BITS-1:0] count_c,
@@ -99,8 +98,12 @@ module akaroa_sequencer
 
   // STATE
   logic                  started_q;
+  logic                  bring_up_q;     // slices before first_run_q are still to come
+  logic                  draining_q;     // finishing the slices of a stopped run
   logic [SLICE_BITS-1:0] next_q;
   logic [SLICE_BITS-1:0] first_run_q;    // first slice that every plane keeps
+  logic [SLICE_BITS-1:0] ready_end_q;    // first slice of the stopped run not closed on every plane
+  logic [SLICE_BITS-1:0] drain_end_q;    // first slice after every kept slice of the stopped run
   logic [3:0]            tile_active_q;
   logic [3:0]            tile_upper_q;   // bit 2 of the slice in each tile
   logic [7:0]            poison_q;
@@ -109,42 +112,43 @@ module akaroa_sequencer
 
   // READINESS
   // A slice is ready when every plane has closed it, which the planes report once its hits
-  // have passed the drop rules. Its segments may still be queued. The slice after it is ready
-  // when every distance lies in 2 to 1024.
+  // have passed the drop rules. Its segments may still be queued. A plane is far ahead once it
+  // has opened the slice seven after next_q, since its next slice needs the slot of next_q.
   logic [SLICE_BITS-1:0] next_after;
   logic [SLICE_BITS-1:0] distance [3];
   logic                  ready_next;
-  logic                  ready_after;
+  logic                  far_ahead;
   logic                  pipes_idle;
   logic [SLICE_BITS-1:0] end_slice_q [3];
   logic [SLICE_BITS-1:0] first_low_q;
   logic [SLICE_BITS-1:0] first_high_q;
+  logic [SLICE_BITS-1:0] open_low_q;
   logic [SLICE_BITS-1:0] end_high_q;
-  logic [1:0]            stopping_q;
 
   assign next_after = next_q + 1'b1;
   assign pipes_idle = (busy == '0);
 
   always_comb begin
     ready_next = (published_valid == 3'b111);
-    ready_after = (published_valid == 3'b111);
+    far_ahead = 1'b0;
     for (int plane = 0; plane < 3; plane++) begin
       distance[plane] = published[plane] - next_q;
       ready_next = ready_next && (distance[plane] != '0) && !distance[plane][SLICE_BITS-1];
-      ready_after = ready_after && (distance[plane] > SLICE_BITS'(1))
-                 && (!distance[plane][SLICE_BITS-1] || (distance[plane][SLICE_BITS-2:0] == '0));
+      far_ahead = far_ahead || (published_valid[plane] && (distance[plane] >= SLICE_BITS'(7))
+                                && !distance[plane][SLICE_BITS-1]);
     end
   end
 
   // The plane limits are registered. They are read only once the planes have been stable
   // for two cycles: at the arming close, which published_valid follows by several cycles,
-  // and at a stop, which waits two cycles after RUN falls.
+  // and at a stop, which waits five cycles after RUN falls.
   always_ff @(posedge clk) begin
     for (int plane = 0; plane < 3; plane++) begin
       end_slice_q[plane] <= open_slice[plane] + SLICE_BITS'(received[plane]);
     end
     first_low_q <= extreme(first_slice[0], first_slice[1], first_slice[2], keeping, 1'b0);
     first_high_q <= extreme(first_slice[0], first_slice[1], first_slice[2], keeping, 1'b1);
+    open_low_q <= extreme(open_slice[0], open_slice[1], open_slice[2], keeping, 1'b0);
     end_high_q <= extreme(end_slice_q[0], end_slice_q[1], end_slice_q[2], keeping, 1'b1);
   end
 
@@ -152,97 +156,153 @@ module akaroa_sequencer
     assign slot_busy[slot] = tile_active_q[slot % 4] && (tile_upper_q[slot % 4] == 1'(slot / 4));
   end
 
+  // STOP
+  // A fall of RUN is taken once the last closes and refusals of the planes have passed the
+  // drop rules, and the planes arm again only after that. Slices that every plane had closed
+  // are then finished while the next run is received, and the partly received ones are
+  // counted at once and passed over.
+  logic       run_q;
+  logic [3:0] fall_q;
+  logic       stop_owed_q;
+  logic       stop;
+
   // DECISION
   // Readiness and poison are registered for the slice in next_q. A start goes out to the
   // tile at once, and next_q and the slot state follow a cycle later. No decision is taken
-  // in the two cycles after one, or after the arming close, so every registered flag belongs
-  // to the current next_q. A slice is therefore decided at most every third cycle.
+  // in the two cycles after one, or after the arming close or a stop, so every registered flag
+  // belongs to the current next_q. A slice is therefore decided at most every third cycle.
   logic [2:0]            slot;
   logic [1:0]            tile;
   logic                  before_start;
   logic                  poisoned;
   logic                  tile_free;
+  logic                  before_ready_end;
   logic                  start_now;
   logic                  drop_now;
+  logic                  skip_now;
+  logic                  drain_done;
   logic                  start_take_q;
   logic                  drop_take_q;
+  logic                  skip_take_q;
   logic                  take;
   logic                  take_after_q;
   logic                  settling;
   logic                  ready_next_q;
-  logic                  ready_after_q;
+  logic                  far_ahead_q;
+  logic                  skip_q;
+  logic                  drained_q;
   logic                  before_start_q;
   logic                  poisoned_q;
   logic                  arm_done;
-  logic                  stop_running;
-  logic                  stop_arming;
-  logic                  stop;
   logic [SLICE_BITS-1:0] range_low;
-  logic [SLICE_BITS-1:0] range_high;
 
   assign slot = next_q[2:0];
   assign tile = next_q[1:0];
-  assign take = start_take_q || drop_take_q;
+  assign take = start_take_q || drop_take_q || skip_take_q;
   assign settling = take || take_after_q;
-  assign before_start = later(first_run_q, next_q);
+  assign before_start = bring_up_q && later(first_run_q, next_q);
+  assign before_ready_end = later(ready_end_q, next_q);
   // A poisoned slot names its slice by bit 3, which tells the slice in next_q from the one
-  // eight later. This holds while no plane is 16 or more slices ahead of the sequencer.
+  // eight later. This holds while a slot never holds two refused slices, which needs every
+  // plane within seven slices of the sequencer.
   assign poisoned = poison_q[slot] && (poison_lap_q[slot] == next_q[3]);
   assign tile_free = !tile_active_q[tile] && tile_idle[tile];
 
   always_ff @(posedge clk) begin
-    ready_next_q <= ready_next;
-    ready_after_q <= ready_after;
+    ready_next_q <= draining_q ? before_ready_end : ready_next;
+    far_ahead_q <= far_ahead;
+    skip_q <= draining_q && !before_ready_end && (next_q != drain_end_q);
+    drained_q <= draining_q && (next_q == drain_end_q);
     before_start_q <= before_start;
     poisoned_q <= poisoned;
   end
 
-  // A slice that waits for its tile is dropped once the slice after it is ready.
+  // A slice that waits for its tile is dropped only when a plane is far ahead. Waiting longer
+  // would let the slice eight later be refused while this one still owns the slot, and two
+  // refused slices in one slot would share one poison bit.
   assign start_now = started_q && !settling && ready_next_q && !before_start_q && !poisoned_q
                   && !slot_busy[slot] && tile_free;
   assign drop_now = started_q && !settling && ready_next_q
-                 && (before_start_q || poisoned_q || slot_busy[slot] || (!tile_free && ready_after_q));
+                 && (before_start_q || poisoned_q || slot_busy[slot] || (!tile_free && far_ahead_q));
+  assign skip_now = started_q && !settling && skip_q;
+  assign drain_done = started_q && !settling && drained_q && !stop_owed_q;
 
-  assign arm_done = !started_q && run && ((keeping & published_valid) == 3'b111);
-  assign stop_running = started_q && !settling && stopping_q[1] && !run && !ready_next_q && pipes_idle;
-  assign stop_arming = !started_q && stopping_q[1] && !run && (keeping != '0) && pipes_idle;
-  assign stop = stop_running || stop_arming;
+  assign arm_done = !started_q && run && arm_allow && ((keeping & published_valid) == 3'b111);
+  assign stop = stop_owed_q && !settling;
 
-  // Slices that some plane has closed or received, but not every plane has closed, are
-  // dropped at a stop and counted once per slice number.
-  assign range_low = started_q ? next_q : first_low_q;
-  assign range_high = end_high_q;
+  // A stopped run that never started counts all its kept slices, a started one those after
+  // the last slice that every plane closed, and a stop while another run drains counts the
+  // kept slices of the run that never started.
+  assign range_low = (started_q && !draining_q) ? open_low_q : first_low_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       started_q <= 1'b0;
-      stopping_q <= '0;
+      bring_up_q <= 1'b0;
+      draining_q <= 1'b0;
+      run_q <= 1'b0;
+      fall_q <= '0;
+      stop_owed_q <= 1'b0;
       next_q <= '0;
       first_run_q <= '0;
+      ready_end_q <= '0;
+      drain_end_q <= '0;
       start_take_q <= 1'b0;
       drop_take_q <= 1'b0;
+      skip_take_q <= 1'b0;
       take_after_q <= 1'b0;
       tile_active_q <= '0;
       tile_upper_q <= '0;
       poison_q <= '0;
       in_flight_q <= '0;
       drop_slices <= '0;
-      count_clear_all <= 1'b0;
       slice_start <= '0;
       idle <= 1'b0;
     end else begin
       start_take_q <= start_now;
       drop_take_q <= drop_now;
-      take_after_q <= take || arm_done;
+      skip_take_q <= skip_now;
+      take_after_q <= take || arm_done || stop;
 
+      // RUN FALLS
+      run_q <= run;
+      fall_q <= {fall_q[2:0], run_q && !run};
+      stop_owed_q <= fall_q[3] || (stop_owed_q && !stop);
+
+      // POSITION
       if (arm_done) begin
         started_q <= 1'b1;
         next_q <= first_low_q;
         first_run_q <= first_high_q;
+      end else if (stop) begin
+        if (!started_q && (keeping != '0)) begin
+          started_q <= 1'b1;
+          draining_q <= 1'b1;
+          next_q <= first_low_q;
+          ready_end_q <= first_low_q;
+          drain_end_q <= end_high_q;
+        end else if (started_q && !draining_q) begin
+          draining_q <= 1'b1;
+          ready_end_q <= open_low_q;
+          drain_end_q <= end_high_q;
+        end else if (started_q && (keeping != '0) && later(end_high_q, drain_end_q)) begin
+          drain_end_q <= end_high_q;
+        end
       end else if (take) begin
         next_q <= next_after;
-      end else if (stop_running) begin
+      end else if (drain_done) begin
         started_q <= 1'b0;
+        draining_q <= 1'b0;
+      end
+
+      // The bring-up window closes for good once next_q reaches the first common slice, since
+      // the modulo compare would read first_run_q as later again 1,025 slices on.
+      if (arm_done) begin
+        bring_up_q <= 1'b1;
+      end else if (drain_done) begin
+        bring_up_q <= 1'b0;
+      end else begin
+        bring_up_q <= bring_up_q && later(first_run_q, next_q);
       end
 
       for (int index = 0; index < 4; index++) begin
@@ -257,9 +317,7 @@ module akaroa_sequencer
 
       // Refused hits mark their slice, which is dropped when its turn comes.
       for (int index = 0; index < 8; index++) begin
-        if (stop) begin
-          poison_q[index] <= 1'b0;
-        end else if (take && (slot == 3'(index)) && (poison_lap_q[index] == next_q[3])) begin
+        if (take && (slot == 3'(index)) && (poison_lap_q[index] == next_q[3])) begin
           poison_q[index] <= 1'b0;
         end
       end
@@ -269,18 +327,16 @@ module akaroa_sequencer
         end
       end
 
-      stopping_q <= {stopping_q[0], !run};
       in_flight_q <= in_flight_q + 8'(start_take_q) - 8'(end_sent);
 
       if (drop_take_q) begin
         drop_slices <= SLICE_BITS'(1);
       end else if (stop) begin
-        drop_slices <= range_high - range_low;
+        drop_slices <= end_high_q - range_low;
       end else begin
         drop_slices <= '0;
       end
 
-      count_clear_all <= stop;
       slice_start <= start_now ? (4'b0001 << tile) : 4'b0000;
       idle <= !started_q && (keeping == '0) && pipes_idle && (in_flight_q == '0);
     end
@@ -313,6 +369,6 @@ module akaroa_sequencer
   assign count_slot = slot;
   assign count_clear = take;
   assign forget = stop;
-  assign arm_allow = !started_q && (keeping == '0) && pipes_idle;
+  assign arm_allow = !stop_owed_q && (fall_q == '0);
 
 endmodule

@@ -210,7 +210,6 @@ module akaroa_xs
   logic [SLICE_BITS-1:0] next;
   logic [2:0]            count_slot;
   logic                  count_clear;
-  logic                  count_clear_all;
   logic [COUNT_BITS-1:0] count [3];
   logic [2:0]            published_valid;
   logic [SLICE_BITS-1:0] published [3];
@@ -286,7 +285,6 @@ module akaroa_xs
     .refuse_slice      (refuse_slice[0]),
     .count_slot        (count_slot),
     .count_clear       (count_clear),
-    .count_clear_all   (count_clear_all),
     .count             (count[0])
   );
 
@@ -330,7 +328,6 @@ module akaroa_xs
     .refuse_slice      (refuse_slice[1]),
     .count_slot        (count_slot),
     .count_clear       (count_clear),
-    .count_clear_all   (count_clear_all),
     .count             (count[1])
   );
 
@@ -376,7 +373,6 @@ module akaroa_xs
     .refuse_slice       (refuse_slice[2]),
     .count_slot         (count_slot),
     .count_clear        (count_clear),
-    .count_clear_all    (count_clear_all),
     .count              (count[2])
   );
 
@@ -454,7 +450,6 @@ module akaroa_xs
     .next            (next),
     .count_slot      (count_slot),
     .count_clear     (count_clear),
-    .count_clear_all (count_clear_all),
     .count_u         (count[0]),
     .count_v         (count[1]),
     .count_c         (count[2]),
