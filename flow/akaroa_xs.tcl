@@ -190,7 +190,7 @@ set clock_plan_row_gap 300.0          ;# um, a taller gap between loads holds a 
 set test_clock_mux {u_resets.u_pclk_mux.u_cell A1 A0 clk pclk}
 set test_clock_reach 600              ;# um; within the buffer distance, run r18 found no tap early enough
 set hold_clock_cells 1
-set buffer_chain_limit 4              ;# repair buffer chains of this length or more are removed
+set buffer_chain_limit 4              ;# repair buffer chains of this length or more are removed after the tree
 set cts_setup_margin 0.0
 set hold_margin 0.03                  ;# ns, at both corners
 # The top's chains hop between branches of its tree up to 1.1 ns apart, and legalization found no

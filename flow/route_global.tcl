@@ -85,16 +85,10 @@ route_changes
 for {set round 0} {$round < [dict get $route_setup rounds]} {incr round} {
   estimate_parasitics -global_routing
   repair_timing -setup -repair_tns 100 -setup_margin [dict get $route_setup margin]
-  # Removed outside the router's incremental mode, a chain's nets kept their old routes, and the
-  # estimate after it stopped on a merged net with disconnected segments (GRT-0267, trial p7 of run
-  # r30, after 95 buffers in 3 chains); the removal is therefore routed like any other change.
-  if {[info exists buffer_chain_limit]} {
-    global_route -start_incremental
-    remove_buffer_chains $buffer_chain_limit
-    global_route -end_incremental -congestion_iterations 10 -allow_congestion \
-      -congestion_report_file $out/route_global_congestion.rpt
-    estimate_parasitics -global_routing
-  }
+  # Repair chains are removed only at the tree stage. Removed here outside the router's incremental
+  # mode, a chain's nets kept their old routes and the estimate after it stopped (GRT-0267, trial p7
+  # of run r30); inside it, the incremental route after the removal ran 104 minutes without an end
+  # (trial p7b). The ECO's rounds size what the chains leave.
   scan_enable_free {
     repair_timing -hold -hold_margin $hold_margin
   }
