@@ -216,14 +216,18 @@ the same with ``_b``. Tiles 0 and 2 read bank A and tiles 1 and 3 bank B. These 
 the only SRAM traffic toward the tiles.
 
 A slot is taken at the slice's first kept beat on any plane and freed when the tile pulses
-``slice_done``, or at once when the slice is dropped. At full load a slice starts about 6 cycles after
-the last plane closes it, and ``slice_done`` follows at most about 1,116 cycles after that close
-(section Throughput). The slot is next wanted by slice s+8. A leading plane can open s+8 right after
-its trailer of s+7, which comes at least 7 x 280 = 1,960 cycles after its trailer of s. A plane that
-closes s d cycles after the first plane therefore leaves the slot free in time while
-d + 1,116 <= 1,960, that is for d up to 844 cycles. The interface asks for 840 cycles, three slice
-periods. A plane k slice periods behind keeps about k + 5 slices in flight, one per slot, so the eight
-slots that two 256-word buffers per view give cannot carry more skew than that.
+``slice_done``, or at once when the slice is dropped. At full load the end record of a slice leaves
+at most about 1,143 cycles after the last plane closes it (section Figures), and ``slice_done`` comes
+a few cycles before that. The slot is next wanted by slice s+8. A leading plane can open s+8 right
+after its trailer of s+7, which comes at least 7 x 280 = 1,960 cycles after its trailer of s, and the
+beat reaches the slot check a few cycles later. A plane that closes s d cycles after the first plane
+therefore leaves the slot free in time while d + 1,143 stays within about 1,960 cycles, that is for d
+up to about 820 cycles, with the latencies of the record path and of the intake as further margin.
+The interface asks for 840 cycles, three slice periods, and the top bench loses no slice with one
+plane 840 cycles behind, also with the bursts of the leading planes right after their trailer, which
+gives the longest slices (``make top-cases``, runs skew and burst). A plane k slice periods behind
+keeps about k + 5 slices in flight, one per slot, so the eight slots that two 256-word buffers per
+view give cannot carry much more skew than that.
 
 Within that bound a slot is still busy only when records back up behind a low ``rec_tready``, and the
 slice that finds it busy is dropped and counted. The sequencer marks such a slice by bit 3 of its
@@ -504,17 +508,26 @@ Each tile takes every fourth slice and so has 4 x 280 = 1,120 cycles per slice. 
      - 2
    * - first U and V chunk, alone on the bank or alternating with the other tile
      - 21 to 37
+   * - wait for the writes of slice s + 2 on the bank, when the slice starts as they begin
+     - up to S + 3
    * - pipeline drain after the last hit
      - 6
    * - end record, ``slice_done`` and the next start
      - 4
    * - total
-     - 33 to 49
+     - 33 to 49, or up to 116 with the writes of slice s + 2
 
-That leaves at least 47 cycles for stalls. The derivations below show that there are none at full
+Without the writes of slice s + 2 that leaves at least 47 cycles for stalls. The derivations below show that there are none at full
 load with ``rec_tready`` high, so the margin covers the estimates. A slice that starts late, because
 one plane closed it late, delays the next slice of its tile, which waits for the tile rather than
 being dropped. Every later turn wins back the unused margin, so the delay dies out within a few turns.
+
+The writes of slice s + 2 meet the first chunks of slice s when one plane closes s about a slice period
+after the others and the others send the hits of s + 2 as a burst right after their trailer of s + 1.
+Slice s then starts as that burst reaches the bank, and writes go first, so its first chunks wait
+for up to S segment writes and the write stage behind them. The tile's time then exceeds its 1,120
+cycles by up to about 20, but its next slice starts that much later against its own burst, which it
+therefore meets partly written, so the delay does not grow from one turn to the next.
 
 Bank read slots
 ^^^^^^^^^^^^^^^
@@ -590,6 +603,14 @@ already done. With the worst overhead above, the last record then leaves at most
 after the trailer, which rounds to 279 (estimate). Any record backlog at the slice's end comes on
 top. The tile's own time per slice, which now includes the wait for the burst, stays under 1,120
 cycles in that case.
+
+With one plane about a slice period behind and the bursts of the others right after their previous
+trailer, the first chunks also wait for the writes of slice s + 2 (section Throughput). The first
+record then leaves about 111 cycles after the slice's last trailer, against about 40 with the planes
+in step, and the last record up to 1,143 cycles after it (top bench, ``make top-cases``, run burst:
+the collection plane 253 to 269 cycles behind, 100 slices). The delay is the same in the first and
+the second half of the run, so the slice rate holds and no slice or hit is lost. ``slice_interval``
+is defined on the workload, whose planes are in step.
 
 Latency
 ^^^^^^^
@@ -706,7 +727,7 @@ keep their ``func`` budgets.
 
 Table reads have two multicycle paths into ``response_data`` in ``func``, each with a hold multiplier
 one less than its setup multiplier. From the select registers (``table_field``, ``table_address[8]``,
-``read_map_u_q``, ``read_geometry_q``), which load only in IDLE, the window is five cycles, because the
+``read_map_u_q``, ``read_geometry_q``), which load only at the IDLE edge that sees the request, the window is five cycles, because the
 read takes ``table_value`` when the wait count has run down from 4. From the table word registers
 (``map_u_word``, ``map_v_word``, ``geo_low_word``, ``geo_high_word``) it is two cycles, because they
 load from the SRAM three edges after IDLE and not again before the capture. ``shift`` has neither,
