@@ -254,6 +254,7 @@ ci-proofs:
 	$(MAKE) feed-rule
 	$(MAKE) feed-rule-fault
 	$(MAKE) table-read-fault
+	$(MAKE) top-cases
 
 FORCE:
 .PHONY: FORCE tile top ci-place early-inputs check-floorplan ci ci-model ci-function ci-early ci-floorplan-fault ci-proofs \
@@ -354,21 +355,17 @@ table-read-fault:
 # TOP CASES
 # Runs of the top bench that the sign-off bench has no time for, built with the same bound checks:
 # 1,040 slices past the modulo wrap of the first common slice, one plane three slice periods behind
-# the others, and full slices whose segment bursts follow the previous trailer, which prints the
-# delay from a slice's last trailer to its records. A plane four periods behind needs more slots
-# than the buffers have, so that run must fail until the interface gives its outcome.
+# the others, one plane four periods behind, where every slice must give its records or be dropped
+# for a busy slot or a busy tile, and full slices whose segment bursts follow the previous trailer,
+# with the collection plane about one and about three periods behind, which print the delay from a
+# slice's last trailer to its records.
 TOP_CASES := $(BUILD)/top-cases
 TOP_CASE_RUNS := "+test=longrun +seed=16" "+test=skew +seed=14 +skew_cycles=840 +skew_plane=c" \
-  "+test=skew +seed=18 +skew_cycles=840 +skew_plane=u" "+test=burst +seed=17"
-TOP_CASE_MISSES := "+test=skew +seed=15 +skew_cycles=1120 +skew_plane=c"
+  "+test=skew +seed=18 +skew_cycles=840 +skew_plane=u" "+test=burst +seed=17" \
+  "+test=skew_far +seed=15 +skew_cycles=1120 +skew_plane=c" "+test=burst +seed=19 +skew_cycles=571 +skew_plane=c"
 
 top-cases:
-	@mkdir -p $(BUILD)
-	FEED_RULE_JOBS=4 scripts/feed_rule_run.sh $(TOP) $(TOP_CASES) $(TOP_CASE_RUNS) $(TOP_CASE_MISSES) \
-	  > $(TOP_CASES).log 2>&1 || true
-	cat $(TOP_CASES).log
-	for run in $(TOP_CASE_RUNS); do grep -qxF "PASS $(TOP) $$run" $(TOP_CASES).log || exit 1; done
-	for run in $(TOP_CASE_MISSES); do grep -qxF "FAIL $(TOP) $$run" $(TOP_CASES).log || exit 1; done
+	FEED_RULE_JOBS=4 scripts/feed_rule_run.sh $(TOP) $(TOP_CASES) $(TOP_CASE_RUNS)
 
 .PHONY: top-cases
 

@@ -215,8 +215,9 @@ is the slot followed by the 6-bit entry. Bank A is ``u_seg_u_a``, ``u_seg_v_a`` 
 the same with ``_b``. Tiles 0 and 2 read bank A and tiles 1 and 3 bank B. These six buffer reads are
 the only SRAM traffic toward the tiles.
 
-A slot is taken at the slice's first kept beat on any plane and freed when the tile pulses
-``slice_done``, or at once when the slice is dropped. At full load the end record of a slice leaves
+A slot is taken at the slice's first kept beat on any plane. It is freed once the sequencer has
+passed the slice and, for a slice that was started, its tile has pulsed ``slice_done``. A dropped
+slice is passed when its turn comes, which for a refused slice is once every plane has closed it. At full load the end record of a slice leaves
 at most about 1,143 cycles after the last plane closes it (section Figures), and ``slice_done`` comes
 a few cycles before that. The slot is next wanted by slice s+8. A leading plane can open s+8 right
 after its trailer of s+7, which comes at least 7 x 280 = 1,960 cycles after its trailer of s, and the

@@ -108,6 +108,9 @@ ended, the counters are read and compared with the expected ones, and SLICES and
 compared with the end records and crossing records seen on the port. CLEAR is then written and all
 six counters must read 0.
 
+``+skew_cycles`` and ``+skew_plane`` (``u``, ``v`` or ``c``) delay every beat of one plane by that
+many cycles, so that one stream can be sent with that plane behind the others.
+
 Checks made throughout every run:
 
 * ``hit_*_tready`` is high at every ``clk`` edge from the fourth after ``rst_n`` rises until
@@ -146,9 +149,35 @@ it takes are added to every later beat, so the gaps between beats stay as the ca
   run goes on as after code 1.
 * Code 5 holds ``rec_tready`` low until the next code 5, whatever the run's own pattern. The beats
   go on meanwhile.
+* Codes 7 and 8 clear and set RUN with a CTRL write at the cycle that their line gives, counted like
+  the cycle of a beat, while the beats go on. A code 8 starts once the write before it has ended.
+  Each write takes about 25 cycles, and the case must leave the beats clear of it. A beat that falls
+  due during one fails the run.
 
 The stream ends once every expected record has come out and no record has followed for 1,500
-``clk`` cycles. The counters are read with RUN still set.
+``clk`` cycles, or for 4,000 while an optional slice has none yet. The counters are read with RUN
+still set. The restart run then clears RUN, and STATUS must read IDLE set and RUN clear within 200
+reads.
+
+Optional slices
+^^^^^^^^^^^^^^^
+
+The model has no timing, so it cannot tell whether a slot or a tile is still busy when a slice needs
+it. A case marks a slice that may be lost that way as optional (kind ``28``). Its records are listed
+and checked as usual, but a slice that sends no record at all is taken as dropped. The bench accepts
+the drop only for one of the two reasons of the interface note (section Hit intake), as far as the
+ports show them:
+
+* Busy slot. An earlier slice of the same slot (slice number modulo 8) sent its end record after the
+  first beat of the dropped slice on any plane.
+* Busy tile. The last processed slice of the same tile (slice number modulo 4) sent its end record
+  after the dropped slice had closed on all three planes and after some plane had sent a beat of the
+  slice seven after it or of a later slice.
+
+Any other drop fails the run, and so does a slice that sends only part of its records. The run
+prints each drop with its reason, and the expected counters are corrected by the drops (DROP_SLICE
+up, SLICES and CROSSINGS down). Both reasons are judged from end records on the port, which come a
+few cycles after ``slice_done``, so the check is a little more lenient than the design.
 
 Runs
 ----
@@ -266,6 +295,21 @@ Runs
        slices 12 to 19, so each tile starts a slice while the records and end record of its previous
        slice wait in its FIFO. These must come out with their own slice number. Between the holds
        ``rec_tready`` is random.
+   * - ``+test=restart +seed=12``
+     - ``top_restart``
+     - RUN cleared and set again at once (codes 7 and 8) while the stopped run is still processed:
+       20 cycles after a trailer with the segment bursts still queued, then with slice 2044 partly
+       received, then with ``rec_tready`` held low and slices 0 to 5 closed. A second run arms and
+       receives part of slice 7, and RUN falls and rises again while the records of slices 0 to 5
+       still wait. Partly received slices are dropped and counted. Slices 4, 5 and the third run's
+       9 to 18 are optional, and 5, 11 and 12 are dropped for a busy slot, since the hold also keeps
+       the records of 2045 to 2047. The other closed slices are processed. RUN is cleared at the end
+       and IDLE must follow.
+   * - ``+test=late +seed=13``
+     - ``top_late``
+     - slices that close late: U loses the trailer of 81, no plane has a beat of 82, and U closes both
+       with its beats of 83 just before their trailer. After a code 3, U loses the trailer of 1240
+       and has no hit of 1241, so 1240 closes on U with the trailer of 1241. No slice is dropped.
 
 The case files ``top_tol1`` and ``top_reset`` can also be run with ``+test=tol1`` and
 ``+test=reset``, with ``rec_tready`` random and ``rst_n`` alone at every event.
@@ -291,6 +335,41 @@ falls between the U trailer and the other trailers of a slice (R5), this one tog
 ``presetn``. RUN is then cleared once the tiles are idle (code 3), so the slices before are checked,
 and four full slices follow, one for each tile. While all four tiles sweep them, a reset pulse in
 test mode (code 6) empties the design, and the five slices after it must be exact.
+
+``make top-cases`` runs the top bench on cases that the sign-off bench has no time for, four runs at
+a time, in the build of ``make feed-rule`` with its bound checks. It is part of ``make ci``.
+
+.. list-table:: Top case runs
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - plusargs
+     - case file
+     - covers
+   * - ``+test=longrun +seed=16``
+     - ``top_longrun``
+     - 1,040 slices from the first common slice 531, full ones at the start and from 1549 to 1570 and
+       empty ones closed by their trailers between. Every slice is processed, also more than 1,024
+       slices after the first.
+   * - ``+test=skew +seed=14 +skew_cycles=840 +skew_plane=c``,
+       ``+test=skew +seed=18 +skew_cycles=840 +skew_plane=u``
+     - ``top_skew``
+     - 32 full slices every 280 cycles with the collection or the U plane 840 cycles behind the
+       others, the bound of the interface note. Every slice is processed.
+   * - ``+test=skew_far +seed=15 +skew_cycles=1120 +skew_plane=c``
+     - ``top_skew_far``
+     - 40 full slices with the collection plane 1,120 cycles (four slice periods) behind. Every slice
+       is optional, and the run fails if none is dropped. Slices 618 to 625 and 634 to 641 are dropped
+       for a busy slot, and the others are processed.
+   * - ``+test=burst +seed=17``
+     - ``top_burst``
+     - 100 full slices whose U and V hits come as a burst right after the previous trailer, with the
+       collection plane 253 to 269 cycles behind. The slice delays are at most 193 cycles to the
+       first record and 1,143 to the end record, the same in both halves.
+   * - ``+test=burst +seed=19 +skew_cycles=571 +skew_plane=c``
+     - ``top_burst``
+     - the same with the collection plane 824 to 840 cycles behind, the worst pattern known for the
+       bound. The slice delays are at most 179 and 1,135 cycles, the same in both halves.
 
 Figures
 -------
@@ -320,6 +399,13 @@ Figures
    * - ``dropped_hits``
      - top workload
      - DROP_HIT_U + DROP_HIT_V + DROP_HIT_C + DROP_SLICE, read over APB at the end of the run.
+   * - slice delays (printed only)
+     - top burst
+     - From the latest closing beat of each slice, as for ``slice_interval``, to the edge that takes
+       its first record and to the edge that takes its end record, worst over the run. The worst
+       delay to the end record is also printed for each half of the run, leaving out the first four
+       slices, and the run fails when the second half's is more than 8 cycles above the first's,
+       since that shows a backlog building up.
 
 Case files
 ----------
@@ -368,7 +454,8 @@ file. Fields not named are 0.
    * - ``25``
      - control event between beats: ``[71:64]`` code, 1 for an ``rst_n`` pulse, 2 for a ``presetn``
        pulse, 3 for RUN cleared and set again once IDLE is set, 4 for RUN cleared and set again at
-       once, 5 for the start or end of a ``rec_tready`` hold, 6 for a reset pulse in test mode (see
+       once, 5 for the start or end of a ``rec_tready`` hold, 6 for a reset pulse in test mode, 7 for
+       RUN cleared and 8 for RUN set at the cycle ``[63:32]``, counted like that of a beat (see
        Control events)
    * - ``26``
      - expected record ``[63:0]`` of a checked slice, per slice in order with the end record last,
@@ -376,6 +463,9 @@ file. Fields not named are 0.
    * - ``27``
      - expected counter at the end: ``[79:64]`` register address (``0x10`` to ``0x24``), ``[15:0]``
        value
+   * - ``28``
+     - optional slice: ``[10:0]`` slice number of a checked slice that may be dropped for a busy slot
+       or tile (see Optional slices)
 
 Run time
 --------
@@ -419,10 +509,17 @@ runs take 2 to 4 s, of which the two runs of ``tile_links`` take most. With the 
 cell models in place of plain functional ones the top runs take about three times as long, because
 of the clock gate's model.
 
+With the restart and late runs the twelve top runs are at the budget. They took 39.3 s together in
+``signoff run signoff/akaroa_xs.toml --only lock,design,bench -j 4``, a check of 38 s, and 40.2 s
+with the coverage check alongside (``--only lock,design,bench,coverage``). The resets run is the
+longest at 7.6 s, and the restart and late runs take about 2 s each. A further top run therefore
+needs its time taken from the others, and the runs that need more go to ``make top-cases``. That
+target took 85 s with four runs at a time: about 55 s for the build, 26 s for the first four runs,
+which the longrun run sets, and 4 s for the last two.
+
 The feed rule check of the segment links (see Surviving mutants) runs in a build of its own,
-``make feed-rule``, with the settings of ``scripts/feed_rule_run.sh`` and two runs at a time. On the
-shared machine the twelve tile runs took 19 s and the ten top runs 71 s, builds included. With the
-table read check added at the top, both levels took 68 s together.
+``make feed-rule``, with the settings of ``scripts/feed_rule_run.sh`` and two runs at a time. With the
+table read and table port checks at the top, both levels took 129 s together, builds included.
 
 Known weaknesses
 ----------------
@@ -433,8 +530,14 @@ Known weaknesses
 * Record latency is measured at the tile alone. At the top only ``slice_interval`` bounds it.
 * A CTRL write in the cycle of a slice start cannot be placed from the ports, so the rule that the
   slice keeps the old TOL is not tested.
-* No case keeps a tile busy long enough for a slice to find its buffer slot still in use, so that
-  drop is not tested. The model has no timing to predict it.
+* The drop for a busy slot is tested in the restart and far skew runs, judged from the ports only
+  (see Optional slices). No run drops a slice that only the busy-tile rule explains, so that half of
+  the check has not been exercised.
+* A run that is stopped again before the sequencer has reached it is tested only with a partly
+  received slice. No run shows that a slice which such a run has closed on all three planes is
+  dropped and counted, as the interface note states.
+* No case starts a new run that reuses slice numbers of a stopped run whose slices are still being
+  processed, which the interface note forbids.
 * The 16-bit counters are never taken past their wrap.
 * At the top each tile gets twelve probe slices, which show about 84% of the same-hit events counted
   by lane (lane, distance, same hit or not) but only about a third of them counted by segment. The
@@ -542,7 +645,7 @@ a build of its own: ``make feed-rule`` binds ``akaroa_links_feed_check``
 (``tb/akaroa_links_feed_check.sv``) into every instance of ``akaroa_segment_links``, two in the tile
 bench and eight in the top bench, and a run stops with a ``BENCH FAIL`` line at the first break of
 the rule. The sign-off bench does not carry the check, because it may not reach inside the design.
-All 12 tile and 10 top runs pass with it. Given ``+word_with_start``, the tile bench sends a V word
+All 12 tile and 12 top runs pass with it. Given ``+word_with_start``, the tile bench sends a V word
 along with every slice start, and ``make feed-rule-fault`` checks that such a run stops at the
 first start, at ``v_links``, with a single failure. Both targets are part of ``make ci``. The rule
 is not checked on the netlists, where the links are flattened.
@@ -561,12 +664,20 @@ windows are five cycles for the select registers and two for the table words.
 every edge at which ``response_data`` takes ``table_value``, it counts the cycles for which each of
 the eight sources has held its value and stops the run with a ``BENCH FAIL`` line if one is short of
 its window. It also stops the run if ``response_data`` is loaded in TABLE_READ at any other edge. At
-the end of a run it prints the least count of each source. The ten top runs make 228 table reads.
-In all of them the select registers held at least 7 cycles, because the request is held for its
-synchronizer before the read leaves IDLE, and each table word held exactly 2, so the word window has
-no margin.
+the end of a run it prints the least count of each source. The twelve top runs make 247 table
+reads. In all of them the select registers held exactly 5 cycles, because they load last at the edge
+at which the read leaves IDLE, and each table word held exactly 2, so neither window has any margin.
+
+The table port registers (``read_geometry_q``, ``read_map_u_q``, ``table_write``, ``table_address``,
+``table_field`` and ``table_data``) load from the held APB request, whose crossing waiver says that
+it is taken in ``clk`` only after its synchronizer. ``make feed-rule`` therefore also binds
+``akaroa_table_port_check`` into ``akaroa_control``. It stops the run with a ``BENCH FAIL`` line when
+one of these registers changes at an edge at which the control was not in IDLE with
+``request_sync`` high, leaving out edges next to a low ``rst_n`` and edges with ``scan_en`` high. At
+the end of a run it prints the number of changes and of edges at which a load was allowed. In the
+twelve top runs every change fell on such an edge.
 
 In the fault run (``make table-read-fault``, arguments in ``tests/cases/top_table_word_window.args``)
 the tol0 run assumes a window of three cycles for the table words. It must stop at its first table
-read, the ``geo_high_word`` read of the register checks, with a single failure. It took 35 s, build
+read, the ``geo_high_word`` read of the register checks, with a single failure. It took 87 s, build
 included. Both targets are part of ``make ci``. The check runs on the RTL only.

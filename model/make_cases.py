@@ -1732,8 +1732,9 @@ def top_restart(tables, lanes):
         "top_restart",
         "RUN cleared and set again before the old run has stopped: 20 cycles after a trailer while the "
         "segment bursts are still queued, then with the next slice partly received, then with rec_tready "
-        "low and two closed slices waiting for their tiles. The new run's slices that find their slot busy "
-        "may be dropped.",
+        "low and two closed slices waiting for their tiles, and once more while those still wait and a "
+        "second run has part of a slice. Slices that find their slot busy, or wait for a busy tile while a "
+        "plane opens the slice seven after them, may be dropped.",
         0,
         narrow_tables(tables, 32),
     )
@@ -1772,19 +1773,33 @@ def top_restart(tables, lanes):
         stream.control(window_start + toggle + 1, 8)
         number = (number + 1) % 2048
 
-    # Two closed slices waiting behind a low rec_tready
+    # Two closed slices waiting behind a low rec_tready. The hold also keeps the records of the
+    # slices before, so these two may be dropped for a busy slot or a busy tile.
     cycle += 3000
     stream.control(cycle, 5)
     for k in range(6):
         restart_slice(stream, rng, lanes, number, cycle, cycle + SLICE_CYCLES, cycle + 1)
+        if k >= 4:
+            stream.optional.add(number)
         cycle += SLICE_CYCLES
         number = (number + 1) % 2048
     stream.control(cycle + 200, 7)
     stream.control(cycle + 400, 8)
 
-    # The new run opens two slice numbers on. Its slices may find the slots of the old run's six busy.
-    number = (number + 1) % 2048
+    # A second run receives part of one slice, and RUN falls and rises again while the first run's
+    # slices still wait for their tiles.
     cycle += 450
+    leading_trailers(stream, number, cycle)
+    number = (number + 1) % 2048
+    hits = small_slice(rng, stream.tables, lanes, stream.tol)
+    for plane, view_hits in ((U, hits.u[:3]), (V, hits.v[:3]), (C, hits.c[:3])):
+        stream.place(plane, number, view_hits, block(cycle + 1, len(view_hits)))
+    stream.control(cycle + 100, 7)
+    stream.control(cycle + 300, 8)
+
+    # The third run opens one slice number on. Its slices may find the slots of the first run busy.
+    number = (number + 1) % 2048
+    cycle += 350
     leading_trailers(stream, number, cycle)
     release = cycle + 1000
     for k in range(10):
@@ -1808,8 +1823,27 @@ def top_skew(tables, lanes):
         1,
         narrow_tables(tables, 33),
     )
-    first = 1540
-    count = 32
+    regular_slices(stream, rng, lanes, 1540, 32)
+    return stream
+
+
+def top_skew_far(tables, lanes):
+    rng = random.Random(35)
+    stream = Stream(
+        "top_skew_far",
+        "Full slices every 280 cycles on every plane, for a plane delayed beyond the interface's bound. Every "
+        "slice either gives its records or is dropped for a busy slot or a busy tile.",
+        0,
+        narrow_tables(tables, 35),
+    )
+    first = 610
+    count = 40
+    regular_slices(stream, rng, lanes, first, count)
+    stream.optional.update((first + k) % 2048 for k in range(count))
+    return stream
+
+
+def regular_slices(stream, rng, lanes, first, count):
     leading_trailers(stream, first - 1)
     for k in range(count):
         window_start = SLICE_CYCLES * k
@@ -1817,7 +1851,6 @@ def top_skew(tables, lanes):
         hits = full_slice(rng, stream.tables, lanes, stream.tol)
         place_regular(stream, rng, first + k, hits, window_start, window_end,
                       {U: window_end, V: window_end, C: window_end}, u_offset=41 * k + 3, v_offset=41 * k + 77)
-    return stream
 
 
 def top_burst(tables, lanes):
@@ -1896,6 +1929,7 @@ def main():
         top_late(tables, lanes),
         top_restart(tables, lanes),
         top_skew(tables, lanes),
+        top_skew_far(tables, lanes),
         top_burst(tables, lanes),
     ]
     for stream in streams:

@@ -584,6 +584,9 @@ module akaroa_xs_tb;
   beat_t beat_queue [$];
   longint close_edge [3][2048];
   longint first_beat_edge [2048]; // first beat that names the slice, on any plane
+  longint open_edge [2048];       // first beat of the slice or of a later one, on any plane
+  logic [10:0] open_front;        // latest slice that some plane has opened
+  bit open_front_valid = 1'b0;
   logic [10:0] first_slice [3];   // slice of the first beat of each plane
   logic [10:0] junk_slice [3];
   bit ctrl_busy = 1'b0;     // a CTRL write of a timed event is in flight
@@ -596,6 +599,19 @@ module akaroa_xs_tb;
     number = data[31:21];
     if (first_beat_edge[number] < 0) begin
       first_beat_edge[number] = sample_edge;
+    end
+    if (!open_front_valid) begin
+      open_front = number;
+      open_front_valid = 1'b1;
+      if (open_edge[number] < 0) begin
+        open_edge[number] = sample_edge;
+      end
+    end
+    while (slice_later(number, open_front)) begin
+      open_front++;
+      if (open_edge[open_front] < 0) begin
+        open_edge[open_front] = sample_edge;
+      end
     end
     if (last && close_edge[plane][number] < 0) begin
       close_edge[plane][number] = sample_edge;
@@ -806,11 +822,16 @@ module akaroa_xs_tb;
   endfunction
 
   // OPTIONAL SLICES
-  // An optional slice with no record was dropped. That is allowed only when an
-  // earlier slice of its slot was processed and sent its end record after the
-  // dropped slice's first beat, so the slot may still have been busy then.
+  // An optional slice with no record was dropped, which the bench accepts for
+  // two reasons seen at the ports. Either an earlier slice of its slot sent its
+  // end record after the dropped slice's first beat, so the slot may still have
+  // been busy then. Or the previous slice of its tile sent its end record after
+  // the dropped slice had closed on every plane and some plane had opened the
+  // slice seven after it, so the slice may have waited for its tile until then.
   int optional_dropped = 0;
   int optional_crossings = 0;
+  int slot_drops = 0;
+  int tile_drops = 0;
 
   function automatic bit optional_pending();
     for (int s = 0; s < listed_count; s++) begin
@@ -821,32 +842,74 @@ module akaroa_xs_tb;
     return 1'b0;
   endfunction
 
+  function automatic bit slot_was_busy(logic [10:0] number);
+    logic [10:0] other;
+    for (int r = 0; r < listed_count; r++) begin
+      other = listed_numbers[r];
+      if (other[2:0] == number[2:0] && slice_later(number, other) && ended[other]
+          && end_edge[other] > first_beat_edge[number]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit tile_was_busy(logic [10:0] number);
+    logic [10:0] other;
+    logic [10:0] previous;
+    longint waited;
+    bit found;
+
+    waited = open_edge[11'(number + 11'd7)];
+    for (int p = 0; p < 3; p++) begin
+      if (close_edge[p][number] < 0) begin
+        return 1'b0;
+      end
+      if (close_edge[p][number] > waited) begin
+        waited = close_edge[p][number];
+      end
+    end
+    if (open_edge[11'(number + 11'd7)] < 0) begin
+      return 1'b0;
+    end
+
+    // Previous slice of the same tile that was processed
+    found = 1'b0;
+    previous = '0;
+    for (int r = 0; r < listed_count; r++) begin
+      other = listed_numbers[r];
+      if (other[1:0] == number[1:0] && slice_later(number, other) && ended[other]
+          && (!found || slice_later(other, previous))) begin
+        previous = other;
+        found = 1'b1;
+      end
+    end
+    return found && end_edge[previous] > waited;
+  endfunction
+
   task automatic judge_optional();
     logic [10:0] number;
-    logic [10:0] other;
-    bit busy;
     for (int s = 0; s < listed_count; s++) begin
       number = listed_numbers[s];
       if (!optional[number] || expect_next[number] > 0) begin
         continue;
       end
-      busy = 1'b0;
-      for (int r = 0; r < listed_count; r++) begin
-        other = listed_numbers[r];
-        if (other[2:0] == number[2:0] && slice_later(number, other) && ended[other]
-            && end_edge[other] > first_beat_edge[number]) begin
-          busy = 1'b1;
-        end
-      end
-      if (!busy) begin
-        fail($sformatf("slice %0d dropped although no earlier slice of its slot was unfinished at its first beat",
-                       number));
+      if (slot_was_busy(number)) begin
+        $display("slice %0d dropped, its slot busy at its first beat", number);
+        slot_drops++;
+      end else if (tile_was_busy(number)) begin
+        $display("slice %0d dropped, waiting for its tile when slice %0d opened", number, 11'(number + 11'd7));
+        tile_drops++;
+      end else begin
+        fail($sformatf("slice %0d dropped although its slot was free at its first beat and its tile was free before slice %0d opened",
+                       number, 11'(number + 11'd7)));
       end
       optional_dropped++;
       optional_crossings += expect_count[number] - 1;
     end
     if (optional_dropped > 0) begin
-      $display("%0d slices dropped for a busy slot", optional_dropped);
+      $display("%0d slices dropped, %0d for a busy slot and %0d waiting for a busy tile", optional_dropped, slot_drops,
+               tile_drops);
     end
   endtask
 
@@ -1637,7 +1700,7 @@ module akaroa_xs_tb;
 
     case (test_name)
       "workload": print_figures = 1'b1;
-      "longrun", "late", "skew": ;
+      "longrun", "late", "skew", "skew_far": ;
       "restart": stop_at_end = 1'b1;
       "burst": print_delays = 1'b1;
       "tol0", "tol1", "overflow", "reset", "hold": ready_random = 1'b1;
@@ -1688,6 +1751,7 @@ module akaroa_xs_tb;
     end
     for (int n = 0; n < 2048; n++) begin
       first_beat_edge[n] = -1;
+      open_edge[n] = -1;
       first_record_edge[n] = -1;
     end
     read_settings();
@@ -1774,6 +1838,9 @@ module akaroa_xs_tb;
     end
     if (test_name == "runclear" && refused_writes == 0) begin
       fail("no table write met a slice in flight after RUN was cleared");
+    end
+    if (test_name == "skew_far" && optional_dropped == 0) begin
+      fail("no slice was dropped with a plane beyond the skew bound");
     end
     if (presetn_noise) begin
       $display("%0d presetn pulses, %0d STATUS reads, %0d cut short", presetn_pulses, reader_reads, reader_cut);
