@@ -29,6 +29,8 @@ module akaroa_bank_feeder
   input  logic [SLICE_BITS-1:0] u_written,
   input  logic                  v_written_valid,
   input  logic [SLICE_BITS-1:0] v_written,
+  input  logic                  u_drained,
+  input  logic                  v_drained,
 
   // SLICE STARTS (tile BANK, then tile BANK + 2)
   input  logic [1:0]            start,
@@ -77,12 +79,14 @@ module akaroa_bank_feeder
   logic [31:0]           u_data;
   logic                  u_progress_valid;
   logic [SLICE_BITS-1:0] u_progress;
+  logic                  u_progress_drained;
   logic                  v_valid;
   logic                  v_bank;
   logic [7:0]            v_address;
   logic [31:0]           v_data;
   logic                  v_progress_valid;
   logic [SLICE_BITS-1:0] v_progress;
+  logic                  v_progress_drained;
 
   if (U_STAGE) begin : g_u_stage
     akaroa_write_stage u_stage (
@@ -94,12 +98,14 @@ module akaroa_bank_feeder
       .in_write_data    (u_write_data),
       .in_written_valid (u_written_valid),
       .in_written       (u_written),
+      .in_drained       (u_drained),
       .write_valid      (u_valid),
       .write_bank       (u_bank),
       .write_address    (u_address),
       .write_data       (u_data),
       .written_valid    (u_progress_valid),
-      .written          (u_progress)
+      .written          (u_progress),
+      .drained          (u_progress_drained)
     );
   end else begin : g_u_direct
     assign u_valid = u_write_valid;
@@ -108,6 +114,7 @@ module akaroa_bank_feeder
     assign u_data = u_write_data;
     assign u_progress_valid = u_written_valid;
     assign u_progress = u_written;
+    assign u_progress_drained = u_drained;
   end
 
   if (V_STAGE) begin : g_v_stage
@@ -120,12 +127,14 @@ module akaroa_bank_feeder
       .in_write_data    (v_write_data),
       .in_written_valid (v_written_valid),
       .in_written       (v_written),
+      .in_drained       (v_drained),
       .write_valid      (v_valid),
       .write_bank       (v_bank),
       .write_address    (v_address),
       .write_data       (v_data),
       .written_valid    (v_progress_valid),
-      .written          (v_progress)
+      .written          (v_progress),
+      .drained          (v_progress_drained)
     );
   end else begin : g_v_direct
     assign v_valid = v_write_valid;
@@ -134,6 +143,7 @@ module akaroa_bank_feeder
     assign v_data = v_write_data;
     assign v_progress_valid = v_written_valid;
     assign v_progress = v_written;
+    assign v_progress_drained = v_drained;
   end
 
   // U SEGMENTS
@@ -149,6 +159,7 @@ module akaroa_bank_feeder
     .write_data      (u_data),
     .written_valid   (u_progress_valid),
     .written         (u_progress),
+    .drained         (u_progress_drained),
     .start           (start),
     .start_slice     (start_slice),
     .request         (u_request),
@@ -176,6 +187,7 @@ module akaroa_bank_feeder
     .write_data      (v_data),
     .written_valid   (v_progress_valid),
     .written         (v_progress),
+    .drained         (v_progress_drained),
     .start           (start),
     .start_slice     (start_slice),
     .request         (v_request),

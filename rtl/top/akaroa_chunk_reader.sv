@@ -15,6 +15,7 @@ module akaroa_chunk_reader
   input  logic [31:0]           write_data,
   input  logic                  written_valid,
   input  logic [SLICE_BITS-1:0] written,
+  input  logic                  drained,
 
   // TILES OF THE BANK
   input  logic [1:0]            start,
@@ -44,7 +45,8 @@ module akaroa_chunk_reader
   // queue has written them all. No chunk could be read sooner, because the queue writes them
   // back to back and writes go first. The flag is registered, which puts every read after the
   // write of its word, and it holds until the next start because the progress is void for a
-  // while after RUN rises, when slices of the old run may still be read.
+  // while after RUN rises, when slices of the old run may still be read. Such a slice is passed
+  // once the expander has nothing left to write.
   logic [SLICE_BITS-1:0] slice_q [2];
   logic [1:0]            slice_written_q;
 
@@ -53,7 +55,7 @@ module akaroa_chunk_reader
     logic                  passed;
 
     assign distance = written - slice_q[tile];
-    assign passed = written_valid && (distance != '0) && !distance[SLICE_BITS-1];
+    assign passed = (written_valid && (distance != '0) && !distance[SLICE_BITS-1]) || drained;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin

@@ -46,6 +46,7 @@ module akaroa_expander
   output logic [31:0]            write_data,
   (* keep *) output logic        written_valid,
   (* keep *) output logic [SLICE_BITS-1:0] written,
+  (* keep *) output logic        drained,           // every segment of every closed slice written
 
   // SLICE BOOKKEEPING
   output logic                   published_valid,
@@ -517,6 +518,18 @@ module akaroa_expander
       end else if (arm_start) begin
         written_valid <= 1'b0;
       end
+    end
+  end
+
+  // DRAINED
+  // The progress is void from the rise of RUN to the first close, while a started slice of the
+  // stopped run may still wait to be read. With nothing left behind the lookup, every segment of
+  // every closed slice has been sent, and that holds whatever the slice numbers are.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drained <= 1'b0;
+    end else begin
+      drained <= (p5_count_q == '0) && !p5_close_q && queue_empty && !mark_pending && !head_valid_q && !write_valid;
     end
   end
 

@@ -12,6 +12,7 @@ module akaroa_write_stage
   input  logic [31:0]           in_write_data,
   input  logic                  in_written_valid,
   input  logic [SLICE_BITS-1:0] in_written,
+  input  logic                  in_drained,
 
   // TO THE BUFFER PORT
   output logic                  write_valid,
@@ -19,7 +20,8 @@ module akaroa_write_stage
   output logic [7:0]            write_address,
   output logic [31:0]           write_data,
   output logic                  written_valid,
-  output logic [SLICE_BITS-1:0] written
+  output logic [SLICE_BITS-1:0] written,
+  output logic                  drained
 );
 
   // Writes and progress move together, so a read still follows the write of its word.
@@ -28,10 +30,12 @@ module akaroa_write_stage
       write_valid <= 1'b0;
       written_valid <= 1'b0;
       written <= '0;
+      drained <= 1'b0;
     end else begin
       write_valid <= in_write_valid;
       written_valid <= in_written_valid;
       written <= in_written;
+      drained <= in_drained;
     end
   end
 

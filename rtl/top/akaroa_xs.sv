@@ -222,6 +222,7 @@ module akaroa_xs
   logic [31:0]           write_data [3];
   logic [1:0]            written_valid;
   logic [SLICE_BITS-1:0] written [2];
+  logic [1:0]            drained;
 
   logic                  map_u_enable;
   logic                  map_u_write;
@@ -277,6 +278,7 @@ module akaroa_xs
     .write_data        (write_data[0]),
     .written_valid     (written_valid[0]),
     .written           (written[0]),
+    .drained           (drained[0]),
     .published_valid   (published_valid[0]),
     .published         (published[0]),
     .busy              (busy[0]),
@@ -320,6 +322,7 @@ module akaroa_xs
     .write_data        (write_data[1]),
     .written_valid     (written_valid[1]),
     .written           (written[1]),
+    .drained           (drained[1]),
     .published_valid   (published_valid[1]),
     .published         (published[1]),
     .busy              (busy[1]),
@@ -526,6 +529,8 @@ module akaroa_xs
       .u_written        (written[0]),
       .v_written_valid  (written_valid[1]),
       .v_written        (written[1]),
+      .u_drained        (drained[0]),
+      .v_drained        (drained[1]),
       .start            ({slice_start[bank + 2], slice_start[bank]}),
       .start_slice      (slice_number),
       .start_hits       (slice_hits),
