@@ -128,7 +128,7 @@ The senders must keep these rules, which the throughput figures rest on:
   280 ``clk`` cycles apart.
 * Every plane closes every slice, also one in which it has no hits, because a slice is started only
   when all three planes have closed it.
-* Every plane closes each slice at most 840 ``clk`` cycles (three slice periods) after the first
+* Every plane closes each slice at most 800 ``clk`` cycles after the first
   plane that closes it, because a buffer slot is held from the slice's first beat until its tile has
   finished it, and is wanted again eight slices later. A plane further behind costs slices, which are
   dropped and counted.
@@ -377,7 +377,8 @@ wait states.
 
 The six counters are 16 bits wide, read as bits ``[15:0]``, and wrap. SLICES counts the end
 records of empty slices too. A slice dropped at a stop is counted once in ``DROP_SLICE`` for each
-slice number. A write to a read-only register (ID, STATUS or a counter), and any access to another
+slice number, and once more if the next run keeps it on some plane before that run's first common
+slice. A write to a read-only register (ID, STATUS or a counter), and any access to another
 address, including field 3 of a map channel, ends with PSLVERR. A write of 0 to CLEAR has no effect.
 
 RUN is cleared by a write of CTRL. Hit beats taken at the ``clk`` edge at which RUN falls, or later,

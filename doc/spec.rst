@@ -217,16 +217,19 @@ the only SRAM traffic toward the tiles.
 
 A slot is taken at the slice's first kept beat on any plane. It is freed once the sequencer has
 passed the slice and, for a slice that was started, its tile has pulsed ``slice_done``. A dropped
-slice is passed when its turn comes, which for a refused slice is once every plane has closed it. At full load the end record of a slice leaves
-at most about 1,143 cycles after the last plane closes it (section Figures), and ``slice_done`` comes
-a few cycles before that. The slot is next wanted by slice s+8. A leading plane can open s+8 right
-after its trailer of s+7, which comes at least 7 x 280 = 1,960 cycles after its trailer of s, and the
-beat reaches the slot check a few cycles later. A plane that closes s d cycles after the first plane
-therefore leaves the slot free in time while d + 1,143 stays within about 1,960 cycles, that is for d
-up to about 820 cycles, with the latencies of the record path and of the intake as further margin.
-The interface asks for 840 cycles, three slice periods, and the top bench loses no slice with one
-plane 840 cycles behind, also with the bursts of the leading planes right after their trailer, which
-gives the longest slices (``make top-cases``, runs skew and burst). A plane k slice periods behind
+slice is passed when its turn comes, which for a refused slice is once every plane has closed it.
+
+At full load the end record of a slice leaves at most about 1,143 cycles after the last plane closes
+it (section Figures), and ``slice_done`` comes a few cycles before that. The slot is next wanted by
+slice s+8. A leading plane can open s+8 right after its trailer of s+7, which comes at least
+7 x 280 = 1,960 cycles after its trailer of s, and the beat reaches the slot check a few cycles
+later. A plane that closes s d cycles after the first plane therefore leaves the slot free in time
+while d + 1,143 stays within 1,960 cycles and the 8 to 10 cycles of those two latencies, that is
+for d up to about 825 cycles. The interface asks for 800 cycles, which leaves about 25 cycles for
+trailers spaced unevenly. With the planes 830 to 840 cycles apart and uneven spacing, slices were
+lost in a design review's runs. The top bench loses no slice with one plane 800 cycles behind and
+the bursts of every plane right after its previous trailer, which gives the longest slices
+(``make top-cases``, runs skew and burst). A plane k slice periods behind
 keeps about k + 5 slices in flight, one per slot, so the eight slots that two 256-word buffers per
 view give cannot carry much more skew than that.
 
@@ -280,7 +283,10 @@ writes first no chunk of the slice could be read earlier. When only one tile of 
 answered, it goes first. The flag holds until the tile's next start, because the report is void from
 the rise of RUN to the first close, while slices of the old run may still be read. A mark reached in
 the cycle in which a plane arms still sets the report, since a started slice of the stopped run may
-be waiting for it.
+be waiting for it. Each expander also reports when nothing is left behind its lookup, with the same
+latency as its writes. Every segment of every closed slice is then written, whatever the slice
+numbers, so the flag is set, and a started slice of the stopped run never waits for the next run's
+first close.
 
 Stop
 ^^^^
@@ -509,23 +515,24 @@ Each tile takes every fourth slice and so has 4 x 280 = 1,120 cycles per slice. 
      - 2
    * - first U and V chunk, alone on the bank or alternating with the other tile
      - 21 to 37
-   * - wait for the writes of slice s + 2 on the bank, when the slice starts as they begin
+   * - wait for the writes of the next slice of the bank (s + 2 or s + 4), when the slice starts as
+       they begin
      - up to S + 3
    * - pipeline drain after the last hit
      - 6
    * - end record, ``slice_done`` and the next start
      - 4
    * - total
-     - 33 to 49, or up to 116 with the writes of slice s + 2
+     - 33 to 49, or up to 116 with those writes
 
-Without the writes of slice s + 2 that leaves at least 47 cycles for stalls. The derivations below show that there are none at full
+Without those writes that leaves at least 47 cycles for stalls. The derivations below show that there are none at full
 load with ``rec_tready`` high, so the margin covers the estimates. A slice that starts late, because
 one plane closed it late, delays the next slice of its tile, which waits for the tile rather than
 being dropped. Every later turn wins back the unused margin, so the delay dies out within a few turns.
 
-The writes of slice s + 2 meet the first chunks of slice s when one plane closes s about a slice period
-after the others and the others send the hits of s + 2 as a burst right after their trailer of s + 1.
-Slice s then starts as that burst reaches the bank, and writes go first, so its first chunks wait
+The writes of the next slice of the bank meet the first chunks of slice s when one plane closes s
+about one or three slice periods after the others and the others send the hits of s + 2 or s + 4 as
+a burst right after their previous trailer. Slice s then starts as that burst reaches the bank, and writes go first, so its first chunks wait
 for up to S segment writes and the write stage behind them. The tile's time then exceeds its 1,120
 cycles by up to about 20, but its next slice starts that much later against its own burst, which it
 therefore meets partly written, so the delay does not grow from one turn to the next.
@@ -606,7 +613,7 @@ top. The tile's own time per slice, which now includes the wait for the burst, s
 cycles in that case.
 
 With one plane about a slice period behind and the bursts of the others right after their previous
-trailer, the first chunks also wait for the writes of slice s + 2 (section Throughput). The first
+trailer, the first chunks also wait for the writes of slice s + 2 on their bank (section Throughput). The first
 record then leaves about 111 cycles after the slice's last trailer, against about 40 with the planes
 in step, and the last record up to 1,143 cycles after it (top bench, ``make top-cases``, run burst:
 the collection plane 253 to 269 cycles behind, 100 slices). The delay is the same in the first and
