@@ -354,15 +354,15 @@ table-read-fault:
 
 # TOP CASES
 # Runs of the top bench that the sign-off bench has no time for, built with the same bound checks:
-# 1,040 slices past the modulo wrap of the first common slice, one plane three slice periods behind
-# the others, one plane four periods behind, where every slice must give its records or be dropped
-# for a busy slot or a busy tile, and full slices whose segment bursts follow the previous trailer,
-# with the collection plane about one and about three periods behind, which print the delay from a
-# slice's last trailer to its records.
+# 1,040 slices past the modulo wrap of the first common slice, one plane at the skew bound of 800
+# cycles and one four slice periods behind, bursts right after the previous trailer, RUN pulses
+# while closed slices wait for their tiles, and planes that arm on a later hit.
 TOP_CASES := $(BUILD)/top-cases
-TOP_CASE_RUNS := "+test=longrun +seed=16" "+test=skew +seed=14 +skew_cycles=840 +skew_plane=c" \
-  "+test=skew +seed=18 +skew_cycles=840 +skew_plane=u" "+test=burst +seed=17" \
-  "+test=skew_far +seed=15 +skew_cycles=1120 +skew_plane=c" "+test=burst +seed=19 +skew_cycles=571 +skew_plane=c"
+TOP_CASE_RUNS := "+test=longrun +seed=16" "+test=skew +seed=14 +skew_cycles=800 +skew_plane=c" \
+  "+test=skew +seed=18 +skew_cycles=800 +skew_plane=u" "+test=burst +seed=17" \
+  "+test=jitter +seed=20 +skew_cycles=800 +skew_plane=c" "+test=waiting +seed=22" \
+  "+test=skew_far +seed=15 +skew_cycles=1120 +skew_plane=c" "+test=burst +seed=19 +skew_cycles=531 +skew_plane=c" \
+  "+test=arming +seed=21"
 
 top-cases:
 	FEED_RULE_JOBS=4 scripts/feed_rule_run.sh $(TOP) $(TOP_CASES) $(TOP_CASE_RUNS)

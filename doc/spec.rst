@@ -229,7 +229,7 @@ for d up to about 825 cycles. The interface asks for 800 cycles, which leaves ab
 trailers spaced unevenly. With the planes 830 to 840 cycles apart and uneven spacing, slices were
 lost in a design review's runs. The top bench loses no slice with one plane 800 cycles behind and
 the bursts of every plane right after its previous trailer, which gives the longest slices
-(``make top-cases``, runs skew and burst). A plane k slice periods behind
+(``make top-cases``, runs skew, burst and jitter). A plane k slice periods behind
 keeps about k + 5 slices in flight, one per slot, so the eight slots that two 256-word buffers per
 view give cannot carry much more skew than that.
 

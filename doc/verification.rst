@@ -111,6 +111,11 @@ six counters must read 0.
 ``+skew_cycles`` and ``+skew_plane`` (``u``, ``v`` or ``c``) delay every beat of one plane by that
 many cycles, so that one stream can be sent with that plane behind the others.
 
+A case can give a checked slice a deadline (kind ``29``), a cycle counted like that of a beat. The
+slice's end record must have been taken at the ``clk`` edge of that cycle or before. The bench
+judges this one edge later, once the records of that edge are in, and prints how many slices met
+their deadline and the least margin.
+
 Checks made throughout every run:
 
 * ``hit_*_tready`` is high at every ``clk`` edge from the fourth after ``rst_n`` rises until
@@ -155,9 +160,9 @@ it takes are added to every later beat, so the gaps between beats stay as the ca
   due during one fails the run.
 
 The stream ends once every expected record has come out and no record has followed for 1,500
-``clk`` cycles, or for 4,000 while an optional slice has none yet. The counters are read with RUN
-still set. The restart run then clears RUN, and STATUS must read IDLE set and RUN clear within 200
-reads.
+``clk`` cycles, or for 4,000 while an optional slice has none yet. The counters are then read, with
+RUN still set unless the case cleared it last. The restart and waiting runs then clear RUN, and
+STATUS must read IDLE set and RUN clear within 200 reads.
 
 Optional slices
 ^^^^^^^^^^^^^^^
@@ -351,10 +356,10 @@ a time, in the build of ``make feed-rule`` with its bound checks. It is part of 
      - 1,040 slices from the first common slice 531, full ones at the start and from 1549 to 1570 and
        empty ones closed by their trailers between. Every slice is processed, also more than 1,024
        slices after the first.
-   * - ``+test=skew +seed=14 +skew_cycles=840 +skew_plane=c``,
-       ``+test=skew +seed=18 +skew_cycles=840 +skew_plane=u``
+   * - ``+test=skew +seed=14 +skew_cycles=800 +skew_plane=c``,
+       ``+test=skew +seed=18 +skew_cycles=800 +skew_plane=u``
      - ``top_skew``
-     - 32 full slices every 280 cycles with the collection or the U plane 840 cycles behind the
+     - 32 full slices every 280 cycles with the collection or the U plane 800 cycles behind the
        others, the bound of the interface note. Every slice is processed.
    * - ``+test=skew_far +seed=15 +skew_cycles=1120 +skew_plane=c``
      - ``top_skew_far``
@@ -366,10 +371,35 @@ a time, in the build of ``make feed-rule`` with its bound checks. It is part of 
      - 100 full slices whose U and V hits come as a burst right after the previous trailer, with the
        collection plane 253 to 269 cycles behind. The slice delays are at most 193 cycles to the
        first record and 1,143 to the end record, the same in both halves.
-   * - ``+test=burst +seed=19 +skew_cycles=571 +skew_plane=c``
+   * - ``+test=burst +seed=19 +skew_cycles=531 +skew_plane=c``
      - ``top_burst``
-     - the same with the collection plane 824 to 840 cycles behind, the worst pattern known for the
-       bound. The slice delays are at most 179 and 1,135 cycles, the same in both halves.
+     - the same with the collection plane 784 to 800 cycles behind. The slice delays are at most 115
+       and 1,065 cycles, the same in both halves.
+   * - ``+test=jitter +seed=20 +skew_cycles=800 +skew_plane=c``
+     - ``top_jitter``
+     - 60 full slices whose hits come on every plane as a burst right after the previous trailer.
+       The trailers are 280 cycles apart, and about one gap in four is up to 39 cycles longer. The
+       collection plane is 800 cycles behind, the worst pattern known for the bound. Every slice is
+       processed, and the slice delays are at most 134 and 1,096 cycles.
+   * - ``+test=waiting +seed=22``
+     - ``top_waiting``
+     - Slices 500 to 509 are full and close every 280 cycles while ``rec_tready`` is held low, so
+       the last of them wait for their tiles. RUN is cleared 200 cycles after the last trailer and
+       set 200 cycles later, and ``rec_tready`` rises 400 cycles after that. The next run's first
+       trailers come 2,400 cycles after that rise, and 500 to 508 must have ended by then. This
+       deadline allows 1,120 cycles for the slice that the tile holds, 1,143 cycles for the waiting
+       slice's end record and about 140 cycles for the held records to leave. Slices 600 to 609 follow
+       in the same way, but RUN is cleared again 200 cycles after it was set, before the next run
+       closes a slice, and ``rec_tready`` rises 800 cycles after that. Slices 509, 608 and 609 are
+       optional, and the rest must be processed. RUN is low at the end, and IDLE must follow. In the
+       run 608 is dropped for a busy slot, and the latest slice ends 332 cycles before its deadline.
+   * - ``+test=arming +seed=21``
+     - ``top_arming``
+     - RUN falls while U and V have closed slice 100 and hold hits of 101, and the collection plane
+       has not closed 100. The stop counts 100 and 101. The next run keeps 101 on the collection
+       plane alone and counts it again, so DROP_SLICE reads 3. Then U's first beat after RUN rises is
+       a hit of 210, its trailers of 210 and 211 are lost, and its next beat is a hit of 212. U keeps
+       211 with no hits, and 211 and 212 are processed.
 
 Figures
 -------
@@ -400,12 +430,13 @@ Figures
      - top workload
      - DROP_HIT_U + DROP_HIT_V + DROP_HIT_C + DROP_SLICE, read over APB at the end of the run.
    * - slice delays (printed only)
-     - top burst
+     - top burst and jitter
      - From the latest closing beat of each slice, as for ``slice_interval``, to the edge that takes
        its first record and to the edge that takes its end record, worst over the run. The worst
        delay to the end record is also printed for each half of the run, leaving out the first four
-       slices, and the run fails when the second half's is more than 8 cycles above the first's,
-       since that shows a backlog building up.
+       slices. A burst run fails when the second half's is more than 8 cycles above the first's,
+       since that shows a backlog building up. Uneven trailer spacing moves the halves apart by
+       chance, so the jitter run does not judge them.
 
 Case files
 ----------
@@ -466,6 +497,9 @@ file. Fields not named are 0.
    * - ``28``
      - optional slice: ``[10:0]`` slice number of a checked slice that may be dropped for a busy slot
        or tile (see Optional slices)
+   * - ``29``
+     - deadline, among the beats: ``[95:64]`` cycle, counted like that of a beat, by which the end
+       record of slice ``[10:0]`` must have been taken. The slice must be checked and not optional.
 
 Run time
 --------
@@ -509,13 +543,13 @@ runs take 2 to 4 s, of which the two runs of ``tile_links`` take most. With the 
 cell models in place of plain functional ones the top runs take about three times as long, because
 of the clock gate's model.
 
-With the restart and late runs the twelve top runs are at the budget. They took 39.3 s together in
-``signoff run signoff/akaroa_xs.toml --only lock,design,bench -j 4``, a check of 38 s, and 40.2 s
-with the coverage check alongside (``--only lock,design,bench,coverage``). The resets run is the
-longest at 7.6 s, and the restart and late runs take about 2 s each. A further top run therefore
-needs its time taken from the others, and the runs that need more go to ``make top-cases``. That
-target took 85 s with four runs at a time: about 55 s for the build, 26 s for the first four runs,
-which the longrun run sets, and 4 s for the last two.
+With the restart and late runs the twelve top runs are at the budget. They took 43 s together in
+``signoff run signoff/akaroa_xs.toml --only lock,design,bench -j 4``, a check of 35 s, which notes
+that they are over 40 s. The resets run is the longest at 7.6 s, and the restart and late runs take
+about 2 s each. A further top run therefore needs its time taken from the others, and the runs that
+need more go to ``make top-cases``, among them the waiting and arming runs (2.0 s and 0.6 s). That
+target took 92 s with four runs at a time: 63 s for the build, 25 s for the first four runs, which
+the longrun run sets, and 4 s for the other five. ``make feed-rule`` took 101 s in the same session.
 
 The feed rule check of the segment links (see Surviving mutants) runs in a build of its own,
 ``make feed-rule``, with the settings of ``scripts/feed_rule_run.sh`` and two runs at a time. With the
@@ -530,14 +564,23 @@ Known weaknesses
 * Record latency is measured at the tile alone. At the top only ``slice_interval`` bounds it.
 * A CTRL write in the cycle of a slice start cannot be placed from the ports, so the rule that the
   slice keeps the old TOL is not tested.
-* The drop for a busy slot is tested in the restart and far skew runs, judged from the ports only
-  (see Optional slices). No run drops a slice that only the busy-tile rule explains, so that half of
-  the check has not been exercised.
+* The drop for a busy slot is tested in the restart, waiting and far skew runs, judged from the
+  ports only (see Optional slices). No run drops a slice that only the busy-tile rule explains, so
+  that half of the check has not been exercised.
 * A run that is stopped again before the sequencer has reached it is tested only with a partly
   received slice. No run shows that a slice which such a run has closed on all three planes is
   dropped and counted, as the interface note states.
 * No case starts a new run that reuses slice numbers of a stopped run whose slices are still being
   processed, which the interface note forbids.
+* Whether a slice of the waiting run starts before or after RUN rises again is not seen at the
+  ports. The case holds ``rec_tready`` low until the new run has begun, so that its last slices
+  still wait for their tiles then, but a design with faster tiles could start them earlier and
+  leave the hazard untested.
+* The skew runs show that no slice is lost with a plane 800 cycles behind, but not the margin that
+  is left, because the slot check is not seen at the ports. With the collection plane 840 cycles
+  behind, ``top_jitter`` loses slice 538, which is dropped for its busy slot and counted. So do 3 of
+  24 streams drawn in the same way, ``top_jitter`` among them, while at 800 cycles none of the 24
+  loses a slice. These runs are not part of ``make top-cases``.
 * The 16-bit counters are never taken past their wrap.
 * At the top each tile gets twelve probe slices, which show about 84% of the same-hit events counted
   by lane (lane, distance, same hit or not) but only about a third of them counted by segment. The

@@ -453,7 +453,8 @@ class AkaroaModel:
             state.seen = number
             return False
         if is_later(number, state.seen):
-            self._arm(plane, state, (number - 1) % SLICE_COUNT)
+            # Every slice after the one first seen is kept, those before the hit's own with no hits here.
+            self._arm(plane, state, state.seen)
             return True
         return False
 

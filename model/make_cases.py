@@ -948,6 +948,10 @@ class Stream:
         # A control event sits before every beat of its cycle.
         self.events.append((cycle, 0, "control", (code,)))
 
+    def deadline(self, cycle, number):
+        """The end record of slice number must have been taken by this cycle."""
+        self.events.append((cycle, 4, "deadline", (number,)))
+
     def ordered(self):
         return sorted(self.events, key=lambda event: (event[0], event[1]))
 
@@ -963,9 +967,12 @@ def check_stream(stream):
     last_trailer = {}
     arming = {U: None, V: None, C: None}
     for cycle, _, kind, values in stream.ordered():
+        # Beats are discarded while RUN is low, and the arming rule starts again when it rises.
+        if kind == "control" and values[0] == 7:
+            arming = {U: False, V: False, C: False}
+        elif kind == "control" and values[0] in (1, 3, 4, 6, 8):
+            arming = {U: None, V: None, C: None}
         if kind != "beat":
-            if values[0] in (1, 3, 4, 6, 8):
-                arming = {U: None, V: None, C: None}
             continue
         plane, tdata, last = values
         assert (cycle, plane) not in taken, f"{stream.name}: two beats on plane {plane} in cycle {cycle}"
@@ -1008,6 +1015,8 @@ def run_stream(stream, lanes):
         if kind == "beat":
             model.beat(*values)
             continue
+        if kind == "deadline":
+            continue
         code = values[0]
         if code in (1, 6):
             model.reset()
@@ -1039,6 +1048,8 @@ def top_lines(stream, model):
         if kind == "beat":
             plane, tdata, last = values
             lines.append(line(0x24, plane << 104 | cycle << 64 | last << 32 | tdata))
+        elif kind == "deadline":
+            lines.append(line(0x29, cycle << 64 | values[0]))
         elif values[0] in TIMED_CODES:
             lines.append(line(0x25, values[0] << 64 | cycle << 32))
         else:
@@ -1049,6 +1060,10 @@ def top_lines(stream, model):
     for number in sorted(stream.optional):
         assert number in checked, f"{stream.name}: optional slice {number} is not checked"
         lines.append(line(0x28, number))
+    for _, _, kind, values in stream.ordered():
+        if kind == "deadline":
+            assert values[0] in checked and values[0] not in stream.optional, \
+                f"{stream.name}: deadline of slice {values[0]}, which is not a checked slice that must be processed"
     for address in COUNTER_NAMES:
         lines.append(line(0x27, address << 64 | model.counter(address)))
     lines.append(line(0x00, 0))
@@ -1887,6 +1902,167 @@ def top_burst(tables, lanes):
     return stream
 
 
+def top_jitter(tables, lanes):
+    rng = random.Random(14)
+    stream = Stream(
+        "top_jitter",
+        "Full slices whose hits come on every plane as a burst right after the previous trailer, with "
+        "trailers 280 cycles apart and now and then up to 39 cycles more. The bench delays one plane by the "
+        "skew it is given, and every slice must be processed.",
+        0,
+        narrow_tables(tables, 37),
+    )
+    first = 500
+    count = 60
+    leading_trailers(stream, first - 1)
+    trailer = 0
+    for k in range(count):
+        previous = trailer
+        trailer += SLICE_CYCLES
+        if rng.random() < 0.25:
+            trailer += rng.randrange(1, 40)
+        number = first + k
+        hits = full_slice(rng, stream.tables, lanes, stream.tol)
+        for plane, view_hits in ((U, hits.u), (V, hits.v), (C, hits.c)):
+            stream.place(plane, number, view_hits, block(previous + 1, len(view_hits)))
+            stream.trailer(trailer, plane, number)
+    return stream
+
+
+# ARMING AND STOPS
+def toggle_run(stream, cycle):
+    """RUN cleared and set again 20 cycles after a trailer of every plane, with nothing of the next slice
+    received. The next trailers come a slice period after the last."""
+    stream.control(cycle + 20, 7)
+    stream.control(cycle + 21, 8)
+    return cycle + SLICE_CYCLES
+
+
+def top_arming(tables, lanes):
+    rng = random.Random(38)
+    stream = Stream(
+        "top_arming",
+        "RUN falls while U and V have closed 100 and hold hits of 101 and the collection plane has not "
+        "closed 100, so the next run keeps 101 on the collection plane alone and 101 is counted twice. "
+        "Then U arms on a hit of 212 after a hit of 210, and keeps 211 with no hits.",
+        0,
+        narrow_tables(tables, 38),
+    )
+
+    # Slice 101 counted at the stop and again by the next run
+    cycle = 0
+    leading_trailers(stream, 98, cycle)
+    hits = small_slice(rng, stream.tables, lanes, stream.tol)
+    place_regular(stream, rng, 99, hits, cycle, cycle + SLICE_CYCLES,
+                  {U: cycle + SLICE_CYCLES, V: cycle + SLICE_CYCLES, C: cycle + SLICE_CYCLES})
+    cycle += SLICE_CYCLES
+    trailer = cycle + SLICE_CYCLES
+    hits = small_slice(rng, stream.tables, lanes, stream.tol)
+    for plane, view_hits in ((U, hits.u), (V, hits.v)):
+        stream.place(plane, 100, view_hits, spread(rng, len(view_hits), cycle + 1, trailer - 1))
+        stream.trailer(trailer, plane, 100)
+    stream.place(C, 100, hits.c, spread(rng, len(hits.c), cycle + 1, trailer + 29))
+    following = small_slice(rng, stream.tables, lanes, stream.tol)
+    for plane, view_hits in ((U, following.u), (V, following.v)):
+        stream.place(plane, 101, view_hits[:3], block(trailer + 1, 3))
+    stream.control(trailer + 40, 7)
+    stream.control(trailer + 41, 8)
+
+    restart = trailer + 140
+    stream.trailer(restart, C, 100)
+    stream.place(C, 101, following.c, spread(rng, len(following.c), restart + 1, restart + SLICE_CYCLES - 1))
+    stream.trailer(restart + SLICE_CYCLES, C, 101)
+    stream.trailer(trailer + SLICE_CYCLES, U, 101)
+    stream.trailer(trailer + SLICE_CYCLES, V, 101)
+    end = restart + 2 * SLICE_CYCLES
+    hits = small_slice(rng, stream.tables, lanes, stream.tol)
+    for plane, view_hits, start in ((U, hits.u, trailer + SLICE_CYCLES), (V, hits.v, trailer + SLICE_CYCLES),
+                                    (C, hits.c, restart + SLICE_CYCLES)):
+        stream.place(plane, 102, view_hits, spread(rng, len(view_hits), start + 1, end - 1))
+    all_trailers(stream, 102, end)
+
+    # U arms on a later hit. Its trailers of 210 and 211 are lost, so its first beat of 210 and its
+    # next beat, a hit of 212, are all that it sends of these slices.
+    cycle = toggle_run(stream, end)
+    seen = small_slice(rng, stream.tables, lanes, stream.tol)
+    stream.hit(cycle + 1, U, 210, seen.u[0])
+    stream.trailer(cycle, V, 210)
+    stream.trailer(cycle, C, 210)
+    hits = small_slice(rng, stream.tables, lanes, stream.tol)
+    stream.place(V, 211, hits.v, block(cycle + 10, len(hits.v)))
+    stream.place(C, 211, hits.c, block(cycle + 10, len(hits.c)))
+    stream.trailer(cycle + SLICE_CYCLES, V, 211)
+    stream.trailer(cycle + SLICE_CYCLES, C, 211)
+    hits = small_slice(rng, stream.tables, lanes, stream.tol)
+    for plane, view_hits in ((U, hits.u), (V, hits.v), (C, hits.c)):
+        stream.place(plane, 212, view_hits, block(cycle + 2 * SLICE_CYCLES + 20, len(view_hits)))
+    all_trailers(stream, 212, cycle + 3 * SLICE_CYCLES)
+    return stream
+
+
+def held_slices(stream, rng, lanes, first, cycle, count):
+    """Full slices closed every 280 cycles while rec_tready is held low, so that the last of them wait
+    for their tiles."""
+    stream.control(cycle, 5)
+    leading_trailers(stream, first - 1, cycle)
+    for k in range(count):
+        hits = full_slice(rng, stream.tables, lanes, stream.tol)
+        window_end = cycle + SLICE_CYCLES
+        place_regular(stream, rng, first + k, hits, cycle, window_end, {U: window_end, V: window_end, C: window_end},
+                      u_offset=43 * k + 5, v_offset=43 * k + 61)
+        cycle = window_end
+    return cycle
+
+
+def top_waiting(tables, lanes):
+    rng = random.Random(39)
+    stream = Stream(
+        "top_waiting",
+        "Full slices closed while rec_tready is low, RUN cleared and set again while the last of them wait "
+        "for their tiles, with the next run's first trailers 2,400 cycles after rec_tready rises, and then "
+        "the same with RUN cleared again before the next run has closed a slice. Every closed slice is "
+        "processed or dropped for a busy slot.",
+        0,
+        narrow_tables(tables, 39),
+    )
+
+    # Next run closing late
+    last = held_slices(stream, rng, lanes, 500, 0, 10)
+    stream.optional.add(509)
+    stream.control(last + 200, 7)
+    stream.control(last + 400, 8)
+
+    # A lone hit closes nothing while U arms, and only holds the release of rec_tready back until the
+    # new run has begun, so that the waiting slices start in it.
+    stream.hit(last + 800, U, 512, small_slice(rng, stream.tables, lanes, stream.tol).u[0])
+    stream.control(last + 801, 5)
+
+    # The first trailers of the next run are the deadline of the stopped run's slices. Once rec_tready
+    # rises, a tile's slice in hand needs at most 1,120 cycles, the waiting slice's end record follows
+    # within 1,143 cycles, and the held records leave meanwhile.
+    cycle = last + 801 + 2400
+    for number in range(500, 509):
+        stream.deadline(cycle, number)
+    leading_trailers(stream, 520, cycle)
+    for number in (521, 522):
+        hits = small_slice(rng, stream.tables, lanes, stream.tol)
+        place_regular(stream, rng, number, hits, cycle, cycle + SLICE_CYCLES,
+                      {U: cycle + SLICE_CYCLES, V: cycle + SLICE_CYCLES, C: cycle + SLICE_CYCLES})
+        cycle += SLICE_CYCLES
+
+    # RUN cleared again before the next run's first close
+    start = toggle_run(stream, cycle)
+    last = held_slices(stream, rng, lanes, 600, start, 10)
+    stream.optional.update((608, 609))
+    stream.control(last + 200, 7)
+    stream.control(last + 400, 8)
+    stream.control(last + 600, 7)
+    for number in range(612, 615):
+        all_trailers(stream, number, start + (number - 599) * SLICE_CYCLES)
+    stream.control(start + 15 * SLICE_CYCLES + 1, 5)
+    return stream
+
+
 # MAIN
 def main():
     lanes = read_lanes(PACKAGE_PATH)
@@ -1931,6 +2107,9 @@ def main():
         top_skew(tables, lanes),
         top_skew_far(tables, lanes),
         top_burst(tables, lanes),
+        top_jitter(tables, lanes),
+        top_arming(tables, lanes),
+        top_waiting(tables, lanes),
     ]
     for stream in streams:
         check_stream(stream)

@@ -30,6 +30,7 @@ module akaroa_xs_tb;
   bit presetn_noise;
   bit print_figures;
   bit print_delays;
+  bit judge_growth;         // fail when the second half's delays exceed the first's
   bit stop_at_end;          // RUN cleared after the counters, and IDLE awaited
   int restart_at = 0;       // case line at which the stream is cut by both resets, 0 for never
   int skew_cycles = 0;      // delay of every beat of skew_plane
@@ -228,6 +229,7 @@ module akaroa_xs_tb;
   logic [10:0] listed_numbers [2048];
   int listed_count = 0;
   int counter_lines [$];
+  int deadline_lines [$];
   int reset_events = 0;
   longint last_beat_cycle = 0;
 
@@ -321,6 +323,9 @@ module akaroa_xs_tb;
         8'h28: begin
           optional[case_lines[i][10:0]] = 1'b1;
         end
+        8'h29: begin
+          deadline_lines.push_back(i);
+        end
         default: begin
           fail($sformatf("case line %0d has the unknown kind %02h", i, kind));
         end
@@ -354,6 +359,12 @@ module akaroa_xs_tb;
     for (int n = 0; n < 2048; n++) begin
       if (optional[n] && !listed[n]) begin
         fail($sformatf("case marks slice %0d as optional but gives no records for it", n));
+      end
+    end
+    foreach (deadline_lines[i]) begin
+      number = case_lines[deadline_lines[i]][10:0];
+      if (!listed[number] || optional[number]) begin
+        fail($sformatf("case gives slice %0d a deadline but no records, or marks it as optional", number));
       end
     end
     if (line_count == 0) begin
@@ -1404,6 +1415,40 @@ module akaroa_xs_tb;
     end
   endtask
 
+  // DEADLINES
+  // A slice with a deadline must have sent its end record by the edge of the
+  // deadline's cycle. It is judged one edge later, once the records of that
+  // edge have been taken.
+  typedef struct packed {
+    longint target;
+    logic [10:0] number;
+  } deadline_t;
+
+  deadline_t deadlines [$];
+  int deadlines_met = 0;
+  longint least_margin = 0;
+
+  task automatic deadline_checks();
+    deadline_t next_deadline;
+    longint margin;
+    forever begin
+      @(negedge clk);
+      while (deadlines.size() > 0 && cycle > deadlines[0].target) begin
+        next_deadline = deadlines.pop_front();
+        if (!ended[next_deadline.number] || end_edge[next_deadline.number] > next_deadline.target) begin
+          fail($sformatf("slice %0d has no end record by edge %0d, its deadline", next_deadline.number,
+                         next_deadline.target));
+        end else begin
+          margin = next_deadline.target - end_edge[next_deadline.number];
+          if (deadlines_met == 0 || margin < least_margin) begin
+            least_margin = margin;
+          end
+          deadlines_met++;
+        end
+      end
+    end
+  endtask
+
   // Runs the stream up to the beat of line stop_line, or to its end when
   // stop_line is negative.
   task automatic run_stream(int stop_line);
@@ -1413,6 +1458,7 @@ module akaroa_xs_tb;
     longint event_edge;
     beat_t beat;
     timed_event_t timed;
+    deadline_t deadline;
     logic [7:0] kind;
     int position;
 
@@ -1440,6 +1486,10 @@ module akaroa_xs_tb;
         if (beat.target > last_target) begin
           last_target = beat.target;
         end
+      end else if (kind == 8'h29) begin
+        deadline.target = base + 64'(case_lines[i][95:64]) + offset;
+        deadline.number = case_lines[i][10:0];
+        deadlines.push_back(deadline);
       end else if (kind == 8'h25 && (case_lines[i][71:64] == 8'd7 || case_lines[i][71:64] == 8'd8)) begin
         timed.target = base + 64'(case_lines[i][63:32]) + offset;
         timed.code = case_lines[i][71:64];
@@ -1477,7 +1527,8 @@ module akaroa_xs_tb;
         last_target = event_edge;
       end
     end
-    while (beat_queue.size() > 0 || cycle < last_target || timed_events.size() > 0 || ctrl_busy) begin
+    while (beat_queue.size() > 0 || cycle < last_target || timed_events.size() > 0 || ctrl_busy
+           || deadlines.size() > 0) begin
       @(negedge clk);
     end
   endtask
@@ -1605,7 +1656,8 @@ module akaroa_xs_tb;
   // SLICE DELAYS
   // From a slice's last closing beat to its first record and to its end
   // record. A backlog that builds up shows as a later half of the run whose
-  // worst delay exceeds that of the earlier half.
+  // worst delay exceeds that of the earlier half. Jittered trailers move the
+  // halves apart by chance, so the jitter run does not judge them.
   localparam int DELAY_WARMUP = 4;      // slices left out of the halves
   localparam int DELAY_GROWTH = 8;      // cycles
 
@@ -1654,7 +1706,7 @@ module akaroa_xs_tb;
              listed_count, worst_first, worst_end);
     $display("worst delay to the end record: %0d cycles in the first half, %0d in the second", worst_half[0],
              worst_half[1]);
-    if (worst_half[1] > worst_half[0] + DELAY_GROWTH) begin
+    if (judge_growth && worst_half[1] > worst_half[0] + DELAY_GROWTH) begin
       fail($sformatf("delay to the end record grows from %0d to %0d cycles", worst_half[0], worst_half[1]));
     end
   endtask
@@ -1683,6 +1735,7 @@ module akaroa_xs_tb;
     presetn_noise = 1'b0;
     print_figures = 1'b0;
     print_delays = 1'b0;
+    judge_growth = 1'b0;
     stop_at_end = 1'b0;
 
     void'($value$plusargs("skew_cycles=%d", skew_cycles));
@@ -1700,9 +1753,13 @@ module akaroa_xs_tb;
 
     case (test_name)
       "workload": print_figures = 1'b1;
-      "longrun", "late", "skew", "skew_far": ;
-      "restart": stop_at_end = 1'b1;
-      "burst": print_delays = 1'b1;
+      "longrun", "late", "skew", "skew_far", "arming": ;
+      "restart", "waiting": stop_at_end = 1'b1;
+      "burst": begin
+        print_delays = 1'b1;
+        judge_growth = 1'b1;
+      end
+      "jitter": print_delays = 1'b1;
       "tol0", "tol1", "overflow", "reset", "hold": ready_random = 1'b1;
       "random": ready_random = 1'b1;
       "overload", "runclear": ;
@@ -1789,6 +1846,7 @@ module akaroa_xs_tb;
     end
     fork
       timed_controls();
+      deadline_checks();
     join_none
     if (restart_at > 0) begin
       run_stream(restart_at);
@@ -1835,6 +1893,9 @@ module akaroa_xs_tb;
     end
     if (refused_writes > 0) begin
       $display("%0d table writes refused with slices in flight", refused_writes);
+    end
+    if (deadlines_met > 0) begin
+      $display("%0d slices ended by their deadline, the latest %0d cycles before it", deadlines_met, least_margin);
     end
     if (test_name == "runclear" && refused_writes == 0) begin
       fail("no table write met a slice in flight after RUN was cleared");

@@ -220,8 +220,8 @@ def test_arming_after_reset_keeps_the_first_whole_slice():
 
 def test_arming_beat_that_skips_slices_closes_them_all():
     # U sees a hit of 30 and then the trailer of 32, V a hit of 30 and then a hit of 33, and C
-    # only the trailer of 32. Each of these beats closes 30 to 32, so every plane keeps 33 on,
-    # nothing is counted and the hit of 33 on V is kept.
+    # only the trailer of 32. U and C keep 33 on. The hit of 33 closes 30 to 32 on V and is kept,
+    # and V keeps 31 and 32 as well, which come before the first common slice 33 and are counted.
     model = small_model()
     hit(model, U, 30, 4)
     trailer(model, U, 32)
@@ -230,8 +230,27 @@ def test_arming_beat_that_skips_slices_closes_them_all():
     trailer(model, C, 32)
     trailers(model, 33)
     assert started(model) == [33]
-    assert model.counter(DROP_SLICE) == 0
+    assert model.counter(DROP_SLICE) == 2
     assert len(model.results[0].v_segments) == 1
+
+
+def test_arming_hit_keeps_the_slices_after_the_first_beat_seen():
+    # U's first beat is a hit of 10, its trailers of 10 and 11 are lost, and its next beat is a
+    # hit of 12. V and C close 10 and 11. U keeps 11 as an empty slice, so 11 is the first common
+    # slice and nothing is counted.
+    model = small_model()
+    hit(model, U, 10, 4)
+    trailers(model, 10, (V, C))
+    hit(model, V, 11, 6)
+    hit(model, C, 11, 12)
+    trailers(model, 11, (V, C))
+    for plane in (U, V, C):
+        hit(model, plane, 12, 5)
+    trailers(model, 12)
+    assert started(model) == [11, 12]
+    assert model.results[0].records == [end_record(11, 0, 1, 0, 1)]
+    assert model.counter(DROP_SLICE) == 0
+    assert model.counter(SLICES) == 2
 
 
 def test_reset_between_the_trailers_of_a_slice_drops_one_slice():
@@ -363,6 +382,32 @@ def test_run_set_again_at_once_keeps_closed_slices_and_arms():
     assert started(model) == [101, 103]
     assert model.counter(DROP_SLICE) == 1
     assert all(result.checked for result in model.results)
+
+
+def test_slice_cut_by_a_stop_is_counted_again_by_the_next_run():
+    # U and V have closed 100 and hold hits of 101 when RUN falls, C has not closed 100, and the
+    # stop counts 100 and 101. In the next run C arms on its trailer of 100 and keeps 101, U and V
+    # arm on their trailers of 101, and 101 comes before the first common slice 102.
+    model = small_model()
+    trailers(model, 99)
+    for plane in (U, V, C):
+        hit(model, plane, 100, 5)
+    trailers(model, 100, (U, V))
+    hit(model, U, 101, 5)
+    hit(model, V, 101, 5)
+    model.write_ctrl(run=False, tol=0)
+    assert model.counter(DROP_SLICE) == 2
+    model.write_ctrl(run=True, tol=0)
+    trailer(model, C, 100)
+    trailers(model, 101, (U, V))
+    hit(model, C, 101, 5)
+    trailer(model, C, 101)
+    for plane in (U, V, C):
+        hit(model, plane, 102, 5)
+    trailers(model, 102)
+    assert started(model) == [102]
+    assert model.counter(DROP_SLICE) == 3
+    assert model.counter(DROP_HIT_U) == 0
 
 
 def test_slices_go_on_past_1024_from_the_first():
