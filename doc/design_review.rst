@@ -9,6 +9,10 @@ sections Floorplan and Clock tree across the levels), given only the requirement
 H1 to H11 come from a review of the SRAM rows' move into the core margin and of Metal1 at the top
 (specification, sections Top level, Layers and power grid and Outline), given only the requirements,
 those sections and the integration notes on the block's edge.
+J1 to J4 come from a review of the slice sequencer as repaired after the RTL freeze of a2aa171
+(specification, sections Intake and arming, Buffers, Slice sequencer and Throughput; interface,
+sections Hit inputs and Hit intake), given only the requirements, those sections and the RTL of the
+sequencer, the hit intake and the expander.
 Figures in the cases are estimates from the plan and the kit's views, not measurements.
 
 .. list-table::
@@ -328,3 +332,35 @@ Figures in the cases are estimates from the plan and the kit's views, not measur
      - None needed: the horizontal tracks are 0.42 um apart (make_cell_tracks), and 7.56 um is 18 of
        them; the macros' signal pins are on their long edge.
      - detailed route pin access
+   * - J1
+     - ``rec_tready`` low over ten full slices, RUN cleared, set 200 cycles later and cleared again 200
+       cycles after that. A slice closed before the first fall starts after the pulse, when the
+       expanders' write progress is void until the next run's first close, which never comes. It gives
+       no record, and STATUS.IDLE stays low, so the tables cannot be loaded.
+     - serious
+     - Each expander also reports, with the latency of its writes, that nothing is left behind its
+       lookup, and the bank feeders take that as every closed slice written (commit 453f93f).
+     - ``make top-cases``, run waiting (fails on the RTL before 453f93f)
+   * - J2
+     - Every plane sends its hits as a burst right after its previous trailer, trailers 280 cycles apart
+       with an occasional longer gap, and one plane 840 cycles behind. A slice then starts as the burst
+       of the next slice of its bank begins and ends about 1,137 cycles after its last close, after
+       slice s+8 has reached the slot check, so s+8 is refused. The bound of 840 cycles does not hold.
+     - moderate
+     - The senders' bound is 800 cycles; the specification's Buffers section derives about 825 from
+       the measured worst slice time and the latencies of the record path and the intake.
+     - ``make top-cases``, runs jitter, skew and burst at 800 cycles
+   * - J3
+     - A plane arms on a hit of a later slice than its first beat seen. The reference model kept that
+       hit's own slice as the first, while the interface keeps every slice after the first beat seen,
+       so the model predicted a dropped slice where the RTL processes it.
+     - moderate
+     - The model arms at the slice first seen; no existing case changed.
+     - model unit tests; ``make top-cases``, run arming
+   * - J4
+     - A slice partly received on some planes at a fall of RUN is counted at the stop, and counted again
+       when the next run keeps it on one plane before its first common slice.
+     - minor
+     - None in the design: the slice is lost either way. The register map states that it can be
+       counted twice.
+     - ``make top-cases``, run arming
