@@ -257,7 +257,7 @@ Runs
    * - ``+test=workload +seed=1``
      - ``top_workload``
      - R2, R4, S1, S2: full slices every 280 cycles with segment bursts and aligned record bursts,
-       ``rec_tready`` high; prints the three top figures
+       ``rec_tready`` high; prints the three top figures and fails when one misses its target
    * - ``+test=tol0 +seed=2``
      - ``top_tol0``
      - tolerance 0, pairs at distance 0, 1 and 2, ``rec_tready`` high 80% of cycles
@@ -303,13 +303,17 @@ Runs
    * - ``+test=restart +seed=12``
      - ``top_restart``
      - RUN cleared and set again at once (codes 7 and 8) while the stopped run is still processed:
+       first while slice 2029 of bank B waits for tile 1, which sweeps the full slice 2025, then
        20 cycles after a trailer with the segment bursts still queued, then with slice 2044 partly
        received, then with ``rec_tready`` held low and slices 0 to 5 closed. A second run arms and
        receives part of slice 7, and RUN falls and rises again while the records of slices 0 to 5
        still wait. Partly received slices are dropped and counted. Slices 4, 5 and the third run's
        9 to 18 are optional, and 5, 11 and 12 are dropped for a busy slot, since the hold also keeps
-       the records of 2045 to 2047. The other closed slices are processed. RUN is cleared at the end
-       and IDLE must follow.
+       the records of 2045 to 2047. The other closed slices are processed. Slice 2029 has its
+       segments written before RUN rises and starts only when tile 1 is done with 2025, after RUN
+       has risen. The next run's first trailers come at cycle 2,600, which is the deadline of 2029
+       and allows 1,143 cycles for the end record of each of the two slices after 2025 closes. RUN
+       is cleared at the end and IDLE must follow.
    * - ``+test=late +seed=13``
      - ``top_late``
      - slices that close late: U loses the trailer of 81, no plane has a beat of 82, and U closes both
@@ -422,6 +426,7 @@ Figures
      - For each checked slice and plane, the edge that takes its trailer or the plane's first beat of
        a later slice closes the slice. From the latest of the three to the edge that takes the end
        record on ``rec_*``, in ``clk`` cycles, divided by four and rounded up. Worst over all slices.
+       The run fails above 280.
    * - ``input_stall_cycles``
      - top workload
      - ``clk`` edges, from the fourth after ``rst_n`` rises, with any ``hit_*_tready`` low. Any such
@@ -429,6 +434,7 @@ Figures
    * - ``dropped_hits``
      - top workload
      - DROP_HIT_U + DROP_HIT_V + DROP_HIT_C + DROP_SLICE, read over APB at the end of the run.
+       The run fails above 0.
    * - slice delays (printed only)
      - top burst and jitter
      - From the latest closing beat of each slice, as for ``slice_interval``, to the edge that takes
@@ -546,10 +552,13 @@ of the clock gate's model.
 With the restart and late runs the twelve top runs are at the budget. They took 43 s together in
 ``signoff run signoff/akaroa_xs.toml --only lock,design,bench -j 4``, a check of 35 s, which notes
 that they are over 40 s. The resets run is the longest at 7.6 s, and the restart and late runs take
-about 2 s each. A further top run therefore needs its time taken from the others, and the runs that
-need more go to ``make top-cases``, among them the waiting and arming runs (2.0 s and 0.6 s). That
-target took 92 s with four runs at a time: 63 s for the build, 25 s for the first four runs, which
-the longrun run sets, and 4 s for the other five. ``make feed-rule`` took 101 s in the same session.
+about 2 s each. On a less loaded machine the same check took 28.8 s for the twelve runs and 29 s in
+all, with the resets run at 5.9 s and the restart run at 1.4 s. The restart run's first section,
+slices 2025 and 2029, costs about 0.13 s of that. A further top run therefore needs its time taken
+from the others, and the runs that need more go to ``make top-cases``, among them the waiting and
+arming runs (2.0 s and 0.6 s). That target took 92 s with four runs at a time: 63 s for the build,
+25 s for the first four runs, which the longrun run sets, and 4 s for the other five. ``make
+feed-rule`` took 101 s in the same session.
 
 The feed rule check of the segment links (see Surviving mutants) runs in a build of its own,
 ``make feed-rule``, with the settings of ``scripts/feed_rule_run.sh`` and two runs at a time. With the
@@ -575,7 +584,8 @@ Known weaknesses
 * Whether a slice of the waiting run starts before or after RUN rises again is not seen at the
   ports. The case holds ``rec_tready`` low until the new run has begun, so that its last slices
   still wait for their tiles then, but a design with faster tiles could start them earlier and
-  leave the hazard untested.
+  leave the hazard untested. Slice 2029 of the restart run has no such doubt, since tile 1 needs
+  at least 1,024 cycles for 2025 and RUN rises about 350 cycles after 2025 closes.
 * The skew runs show that no slice is lost with a plane 800 cycles behind, but not the margin that
   is left, because the slot check is not seen at the ports. With the collection plane 840 cycles
   behind, ``top_jitter`` loses slice 538, which is dropped for its busy slot and counted. So do 3 of
@@ -602,9 +612,11 @@ Surviving mutants
 -----------------
 
 The sign-off mutant check of both levels (``signoff run signoff/<level>.toml --only
-lock,design,bench,mutants -j 4``) at commit 494061e catches 49 of the tile's 50 mutants and 46 of
-the top's 50 (28 of 30 over all modules, 18 of 20 in control logic, one more proven equivalent by
-the check itself and two set aside). Its survivors, and one that a new test now catches, are:
+lock,design,bench,mutants -j 4``) catches 49 of the tile's 50 mutants at commit 494061e. At commit
+5c8879c it catches 43 of the top's 50 (27 of 30 over all modules and 16 of 20 in control logic),
+while the check itself proves two more equivalent and sets two aside. Mutant numbers below are
+those of these two checks, except top 97, which is from the top's check at 494061e. The survivors,
+and those that a new test now catches, are:
 
 .. list-table::
    :header-rows: 1
@@ -617,22 +629,60 @@ the check itself and two set aside). Its survivors, and one that a new test now 
      - ``u_tile1.s1_valid`` is never reset
      - caught by the top run ``+test=resets +seed=11`` (code 6), and at the tile by
        ``+test=pulse +seed=13``
+   * - top 18
+     - ``g_bank[1].u_feeder.g_u_stage.u_stage.drained`` stuck at 0
+     - caught by the top run ``+test=restart +seed=12`` (deadline of slice 2029)
+   * - top 109
+     - ``u_expander_u.p5_close_q`` stuck at 0
+     - caught by the top run ``+test=workload +seed=1`` (``slice_interval`` 294)
+   * - top 91
+     - ``u_sequencer.bring_up_q`` set, in place of cleared, at the end of a drain
+     - equivalent at the ports, shown below but not proven
    * - tile 103
      - ``u_control.pass_v`` is never reset
      - proven equivalent, ``tile_pass_v_reset``
-   * - top 11
+   * - top 12
      - ``u_tile3.u_control.pass_u`` is never reset
      - proven equivalent, ``tile_pass_u_reset``
-   * - top 6
+   * - top 7
      - ``u_tile2.u_hit_used.used`` is never reset
      - proven equivalent for any subset of the 64 marks, ``tile_hit_used_reset``
-   * - top 107
+   * - top 108
      - ``u_control.wait_q[2]`` inverted at the decrement
      - proven equivalent, ``control_wait_bit_2``
-   * - top 94
+   * - top 96
      - ``u_tile0.v_links.previous_valid`` set, in place of cleared, by a start
      - proven equivalent at the ports of ``akaroa_segment_links`` under its feed rule,
        ``links_previous_valid_start``. The rule is checked in the benches, not proven.
+
+Bank B's U writes and write progress pass a write stage beside the bank, and with them the
+expander's drained report. From the rise of RUN to the next run's first close the write progress
+is void, and the drained report alone lets a started slice of the stopped run read its U chunks.
+With the report stuck at 0, slice 2029 of the restart run waits for the next run's first trailers
+and the run fails with ``slice 2029 has no end record by edge 11571, its deadline``. The waiting
+run of ``make top-cases`` shows the change as well.
+
+Without ``p5_close_q`` the U queue sets no marks, and a tile's U chunks wait until the whole U
+queue is empty instead of until the segments of its own slice are written. Results stay exact and
+only the delay grows. In the workload some slices' U chunks then also wait for the writes of the
+next slice's burst, and ``slice_interval`` rises from 278 to 294. The workload run judges its three
+figures against their targets and fails with ``slice_interval 294 is above its target of 280``.
+The other eleven runs pass with the change.
+
+``bring_up_q`` is read only through ``before_start``, which matters only in a cycle in which the
+sequencer is started and ``ready_next_q`` is high. The changed assignment acts at ``drain_done``,
+where ``started_q`` falls, and nothing reads the flag while ``started_q`` is low. The sequencer is
+started again either by the arming close, which sets the flag in both designs, or by the stop of a
+run that never started. That stop begins a drain with ``next_q`` and ``ready_end_q`` both at the
+first kept slice, and during a drain ``ready_next_q`` follows ``before_ready_end``, which stays low
+until ``next_q`` is 1,025 slices past ``ready_end_q``. ``next_q`` advances by one slice at a time,
+and the changed flag falls in the first cycle in which ``first_run_q`` is not later than
+``next_q``. Only 1,023 consecutive slice numbers are earlier than ``first_run_q``, so the flag has
+fallen before ``ready_next_q`` can rise, and from then on the two designs hold the same state. No
+input sequence therefore shows the change at a port. An ``abc pdr`` proof on the sequencer with
+``bring_up_q`` and ``before_start_q`` free to differ did not close within five minutes, and an
+induction proof would need the modular order of ``next_q``, ``ready_end_q`` and ``first_run_q`` as
+its guard, which ``formal/mutants.toml`` cannot express, so the change has no proof entry.
 
 ``s1_valid`` takes ``issue`` at every edge, and ``issue`` is low in reset, so an edge inside a reset
 clears it. Only a reset that meets no clock edge shows its lost reset, which needs ``test_mode``

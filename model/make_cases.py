@@ -1745,11 +1745,12 @@ def top_restart(tables, lanes):
     rng = random.Random(32)
     stream = Stream(
         "top_restart",
-        "RUN cleared and set again before the old run has stopped: 20 cycles after a trailer while the "
-        "segment bursts are still queued, then with the next slice partly received, then with rec_tready "
-        "low and two closed slices waiting for their tiles, and once more while those still wait and a "
-        "second run has part of a slice. Slices that find their slot busy, or wait for a busy tile while a "
-        "plane opens the slice seven after them, may be dropped.",
+        "RUN cleared and set again before the old run has stopped: with a closed slice of bank B waiting "
+        "for its tile, whose end record must come before the next run's first close, 20 cycles after a "
+        "trailer while the segment bursts are still queued, then with the next slice partly received, then "
+        "with rec_tready low and two closed slices waiting for their tiles, and once more while those still "
+        "wait and a second run has part of a slice. Slices that find their slot busy, or wait for a busy "
+        "tile while a plane opens the slice seven after them, may be dropped.",
         0,
         narrow_tables(tables, 32),
     )
@@ -1757,9 +1758,25 @@ def top_restart(tables, lanes):
     # Beats keep clear of the two CTRL writes, which take about 50 cycles from the trailer's 20th.
     toggle = 20
     quiet = 100
+
+    # Waiting slice of bank B
+    # Tile 1 sweeps the full slice 2025 while 2029, whose segments are all written, waits for it across
+    # the RUN pulse, so it starts after the write progress has gone void. Its end record must be out
+    # before the next run's first close at cycle 2,600, which leaves 1,143 cycles for the end record of
+    # each slice after 2025 closes, and 34 for the start of 2029.
+    waiting_rng = random.Random(132)
+    leading_trailers(stream, 2024)
+    restart_slice(stream, waiting_rng, lanes, 2025, 0, SLICE_CYCLES, quiet)
+    hits = small_slice(waiting_rng, stream.tables, lanes, stream.tol)
+    place_regular(stream, waiting_rng, 2029, hits, SLICE_CYCLES, 2 * SLICE_CYCLES,
+                  {U: 2 * SLICE_CYCLES, V: 2 * SLICE_CYCLES, C: 2 * SLICE_CYCLES})
+    stream.control(2 * SLICE_CYCLES + toggle, 7)
+    stream.control(2 * SLICE_CYCLES + toggle + 1, 8)
+    cycle = 2600
+    stream.deadline(cycle, 2029)
+
     number = 2036
-    leading_trailers(stream, number - 1)
-    cycle = 0
+    leading_trailers(stream, number - 1, cycle)
 
     # Nothing of the next slice received
     for k in range(6):

@@ -1624,10 +1624,13 @@ module akaroa_xs_tb;
     end
   endtask
 
+  localparam int SLICE_INTERVAL_TARGET = 280;
+
   task automatic print_workload_figures();
     longint worst;
     longint interval;
     longint closed;
+    longint dropped;
     logic [10:0] number;
 
     worst = 0;
@@ -1648,9 +1651,21 @@ module akaroa_xs_tb;
         worst = interval;
       end
     end
+    dropped = counter_value[0][15:0] + counter_value[1][15:0] + counter_value[2][15:0] + counter_value[3][15:0];
     $display("FIGURE slice_interval %0d", worst);
     $display("FIGURE input_stall_cycles %0d", input_stall_cycles);
-    $display("FIGURE dropped_hits %0d", counter_value[0][15:0] + counter_value[1][15:0] + counter_value[2][15:0] + counter_value[3][15:0]);
+    $display("FIGURE dropped_hits %0d", dropped);
+
+    // Targets
+    if (worst > SLICE_INTERVAL_TARGET) begin
+      fail($sformatf("slice_interval %0d is above its target of %0d", worst, SLICE_INTERVAL_TARGET));
+    end
+    if (input_stall_cycles != 0) begin
+      fail($sformatf("input_stall_cycles %0d is above its target of 0", input_stall_cycles));
+    end
+    if (dropped != 0) begin
+      fail($sformatf("dropped_hits %0d is above its target of 0", dropped));
+    end
   endtask
 
   // SLICE DELAYS

@@ -384,6 +384,28 @@ def test_run_set_again_at_once_keeps_closed_slices_and_arms():
     assert all(result.checked for result in model.results)
 
 
+def test_closed_slices_after_a_gap_finish_across_a_run_pulse():
+    # The beats of 2029 close 2026 to 2028 with no hits. RUN falls and rises with all five closed,
+    # so every one of them is processed and the next run starts at 2036.
+    model = small_model()
+    trailers(model, 2024)
+    for plane in (U, V, C):
+        hit(model, plane, 2025, 5)
+    trailers(model, 2025)
+    for plane in (U, V, C):
+        hit(model, plane, 2029, 6)
+    trailers(model, 2029)
+    model.write_ctrl(run=False, tol=0)
+    model.write_ctrl(run=True, tol=0)
+    trailers(model, 2035)
+    for plane in (U, V, C):
+        hit(model, plane, 2036, 5)
+    trailers(model, 2036)
+    assert started(model) == [2025, 2026, 2027, 2028, 2029, 2036]
+    assert model.counter(DROP_SLICE) == 0
+    assert all(result.checked for result in model.results)
+
+
 def test_slice_cut_by_a_stop_is_counted_again_by_the_next_run():
     # U and V have closed 100 and hold hits of 101 when RUN falls, C has not closed 100, and the
     # stop counts 100 and 101. In the next run C arms on its trailer of 100 and keeps 101, U and V
