@@ -226,8 +226,8 @@ slice s+8. A leading plane can open s+8 right after its trailer of s+7, which co
 later. A plane that closes s d cycles after the first plane therefore leaves the slot free in time
 while d + 1,143 stays within 1,960 cycles and the 8 to 10 cycles of those two latencies, that is
 for d up to about 825 cycles. The interface asks for 800 cycles, which leaves about 25 cycles for
-trailers spaced unevenly. With the planes 830 to 840 cycles apart and uneven spacing, slices were
-lost in a design review's runs. The top bench loses no slice with one plane 800 cycles behind and
+trailers spaced unevenly. With the planes 830 to 840 cycles apart and uneven spacing, bench runs
+lost slices (design review, J2). The top bench loses no slice with one plane 800 cycles behind and
 the bursts of every plane right after its previous trailer, which gives the longest slices
 (``make top-cases``, runs skew, burst and jitter). A plane k slice periods behind
 keeps about k + 5 slices in flight, one per slot, so the eight slots that two 256-word buffers per
