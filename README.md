@@ -88,7 +88,10 @@ Open items. Each miss of a sign-off check stands in signoff/pending with its fig
 - The top of the current RTL has not been laid out to a signed-off database. Its placement (run
   r31, trial x1) stopped in the tree stage's legalization: after the clock plan two U expander registers at the core's west edge
   found no site, and, with a second legalization, after the design-rule repair 38 cells of the west
-  strip north of the north-west tile, with 10,829 clock cells and registers held in place.
+  strip north of the north-west tile, with 10,829 clock cells and registers held in place. With one
+  row in three of the west strip kept free until the tree stage the legalizations pass, but setup
+  after the tree falls to -5.73 ns on 2,969 endpoints (trial x2; run r30's p9 on older RTL: -1.936
+  ns), so that reserve was not kept.
 - Top timing (run r30, c3e, after its ECO rounds): setup -3.180 ns on 92 endpoints at slow in func,
   the worst from `u_expander_v.p5_count_q[1]` through the admission logic of the V expander;
   hold -0.006 ns at fast in shift on 2 endpoints from APB inputs. The ECO's first round routed 579
