@@ -4,7 +4,7 @@ Top: slice-loss repairs, their review, and the first placement of the repaired R
 The top's RTL lost slices with legal input in four ways, and loaded its table port registers from
 the held APB request before that request's synchronizer. This run records the repairs (commits
 9124a26 and 453f93f, new top RTL freeze 453f93f), the tests that show each fault, a review of the
-repaired sequencer, and a first placement of the repaired top (trials x1 and x2). The build machine was new,
+repaired sequencer, and a first placement of the repaired top (trials x1 to x3). The build machine was new,
 so the tile was built again from its sources first.
 
 Repairs and their tests
@@ -129,6 +129,20 @@ Every legalization of the tree stage passed, but setup after the tree was -10.63
 -1.936 ns there. Hold repair then needed 527 buffers and reached +0.031 ns. The reserve costs the
 expanders more than it gives, and x2 was stopped at the end of its tree stage.
 
+Trial x3: the reserve over the north half of the strip only (rows above the north tile's middle,
+45 rows), which the head now has (commit 947445e). Global placement converged in 414 iterations and
+legalization left 3.29 m of HPWL. Setup was -0.12 ns after the placement repair and -5.77 ns placed,
+again through repair buffers, from ``u_expander_v.u_hit_queue.read_pointer_q`` to
+``u_expander_v.word_q``. Every legalization of the tree stage passed. The tree's setup repair took
+-6.269 ns to -3.136 ns on 25 endpoints (TNS -41.4 ns, worst ``u_expander_v.charge_q[0]``), the
+chain removal took 39 buffers out of 6 chains, and hold reached +0.030 ns with 314 buffers. The
+stage's own report after those steps reads -6.839 ns at slow (TNS -96.9 ns), the worst from the V
+hit queue's read pointer through a ``sg13g2_buf_1`` left driving 0.241 pF, with 248 pins over a slew
+limit for the global route stage's design-rule repair; clock skew 0.439 ns at slow.
+Its global route stage was still in the router's extra iterations to remove overflow (27 of 40)
+after 40 minutes when the session's runs were stopped, so its overflow and timing at global route
+were not read.
+
 .. list-table::
    :header-rows: 1
 
@@ -136,15 +150,18 @@ expanders more than it gives, and x2 was stopped at the end of its tree stage.
      - global placement
      - setup after repair, placed
      - tree stage
-   * - x1 (head)
-     - 382 iterations, HPWL 3.76 m legalized
+   * - x1 (head before 947445e)
+     - 382 iterations, HPWL 3.81 m legalized
      - -1.79 ns, -1.58 ns
      - legalization fails: 2 cells after the clock plan, 38 after the design-rule repair
-   * - x2 (west strip reserve)
+   * - x2 (reserve over the whole west strip)
      - 409 iterations, HPWL 3.84 m legalized
      - -3.72 ns, -6.33 ns
      - passes; setup -10.63 ns after the tree, -5.73 ns on 2,969 endpoints after repair
+   * - x3 (reserve over its north half, 947445e)
+     - 414 iterations, HPWL 3.29 m legalized
+     - -0.12 ns, -5.77 ns
+     - passes; setup -6.27 ns after the tree, -3.14 ns on 25 endpoints after repair
 
-Next: room for the tree stage in the north-west strip at less cost than a reserve of its whole
-height, for example a reserve only where the tree stage found no room, or a legalization there that
-may move the held registers; then the repaired top through global route and detailed route.
+Next: the repaired top through global route and detailed route from x3's tree, the weak drivers that
+the tree stage's repair and chain removal leave, then the ECO rounds and sign-off.

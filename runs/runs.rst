@@ -345,13 +345,13 @@ area free of macros and halos (top).
    * - :doc:`r31_top_slice_loss_repairs_and_x1`
      - both
      - top RTL 453f93f (slice-loss repairs) through the head's flow with the tile's routed views
-       (x1, eight threads) and with a west strip reserve (x2); the tile built again from its sources
-       on a new machine (four threads)
-     - x1: tree stage, stopped in legalization (38 cells in the west strip); x2: tree stage; tile:
-       final and its sign-off (SIGNOFF PASS, setup +0.0067, hold +0.0468)
-     - x1 -1.58 placed, before the tree; x2 -5.73 after the tree's repair
+       (x1, eight threads) and with a west strip reserve over the whole strip (x2) or its north
+       half (x3); the tile built again from its sources on a new machine (four threads)
+     - x1: tree stage, stopped in legalization (38 cells in the west strip); x2: tree stage; x3:
+       tree stage, global route stopped in its overflow iterations; tile: final and its sign-off (SIGNOFF PASS, setup +0.0067, hold +0.0468)
+     - x1 -1.58 placed, before the tree; x2 -5.73 and x3 -3.14 after the tree's repair
      - x1 -59.0 placed
-     - x1 -0.56 placed, before the tree; x2 +0.031 after the tree
+     - x1 -0.56 placed, before the tree; x2 +0.031, x3 +0.030 after the tree
      - x1 not routed
      - not run on x1
      - x1 417,873 um2 of cells synthesized

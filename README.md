@@ -28,9 +28,8 @@ at most about three slice periods behind the others at full load, not the seven 
 interface had promised. With unevenly spaced trailers 800 cycles hold, and the interface now asks
 for that (specification, section Buffers).
 
-The repaired top has been placed but not yet taken through its clock tree stage: legalization
-after the tree's design-rule repair found no room for 38 cells in the west strip beside the
-north-west tile (run r31, trial x1). The last top signed off after its ECO rounds is run r30's trial
+The repaired top has been taken through its clock tree stage (run r31, trial x3) but not yet
+routed. The last top signed off after its ECO rounds is run r30's trial
 c3e, whose RTL is older than the freeze, and the top figures below are its own.
 
 The table gives the specification's targets, release 1.0's figures (run r20) and the latest
@@ -85,13 +84,13 @@ Closed:
 
 Open items. Each miss of a sign-off check stands in signoff/pending with its figure.
 
-- The top of the current RTL has not been laid out to a signed-off database. Its placement (run
-  r31, trial x1) stopped in the tree stage's legalization: after the clock plan two U expander registers at the core's west edge
-  found no site, and, with a second legalization, after the design-rule repair 38 cells of the west
-  strip north of the north-west tile, with 10,829 clock cells and registers held in place. With one
-  row in three of the west strip kept free until the tree stage the legalizations pass, but setup
-  after the tree falls to -5.73 ns on 2,969 endpoints (trial x2; run r30's p9 on older RTL: -1.936
-  ns), so that reserve was not kept.
+- The top of the current RTL has not been laid out to a signed-off database. With the head's
+  placement before 947445e it stopped in the tree stage's legalization, which found no room for 38
+  cells in the west strip beside the north-west tile (run r31, trial x1). One row in three of the
+  strip's north half is now kept free until the tree stage; with it the stage passes, with setup
+  -3.14 ns on 25 endpoints after its repair and 248 pins over a slew limit left for the global route
+  stage (trial x3). Its global route was stopped before it
+  ended, so overflow and timing there are not known.
 - Top timing (run r30, c3e, after its ECO rounds): setup -3.180 ns on 92 endpoints at slow in func,
   the worst from `u_expander_v.p5_count_q[1]` through the admission logic of the V expander;
   hold -0.006 ns at fast in shift on 2 endpoints from APB inputs. The ECO's first round routed 579
