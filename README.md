@@ -68,7 +68,8 @@ equivalent by the argument in the verification plan (section Surviving mutants),
 not close. The power figure is provisional: the block's own run at typ on the workload's activity. The tile's
 timing at the top rests on its abstract (Liberty views written from the routed tile); the flat
 timing check reads both routed netlists instead. CI (`make ci`) passed on commit da0abac in a fresh
-clone in 17.4 minutes, with other runs on the machine; later commits change only documents.
+clone in 17.4 minutes, with other runs on the machine; later commits change documents, run
+records and the top's placement script, which CI does not run.
 
 Closed:
 - The tile at sign-off, with its scan shift simulation and floorplan check (runs r16, r20); with
