@@ -32,6 +32,7 @@ set sram_lift 7.56            ;# um, three quarters of the margin, 3.78 um left 
 set fence_gap 150.0           ;# west strip left open at the channel, for the sequencer and collection intake
 set channel_keepout 100.0     ;# um east of the west tiles' channel-side pins, placement keeps out to the column channel
 set band_reserve_pitch 3       ;# one row in this many of each feed band is kept for the tree stage
+set strip_reserve_pitch 6      ;# and of the west strip beside the north-west tile
 set east_fences {
   south {u_control u_apb}
 }

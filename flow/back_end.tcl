@@ -297,6 +297,30 @@ proc hold_clock_cells {} {
   return $held
 }
 
+# LEGALIZATION WITH HELD CELLS
+# A crowded area can leave the legalizer no site for a few cells: after the clock plan of trial x1
+# (run r31) one register in the west strip beside the north-west tile, a different one at each
+# attempt, and after the tree's design-rule repair 38 cells there with the clock cells and registers
+# held. Rows kept free there until the tree stage pushed the V expander's hit queue out along the
+# south feed band, 2.6 mm of it, and the global route then overflowed there (trial x3). So a failed
+# legalization tries again from where it stopped, up to legalize_attempts times, and releases the
+# held cells, whose names the variable in the caller holds, after the first failure.
+set legalize_attempts 4
+proc legalize {held_name} {
+  upvar 1 $held_name held
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_placement {*}$::legalize_options} message]} {
+      return
+    }
+    if {$attempt >= $::legalize_attempts} {
+      error "legalization failed $attempt times: $message"
+    }
+    puts "Legalization attempt $attempt failed ($message) with [llength $held] cells held: releasing them and trying again"
+    release_clock_cells $held
+    set held {}
+  }
+}
+
 proc release_clock_cells {names} {
   set block [ord::get_db_block]
   foreach name $names {

@@ -9,6 +9,8 @@ if {[info exists legalize_displacement]} {
   set legalize_options [list -max_displacement $legalize_displacement]
 }
 
+set held {}
+
 # FENCES
 # Fences serve global placement only. Kept, they leave the repair and clock buffers of a fenced
 # unit no room beside it, and legalization fails.
@@ -82,7 +84,7 @@ if {[info exists clock_plan]} {
   dict for {clock root} $clock_plan {
     dict set elements $clock [plan_clock_tree [[ord::get_db_block] findNet $root]]
   }
-  detailed_placement {*}$legalize_options
+  legalize held
   set_propagated_clock [all_clocks]
   dict for {clock members} $elements {
     balance_elements $members $clock {*}$clock_plan_balance
@@ -121,8 +123,7 @@ if {![info exists clock_plan]} {
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-detailed_placement {*}$legalize_options
-set held {}
+legalize held
 if {[info exists hold_clock_cells]} {
   set held [hold_clock_cells]
 }
@@ -132,7 +133,7 @@ estimate_parasitics -placement
 scan_enable_free {
   repair_design -slew_margin $slew_margin
 }
-detailed_placement {*}$legalize_options
+legalize held
 
 # SETUP AND HOLD
 estimate_parasitics -placement
@@ -144,11 +145,11 @@ if {[info exists buffer_chain_limit]} {
 scan_enable_free {
   repair_timing -hold -hold_margin $hold_margin
 }
-detailed_placement {*}$legalize_options
+legalize held
 # Repair may have sized a held cell up.
 if {[llength $held]} {
   release_clock_cells $held
-  detailed_placement {*}$legalize_options
+  legalize held
 }
 optimize_mirroring
 check_placement -verbose

@@ -227,11 +227,16 @@ if {[info exists band_reserve_pitch]} {
     }
   }
   puts "Placement keeps out of $band_rows rows in the feed bands until the tree stage"
+}
 
-  # The north half of the west strip holds the U expander's logic beside its map. After the tree's
-  # design-rule repair, legalization found no room there for 38 cells with the registers and clock
-  # cells held (trial x1, run r31). It keeps one row in band_reserve_pitch for the tree stage too.
-  # Over the whole strip the reserve cost the expanders 4 ns of setup after the tree (trial x2).
+# STRIP RESERVE
+# The north half of the west strip holds the U expander's logic beside its map at about 0.83 of its
+# area. After the tree's design-rule repair, legalization there found no site for 38 cells with the
+# registers and clock cells held, and for 9 with them free (trial x1, run r31, and run r32). One row
+# in three kept free until the tree stage passed the stage, but pushed the U expander south and the
+# V expander's hit queue out along the south feed band (trial x3), so the reserve is one row in
+# strip_reserve_pitch.
+if {[info exists strip_reserve_pitch]} {
   set strip_rows 0
   set strip_east [expr {[$north_tile xMin] - round($tile_halo * $micron)}]
   set strip_south [expr {([$north_tile yMin] + [$north_tile yMax]) / 2}]
@@ -239,7 +244,7 @@ if {[info exists band_reserve_pitch]} {
   foreach site_row [lsort -integer -index 1 [lmap row [$block getRows] {list $row [[$row getBBox] yMin]}]] {
     set box [[lindex $site_row 0] getBBox]
     if {[$box xMin] >= $strip_east || [$box yMin] < $strip_south} continue
-    if {[incr index] % $band_reserve_pitch} continue
+    if {[incr index] % $strip_reserve_pitch} continue
     odb::dbBlockage_create $block [$box xMin] [$box yMin] $strip_east [$box yMax]
     incr strip_rows
   }
