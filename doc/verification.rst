@@ -680,7 +680,7 @@ and the changed flag falls in the first cycle in which ``first_run_q`` is not la
 ``next_q``. Only 1,023 consecutive slice numbers are earlier than ``first_run_q``, so the flag has
 fallen before ``ready_next_q`` can rise, and from then on the two designs hold the same state. No
 input sequence therefore shows the change at a port. An ``abc pdr`` proof on the sequencer with
-``bring_up_q`` and ``before_start_q`` free to differ did not close within five minutes, and an
+``bring_up_q`` and ``before_start_q`` free to differ stayed undecided after 90 minutes, and an
 induction proof would need the modular order of ``next_q``, ``ready_end_q`` and ``first_run_q`` as
 its guard, which ``formal/mutants.toml`` cannot express, so the change has no proof entry.
 

@@ -355,3 +355,15 @@ area free of macros and halos (top).
      - x1 not routed
      - not run on x1
      - x1 417,873 um2 of cells synthesized
+   * - :doc:`r32_top_south_band_overflow_and_strip_reserve`
+     - top
+     - x3's tree stage through one global route of ten rounds (four threads); the head's placement
+       of 453f93f with the tile's final views (eight threads); x1's tree stage with legalization
+       retries (four threads)
+     - x3: global route; head: placement, stopped; x1: tree stage, stopped in legalization (9 cells)
+     - x3 -8.20 at global route; head -4.36 placed
+     - x3 -578.3 at global route
+     - not read
+     - x3 18,012 (ten rounds), in the south feed band
+     - not run
+     - not read

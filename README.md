@@ -28,8 +28,8 @@ at most about three slice periods behind the others at full load, not the seven 
 interface had promised. With unevenly spaced trailers 800 cycles hold, and the interface now asks
 for that (specification, section Buffers).
 
-The repaired top has been taken through its clock tree stage (run r31, trial x3) but not yet
-routed. The last top signed off after its ECO rounds is run r30's trial
+The repaired top has not yet passed both its clock tree stage and a clean global route (runs r31
+and r32). The last top signed off after its ECO rounds is run r30's trial
 c3e, whose RTL is older than the freeze, and the top figures below are its own.
 
 The table gives the specification's targets, release 1.0's figures (run r20) and the latest
@@ -52,7 +52,7 @@ figures with the run that made them.
 | channels between tiles | 30 um at most | 29.76 and 29.82 um (run r08) | as release 1.0 |
 | cells per tile | about 18,000 | 30,283 synthesized at L = 16 | as release 1.0 |
 | top's own cells | about 13,000 | 18,702 synthesized | 19,299 synthesized (commit 453f93f) |
-| global routing | no overflow | tile 400; top 1,488 | top 38 on run r30's p9 (older RTL); the repaired top has not reached global route (run r31) |
+| global routing | no overflow | tile 400; top 1,488 | top 38 on run r30's p9 (older RTL); the repaired top 18,012 after ten rounds, in the south feed band (run r32, x3) |
 | detailed routing | no violation | tile 0, no antenna net; top 13,396 router markers after two bounded iterations, 217 antenna nets | top routing check clean, DRC and LVS pass, no antenna net after the ECO rounds (run r30, c3e) |
 | static IR drop | 1.5% per level | tile 0.13% (sign-off) | |
 | power, typ, top bench's workload | no limit; reported | 167.3 mW: tiles 113.3, top's own logic 54.0 (SRAMs 9.0), all pins annotated (`make power`) | |
@@ -65,11 +65,12 @@ control logic. Tile: 30 of 30 and 19 of 20; 100% of lines and branches. Of the s
 both levels, five are proven equivalent (`make mutant-proofs`), one of them only under the feed rule
 of the segment links. The sequencer's bring-up flag set, in place of cleared, when a drain ends is
 equivalent by the argument in the verification plan (section Surviving mutants), but its proof did
-not close. The power figure is provisional: the block's own run at typ on the workload's activity. The tile's
+not close (`abc pdr`, undecided after 90 minutes, run r32). The power figure is provisional: the block's own run at typ on the workload's activity. The tile's
 timing at the top rests on its abstract (Liberty views written from the routed tile); the flat
 timing check reads both routed netlists instead. CI (`make ci`) passed on commit da0abac in a fresh
-clone in 17.4 minutes, with other runs on the machine; later commits change documents, run
-records and the top's placement script, which CI does not run.
+clone in 17.4 minutes, with other runs on the machine; commit f777a6b (which changes only the
+top's placement and tree stage scripts, not run by CI) passed in a fresh clone in about 22 minutes,
+with the top's placement running alongside.
 
 Closed:
 - The tile at sign-off, with its scan shift simulation and floorplan check (runs r16, r20); with
@@ -85,13 +86,13 @@ Closed:
 
 Open items. Each miss of a sign-off check stands in signoff/pending with its figure.
 
-- The top of the current RTL has not been laid out to a signed-off database. With the head's
-  placement before 947445e it stopped in the tree stage's legalization, which found no room for 38
-  cells in the west strip beside the north-west tile (run r31, trial x1). One row in three of the
-  strip's north half is now kept free until the tree stage; with it the stage passes, with setup
-  -3.14 ns on 25 endpoints after its repair and 248 pins over a slew limit left for the global route
-  stage (trial x3). Its global route was stopped before it
-  ended, so overflow and timing there are not known.
+- The top of the current RTL has not been laid out to a signed-off database. Without a reserve in
+  the west strip beside the north-west tile, the tree stage's legalization finds no site for 7 to 9
+  cells even with the registers released (run r32, x1). With one row in three of the strip's north
+  half kept free until the tree stage, the stage passes, but the V expander's hit queue is placed
+  along the whole south feed band and the global route leaves 18,012 overflows there (run r32, x3).
+  The head keeps one row in six (commit f777a6b): placed setup -0.72 ns, but 328 of the hit queue's
+  595 cells still east of x 900 um in the south band; its tree stage had not ended (run r32).
 - Top timing (run r30, c3e, after its ECO rounds): setup -3.180 ns on 92 endpoints at slow in func,
   the worst from `u_expander_v.p5_count_q[1]` through the admission logic of the V expander;
   hold -0.006 ns at fast in shift on 2 endpoints from APB inputs. The ECO's first round routed 579
