@@ -220,7 +220,8 @@ passed the slice and, for a slice that was started, its tile has pulsed ``slice_
 slice is passed when its turn comes, which for a refused slice is once every plane has closed it.
 
 At full load the end record of a slice leaves at most about 1,143 cycles after the last plane closes
-it (section Figures), and ``slice_done`` comes a few cycles before that. The slot is next wanted by
+it, or, for a slice that waits for its tile, after the end record of the tile's previous slice
+(section Figures), and ``slice_done`` comes a few cycles before that. The slot is next wanted by
 slice s+8. A leading plane can open s+8 right after its trailer of s+7, which comes at least
 7 x 280 = 1,960 cycles after its trailer of s, and the beat reaches the slot check a few cycles
 later. A plane that closes s d cycles after the first plane therefore leaves the slot free in time
