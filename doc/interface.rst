@@ -386,10 +386,8 @@ are discarded, as while RUN is low. A slice that is partly received then is drop
 ``DROP_SLICE``, and slices already closed on all three planes are processed to the end, unless the
 rules of section Hit intake drop them. RUN may be set again at once. The planes then arm while
 those slices are still processed, and the new run's slices are processed, or dropped and counted
-as section Hit intake states. Until those slices are done the new run's slice numbers must be later
-than theirs, as the senders' common tick origin gives. If RUN falls again before they are done, every
-slice that the run in between kept is dropped and counted, also one closed on all three planes. TOL
-is sampled when a slice is started, so a change applies from the next slice that starts.
+as section Hit intake states. TOL is sampled when a slice is started, so a change applies from the
+next slice that starts.
 
 .. list-table:: Channel map field (16 bits, three per channel)
    :header-rows: 1

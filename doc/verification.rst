@@ -173,8 +173,10 @@ and checked as usual, but a slice that sends no record at all is taken as droppe
 the drop only for one of the two reasons of the interface note (section Hit intake), as far as the
 ports show them:
 
-* Busy slot. An earlier slice of the same slot (slice number modulo 8) sent its end record after the
-  first beat of the dropped slice on any plane.
+* Busy slot. Another slice of the same slot (slice number modulo 8), whose first beat on any plane
+  came before that of the dropped slice, sent its end record after the dropped slice's first beat.
+  The order of the first beats decides which slice came first, and not the slice numbers, because a
+  new run may be numbered behind a stopped one.
 * Busy tile. The last processed slice of the same tile (slice number modulo 4) sent its end record
   after the dropped slice had closed on all three planes and after some plane had sent a beat of the
   slice seven after it or of a later slice.
@@ -404,6 +406,39 @@ a time, in the build of ``make feed-rule`` with its bound checks. It is part of 
        plane alone and counts it again, so DROP_SLICE reads 3. Then U's first beat after RUN rises is
        a hit of 210, its trailers of 210 and 211 are lost, and its next beat is a hit of 212. U keeps
        211 with no hits, and 211 and 212 are processed.
+   * - ``+test=refall +seed=23``
+     - ``top_refall``
+     - Full slices 1715 to 1719 close every 280 cycles while ``rec_tready`` is held low. Each U hit
+       has one segment and is paired with a V hit of its own by a collection wire, at TOL 1, so the
+       slices have 35 to 53 crossings and fill their tiles' record FIFOs early in the sweep. 1719
+       therefore waits for tile 3 until ``rec_tready`` rises. RUN is cleared 106 cycles after the last
+       trailer and set in the next access. The next run opens with trailers of 1720 and closes the
+       small slices 1721 and 1722, whose slots no slice of the first run holds. RUN is cleared again 40
+       cycles after the trailers of 1722, and ``rec_tready`` rises 240 cycles later. All seven slices
+       are processed, and DROP_SLICE reads 0.
+   * - ``+test=refall_partial +seed=24``
+     - ``top_refall_partial``
+     - A first run made the same way, and a run in between that closes 1721 and has four hits of
+       1722 on every plane when RUN falls again, 140 cycles after the trailers of 1721. 1715 to 1721
+       are processed, and 1722 is dropped and counted, so DROP_SLICE reads 1.
+   * - ``+test=behind +seed=25``
+     - ``top_behind``
+     - Full slices 767 to 771, made as in ``top_refall``, close every 280 cycles while ``rec_tready``
+       is held low, so 771 waits for tile 3. RUN is cleared 200 cycles after the last trailer and set
+       200 cycles later. The next run opens 300 cycles after that with trailers of 165, 606 slices
+       behind, and closes the small slices 166 to 175 every 280 cycles. ``rec_tready`` rises 1,000
+       cycles after RUN. Slices 167 to 171 may find the slots of 767 to 771 busy at their first beat
+       and are optional. The others must be processed, 166 among them, since no slice of the stopped
+       run holds slot 6. Tile 2 has about 1,260 cycles from the rise of ``rec_tready`` to the first
+       beat of 173 to finish 770, more than the 1,120 that a slice in hand can take, so 166 cannot be
+       dropped for its tile. RUN is cleared at the end, and IDLE must follow.
+
+The refall, refall_partial and behind runs fail on the RTL of 5a42dbd. At the second stop its
+sequencer drops every slice that the run in between kept, so refall loses 1721 and 1722 (DROP_SLICE
+2, SLICES 5) and refall_partial loses 1721 (DROP_SLICE 2). With the new run numbered behind, it
+drops 166 to 171, and behind fails on 166 (DROP_SLICE 6). There 767 to 771 end 1,097, 874, 642,
+268 and 1,035 cycles after the first beats of 167 to 171, and 770 ends 557 cycles before the first
+beat of 173.
 
 Figures
 -------
@@ -558,7 +593,8 @@ slices 2025 and 2029, costs about 0.13 s of that. A further top run therefore ne
 from the others, and the runs that need more go to ``make top-cases``, among them the waiting and
 arming runs (2.0 s and 0.6 s). That target took 92 s with four runs at a time: 63 s for the build,
 25 s for the first four runs, which the longrun run sets, and 4 s for the other five. ``make
-feed-rule`` took 101 s in the same session.
+feed-rule`` took 101 s in the same session. With the refall, refall_partial and behind runs the
+target took 113 s, and each of the three took about 5 s with four runs at a time.
 
 The feed rule check of the segment links (see Surviving mutants) runs in a build of its own,
 ``make feed-rule``, with the settings of ``scripts/feed_rule_run.sh`` and two runs at a time. With the
@@ -573,14 +609,16 @@ Known weaknesses
 * Record latency is measured at the tile alone. At the top only ``slice_interval`` bounds it.
 * A CTRL write in the cycle of a slice start cannot be placed from the ports, so the rule that the
   slice keeps the old TOL is not tested.
-* The drop for a busy slot is tested in the restart, waiting and far skew runs, judged from the
-  ports only (see Optional slices). No run drops a slice that only the busy-tile rule explains, so
+* The drop for a busy slot is tested in the restart, waiting, far skew and behind runs, judged from
+  the ports only (see Optional slices). No run drops a slice that only the busy-tile rule explains, so
   that half of the check has not been exercised.
-* A run that is stopped again before the sequencer has reached it is tested only with a partly
-  received slice. No run shows that a slice which such a run has closed on all three planes is
-  dropped and counted, as the interface note states.
-* No case starts a new run that reuses slice numbers of a stopped run whose slices are still being
-  processed, which the interface note forbids.
+* The refall runs stop the run in between once, with the first run's last slice waiting for its
+  tile. A third stop while the first run's slices still wait is not tested.
+* The behind run numbers a new run 606 slices behind a stopped one. No case reuses the very slice
+  numbers of slices that are still processed, whose records the bench could not tell apart.
+* The busy-tile reason of an optional slice and the close of a slice by a beat of a later one are
+  still judged by slice number. In a run numbered behind a stopped one only a drop for a busy slot
+  can therefore be accepted.
 * Whether a slice of the waiting run starts before or after RUN rises again is not seen at the
   ports. The case holds ``rec_tready`` low until the new run has begun, so that its last slices
   still wait for their tiles then, but a design with faster tiles could start them earlier and

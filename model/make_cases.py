@@ -1643,6 +1643,35 @@ def wrapped_slice(rng, tables, lanes, tol):
     return hits
 
 
+def crossing_slice(rng, tables, lanes, tol):
+    """A full slice of one-segment hits, each U hit paired with a V hit of its own by a collection wire, so
+    that most collection hits cross and the records fill a tile's record FIFO early in the sweep."""
+    limit = segment_limit(lanes)
+    channels = {}
+    fields = {}
+    for view in (U, V):
+        single = [channel for channel, count in view_pool(tables, view, lambda coord: True) if count == 1]
+        channels[view] = [rng.choice(single) for _ in range(limit)]
+        fields[view] = [tables.fields(view, channel)[0] for channel in channels[view]]
+    wires = []
+    free_v = list(range(limit))
+    for u_field in fields[U]:
+        options = [(j, wire) for j in free_v if fields[V][j].face == u_field.face
+                   for wire in wires_near(u_field.face, u_field.coord + fields[V][j].coord, tol)]
+        if options:
+            j, wire = rng.choice(options)
+            free_v.remove(j)
+            wires.append(wire)
+    while len(wires) < MAX_HITS:
+        wires.append(rng.choice(wires))
+    rng.shuffle(wires)
+    return SliceHits(
+        u=[new_hit(rng, channel) for channel in channels[U]],
+        v=[new_hit(rng, channel) for channel in channels[V]],
+        c=[new_hit(rng, wire) for wire in wires],
+    )
+
+
 def small_slice(rng, tables, lanes, tol):
     return sized_slice(rng, tables, lanes, tol, (rng.randrange(4, 13), rng.randrange(4, 13), rng.randrange(4, 13)))
 
@@ -2017,13 +2046,13 @@ def top_arming(tables, lanes):
     return stream
 
 
-def held_slices(stream, rng, lanes, first, cycle, count):
+def held_slices(stream, rng, lanes, first, cycle, count, make=full_slice):
     """Full slices closed every 280 cycles while rec_tready is held low, so that the last of them wait
     for their tiles."""
     stream.control(cycle, 5)
     leading_trailers(stream, first - 1, cycle)
     for k in range(count):
-        hits = full_slice(rng, stream.tables, lanes, stream.tol)
+        hits = make(rng, stream.tables, lanes, stream.tol)
         window_end = cycle + SLICE_CYCLES
         place_regular(stream, rng, first + k, hits, cycle, window_end, {U: window_end, V: window_end, C: window_end},
                       u_offset=43 * k + 5, v_offset=43 * k + 61)
@@ -2080,6 +2109,103 @@ def top_waiting(tables, lanes):
     return stream
 
 
+def run_in_between(stream, rng, lanes, last):
+    """RUN cleared 106 cycles after the trailer of 1719 and set in the next access, and a new run that opens
+    with a trailer of 1720 and closes 1721 on every plane. Returns the trailer cycle of 1721."""
+    stream.control(last + 106, 7)
+    stream.control(last + 107, 8)
+    cycle = last + SLICE_CYCLES
+    leading_trailers(stream, 1720, cycle)
+    hits = sized_slice(rng, stream.tables, lanes, stream.tol, (8, 8, 8))
+    place_regular(stream, rng, 1721, hits, cycle, cycle + SLICE_CYCLES,
+                  {U: cycle + SLICE_CYCLES, V: cycle + SLICE_CYCLES, C: cycle + SLICE_CYCLES})
+    return cycle + SLICE_CYCLES
+
+
+def top_refall(tables, lanes):
+    rng = random.Random(40)
+    stream = Stream(
+        "top_refall",
+        "RUN cleared and set again while slice 1719 waits for tile 3 behind a low rec_tready, and cleared "
+        "again once the run in between has closed 1721 and 1722 on every plane. All seven slices are "
+        "processed and none is counted as dropped.",
+        1,
+        narrow_tables(tables, 40),
+    )
+    last = held_slices(stream, rng, lanes, 1715, 0, 5, crossing_slice)
+    cycle = run_in_between(stream, rng, lanes, last)
+    hits = sized_slice(rng, stream.tables, lanes, stream.tol, (8, 8, 8))
+    place_regular(stream, rng, 1722, hits, cycle, cycle + SLICE_CYCLES,
+                  {U: cycle + SLICE_CYCLES, V: cycle + SLICE_CYCLES, C: cycle + SLICE_CYCLES})
+    cycle += SLICE_CYCLES
+    stream.control(cycle + 40, 7)
+
+    # The senders go on while RUN is low. Their trailers of 1723 hold the release of rec_tready back
+    # until the second stop has been taken.
+    cycle += SLICE_CYCLES
+    all_trailers(stream, 1723, cycle)
+    stream.control(cycle + 1, 5)
+    return stream
+
+
+def top_refall_partial(tables, lanes):
+    rng = random.Random(41)
+    stream = Stream(
+        "top_refall_partial",
+        "RUN cleared and set again while slice 1719 waits for tile 3 behind a low rec_tready, and cleared "
+        "again once the run in between has closed 1721 and received part of 1722. 1715 to 1721 are "
+        "processed, and 1722 is dropped and counted.",
+        1,
+        narrow_tables(tables, 41),
+    )
+    last = held_slices(stream, rng, lanes, 1715, 0, 5, crossing_slice)
+    cycle = run_in_between(stream, rng, lanes, last)
+
+    # Four hits of 1722 on every plane before the stop, the rest and the trailers after it
+    hits = sized_slice(rng, stream.tables, lanes, stream.tol, (8, 8, 8))
+    stop = cycle + 140
+    for plane, view_hits in ((U, hits.u), (V, hits.v), (C, hits.c)):
+        before, after = view_hits[:4], view_hits[4:]
+        stream.place(plane, 1722, before, spread(rng, len(before), cycle + 1, cycle + 100))
+        stream.place(plane, 1722, after, spread(rng, len(after), stop + 60, cycle + SLICE_CYCLES - 1))
+    stream.control(stop, 7)
+    cycle += SLICE_CYCLES
+    all_trailers(stream, 1722, cycle)
+    stream.control(cycle + 1, 5)
+    return stream
+
+
+def top_behind(tables, lanes):
+    rng = random.Random(42)
+    stream = Stream(
+        "top_behind",
+        "RUN cleared and set again while slices 767 to 771 wait behind a low rec_tready, and a new run "
+        "numbered 606 slices behind them. Its slices whose slot is held by 767 to 771 at their first beat "
+        "may be dropped, and every other slice is processed.",
+        1,
+        narrow_tables(tables, 42),
+    )
+    last = held_slices(stream, rng, lanes, 767, 0, 5, crossing_slice)
+    stream.control(last + 200, 7)
+    stream.control(last + 400, 8)
+
+    # rec_tready rises 1,000 cycles after RUN. Tile 2 may then take up to 1,120 cycles to finish 770,
+    # so the first trailers come late enough that 166 no longer waits for it when 173 opens.
+    stream.control(last + 1400, 5)
+    cycle = last + 700
+    leading_trailers(stream, 165, cycle)
+    for number in range(166, 176):
+        hits = sized_slice(rng, stream.tables, lanes, stream.tol, (10, 10, 10))
+        place_regular(stream, rng, number, hits, cycle, cycle + SLICE_CYCLES,
+                      {U: cycle + SLICE_CYCLES, V: cycle + SLICE_CYCLES, C: cycle + SLICE_CYCLES})
+        cycle += SLICE_CYCLES
+
+    # 767 to 771 hold slots 7 and 0 to 3 until their tiles finish them, after rec_tready rises,
+    # which may be after the first beats of 167 to 171.
+    stream.optional.update(range(167, 172))
+    return stream
+
+
 # MAIN
 def main():
     lanes = read_lanes(PACKAGE_PATH)
@@ -2127,6 +2253,9 @@ def main():
         top_jitter(tables, lanes),
         top_arming(tables, lanes),
         top_waiting(tables, lanes),
+        top_refall(tables, lanes),
+        top_refall_partial(tables, lanes),
+        top_behind(tables, lanes),
     ]
     for stream in streams:
         check_stream(stream)

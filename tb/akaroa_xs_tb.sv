@@ -834,11 +834,12 @@ module akaroa_xs_tb;
 
   // OPTIONAL SLICES
   // An optional slice with no record was dropped, which the bench accepts for
-  // two reasons seen at the ports. Either an earlier slice of its slot sent its
-  // end record after the dropped slice's first beat, so the slot may still have
-  // been busy then. Or the previous slice of its tile sent its end record after
-  // the dropped slice had closed on every plane and some plane had opened the
-  // slice seven after it, so the slice may have waited for its tile until then.
+  // two reasons seen at the ports. Either another slice of its slot, named by a
+  // beat before the dropped slice was, sent its end record after the dropped
+  // slice's first beat, so the slot may still have been busy then. Or the
+  // previous slice of its tile sent its end record after the dropped slice had
+  // closed on every plane and some plane had opened the slice seven after it,
+  // so the slice may have waited for its tile until then.
   int optional_dropped = 0;
   int optional_crossings = 0;
   int slot_drops = 0;
@@ -853,12 +854,17 @@ module akaroa_xs_tb;
     return 1'b0;
   endfunction
 
+  // The slot is judged by the order of first beats and not by slice number,
+  // because a new run may be numbered behind a stopped one whose slices are
+  // still processed.
   function automatic bit slot_was_busy(logic [10:0] number);
     logic [10:0] other;
+    longint first;
+    first = first_beat_edge[number];
     for (int r = 0; r < listed_count; r++) begin
       other = listed_numbers[r];
-      if (other[2:0] == number[2:0] && slice_later(number, other) && ended[other]
-          && end_edge[other] > first_beat_edge[number]) begin
+      if (other != number && other[2:0] == number[2:0] && ended[other] && first_beat_edge[other] >= 0
+          && first_beat_edge[other] < first && end_edge[other] > first) begin
         return 1'b1;
       end
     end
@@ -1769,7 +1775,7 @@ module akaroa_xs_tb;
     case (test_name)
       "workload": print_figures = 1'b1;
       "longrun", "late", "skew", "skew_far", "arming": ;
-      "restart", "waiting": stop_at_end = 1'b1;
+      "restart", "waiting", "refall", "refall_partial", "behind": stop_at_end = 1'b1;
       "burst": begin
         print_delays = 1'b1;
         judge_growth = 1'b1;

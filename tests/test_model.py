@@ -432,6 +432,47 @@ def test_slice_cut_by_a_stop_is_counted_again_by_the_next_run():
     assert model.counter(DROP_HIT_U) == 0
 
 
+def test_second_stop_keeps_the_closed_slices_of_the_run_in_between():
+    # RUN falls with 101 closed and rises again. The next run closes 111 and 112 and holds a hit of
+    # 113 when RUN falls once more, so 111 and 112 are processed and only 113 is counted.
+    model = small_model()
+    trailers(model, 100)
+    for plane in (U, V, C):
+        hit(model, plane, 101, 5)
+    trailers(model, 101)
+    model.write_ctrl(run=False, tol=0)
+    model.write_ctrl(run=True, tol=0)
+    trailers(model, 110)
+    for number in (111, 112):
+        for plane in (U, V, C):
+            hit(model, plane, number, 5)
+        trailers(model, number)
+    hit(model, U, 113, 5)
+    model.write_ctrl(run=False, tol=0)
+    assert started(model) == [101, 111, 112]
+    assert model.counter(DROP_SLICE) == 1
+    assert all(result.checked for result in model.results)
+
+
+def test_new_run_numbered_behind_the_stopped_one():
+    model = small_model()
+    trailers(model, 766)
+    for number in (767, 768):
+        for plane in (U, V, C):
+            hit(model, plane, number, 5)
+        trailers(model, number)
+    model.write_ctrl(run=False, tol=0)
+    model.write_ctrl(run=True, tol=0)
+    trailers(model, 165)
+    for number in (166, 167):
+        for plane in (U, V, C):
+            hit(model, plane, number, 6)
+        trailers(model, number)
+    assert started(model) == [767, 768, 166, 167]
+    assert model.counter(DROP_SLICE) == 0
+    assert model.counter(DROP_HIT_U) == 0
+
+
 def test_slices_go_on_past_1024_from_the_first():
     model = small_model()
     trailers(model, 530)
