@@ -296,15 +296,28 @@ The sequencer takes the stop five cycles after RUN falls and records two limits 
 the first slice that is not closed on every plane, and the slice after the last one that any plane
 kept. Slices before the first limit are started or dropped as usual. Those between the limits are
 counted at once in ``DROP_SLICE`` and passed over at one every third cycle, which clears the kept
-counts and the poison mark of their slots. A run that never started has all its kept slices counted
-and passed over in the same way. Once the sequencer reaches the second limit it is stopped, and it
-takes up the next run at that run's first common slice. A stop that comes while an earlier run is
-still finishing counts the kept slices of the run in between and moves the second limit up.
+counts and the poison mark of their slots. Once the sequencer reaches the second limit it is
+stopped, and it takes up the next run at that run's first common slice.
+
+A run that never started is taken up from its first kept slice. If all three planes kept slices,
+those before the first common slice are dropped and counted one by one, and the closed ones from
+that slice on are started or dropped as usual. Otherwise every kept slice lies between the limits.
 
 The planes arm again right after the stop, so the next run's slices can be kept while the stopped
-run finishes. They are written when their slot is free and the sequencer is less than eight slices
-behind them, and are refused and later dropped and counted otherwise. This rests on the next run
-numbering its slices after the stopped one, as the common tick origin of the senders gives.
+run finishes. Until the sequencer turns to the new run, a slot is held by a slice in a tile and by
+every slice that a stopped run still has to start or pass over. A slice of the new run is written
+when its slot is free and it is less than eight slices after the run's first kept slice, and is
+refused and later dropped and counted otherwise. This holds for any numbering of the new run. Its
+refusals are marked apart from those of the stopped run, because the lap bit cannot tell two runs
+apart, and they join the slot marks when the sequencer turns to the new run. A slice of the stopped
+run that waits for its tile is dropped once a plane of the new run has opened the slice seven after
+that run's first kept slice, so the new run finds its slots free in time.
+
+If RUN falls again while the stopped run still finishes, the run in between is stopped in the same
+way. Its limits, its first common slice and its refusal marks are queued, and its slices hold their
+slots. Once the earlier run is done, the sequencer takes up the queued run as a run that never
+started. One run can be queued. A run that stops while another is queued has all its kept slices
+counted at once, and the kept counts of the slots that only it wrote are cleared in the same cycle.
 
 A slice can be dropped, or can finish without reading a chunk, while some of its segments are still
 queued. They are written to the freed slot ahead of every segment of the slice eight later, which

@@ -16,9 +16,9 @@ module akaroa_expander
   input  logic                   arm_start,
 
   // SLOT STATE
-  input  logic [7:0]             slot_busy,
-  input  logic                   sequencer_started,
-  input  logic [SLICE_BITS-1:0]  sequencer_next,
+  input  logic [7:0]             slot_held,
+  input  logic                   write_check,
+  input  logic [SLICE_BITS-1:0]  write_base,
 
   // TABLE ACCESS
   input  logic                   table_valid,
@@ -57,6 +57,7 @@ module akaroa_expander
   output logic [3:0]             refuse_slice,
   input  logic [2:0]             count_slot,
   input  logic                   count_clear,
+  input  logic [7:0]             count_flush,
   output logic [COUNT_BITS-1:0]  count
 );
 
@@ -226,13 +227,14 @@ module akaroa_expander
   assign refused_base = p4_first_q ? 1'b0 : refused_q;
   assign queued_base = p4_first_q ? 1'b0 : queued_q;
 
-  // A slot is written only for a slice that the sequencer can still reach through it. The
-  // check is made a stage early, which is safe because the sequencer only moves forward and
-  // a slot never becomes busy while a later slice of it is received.
-  assign ahead = p3_slice_q - sequencer_next;
+  // A slot is written only while no other slice holds it and the sequencer can still reach
+  // the slice through it. The check is made a stage early. The base moves back only when a
+  // lagging plane arms, which no plane eight slices ahead can meet, and a slot is never newly
+  // held while a later slice of it is received.
+  assign ahead = p3_slice_q - write_base;
 
   always_ff @(posedge clk) begin
-    writable_q <= !slot_busy[p3_slice_q[2:0]] && (!sequencer_started || (ahead < SLICE_BITS'(8)));
+    writable_q <= !slot_held[p3_slice_q[2:0]] && (!write_check || (ahead < SLICE_BITS'(8)));
   end
 
   assign refuse_hit = p4_hit_q && (refused_base || !writable_q);
@@ -474,7 +476,7 @@ module akaroa_expander
       end
     end else begin
       for (int slot = 0; slot < 8; slot++) begin
-        if (count_clear && (count_slot == 3'(slot))) begin
+        if ((count_clear && (count_slot == 3'(slot))) || count_flush[slot]) begin
           slot_count_q[slot] <= '0;
         end else if (keep && (p4_slice_q[2:0] == 3'(slot))) begin
           slot_count_q[slot] <= count_kept;

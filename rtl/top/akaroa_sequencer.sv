@@ -25,11 +25,12 @@ module akaroa_sequencer
   input  logic [3:0]            refuse_slice [3],   // low bits of the refused slice
 
   // SLOTS
-  output logic [7:0]            slot_busy,
-  output logic                  started,
-  output logic [SLICE_BITS-1:0] next,
+  output logic [7:0]            slot_held,
+  output logic                  write_check,
+  output logic [SLICE_BITS-1:0] write_base,
   output logic [2:0]            count_slot,
   output logic                  count_clear,
+  output logic [7:0]            count_flush,
   input  logic [COUNT_BITS-1:0] count_u,
   input  logic [COUNT_BITS-1:0] count_v,
   input  logic [COUNT_BITS-1:0] count_c,
@@ -110,6 +111,20 @@ module akaroa_sequencer
   logic [7:0]            poison_lap_q;   // bit 3 of the poisoned slice
   logic [7:0]            in_flight_q;
 
+  // A run stopped while an earlier one drains waits here with its limits and refusals.
+  logic                  queued_q;
+  logic [SLICE_BITS-1:0] queued_first_q;
+  logic [SLICE_BITS-1:0] queued_common_q;
+  logic [SLICE_BITS-1:0] queued_ready_end_q;
+  logic [SLICE_BITS-1:0] queued_drain_end_q;
+  logic [7:0]            queued_poison_q;
+  logic [7:0]            queued_lap_q;
+
+  // Refusals of the run that arms while the sequencer drains, kept apart from those of the
+  // draining slices because the two runs can number their slices in any order.
+  logic [7:0]            armed_poison_q;
+  logic [7:0]            armed_lap_q;
+
   // READINESS
   // A slice is ready when every plane has closed it, which the planes report once its hits
   // have passed the drop rules. Its segments may still be queued. A plane is far ahead once it
@@ -128,13 +143,25 @@ module akaroa_sequencer
   assign next_after = next_q + 1'b1;
   assign pipes_idle = (busy == '0);
 
+  // WRITE BASE
+  // The run that the sequencer walks is written up to seven slices past next_q. A run that arms
+  // while earlier runs drain is measured from its own first slice, whatever its numbering.
+  logic sequenced;
+
+  assign sequenced = started_q && !draining_q;
+  assign write_base = sequenced ? next_q : first_low_q;
+  assign write_check = started_q;
+
+  // Readiness is read only for a sequenced run, whose base is next_q. Far ahead counts only the
+  // planes of the armed run, so that a draining run waits for its tiles until the next run needs
+  // its slots.
   always_comb begin
     ready_next = (published_valid == 3'b111);
     far_ahead = 1'b0;
     for (int plane = 0; plane < 3; plane++) begin
-      distance[plane] = published[plane] - next_q;
+      distance[plane] = published[plane] - write_base;
       ready_next = ready_next && (distance[plane] != '0) && !distance[plane][SLICE_BITS-1];
-      far_ahead = far_ahead || (published_valid[plane] && (distance[plane] >= SLICE_BITS'(7))
+      far_ahead = far_ahead || (keeping[plane] && published_valid[plane] && (distance[plane] >= SLICE_BITS'(7))
                                 && !distance[plane][SLICE_BITS-1]);
     end
   end
@@ -152,9 +179,36 @@ module akaroa_sequencer
     end_high_q <= extreme(end_slice_q[0], end_slice_q[1], end_slice_q[2], keeping, 1'b1);
   end
 
+  // HELD SLOTS
+  // A slot is held by a slice in a tile, and while runs drain, by every slice that a stopped run
+  // still has to start or pass over. The ranges are registered, which is early enough because
+  // the next run arms only after the stop that sets them.
+  function automatic logic [7:0] span(input logic [SLICE_BITS-1:0] low, input logic [SLICE_BITS-1:0] high);
+    logic [SLICE_BITS-1:0] size;
+    logic [15:0]           run_of_ones;
+    size = high - low;
+    run_of_ones = {8'h00, (size >= SLICE_BITS'(8)) ? 8'hff : 8'((9'h001 << size[3:0]) - 9'h001)};
+    run_of_ones = run_of_ones << low[2:0];
+    return run_of_ones[7:0] | run_of_ones[15:8];
+  endfunction
+
+  logic [7:0] slot_busy;
+  logic [7:0] reserved_q;
+
   for (genvar slot = 0; slot < 8; slot++) begin : g_slot_busy
     assign slot_busy[slot] = tile_active_q[slot % 4] && (tile_upper_q[slot % 4] == 1'(slot / 4));
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reserved_q <= '0;
+    end else begin
+      reserved_q <= (draining_q ? span(next_q, drain_end_q) : 8'h00)
+                  | (queued_q ? span(queued_first_q, queued_drain_end_q) : 8'h00);
+    end
+  end
+
+  assign slot_held = slot_busy | reserved_q;
 
   // STOP
   // A fall of RUN is taken once the last closes and refusals of the planes have passed the
@@ -194,7 +248,6 @@ module akaroa_sequencer
   logic                  before_start_q;
   logic                  poisoned_q;
   logic                  arm_done;
-  logic [SLICE_BITS-1:0] range_low;
 
   assign slot = next_q[2:0];
   assign tile = next_q[1:0];
@@ -230,10 +283,57 @@ module akaroa_sequencer
   assign arm_done = !started_q && run && arm_allow && ((keeping & published_valid) == 3'b111);
   assign stop = stop_owed_q && !settling;
 
-  // A stopped run that never started counts all its kept slices, a started one those after
-  // the last slice that every plane closed, and a stop while another run drains counts the
-  // kept slices of the run that never started.
-  assign range_low = (started_q && !draining_q) ? open_low_q : first_low_q;
+  // STOPPED RUN LIMITS
+  // A run that never started begins at its first kept slice. If every plane kept slices it
+  // starts its closed ones from the first common slice, as a started run does, and otherwise it
+  // passes over all of them.
+  logic                  all_kept;
+  logic [SLICE_BITS-1:0] stopped_common;
+  logic [SLICE_BITS-1:0] stopped_ready_end;
+  logic [SLICE_BITS-1:0] range_low;
+  logic                  stop_current;
+  logic                  stop_unstarted;
+  logic                  stop_queued;
+  logic                  stop_overflow;
+  logic                  promote;
+
+  assign all_kept = (keeping == 3'b111);
+  assign stopped_common = all_kept ? first_high_q : first_low_q;
+  assign stopped_ready_end = all_kept ? open_low_q : first_low_q;
+
+  assign stop_current = stop && sequenced;
+  assign stop_unstarted = stop && !started_q && (keeping != '0);
+  assign stop_queued = stop && draining_q && (keeping != '0) && !queued_q;
+  assign stop_overflow = stop && draining_q && (keeping != '0) && queued_q;
+  assign promote = drain_done && queued_q;
+
+  // A stop counts the kept slices that it passes over. With a run already queued, the run it
+  // stops is passed over whole, and the counts of the slots that only that run wrote are
+  // cleared at once.
+  assign range_low = stop_current ? open_low_q : (stop_overflow ? first_low_q : stopped_ready_end);
+
+  // POISON
+  logic [7:0] refused_mask;
+  logic [7:0] refused_lap;
+  logic [7:0] armed_poison_next;
+  logic [7:0] armed_lap_next;
+
+  always_comb begin
+    refused_mask = '0;
+    refused_lap = armed_lap_q;
+    for (int plane = 0; plane < 3; plane++) begin
+      if (refuse[plane]) begin
+        refused_mask[refuse_slice[plane][2:0]] = 1'b1;
+      end
+    end
+    for (int plane = 0; plane < 3; plane++) begin
+      if (refuse[plane]) begin
+        refused_lap[refuse_slice[plane][2:0]] = refuse_slice[plane][3];
+      end
+    end
+    armed_poison_next = armed_poison_q | (draining_q ? refused_mask : 8'h00);
+    armed_lap_next = draining_q ? refused_lap : armed_lap_q;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -247,6 +347,13 @@ module akaroa_sequencer
       first_run_q <= '0;
       ready_end_q <= '0;
       drain_end_q <= '0;
+      queued_q <= 1'b0;
+      queued_first_q <= '0;
+      queued_common_q <= '0;
+      queued_ready_end_q <= '0;
+      queued_drain_end_q <= '0;
+      queued_poison_q <= '0;
+      armed_poison_q <= '0;
       start_take_q <= 1'b0;
       drop_take_q <= 1'b0;
       skip_take_q <= 1'b0;
@@ -254,15 +361,19 @@ module akaroa_sequencer
       tile_active_q <= '0;
       tile_upper_q <= '0;
       poison_q <= '0;
+      poison_lap_q <= '0;
+      queued_lap_q <= '0;
+      armed_lap_q <= '0;
       in_flight_q <= '0;
       drop_slices <= '0;
+      count_flush <= '0;
       slice_start <= '0;
       idle <= 1'b0;
     end else begin
       start_take_q <= start_now;
       drop_take_q <= drop_now;
       skip_take_q <= skip_now;
-      take_after_q <= take || arm_done || stop;
+      take_after_q <= take || arm_done || stop || drain_done;
 
       // RUN FALLS
       run_q <= run;
@@ -274,22 +385,24 @@ module akaroa_sequencer
         started_q <= 1'b1;
         next_q <= first_low_q;
         first_run_q <= first_high_q;
-      end else if (stop) begin
-        if (!started_q && (keeping != '0)) begin
-          started_q <= 1'b1;
-          draining_q <= 1'b1;
-          next_q <= first_low_q;
-          ready_end_q <= first_low_q;
-          drain_end_q <= end_high_q;
-        end else if (started_q && !draining_q) begin
-          draining_q <= 1'b1;
-          ready_end_q <= open_low_q;
-          drain_end_q <= end_high_q;
-        end else if (started_q && (keeping != '0) && later(end_high_q, drain_end_q)) begin
-          drain_end_q <= end_high_q;
-        end
+      end else if (stop_current) begin
+        draining_q <= 1'b1;
+        ready_end_q <= open_low_q;
+        drain_end_q <= end_high_q;
+      end else if (stop_unstarted) begin
+        started_q <= 1'b1;
+        draining_q <= 1'b1;
+        next_q <= first_low_q;
+        first_run_q <= stopped_common;
+        ready_end_q <= stopped_ready_end;
+        drain_end_q <= end_high_q;
       end else if (take) begin
         next_q <= next_after;
+      end else if (promote) begin
+        next_q <= queued_first_q;
+        first_run_q <= queued_common_q;
+        ready_end_q <= queued_ready_end_q;
+        drain_end_q <= queued_drain_end_q;
       end else if (drain_done) begin
         started_q <= 1'b0;
         draining_q <= 1'b0;
@@ -297,13 +410,28 @@ module akaroa_sequencer
 
       // The bring-up window closes for good once next_q reaches the first common slice, since
       // the modulo compare would read first_run_q as later again 1,025 slices on.
-      if (arm_done) begin
+      if (arm_done || stop_unstarted || promote) begin
         bring_up_q <= 1'b1;
       end else if (drain_done) begin
         bring_up_q <= 1'b0;
       end else begin
         bring_up_q <= bring_up_q && later(first_run_q, next_q);
       end
+
+      // QUEUED RUN
+      if (stop_queued) begin
+        queued_q <= 1'b1;
+        queued_first_q <= first_low_q;
+        queued_common_q <= stopped_common;
+        queued_ready_end_q <= stopped_ready_end;
+        queued_drain_end_q <= end_high_q;
+        queued_poison_q <= armed_poison_next;
+        queued_lap_q <= armed_lap_next;
+      end else if (promote) begin
+        queued_q <= 1'b0;
+      end
+
+      count_flush <= stop_overflow ? (span(first_low_q, end_high_q) & ~slot_held) : 8'h00;
 
       for (int index = 0; index < 4; index++) begin
         if (tile_done[index]) begin
@@ -315,15 +443,38 @@ module akaroa_sequencer
         tile_upper_q[tile] <= next_q[2];
       end
 
-      // Refused hits mark their slice, which is dropped when its turn comes.
-      for (int index = 0; index < 8; index++) begin
-        if (take && (slot == 3'(index)) && (poison_lap_q[index] == next_q[3])) begin
-          poison_q[index] <= 1'b0;
-        end
+      // Refused hits mark their slice, which is dropped when its turn comes. Those of a run
+      // that arms while others drain join the slot marks when the sequencer turns to it.
+      if (stop_queued || stop_overflow) begin
+        armed_poison_q <= '0;
+        armed_lap_q <= armed_lap_next;
+      end else if (drain_done && !queued_q) begin
+        armed_poison_q <= '0;
+        armed_lap_q <= armed_lap_next;
+      end else begin
+        armed_poison_q <= armed_poison_next;
+        armed_lap_q <= armed_lap_next;
       end
-      for (int plane = 0; plane < 3; plane++) begin
-        if (refuse[plane]) begin
-          poison_q[refuse_slice[plane][2:0]] <= 1'b1;
+
+      if (promote) begin
+        poison_q <= queued_poison_q;
+        poison_lap_q <= queued_lap_q;
+      end else if (drain_done) begin
+        poison_q <= armed_poison_next;
+        poison_lap_q <= armed_lap_next;
+      end else begin
+        for (int index = 0; index < 8; index++) begin
+          if (take && (slot == 3'(index)) && (poison_lap_q[index] == next_q[3])) begin
+            poison_q[index] <= 1'b0;
+          end
+        end
+        if (!draining_q) begin
+          for (int plane = 0; plane < 3; plane++) begin
+            if (refuse[plane]) begin
+              poison_q[refuse_slice[plane][2:0]] <= 1'b1;
+              poison_lap_q[refuse_slice[plane][2:0]] <= refuse_slice[plane][3];
+            end
+          end
         end
       end
 
@@ -332,21 +483,13 @@ module akaroa_sequencer
       if (drop_take_q) begin
         drop_slices <= SLICE_BITS'(1);
       end else if (stop) begin
-        drop_slices <= end_high_q - range_low;
+        drop_slices <= (stop_current || stop_unstarted || stop_queued || stop_overflow) ? end_high_q - range_low : '0;
       end else begin
         drop_slices <= '0;
       end
 
       slice_start <= start_now ? (4'b0001 << tile) : 4'b0000;
       idle <= !started_q && (keeping == '0) && pipes_idle && (in_flight_q == '0);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int plane = 0; plane < 3; plane++) begin
-      if (refuse[plane]) begin
-        poison_lap_q[refuse_slice[plane][2:0]] <= refuse_slice[plane][3];
-      end
     end
   end
 
@@ -364,8 +507,6 @@ module akaroa_sequencer
   end
 
   // OUTPUTS
-  assign started = started_q;
-  assign next = next_q;
   assign count_slot = slot;
   assign count_clear = take;
   assign forget = stop;

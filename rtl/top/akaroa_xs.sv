@@ -205,11 +205,12 @@ module akaroa_xs
   end
 
   // EXPANDERS AND COLLECTION WRITER
-  logic [7:0]            slot_busy;
-  logic                  started;
-  logic [SLICE_BITS-1:0] next;
+  logic [7:0]            slot_held;
+  logic                  write_check;
+  logic [SLICE_BITS-1:0] write_base;
   logic [2:0]            count_slot;
   logic                  count_clear;
+  logic [7:0]            count_flush;
   logic [COUNT_BITS-1:0] count [3];
   logic [2:0]            published_valid;
   logic [SLICE_BITS-1:0] published [3];
@@ -257,9 +258,9 @@ module akaroa_xs
     .in_channel        (in_channel[0][7:0]),
     .in_charge         (in_charge[0]),
     .arm_start         (arm_start[0]),
-    .slot_busy         (slot_busy),
-    .sequencer_started (started),
-    .sequencer_next    (next),
+    .slot_held         (slot_held),
+    .write_check       (write_check),
+    .write_base        (write_base),
     .table_valid       (table_map_u),
     .table_write       (table_write),
     .table_address     (table_address[7:0]),
@@ -287,6 +288,7 @@ module akaroa_xs
     .refuse_slice      (refuse_slice[0]),
     .count_slot        (count_slot),
     .count_clear       (count_clear),
+    .count_flush       (count_flush),
     .count             (count[0])
   );
 
@@ -301,9 +303,9 @@ module akaroa_xs
     .in_channel        (in_channel[1][7:0]),
     .in_charge         (in_charge[1]),
     .arm_start         (arm_start[1]),
-    .slot_busy         (slot_busy),
-    .sequencer_started (started),
-    .sequencer_next    (next),
+    .slot_held         (slot_held),
+    .write_check       (write_check),
+    .write_base        (write_base),
     .table_valid       (table_map_v),
     .table_write       (table_write),
     .table_address     (table_address[7:0]),
@@ -331,6 +333,7 @@ module akaroa_xs
     .refuse_slice      (refuse_slice[1]),
     .count_slot        (count_slot),
     .count_clear       (count_clear),
+    .count_flush       (count_flush),
     .count             (count[1])
   );
 
@@ -346,9 +349,9 @@ module akaroa_xs
     .in_tick            (in_tick[2]),
     .in_charge          (in_charge[2]),
     .arm_start          (arm_start[2]),
-    .slot_busy          (slot_busy),
-    .sequencer_started  (started),
-    .sequencer_next     (next),
+    .slot_held          (slot_held),
+    .write_check        (write_check),
+    .write_base         (write_base),
     .table_valid        (table_geometry),
     .table_write        (table_write),
     .table_address      (table_address),
@@ -376,6 +379,7 @@ module akaroa_xs
     .refuse_slice       (refuse_slice[2]),
     .count_slot         (count_slot),
     .count_clear        (count_clear),
+    .count_flush        (count_flush),
     .count              (count[2])
   );
 
@@ -448,11 +452,12 @@ module akaroa_xs
     .busy            (busy),
     .refuse          (refuse),
     .refuse_slice    (refuse_slice),
-    .slot_busy       (slot_busy),
-    .started         (started),
-    .next            (next),
+    .slot_held       (slot_held),
+    .write_check     (write_check),
+    .write_base      (write_base),
     .count_slot      (count_slot),
     .count_clear     (count_clear),
+    .count_flush     (count_flush),
     .count_u         (count[0]),
     .count_v         (count[1]),
     .count_c         (count[2]),
