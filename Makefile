@@ -357,13 +357,15 @@ table-read-fault:
 # 1,040 slices past the modulo wrap of the first common slice, one plane at the skew bound of 800
 # cycles and one four slice periods behind, bursts right after the previous trailer, RUN pulses
 # while closed slices wait for their tiles, planes that arm on a later hit, a second stop while the
-# first one's slices still wait, and a run numbered behind a stopped one.
+# first one's slices still wait, a third stop behind two waiting runs, and a run numbered behind a
+# stopped one.
 TOP_CASES := $(BUILD)/top-cases
 TOP_CASE_RUNS := "+test=longrun +seed=16" "+test=skew +seed=14 +skew_cycles=800 +skew_plane=c" \
   "+test=skew +seed=18 +skew_cycles=800 +skew_plane=u" "+test=burst +seed=17" \
   "+test=jitter +seed=20 +skew_cycles=800 +skew_plane=c" "+test=waiting +seed=22" \
   "+test=skew_far +seed=15 +skew_cycles=1120 +skew_plane=c" "+test=burst +seed=19 +skew_cycles=531 +skew_plane=c" \
-  "+test=arming +seed=21" "+test=refall +seed=23" "+test=refall_partial +seed=24" "+test=behind +seed=25"
+  "+test=arming +seed=21" "+test=refall +seed=23" "+test=refall_partial +seed=24" "+test=behind +seed=25" \
+  "+test=refall_third +seed=26"
 
 top-cases:
 	FEED_RULE_JOBS=4 scripts/feed_rule_run.sh $(TOP) $(TOP_CASES) $(TOP_CASE_RUNS)

@@ -116,6 +116,8 @@ slice's end record must have been taken at the ``clk`` edge of that cycle or bef
 judges this one edge later, once the records of that edge are in, and prints how many slices met
 their deadline and the least margin.
 
+A case can also name a slice that must be dropped (kind ``2A``). Any record of it fails the run.
+
 Checks made throughout every run:
 
 * ``hit_*_tready`` is high at every ``clk`` edge from the fourth after ``rst_n`` rises until
@@ -161,8 +163,8 @@ it takes are added to every later beat, so the gaps between beats stay as the ca
 
 The stream ends once every expected record has come out and no record has followed for 1,500
 ``clk`` cycles, or for 4,000 while an optional slice has none yet. The counters are then read, with
-RUN still set unless the case cleared it last. The restart and waiting runs then clear RUN, and
-STATUS must read IDLE set and RUN clear within 200 reads.
+RUN still set unless the case cleared it last. The restart, waiting, refall and behind runs then
+clear RUN, and STATUS must read IDLE set and RUN clear within 200 reads.
 
 Optional slices
 ^^^^^^^^^^^^^^^
@@ -185,6 +187,13 @@ Any other drop fails the run, and so does a slice that sends only part of its re
 prints each drop with its reason, and the expected counters are corrected by the drops (DROP_SLICE
 up, SLICES and CROSSINGS down). Both reasons are judged from end records on the port, which come a
 few cycles after ``slice_done``, so the check is a little more lenient than the design.
+
+For the same reason the model cannot tell whether earlier stopped runs still have slices to process
+when RUN falls. The block queues one such run, and a run that stops behind two has every slice that
+it kept dropped and counted (interface note, section APB). A case that relies on this states
+the number of waiting runs in its code 7 line. The model then takes back the run's slices and counts
+each kept slice number once. The bench does not read the number, so the case must be timed to make
+it true, and a run whose timing fails shows the run's slices as records or as wrong counters.
 
 Runs
 ----
@@ -421,6 +430,22 @@ a time, in the build of ``make feed-rule`` with its bound checks. It is part of 
      - A first run made the same way, and a run in between that closes 1721 and has four hits of
        1722 on every plane when RUN falls again, 140 cycles after the trailers of 1721. 1715 to 1721
        are processed, and 1722 is dropped and counted, so DROP_SLICE reads 1.
+   * - ``+test=refall_third +seed=26``
+     - ``top_refall_third``
+     - A first run made as in ``top_refall``, so 1719 waits for tile 3 while ``rec_tready`` is held
+       low. RUN is cleared 106 cycles after the last trailer and set in the next access. The second
+       run opens with trailers of 1721 and closes the small slice 1722 in slot 2, and RUN is cleared
+       40 cycles after its trailers and set in the next access, so that run is queued. The third run
+       opens with trailers of 1727, closes 1728 and has four hits of 1729 on every plane when RUN
+       falls 140 cycles after the trailers of 1728. Its slots 0 and 1 are the last that neither
+       earlier run holds. It stops behind two waiting runs, so 1728 and 1729 must send no record and
+       DROP_SLICE reads 2. ``rec_tready`` rises after the trailers of 1729, which come while RUN is
+       low, and RUN is set 100 cycles later. The fourth run's first trailers come 2,400 cycles after
+       that rise, which is the deadline of 1715 to 1719 and 1722, as in ``top_waiting``. It closes
+       1735 to 1739 every 280 cycles. 1736 has no hits and 1737 only collection hits, so their end
+       records show the kept counts that the stop left in slots 0 and 1. All eleven slices are
+       processed, and the latest ends 655 cycles before its deadline. RUN is cleared at the end, and
+       IDLE must follow.
    * - ``+test=behind +seed=25``
      - ``top_behind``
      - Full slices 767 to 771, made as in ``top_refall``, close every 280 cycles while ``rec_tready``
@@ -439,6 +464,18 @@ sequencer drops every slice that the run in between kept, so refall loses 1721 a
 drops 166 to 171, and behind fails on 166 (DROP_SLICE 6). There 767 to 771 end 1,097, 874, 642,
 268 and 1,035 cycles after the first beats of 167 to 171, and 770 ends 557 cycles before the first
 beat of 173.
+
+The refall_third run fails when the stop does not clear the kept counts of slots 0 and 1. With
+``count_flush`` left out of the segment counts of the expanders, the end record of 1736 shows the U
+and V counts of 1728 and that of 1737 those of the partly received 1729::
+
+    BENCH FAIL at 105207.90 ns, cycle 14734: slice 1736 record 0 is ec80000408000000 (end slice 1736 crossings 0 hits 0 useg 8 vseg 8), expected ec80000000000000 (end slice 1736 crossings 0 hits 0 useg 0 vseg 0)
+    BENCH FAIL at 107428.44 ns, cycle 15045: slice 1737 record 0 is ec90018285000000 (end slice 1737 crossings 0 hits 6 useg 5 vseg 5), expected ec90018000000000 (end slice 1737 crossings 0 hits 6 useg 0 vseg 0)
+
+The same stream with the third stop stated as behind no waiting run, so that the model processes
+1728, fails on the RTL of 029bb86 with ``slice 1728: 0 of 4 records seen`` and DROP_SLICE 2, SLICES
+11 and CROSSINGS 259 against 1, 12 and 262. This shows that the third run stops while 1719 still
+waits and 1722 is queued, since otherwise 1728 would be processed.
 
 Figures
 -------
@@ -528,7 +565,8 @@ file. Fields not named are 0.
        pulse, 3 for RUN cleared and set again once IDLE is set, 4 for RUN cleared and set again at
        once, 5 for the start or end of a ``rec_tready`` hold, 6 for a reset pulse in test mode, 7 for
        RUN cleared and 8 for RUN set at the cycle ``[63:32]``, counted like that of a beat (see
-       Control events)
+       Control events). A code 7 may give in ``[7:0]`` the number of earlier stopped runs that still
+       have slices to process, which only the model reads (see Optional slices).
    * - ``26``
      - expected record ``[63:0]`` of a checked slice, per slice in order with the end record last,
        slices in increasing order. Slices without records here are not checked.
@@ -541,6 +579,8 @@ file. Fields not named are 0.
    * - ``29``
      - deadline, among the beats: ``[95:64]`` cycle, counted like that of a beat, by which the end
        record of slice ``[10:0]`` must have been taken. The slice must be checked and not optional.
+   * - ``2A``
+     - dropped slice: ``[10:0]`` slice number of a slice that must send no record
 
 Run time
 --------
@@ -594,7 +634,8 @@ from the others, and the runs that need more go to ``make top-cases``, among the
 arming runs (2.0 s and 0.6 s). That target took 92 s with four runs at a time: 63 s for the build,
 25 s for the first four runs, which the longrun run sets, and 4 s for the other five. ``make
 feed-rule`` took 101 s in the same session. With the refall, refall_partial and behind runs the
-target took 113 s, and each of the three took about 5 s with four runs at a time.
+target took 113 s, and each of the three took about 5 s with four runs at a time. With the
+refall_third run the 13 runs took 112 s, and that run took 1.7 s of wall time.
 
 The feed rule check of the segment links (see Surviving mutants) runs in a build of its own,
 ``make feed-rule``, with the settings of ``scripts/feed_rule_run.sh`` and two runs at a time. With the
@@ -612,8 +653,10 @@ Known weaknesses
 * The drop for a busy slot is tested in the restart, waiting, far skew and behind runs, judged from
   the ports only (see Optional slices). No run drops a slice that only the busy-tile rule explains, so
   that half of the check has not been exercised.
-* The refall runs stop the run in between once, with the first run's last slice waiting for its
-  tile. A third stop while the first run's slices still wait is not tested.
+* The refall_third run stops a run behind two waiting runs only with that run's slices in free
+  slots. A third run that has a slice refused for a slot that an earlier run holds is not tested,
+  nor a fourth run that arms while the earlier runs still wait. Since the model cannot see whether
+  runs still wait, the case states it, and only the run's result shows that the timing held.
 * The behind run numbers a new run 606 slices behind a stopped one. No case reuses the very slice
   numbers of slices that are still processed, whose records the bench could not tell apart.
 * The busy-tile reason of an optional slice and the close of a slice by a beat of a later one are

@@ -10,6 +10,7 @@ MAX_SEGMENTS = 64
 CHANNELS = 256
 WIRES = 512
 COUNTER_MASK = 0xFFFF
+QUEUED_RUNS = 1     # stopped runs that can wait behind the one being finished
 
 U, V, C = 0, 1, 2
 
@@ -54,6 +55,24 @@ def is_later(a, b):
 def next_slice(number):
     """The slice number after this one."""
     return (number + 1) % SLICE_COUNT
+
+
+def earliest_slice(numbers):
+    """The earliest of some slice numbers, modulo 2048."""
+    result = numbers[0]
+    for number in numbers[1:]:
+        if is_later(result, number):
+            result = number
+    return result
+
+
+def latest_slice(numbers):
+    """The latest of some slice numbers, modulo 2048."""
+    result = numbers[0]
+    for number in numbers[1:]:
+        if is_later(number, result):
+            result = number
+    return result
 
 
 # HIT BEATS
@@ -383,11 +402,15 @@ class AkaroaModel:
     def preset(self):
         """Pulse presetn, which leaves the solver alone."""
 
-    def write_ctrl(self, run, tol):
-        """Write CTRL (RUN and TOL)."""
+    def write_ctrl(self, run, tol, waiting_runs=0):
+        """Write CTRL (RUN and TOL). waiting_runs is the number of earlier stopped runs that still have
+        slices to process when RUN falls, which the caller states, since the model has no tile timing."""
         self.tol = tol & 1
         if self.run and not run:
-            self._drop_partial_slices()
+            if waiting_runs > QUEUED_RUNS:
+                self._drop_whole_run()
+            else:
+                self._drop_partial_slices()
             self._restart_intake()
             # Every slice started so far is processed to the end, whenever RUN
             # is set again, so a later reset cannot cut its records.
@@ -441,6 +464,8 @@ class AkaroaModel:
         self.planes = [PlaneState() for _ in range(3)]
         self.slices = {}
         self.next_start = None
+        self._run_first_result = len(self.results)
+        self._arming_drops = 0
 
     def _arming_beat(self, plane, state, beat):
         # Returns True when the beat is a hit of a later slice, which is kept.
@@ -474,7 +499,8 @@ class AkaroaModel:
                 start = number
             if is_later(earliest, number):
                 earliest = number
-        self.counters.drop_slice += (start - earliest) % SLICE_COUNT
+        self._arming_drops = (start - earliest) % SLICE_COUNT
+        self.counters.drop_slice += self._arming_drops
         self.next_start = start
         for number in list(self.slices):
             if is_later(start, number):
@@ -582,3 +608,18 @@ class AkaroaModel:
         for number in self.slices:
             if self.next_start is None or not is_later(self.next_start, number):
                 self.counters.drop_slice += 1
+
+    # A run that stops behind two waiting runs cannot be queued, so none of its slices has been
+    # started. Its results are taken back, and every slice number from its first kept slice to
+    # its last is counted once, those before the first common slice included.
+    def _drop_whole_run(self):
+        withdrawn = self.results[self._run_first_result:]
+        del self.results[self._run_first_result:]
+        self.counters.slices -= len(withdrawn)
+        self.counters.crossings -= sum(len(result.solution.crossings) for result in withdrawn)
+        armed = [state for state in self.planes if state.armed]
+        if not armed:
+            return
+        first = earliest_slice([state.first_kept for state in armed])
+        end = latest_slice([next_slice(state.last_closed if state.open is None else state.open) for state in armed])
+        self.counters.drop_slice += (end - first) % SLICE_COUNT - self._arming_drops

@@ -934,6 +934,7 @@ class Stream:
     tables: Tables
     events: list = field(default_factory=list)     # (cycle, order, kind, values)
     optional: set = field(default_factory=set)     # slices that a busy slot may drop
+    dropped: set = field(default_factory=set)      # slices that must send no record
 
     def beat(self, cycle, plane, tdata, last=False):
         self.events.append((cycle, 1 + plane, "beat", (plane, tdata, int(last))))
@@ -944,9 +945,10 @@ class Stream:
     def trailer(self, cycle, plane, number, charge=0, channel=0):
         self.beat(cycle, plane, encode_beat(charge, channel, 4 * number + 3), last=True)
 
-    def control(self, cycle, code):
-        # A control event sits before every beat of its cycle.
-        self.events.append((cycle, 0, "control", (code,)))
+    def control(self, cycle, code, waiting_runs=0):
+        # A control event sits before every beat of its cycle. A code 7 can state how many stopped
+        # runs still have slices to process, which only the model reads.
+        self.events.append((cycle, 0, "control", (code, waiting_runs)))
 
     def deadline(self, cycle, number):
         """The end record of slice number must have been taken by this cycle."""
@@ -1029,7 +1031,7 @@ def run_stream(stream, lanes):
             model.write_ctrl(run=False, tol=stream.tol)
             model.write_ctrl(run=True, tol=stream.tol)
         elif code in TIMED_CODES:
-            model.write_ctrl(run=code == 8, tol=stream.tol)
+            model.write_ctrl(run=code == 8, tol=stream.tol, waiting_runs=values[1])
         # Code 5 only holds rec_tready, which changes no result.
     return model
 
@@ -1051,7 +1053,7 @@ def top_lines(stream, model):
         elif kind == "deadline":
             lines.append(line(0x29, cycle << 64 | values[0]))
         elif values[0] in TIMED_CODES:
-            lines.append(line(0x25, values[0] << 64 | cycle << 32))
+            lines.append(line(0x25, values[0] << 64 | cycle << 32 | values[1]))
         else:
             lines.append(line(0x25, values[0] << 64))
     for result in model.checked_results():
@@ -1060,6 +1062,10 @@ def top_lines(stream, model):
     for number in sorted(stream.optional):
         assert number in checked, f"{stream.name}: optional slice {number} is not checked"
         lines.append(line(0x28, number))
+    started = {result.number for result in model.results}
+    for number in sorted(stream.dropped):
+        assert number not in started, f"{stream.name}: dropped slice {number} is started by the model"
+        lines.append(line(0x2A, number))
     for _, _, kind, values in stream.ordered():
         if kind == "deadline":
             assert values[0] in checked and values[0] not in stream.optional, \
@@ -2206,6 +2212,71 @@ def top_behind(tables, lanes):
     return stream
 
 
+def top_refall_third(tables, lanes):
+    rng = random.Random(43)
+    stream = Stream(
+        "top_refall_third",
+        "RUN cleared three times while slice 1719 waits for tile 3 behind a low rec_tready. The second run "
+        "closes 1722 and is queued. The third closes 1728 and holds part of 1729 when it stops behind two "
+        "waiting runs, so both are dropped and counted. A later run has empty views in their slots.",
+        1,
+        narrow_tables(tables, 43),
+    )
+    last = held_slices(stream, rng, lanes, 1715, 0, 5, crossing_slice)
+    stream.control(last + 106, 7)
+    stream.control(last + 107, 8)
+
+    # Second run, queued behind the first
+    cycle = last + SLICE_CYCLES
+    leading_trailers(stream, 1721, cycle)
+    hits = sized_slice(rng, stream.tables, lanes, stream.tol, (8, 8, 8))
+    place_regular(stream, rng, 1722, hits, cycle, cycle + SLICE_CYCLES,
+                  {U: cycle + SLICE_CYCLES, V: cycle + SLICE_CYCLES, C: cycle + SLICE_CYCLES})
+    cycle += SLICE_CYCLES
+    stream.control(cycle + 40, 7, waiting_runs=1)
+    stream.control(cycle + 41, 8)
+
+    # Third run in the free slots 0 and 1
+    cycle += SLICE_CYCLES
+    leading_trailers(stream, 1727, cycle)
+    hits = sized_slice(rng, stream.tables, lanes, stream.tol, (8, 8, 8))
+    place_regular(stream, rng, 1728, hits, cycle, cycle + SLICE_CYCLES,
+                  {U: cycle + SLICE_CYCLES, V: cycle + SLICE_CYCLES, C: cycle + SLICE_CYCLES})
+    cycle += SLICE_CYCLES
+    hits = sized_slice(rng, stream.tables, lanes, stream.tol, (8, 8, 8))
+    stop = cycle + 140
+    for plane, view_hits in ((U, hits.u), (V, hits.v), (C, hits.c)):
+        before, after = view_hits[:4], view_hits[4:]
+        stream.place(plane, 1729, before, spread(rng, len(before), cycle + 1, cycle + 100))
+        stream.place(plane, 1729, after, spread(rng, len(after), stop + 60, cycle + SLICE_CYCLES - 1))
+    stream.control(stop, 7, waiting_runs=2)
+    stream.dropped.update((1728, 1729))
+    cycle += SLICE_CYCLES
+    all_trailers(stream, 1729, cycle)
+    stream.control(cycle + 1, 5)
+    stream.control(cycle + 100, 8)
+
+    # The fourth run's first trailers are the deadline of every slice before it, as in top_waiting,
+    # so its slots are free. A kept hit rewrites the count of its slot, so 1736 has no hits and 1737
+    # only collection hits, which leaves the counts of slots 0 and 1 as the third run's stop left them.
+    cycle += 1 + 2400
+    for number in (1715, 1716, 1717, 1718, 1719, 1722):
+        stream.deadline(cycle, number)
+    leading_trailers(stream, 1734, cycle)
+    for number in range(1735, 1740):
+        if number == 1736:
+            hits = SliceHits(u=[], v=[], c=[])
+        else:
+            hits = sized_slice(rng, stream.tables, lanes, stream.tol, (6, 6, 6))
+        if number == 1737:
+            hits.u = []
+            hits.v = []
+        place_regular(stream, rng, number, hits, cycle, cycle + SLICE_CYCLES,
+                      {U: cycle + SLICE_CYCLES, V: cycle + SLICE_CYCLES, C: cycle + SLICE_CYCLES})
+        cycle += SLICE_CYCLES
+    return stream
+
+
 # MAIN
 def main():
     lanes = read_lanes(PACKAGE_PATH)
@@ -2256,6 +2327,7 @@ def main():
         top_refall(tables, lanes),
         top_refall_partial(tables, lanes),
         top_behind(tables, lanes),
+        top_refall_third(tables, lanes),
     ]
     for stream in streams:
         check_stream(stream)

@@ -226,6 +226,7 @@ module akaroa_xs_tb;
   int expect_count [2048];
   int expect_next [2048];
   bit optional [2048];      // may be dropped while its slot holds an unfinished slice
+  bit dropped [2048];       // must send no record
   logic [10:0] listed_numbers [2048];
   int listed_count = 0;
   int counter_lines [$];
@@ -322,6 +323,9 @@ module akaroa_xs_tb;
         end
         8'h28: begin
           optional[case_lines[i][10:0]] = 1'b1;
+        end
+        8'h2A: begin
+          dropped[case_lines[i][10:0]] = 1'b1;
         end
         8'h29: begin
           deadline_lines.push_back(i);
@@ -748,6 +752,9 @@ module akaroa_xs_tb;
       crossings_seen++;
     end
 
+    if (dropped[number]) begin
+      fail($sformatf("record %s of a slice that must be dropped", record_text(record)));
+    end
     if (!listed[number]) begin
       return;
     end
@@ -1775,7 +1782,7 @@ module akaroa_xs_tb;
     case (test_name)
       "workload": print_figures = 1'b1;
       "longrun", "late", "skew", "skew_far", "arming": ;
-      "restart", "waiting", "refall", "refall_partial", "behind": stop_at_end = 1'b1;
+      "restart", "waiting", "refall", "refall_partial", "behind", "refall_third": stop_at_end = 1'b1;
       "burst": begin
         print_delays = 1'b1;
         judge_growth = 1'b1;

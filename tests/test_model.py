@@ -454,6 +454,49 @@ def test_second_stop_keeps_the_closed_slices_of_the_run_in_between():
     assert all(result.checked for result in model.results)
 
 
+def test_stop_behind_two_waiting_runs_drops_every_kept_slice():
+    # The first run still has 101 to process and the second is queued with 111 when the third
+    # stops. C keeps 120, U and V only from 121, which all close with a crossing, and U holds a
+    # hit of 122. Each of 120 to 122 is counted once, none gives a record or a crossing, and the
+    # fourth run is processed as usual.
+    model = small_model()
+    trailers(model, 100)
+    for plane in (U, V, C):
+        hit(model, plane, 101, 5)
+    trailers(model, 101)
+    model.write_ctrl(run=False, tol=0)
+    model.write_ctrl(run=True, tol=0)
+    trailers(model, 110)
+    for plane in (U, V, C):
+        hit(model, plane, 111, 5)
+    trailers(model, 111)
+    model.write_ctrl(run=False, tol=0, waiting_runs=1)
+    model.write_ctrl(run=True, tol=0)
+    trailer(model, C, 119)
+    trailers(model, 120, (U, V))
+    hit(model, U, 121, 5)
+    hit(model, V, 121, 5)
+    hit(model, C, 121, 10)
+    trailers(model, 121)
+    hit(model, U, 122, 6)
+    assert model.counter(DROP_SLICE) == 1
+    assert model.counter(CROSSINGS) == 1
+    model.write_ctrl(run=False, tol=0, waiting_runs=2)
+    assert started(model) == [101, 111]
+    assert model.counter(DROP_SLICE) == 3
+    assert model.counter(SLICES) == 2
+    assert model.counter(CROSSINGS) == 0
+    model.write_ctrl(run=True, tol=0)
+    trailers(model, 128)
+    for number in (129, 130):
+        for plane in (U, V, C):
+            hit(model, plane, number, 5)
+        trailers(model, number)
+    assert started(model) == [101, 111, 129, 130]
+    assert model.counter(DROP_SLICE) == 3
+    assert all(result.checked for result in model.results)
+
+
 def test_new_run_numbered_behind_the_stopped_one():
     model = small_model()
     trailers(model, 766)
@@ -607,7 +650,7 @@ def check_top_case(name, words, lanes):
             model.write_ctrl(run=False, tol=tol)
             model.write_ctrl(run=True, tol=tol)
         elif kind == 0x25 and (value >> 64) & 0xFF in (7, 8):
-            model.write_ctrl(run=(value >> 64) & 0xFF == 8, tol=tol)
+            model.write_ctrl(run=(value >> 64) & 0xFF == 8, tol=tol, waiting_runs=value & 0xFF)
     expected = [value & ((1 << 64) - 1) for kind, value in zip(kinds, field) if kind == 0x26]
     actual = [record for result in model.checked_results() for record in result.records]
     assert compare_records(expected, actual) == [], name
@@ -615,4 +658,6 @@ def check_top_case(name, words, lanes):
     assert counters == {address: model.counter(address) for address in COUNTER_NAMES}, name
     optional = {value & 0x7FF for kind, value in zip(kinds, field) if kind == 0x28}
     assert optional <= {result.number for result in model.checked_results()}, name
+    dropped = {value & 0x7FF for kind, value in zip(kinds, field) if kind == 0x2A}
+    assert not dropped & {result.number for result in model.results}, name
     assert kinds[-1] == 0
