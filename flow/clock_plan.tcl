@@ -262,6 +262,9 @@ proc drive_at {terms point cell label} {
 proc free_point {point} {
   global sram_halo tile_halo
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set core [[ord::get_db_block] getCoreArea]
+  lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {$value / double($micron)}}] \
+    core_x0 core_y0 core_x1 core_y1
   lassign $point x y
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -280,7 +283,15 @@ proc free_point {point} {
       }
     }
     if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
-    set moves [list [list $x0 $y] [list $x1 $y] [list $x $y0] [list $x $y1]]
+    # The SRAM rows stand in the core's margin, so a keep-out edge can lie outside the core.
+    set moves {}
+    foreach move [list [list $x0 $y] [list $x1 $y] [list $x $y0] [list $x $y1]] {
+      lassign $move move_x move_y
+      if {$move_x >= $core_x0 && $move_x <= $core_x1 && $move_y >= $core_y0 && $move_y <= $core_y1} {
+        lappend moves $move
+      }
+    }
+    if {![llength $moves]} continue
     set best [lindex [lsort -real -index 0 [lmap move $moves {list [distance $move $point] $move}]] 0 1]
     lassign $best x y
   }
