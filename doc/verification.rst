@@ -693,11 +693,12 @@ Surviving mutants
 -----------------
 
 The sign-off mutant check of both levels (``signoff run signoff/<level>.toml --only
-lock,design,bench,mutants -j 4``) catches 49 of the tile's 50 mutants at commit 494061e. At commit
-5c8879c it catches 43 of the top's 50 (27 of 30 over all modules and 16 of 20 in control logic),
-while the check itself proves two more equivalent and sets two aside. Mutant numbers below are
-those of these two checks, except top 97, which is from the top's check at 494061e. The survivors,
-and those that a new test now catches, are:
+lock,design,bench,mutants -j 4``) catches 49 of the tile's 50 mutants at commit 494061e. On the
+top's RTL of commit 029bb86 with the bench of 20fe121 it catches 46 of the top's 50 (28 of 30 over
+all modules and 18 of 20 in control logic), while the check itself proves three more equivalent and
+sets two aside. Mutant numbers below are those of these two checks, except top 18 and 109, which are
+from the top's check at 5c8879c, and top 97, from its check at 494061e. The survivors, and those
+that a new test now catches, are:
 
 .. list-table::
    :header-rows: 1
@@ -716,9 +717,9 @@ and those that a new test now catches, are:
    * - top 109
      - ``u_expander_u.p5_close_q`` stuck at 0
      - caught by the top run ``+test=workload +seed=1`` (``slice_interval`` 294)
-   * - top 91
+   * - top 92
      - ``u_sequencer.bring_up_q`` set, in place of cleared, at the end of a drain
-     - equivalent at the ports, shown below but not proven
+     - proven equivalent by the sign-off mutant check itself
    * - tile 103
      - ``u_control.pass_v`` is never reset
      - proven equivalent, ``tile_pass_v_reset``
@@ -750,20 +751,10 @@ next slice's burst, and ``slice_interval`` rises from 278 to 294. The workload r
 figures against their targets and fails with ``slice_interval 294 is above its target of 280``.
 The other eleven runs pass with the change.
 
-``bring_up_q`` is read only through ``before_start``, which matters only in a cycle in which the
-sequencer is started and ``ready_next_q`` is high. The changed assignment acts at ``drain_done``,
-where ``started_q`` falls, and nothing reads the flag while ``started_q`` is low. The sequencer is
-started again either by the arming close, which sets the flag in both designs, or by the stop of a
-run that never started. That stop begins a drain with ``next_q`` and ``ready_end_q`` both at the
-first kept slice, and during a drain ``ready_next_q`` follows ``before_ready_end``, which stays low
-until ``next_q`` is 1,025 slices past ``ready_end_q``. ``next_q`` advances by one slice at a time,
-and the changed flag falls in the first cycle in which ``first_run_q`` is not later than
-``next_q``. Only 1,023 consecutive slice numbers are earlier than ``first_run_q``, so the flag has
-fallen before ``ready_next_q`` can rise, and from then on the two designs hold the same state. No
-input sequence therefore shows the change at a port. An ``abc pdr`` proof on the sequencer with
-``bring_up_q`` and ``before_start_q`` free to differ stayed undecided after 90 minutes, and an
-induction proof would need the modular order of ``next_q``, ``ready_end_q`` and ``first_run_q`` as
-its guard, which ``formal/mutants.toml`` cannot express, so the change has no proof entry.
+``bring_up_q`` is read only while the sequencer is started, and every event that starts it (the
+arming close, the stop of a run that never started, and taking up a queued run) sets the flag. Its
+value at the end of a drain is therefore never read, and the sign-off check proves the change
+equivalent.
 
 ``s1_valid`` takes ``issue`` at every edge, and ``issue`` is low in reset, so an edge inside a reset
 clears it. Only a reset that meets no clock edge shows its lost reset, which needs ``test_mode``
