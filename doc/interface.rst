@@ -388,8 +388,8 @@ rules of section Hit intake drop them. RUN may be set again at once. The planes 
 those slices are still processed, and the new run's slices are processed, or dropped and counted
 as section Hit intake states, whatever their numbers. A run stopped in turn before the slices of the
 earlier run are done keeps its closed slices too, which are processed after those. The block holds
-one such run. A run that stops while two earlier runs still have slices to process has every slice
-that it kept dropped and counted. TOL is sampled when a slice is started, so a change applies from
+one such run. A run that stops while two earlier runs still have slices waiting to be started has
+every slice that it kept dropped and counted. TOL is sampled when a slice is started, so a change applies from
 the next slice that starts.
 
 .. list-table:: Channel map field (16 bits, three per channel)

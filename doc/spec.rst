@@ -313,10 +313,10 @@ apart, and they join the slot marks when the sequencer turns to the new run. A s
 run that waits for its tile is dropped once a plane of the new run has opened the slice seven after
 that run's first kept slice, so the new run finds its slots free in time.
 
-If RUN falls again while the stopped run still finishes, the run in between is stopped in the same
-way. Its limits, its first common slice and its refusal marks are queued, and its slices hold their
-slots. Once the earlier run is done, the sequencer takes up the queued run as a run that never
-started. One run can be queued. A run that stops while another is queued has all its kept slices
+If RUN falls again while the sequencer still has slices of the stopped run to start or pass over,
+the run in between is stopped in the same way. Its limits, its first common slice and its refusal
+marks are queued, and its slices hold their slots. Once the sequencer has passed the earlier run's
+last kept slice, it takes up the queued run as a run that never started. One run can be queued. A run that stops while another is queued has all its kept slices
 counted at once, and the kept counts of the slots that only it wrote are cleared in the same cycle.
 
 A slice can be dropped, or can finish without reading a chunk, while some of its segments are still
