@@ -16,21 +16,24 @@ sequencer, the record merger and the APB registers.
 THREADS=4` from a clean checkout of ab7614a took 3 h 50 min (run r20); `signoff run --release` gives
 SIGNOFF PASS on the tile and SIGNOFF FAIL on the top.
 
-The top's RTL freeze is now 453f93f (commits 9124a26 and 453f93f). It mends four ways in which the
-top lost slices with legal input, and a crossing that its waiver did not describe. The sequencer's
-bring-up window lasted the whole run, so 1,025 slices after the first common slice the next 1,023
-were dropped. RUN set again before the old run had stopped left the planes unarmed. A slice that
-closed late took the next slice of its tile with it. The table port registers loaded from the held
-APB request before its synchronizer. Each repair has a test that fails on the RTL before it, and a
-review of the repaired sequencer found a hang of a stopped run's slice, which 453f93f mends (design
-review, J1). The buffers, two 256-word SRAMs per view as the requirements fix them, carry a plane
-at most about three slice periods behind the others at full load, not the seven slices that the
-interface had promised. With unevenly spaced trailers 800 cycles hold, and the interface now asks
-for that (specification, section Buffers).
+The top's RTL freeze is now 029bb86 (commits 9124a26, 453f93f and 029bb86). It mends the ways in
+which the top lost slices with legal input, and a crossing that its waiver did not describe. The
+sequencer's bring-up window lasted the whole run, so 1,025 slices after the first common slice the
+next 1,023 were dropped. RUN set again before the old run had stopped left the planes unarmed. A
+slice that closed late took the next slice of its tile with it. The table port registers loaded
+from the held APB request before its synchronizer. A second stop while a stopped run still drained
+dropped the closed slices of the run in between, and a new run numbered behind a stopped one had
+every slice refused while the stopped run drained (029bb86). Each repair has a test that fails on
+the RTL before it. The block holds one stopped run behind another: a run that stops while two
+earlier runs still have slices waiting to be started has its kept slices dropped and counted, as
+the interface states. The buffers, two 256-word SRAMs per view as the requirements fix them, carry a
+plane at most about three slice periods behind the others at full load, not the seven slices that
+the interface had promised. With unevenly spaced trailers 800 cycles hold, and the interface now
+asks for that (specification, section Buffers).
 
-The repaired top has not yet passed both its clock tree stage and a clean global route (runs r31
-and r32). The last top signed off after its ECO rounds is run r30's trial
-c3e, whose RTL is older than the freeze, and the top figures below are its own.
+The top of the current RTL has not been routed (runs r31 to r33). The last top signed off after its
+ECO rounds is run r30's trial c3e, whose RTL is older than the freeze, and the top figures below
+are its own.
 
 The table gives the specification's targets, release 1.0's figures (run r20) and the latest
 figures with the run that made them.
@@ -42,30 +45,29 @@ figures with the run that made them.
 | clock tree | fanout 8 at most; skew 0.6 ns over the block | tile skew 0.38 ns slow, insertion 1.91 ns (sign-off); top block skew 1.80 ns at slow (clock arrival check) | top block skew 0.637 ns at slow (clock arrival check, run r30, c3e); port register skew within its limits (sign-off clocks check) |
 | clock pin slew | 150 ps | top 592 ps at typ on 96 pins (sign-off) | top within 150 ps (sign-off clocks check, run r30, c3e) |
 | assignment loop | meets setup, no exception | met at sign-off | met at sign-off (tile, run r16) |
-| slice interval | 280 cycles or less | 278 (top bench, workload) | 278 (top bench, workload, commit 453f93f) |
-| input stall cycles | 0 | 0 (top bench, workload) | 0 (commit 453f93f) |
-| dropped hits in the workload | 0 | 0 (top bench, workload) | 0 (commit 453f93f) |
+| slice interval | 280 cycles or less | 278 (top bench, workload) | 278 (top bench, workload, commit ae2fdeb) |
+| input stall cycles | 0 | 0 (top bench, workload) | 0 (commit ae2fdeb) |
+| dropped hits in the workload | 0 | 0 (top bench, workload) | 0 (commit ae2fdeb) |
 | record latency | 6 cycles or less | 6 (tile bench, latency) | 6 |
 | tile utilization | 54% | 54.0% placed, 66.7% routed | as release 1.0 |
 | top utilization (free of macros and halos) | 56% | 56.6% placed; 69.8% after repair | 74.1% after the ECO rounds (run r30, c3e; the floorplan check allows 70%) |
 | top outline | 2:1 | 3576.96 x 1787.94 um, 6.395 mm2 | as release 1.0 |
 | channels between tiles | 30 um at most | 29.76 and 29.82 um (run r08) | as release 1.0 |
 | cells per tile | about 18,000 | 30,283 synthesized at L = 16 | as release 1.0 |
-| top's own cells | about 13,000 | 18,702 synthesized | 19,299 synthesized (commit 453f93f) |
+| top's own cells | about 13,000 | 18,702 synthesized | 20,174 synthesized (commit 029bb86, run r33) |
 | global routing | no overflow | tile 400; top 1,488 | top 38 on run r30's p9 (older RTL); the repaired top 18,012 after ten rounds, in the south feed band (run r32, x3) |
 | detailed routing | no violation | tile 0, no antenna net; top 13,396 router markers after two bounded iterations, 217 antenna nets | top routing check clean, DRC and LVS pass, no antenna net after the ECO rounds (run r30, c3e) |
 | static IR drop | 1.5% per level | tile 0.13% (sign-off) | |
 | power, typ, top bench's workload | no limit; reported | 167.3 mW: tiles 113.3, top's own logic 54.0 (SRAMs 9.0), all pins annotated (`make power`) | |
 | sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (also with `--release`); top SIGNOFF OPEN, and FAIL with `--release` | top open on slack alone among the checks of the layout (run r30, c3e) |
 
-Bench, mutant and coverage figures of the top come from commit da0abac (RTL freeze 453f93f), those
-of the tile from ed99be9 (tile RTL freeze 47f80ae). Top: 12 sign-off bench runs and the 9 runs of `make top-cases`
-pass; coverage 99.0% of lines and 99.1% of branches; mutants caught 28 of 30 and 17 of 20 in
-control logic. Tile: 30 of 30 and 19 of 20; 100% of lines and branches. Of the seven survivors of
-both levels, five are proven equivalent (`make mutant-proofs`), one of them only under the feed rule
-of the segment links. The sequencer's bring-up flag set, in place of cleared, when a drain ends is
-equivalent by the argument in the verification plan (section Surviving mutants), but its proof did
-not close (`abc pdr`, undecided after 90 minutes, run r32). The power figure is provisional: the block's own run at typ on the workload's activity. The tile's
+Bench, mutant and coverage figures of the top come from commit ae2fdeb (RTL freeze 029bb86), those
+of the tile from ed99be9 (tile RTL freeze 47f80ae). Top: 12 sign-off bench runs and the 13 runs of
+`make top-cases` pass; coverage 99.1% of lines and 98.8% of branches (the stop behind two waiting
+runs is reached only by `make top-cases`); mutants caught 28 of 30 and 18 of 20 in control logic.
+Tile: 30 of 30 and 19 of 20; 100% of lines and branches. Of the six survivors of both levels, five
+are proven equivalent (`make mutant-proofs`), one of them only under the feed rule of the segment
+links. The power figure is provisional: the block's own run at typ on the workload's activity. The tile's
 timing at the top rests on its abstract (Liberty views written from the routed tile); the flat
 timing check reads both routed netlists instead. CI (`make ci`) passed on commit da0abac in a fresh
 clone in 17.4 minutes, with other runs on the machine; commit f777a6b (which changes only the
@@ -82,7 +84,9 @@ Closed:
   a routed top, the four-state reset run of both levels, the hand-off views and their check.
 - Function: every slice processed in runs of more than 1,024 slices, RUN set again at once, slices
   that close late, and the table port loading only after the request's synchronizer (commit
-  9124a26 and the mend of 453f93f), each with a test that fails on the RTL before it.
+  9124a26 and the mend of 453f93f); the closed slices of a run stopped while an earlier one drains,
+  and a new run numbered behind a stopped one (commit 029bb86). Each has a test that fails on the
+  RTL before it.
 
 Open items. Each miss of a sign-off check stands in signoff/pending with its figure.
 
@@ -120,8 +124,10 @@ Open items. Each miss of a sign-off check stands in signoff/pending with its fig
 - Surviving mutant: `previous_valid` set by a start is proven equivalent only under the feed rule
   of the segment links. Every bench run checks that rule at every instance, in a build of its own
   (`make feed-rule`), but no proof shows that the tile and the top keep it (verification plan,
-  section Surviving mutants). The sequencer's bring-up flag set, in place of cleared, when a drain
-  ends has no proof: its equivalence rests on an argument in the same section.
+  section Surviving mutants).
+- The block holds the closed slices of one stopped run behind another. A run that stops while two
+  earlier runs still have slices waiting to be started has all its kept slices dropped and counted
+  (interface, section APB; top case `refall_third`).
 
 ## Use
 
@@ -139,7 +145,8 @@ SBY and Yices), the bench runs with the feed rule check of the segment links and
 table port checks of the top's control, with their fault runs (`make feed-rule`, `make
 feed-rule-fault`, `make table-read-fault`), and the top bench's longer cases (`make top-cases`:
 more than 1,024 slices, plane skew at and beyond the 800-cycle bound, write bursts, a stopped run's
-slices and arming by a later hit).
+slices, arming by a later hit, a second and a third stop while stopped runs wait, and a run
+numbered behind a stopped one).
 
 Other targets: `make tile-STAGE` and `make top-STAGE` stop after a stage (synth, floorplan, scan,
 pdn, global, stitch, repair, place, cts, route, eco, final). OpenROAD's results depend on its thread
