@@ -365,7 +365,8 @@ TOP_CASE_RUNS := "+test=longrun +seed=16" "+test=skew +seed=14 +skew_cycles=800 
   "+test=jitter +seed=20 +skew_cycles=800 +skew_plane=c" "+test=waiting +seed=22" \
   "+test=skew_far +seed=15 +skew_cycles=1120 +skew_plane=c" "+test=burst +seed=19 +skew_cycles=531 +skew_plane=c" \
   "+test=arming +seed=21" "+test=refall +seed=23" "+test=refall_partial +seed=24" "+test=behind +seed=25" \
-  "+test=refall_third +seed=26"
+  "+test=refall_third +seed=26" \
+  "+test=empty_queued +seed=27"
 
 top-cases:
 	FEED_RULE_JOBS=4 scripts/feed_rule_run.sh $(TOP) $(TOP_CASES) $(TOP_CASE_RUNS)

@@ -446,6 +446,13 @@ a time, in the build of ``make feed-rule`` with its bound checks. It is part of 
        records show the kept counts that the stop left in slots 0 and 1. All eleven slices are
        processed, and the latest ends 655 cycles before its deadline. RUN is cleared at the end, and
        IDLE must follow.
+   * - ``+test=empty_queued +seed=27``
+     - ``top_empty_queued``
+     - A first run made as in ``top_refall``, so 1719 waits for tile 3. The second run arms on
+       trailers of 1720 and RUN falls 40 cycles later, before it keeps a slice, so it has nothing to
+       start and takes no place in the queue. The third run opens with trailers of 1721, closes 1722
+       and 1723, and stops 40 cycles after the trailers of 1723 while 1719 still waits. It is queued,
+       and 1722 is processed. 1723 finds slot 3 held by 1715 at its first beat and is optional.
    * - ``+test=behind +seed=25``
      - ``top_behind``
      - Full slices 767 to 771, made as in ``top_refall``, close every 280 cycles while ``rec_tready``
@@ -471,6 +478,10 @@ and V counts of 1728 and that of 1737 those of the partly received 1729::
 
     BENCH FAIL at 105207.90 ns, cycle 14734: slice 1736 record 0 is ec80000408000000 (end slice 1736 crossings 0 hits 0 useg 8 vseg 8), expected ec80000000000000 (end slice 1736 crossings 0 hits 0 useg 0 vseg 0)
     BENCH FAIL at 107428.44 ns, cycle 15045: slice 1737 record 0 is ec90018285000000 (end slice 1737 crossings 0 hits 6 useg 5 vseg 5), expected ec90018000000000 (end slice 1737 crossings 0 hits 6 useg 0 vseg 0)
+
+The empty_queued run fails on the RTL of 029bb86, which queued the second run although it had no
+slice to start and then passed over the third run whole: ``slice 1722: 0 of 3 records seen``, and
+DROP_SLICE, SLICES and CROSSINGS read 2, 5 and 258 against 1, 6 and 260.
 
 The same stream with the third stop stated as behind no waiting run, so that the model processes
 1728, fails on the RTL of 029bb86 with ``slice 1728: 0 of 4 records seen`` and DROP_SLICE 2, SLICES
@@ -667,6 +678,16 @@ Known weaknesses
   still wait for their tiles then, but a design with faster tiles could start them earlier and
   leave the hazard untested. Slice 2029 of the restart run has no such doubt, since tile 1 needs
   at least 1,024 cycles for 2025 and RUN rises about 350 cycles after 2025 closes.
+* No run drops a waiting slice of a stopped run because the next run has opened the slice seven
+  after its first kept slice (interface, section APB). The bench judges that reason by slice number
+  only, and the drop is reached only with ``rec_tready`` held low for seven slice periods of the new
+  run.
+* A run that stops while one is held and the earlier run has only partly received slices left to
+  pass over (a window of a few tens of cycles) is dropped and counted whole, as the interface
+  states. No run places a stop in that window.
+* For a run that not all three planes kept, the stop counts every slice number from the first kept
+  slice to the last, also one that no plane kept between two planes' ranges, while the model counts
+  only kept slices. This was found by reasoning and is not tested.
 * The skew runs show that no slice is lost with a plane 800 cycles behind, but not the margin that
   is left, because the slot check is not seen at the ports. With the collection plane 840 cycles
   behind, ``top_jitter`` loses slice 538, which is dropped for its busy slot and counted. So do 3 of

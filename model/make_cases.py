@@ -2277,6 +2277,42 @@ def top_refall_third(tables, lanes):
     return stream
 
 
+def top_empty_queued(tables, lanes):
+    rng = random.Random(44)
+    stream = Stream(
+        "top_empty_queued",
+        "RUN cleared three times while slice 1719 waits for tile 3 behind a low rec_tready. The second run "
+        "arms on trailers of 1720 and stops before it keeps a slice, so it has nothing to start and takes no "
+        "place in the queue. The third closes 1722 and 1723 and stops behind the first alone, so 1722 is "
+        "processed. 1723 finds slot 3 held by 1715 and may be dropped.",
+        1,
+        narrow_tables(tables, 44),
+    )
+    last = held_slices(stream, rng, lanes, 1715, 0, 5, crossing_slice)
+    stream.control(last + 106, 7)
+    stream.control(last + 107, 8)
+
+    # Second run, with no kept slice
+    cycle = last + SLICE_CYCLES
+    leading_trailers(stream, 1720, cycle)
+    stream.control(cycle + 40, 7, waiting_runs=1)
+    stream.control(cycle + 41, 8)
+
+    # Third run
+    cycle += SLICE_CYCLES
+    leading_trailers(stream, 1721, cycle)
+    for number in (1722, 1723):
+        hits = sized_slice(rng, stream.tables, lanes, stream.tol, (8, 8, 8))
+        place_regular(stream, rng, number, hits, cycle, cycle + SLICE_CYCLES,
+                      {U: cycle + SLICE_CYCLES, V: cycle + SLICE_CYCLES, C: cycle + SLICE_CYCLES})
+        cycle += SLICE_CYCLES
+    stream.optional.add(1723)
+    stream.control(cycle + 40, 7, waiting_runs=1)
+    cycle += SLICE_CYCLES
+    all_trailers(stream, 1724, cycle)
+    stream.control(cycle + 1, 5)
+    return stream
+
 # MAIN
 def main():
     lanes = read_lanes(PACKAGE_PATH)
@@ -2328,6 +2364,7 @@ def main():
         top_refall_partial(tables, lanes),
         top_behind(tables, lanes),
         top_refall_third(tables, lanes),
+        top_empty_queued(tables, lanes),
     ]
     for stream in streams:
         check_stream(stream)
