@@ -386,10 +386,13 @@ are discarded, as while RUN is low. A slice that is partly received then is drop
 ``DROP_SLICE``, and slices already closed on all three planes are processed to the end, unless the
 rules of section Hit intake drop them. RUN may be set again at once. The planes then arm while
 those slices are still processed, and the new run's slices are processed, or dropped and counted
-as section Hit intake states, whatever their numbers. A run stopped in turn before the slices of the
-earlier run are done keeps its closed slices too, which are processed after those. The block holds
-one such run. A run that stops while two earlier runs still have slices waiting to be started has
-every slice that it kept dropped and counted. TOL is sampled when a slice is started, so a change applies from
+as section Hit intake states, whatever their numbers. A slice of a stopped run that waits for its
+tile is dropped and counted once some plane of the new run opens the slice seven after that run's
+first kept slice, in place of the rule of section Hit intake, since the two runs can be numbered
+apart. A run stopped in turn before the block has started or passed over every kept slice of the
+earlier run keeps its closed slices too, which are processed after those. The block holds one such
+run. A run that stops while one is held and the earlier run is still not passed has every slice
+that it kept dropped and counted. TOL is sampled when a slice is started, so a change applies from
 the next slice that starts.
 
 .. list-table:: Channel map field (16 bits, three per channel)

@@ -314,10 +314,12 @@ run that waits for its tile is dropped once a plane of the new run has opened th
 that run's first kept slice, so the new run finds its slots free in time.
 
 If RUN falls again while the sequencer still has slices of the stopped run to start or pass over,
-the run in between is stopped in the same way. Its limits, its first common slice and its refusal
-marks are queued, and its slices hold their slots. Once the sequencer has passed the earlier run's
-last kept slice, it takes up the queued run as a run that never started. One run can be queued. A run that stops while another is queued has all its kept slices
-counted at once, and the kept counts of the slots that only it wrote are cleared in the same cycle.
+the run in between is stopped in the same way. If it has a closed slice from its first common slice
+on, its limits, its first common slice and its refusal marks are queued, and its slices hold their
+slots. Once the sequencer has passed the earlier run's last kept slice, it takes up the queued run
+as a run that never started. One run can be queued. A run with nothing to start, or one that stops
+while another is queued, has all its kept slices counted at once, and the kept counts of the slots
+that only it wrote are cleared in the same cycle.
 
 A slice can be dropped, or can finish without reading a chunk, while some of its segments are still
 queued. They are written to the freed slot ahead of every segment of the slice eight later, which

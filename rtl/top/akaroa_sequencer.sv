@@ -288,6 +288,7 @@ module akaroa_sequencer
   // starts its closed ones from the first common slice, as a started run does, and otherwise it
   // passes over all of them.
   logic                  all_kept;
+  logic                  startable;      // the stopped run has a closed slice from its first common one on
   logic [SLICE_BITS-1:0] stopped_common;
   logic [SLICE_BITS-1:0] stopped_ready_end;
   logic [SLICE_BITS-1:0] range_low;
@@ -298,18 +299,19 @@ module akaroa_sequencer
   logic                  promote;
 
   assign all_kept = (keeping == 3'b111);
+  assign startable = all_kept && later(open_low_q, first_high_q);
   assign stopped_common = all_kept ? first_high_q : first_low_q;
   assign stopped_ready_end = all_kept ? open_low_q : first_low_q;
 
   assign stop_current = stop && sequenced;
   assign stop_unstarted = stop && !started_q && (keeping != '0);
-  assign stop_queued = stop && draining_q && (keeping != '0) && !queued_q;
-  assign stop_overflow = stop && draining_q && (keeping != '0) && queued_q;
+  assign stop_queued = stop && draining_q && startable && !queued_q;
+  assign stop_overflow = stop && draining_q && (keeping != '0) && (queued_q || !startable);
   assign promote = drain_done && queued_q;
 
-  // A stop counts the kept slices that it passes over. With a run already queued, the run it
-  // stops is passed over whole, and the counts of the slots that only that run wrote are
-  // cleared at once.
+  // A stop counts the kept slices that it passes over. A run stopped while another drains is
+  // queued only if it has a slice to start. Otherwise, or with a run already queued, it is passed
+  // over whole at its stop, and the counts of the slots that only it wrote are cleared at once.
   assign range_low = stop_current ? open_low_q : (stop_overflow ? first_low_q : stopped_ready_end);
 
   // POISON
