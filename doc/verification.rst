@@ -715,11 +715,14 @@ Surviving mutants
 
 The sign-off mutant check of both levels (``signoff run signoff/<level>.toml --only
 lock,design,bench,mutants -j 4``) catches 49 of the tile's 50 mutants at commit 494061e. On the
-top's RTL of commit 029bb86 with the bench of 20fe121 it catches 46 of the top's 50 (28 of 30 over
-all modules and 18 of 20 in control logic), while the check itself proves three more equivalent and
-sets two aside. Mutant numbers below are those of these two checks, except top 18 and 109, which are
-from the top's check at 5c8879c, and top 97, from its check at 494061e. The survivors, and those
-that a new test now catches, are:
+top's RTL of commit 689818a it catches 46 of the top's 50 (28 of 30 over all modules and 18 of 20
+in control logic), while the check itself proves three more equivalent and sets two aside. One of
+the 46, top 91 (``later`` reading every stopped run as having nothing to start), is caught only by
+the top case ``refall``, which the top's sign-off configuration runs as an extra bench because the
+bench's twelve runs hold no stop behind a draining run with a slice to queue. A release counts the
+design's own bench alone, which catches 28 of 30 and 17 of 20. Mutant numbers below are those of
+these two checks, except where an earlier check of the top is named beside the number. The
+survivors, and those that a new test now catches, are:
 
 .. list-table::
    :header-rows: 1
@@ -728,19 +731,23 @@ that a new test now catches, are:
    * - mutant
      - change
      - outcome
-   * - top 97
+   * - top 97 (494061e)
      - ``u_tile1.s1_valid`` is never reset
      - caught by the top run ``+test=resets +seed=11`` (code 6), and at the tile by
        ``+test=pulse +seed=13``
-   * - top 18
+   * - top 18 (5c8879c)
      - ``g_bank[1].u_feeder.g_u_stage.u_stage.drained`` stuck at 0
      - caught by the top run ``+test=restart +seed=12`` (deadline of slice 2029)
-   * - top 109
+   * - top 109 (5c8879c)
      - ``u_expander_u.p5_close_q`` stuck at 0
      - caught by the top run ``+test=workload +seed=1`` (``slice_interval`` 294)
-   * - top 92
+   * - top 93
      - ``u_sequencer.bring_up_q`` set, in place of cleared, at the end of a drain
      - proven equivalent by the sign-off mutant check itself
+   * - top 91
+     - ``later`` in ``u_sequencer.startable`` stuck at not later
+     - caught by the top case ``+test=refall +seed=23``, an extra bench of the sign-off configuration
+       (1721 and 1722 lost)
    * - tile 103
      - ``u_control.pass_v`` is never reset
      - proven equivalent, ``tile_pass_v_reset``
@@ -750,10 +757,10 @@ that a new test now catches, are:
    * - top 7
      - ``u_tile2.u_hit_used.used`` is never reset
      - proven equivalent for any subset of the 64 marks, ``tile_hit_used_reset``
-   * - top 108
+   * - top 109
      - ``u_control.wait_q[2]`` inverted at the decrement
      - proven equivalent, ``control_wait_bit_2``
-   * - top 96
+   * - top 97
      - ``u_tile0.v_links.previous_valid`` set, in place of cleared, by a start
      - proven equivalent at the ports of ``akaroa_segment_links`` under its feed rule,
        ``links_previous_valid_start``. The rule is checked in the benches, not proven.

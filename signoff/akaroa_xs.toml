@@ -6,6 +6,13 @@ synth = "build/akaroa_xs/synth.v"
 odb = "build/akaroa_xs/final.odb"
 gds = "build/akaroa_xs/final.gds"
 
+# The bench's twelve runs hold no stop behind a draining run with a closed slice to queue, which the
+# top case refall has. It runs here too, so that the mutant check sees the queue.
+[[extra_bench]]
+top = "akaroa_xs_tb"
+files = ["tb/akaroa_tb_pkg.sv", "tb/akaroa_xs_tb.sv"]
+plusargs = ["+test=refall +seed=23"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
