@@ -367,3 +367,17 @@ area free of macros and halos (top).
      - x3 18,012 (ten rounds), in the south feed band
      - not run
      - not read
+   * - :doc:`r33_top_stop_repairs_and_band_spread`
+     - top
+     - s6 (453f93f, one row in six of the west strip kept free) from its tree stage; top RTL 029bb86
+       (stop repairs) with the same flow; trials of placement regions and of no strip reserve
+       (eight threads)
+     - s6: global route, its repair stopped; 029bb86: global route, stopped before its repair; x1n
+       (no reserve): tree stage, stopped in legalization (31 cells)
+     - s6 -1.412 after the tree, -13.336 at global route; 029bb86 -4.43 placed, -9.481 after the
+       tree, -76.76 at global route
+     - s6 -33.5 after the tree; 029bb86 -480.5 placed, -1,776.4 after the tree
+     - s6 +0.010 slow, +0.019 fast after the tree; 029bb86 +0.042, +0.022 after the tree
+     - s6 815; 029bb86 31,949 (forty rounds each)
+     - not routed
+     - 029bb86 428,982 um2 of cells synthesized

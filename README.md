@@ -16,22 +16,23 @@ sequencer, the record merger and the APB registers.
 THREADS=4` from a clean checkout of ab7614a took 3 h 50 min (run r20); `signoff run --release` gives
 SIGNOFF PASS on the tile and SIGNOFF FAIL on the top.
 
-The top's RTL freeze is now 029bb86 (commits 9124a26, 453f93f and 029bb86). It mends the ways in
+The top's RTL freeze is now 689818a (commits 9124a26, 453f93f, 029bb86 and 689818a). It mends the ways in
 which the top lost slices with legal input, and a crossing that its waiver did not describe. The
 sequencer's bring-up window lasted the whole run, so 1,025 slices after the first common slice the
 next 1,023 were dropped. RUN set again before the old run had stopped left the planes unarmed. A
 slice that closed late took the next slice of its tile with it. The table port registers loaded
 from the held APB request before its synchronizer. A second stop while a stopped run still drained
 dropped the closed slices of the run in between, and a new run numbered behind a stopped one had
-every slice refused while the stopped run drained (029bb86). Each repair has a test that fails on
-the RTL before it. The block holds one stopped run behind another: a run that stops while two
-earlier runs still have slices waiting to be started has its kept slices dropped and counted, as
-the interface states. The buffers, two 256-word SRAMs per view as the requirements fix them, carry a
+every slice refused while the stopped run drained (029bb86, with 689818a for a stopped run that had
+nothing to start). Each repair has a test that fails on the RTL before it. The block holds one
+stopped run behind another: a run that stops while one is held and the earlier run is not yet
+passed has its kept slices dropped and counted, as the interface states. The buffers, two 256-word SRAMs per view as the requirements fix them, carry a
 plane at most about three slice periods behind the others at full load, not the seven slices that
 the interface had promised. With unevenly spaced trailers 800 cycles hold, and the interface now
 asks for that (specification, section Buffers).
 
-The top of the current RTL has not been routed (runs r31 to r33). The last top signed off after its
+The top of the current RTL has not been routed (runs r31 to r33; run r33 placed 029bb86, whose
+stop logic 689818a changes again). The last top signed off after its
 ECO rounds is run r30's trial c3e, whose RTL is older than the freeze, and the top figures below
 are its own.
 
@@ -45,9 +46,9 @@ figures with the run that made them.
 | clock tree | fanout 8 at most; skew 0.6 ns over the block | tile skew 0.38 ns slow, insertion 1.91 ns (sign-off); top block skew 1.80 ns at slow (clock arrival check) | top block skew 0.637 ns at slow (clock arrival check, run r30, c3e); port register skew within its limits (sign-off clocks check) |
 | clock pin slew | 150 ps | top 592 ps at typ on 96 pins (sign-off) | top within 150 ps (sign-off clocks check, run r30, c3e) |
 | assignment loop | meets setup, no exception | met at sign-off | met at sign-off (tile, run r16) |
-| slice interval | 280 cycles or less | 278 (top bench, workload) | 278 (top bench, workload, commit ae2fdeb) |
-| input stall cycles | 0 | 0 (top bench, workload) | 0 (commit ae2fdeb) |
-| dropped hits in the workload | 0 | 0 (top bench, workload) | 0 (commit ae2fdeb) |
+| slice interval | 280 cycles or less | 278 (top bench, workload) | 278 (top bench, workload, commit 689818a) |
+| input stall cycles | 0 | 0 (top bench, workload) | 0 (commit 689818a) |
+| dropped hits in the workload | 0 | 0 (top bench, workload) | 0 (commit 689818a) |
 | record latency | 6 cycles or less | 6 (tile bench, latency) | 6 |
 | tile utilization | 54% | 54.0% placed, 66.7% routed | as release 1.0 |
 | top utilization (free of macros and halos) | 56% | 56.6% placed; 69.8% after repair | 74.1% after the ECO rounds (run r30, c3e; the floorplan check allows 70%) |
@@ -55,16 +56,17 @@ figures with the run that made them.
 | channels between tiles | 30 um at most | 29.76 and 29.82 um (run r08) | as release 1.0 |
 | cells per tile | about 18,000 | 30,283 synthesized at L = 16 | as release 1.0 |
 | top's own cells | about 13,000 | 18,702 synthesized | 20,174 synthesized (commit 029bb86, run r33) |
-| global routing | no overflow | tile 400; top 1,488 | top 38 on run r30's p9 (older RTL); the repaired top 18,012 after ten rounds, in the south feed band (run r32, x3) |
+| global routing | no overflow | tile 400; top 1,488 | top 38 on run r30's p9 (older RTL); 029bb86 31,949 after forty rounds, in the south-west quarter (run r33) |
 | detailed routing | no violation | tile 0, no antenna net; top 13,396 router markers after two bounded iterations, 217 antenna nets | top routing check clean, DRC and LVS pass, no antenna net after the ECO rounds (run r30, c3e) |
 | static IR drop | 1.5% per level | tile 0.13% (sign-off) | |
 | power, typ, top bench's workload | no limit; reported | 167.3 mW: tiles 113.3, top's own logic 54.0 (SRAMs 9.0), all pins annotated (`make power`) | |
 | sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (also with `--release`); top SIGNOFF OPEN, and FAIL with `--release` | top open on slack alone among the checks of the layout (run r30, c3e) |
 
-Bench, mutant and coverage figures of the top come from commit ae2fdeb (RTL freeze 029bb86), those
-of the tile from ed99be9 (tile RTL freeze 47f80ae). Top: 12 sign-off bench runs and the 13 runs of
-`make top-cases` pass; coverage 99.1% of lines and 98.8% of branches (the stop behind two waiting
-runs is reached only by `make top-cases`); mutants caught 28 of 30 and 18 of 20 in control logic.
+Bench, mutant and coverage figures of the top come from the RTL freeze 689818a with the sign-off
+configuration of this README's commit, those of the tile from ed99be9 (tile RTL freeze 47f80ae).
+Top: 12 sign-off bench runs, the extra bench run `refall` and the 14 runs of `make top-cases` pass;
+coverage 99.1% of lines and 99.2% of branches (97.8% and 98.4% by the 12 runs alone); mutants caught
+28 of 30 and 18 of 20 in control logic (17 of 20 without the extra run, which a release counts).
 Tile: 30 of 30 and 19 of 20; 100% of lines and branches. Of the six survivors of both levels, five
 are proven equivalent (`make mutant-proofs`), one of them only under the feed rule of the segment
 links. The power figure is provisional: the block's own run at typ on the workload's activity. The tile's
@@ -85,18 +87,20 @@ Closed:
 - Function: every slice processed in runs of more than 1,024 slices, RUN set again at once, slices
   that close late, and the table port loading only after the request's synchronizer (commit
   9124a26 and the mend of 453f93f); the closed slices of a run stopped while an earlier one drains,
-  and a new run numbered behind a stopped one (commit 029bb86). Each has a test that fails on the
-  RTL before it.
+  and a new run numbered behind a stopped one (commits 029bb86 and 689818a). Each has a test that
+  fails on the RTL before it.
 
 Open items. Each miss of a sign-off check stands in signoff/pending with its figure.
 
-- The top of the current RTL has not been laid out to a signed-off database. Without a reserve in
-  the west strip beside the north-west tile, the tree stage's legalization finds no site for 7 to 9
-  cells even with the registers released (run r32, x1). With one row in three of the strip's north
-  half kept free until the tree stage, the stage passes, but the V expander's hit queue is placed
-  along the whole south feed band and the global route leaves 18,012 overflows there (run r32, x3).
-  The head keeps one row in six (commit f777a6b): placed setup -0.72 ns, but 328 of the hit queue's
-  595 cells still east of x 900 um in the south band; its tree stage had not ended (run r32).
+- The top of the current RTL has not been laid out to a signed-off database. Placed with the head's
+  flow (one row in six of the west strip kept free), the stop repairs of 029bb86 left setup -4.43 ns
+  placed and -9.48 ns after the tree, and the global route 31,949 overflows in the south-west
+  quarter of the die, against 815 for the same flow on 453f93f (run r33). A tenth of each
+  expander's registers, among them all 56 of the V expander's slot counts, went east along the feed
+  bands, with or without the strip reserve (trial x1n). Placement regions for the expanders did not
+  converge beside the tiles. Without the reserve, the tree stage's legalization after the hold
+  repair found no site for 31 cells, most of them in the V expander's segment queue (run r33, x1n;
+  7 to 9 cells on 453f93f, run r32).
 - Top timing (run r30, c3e, after its ECO rounds): setup -3.180 ns on 92 endpoints at slow in func,
   the worst from `u_expander_v.p5_count_q[1]` through the admission logic of the V expander;
   hold -0.006 ns at fast in shift on 2 endpoints from APB inputs. The ECO's first round routed 579
@@ -125,9 +129,12 @@ Open items. Each miss of a sign-off check stands in signoff/pending with its fig
   of the segment links. Every bench run checks that rule at every instance, in a build of its own
   (`make feed-rule`), but no proof shows that the tile and the top keep it (verification plan,
   section Surviving mutants).
-- The block holds the closed slices of one stopped run behind another. A run that stops while two
-  earlier runs still have slices waiting to be started has all its kept slices dropped and counted
-  (interface, section APB; top case `refall_third`).
+- The block holds the closed slices of one stopped run behind another. A run that stops while one
+  is held and the earlier run is not yet passed has all its kept slices dropped and counted, and a
+  stopped run's slice that waits for its tile is dropped once the next run has opened the slice
+  seven after its own first slice (interface, section APB; top case `refall_third`). The second rule
+  is not exercised by any run, and the stop of a run that not every plane kept counts slice numbers
+  that no plane kept between the planes' ranges (verification plan, section Known weaknesses).
 
 ## Use
 
