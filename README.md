@@ -16,25 +16,24 @@ sequencer, the record merger and the APB registers.
 THREADS=4` from a clean checkout of ab7614a took 3 h 50 min (run r20); `signoff run --release` gives
 SIGNOFF PASS on the tile and SIGNOFF FAIL on the top.
 
-The top's RTL freeze is now 689818a (commits 9124a26, 453f93f, 029bb86 and 689818a). It mends the ways in
-which the top lost slices with legal input, and a crossing that its waiver did not describe. The
-sequencer's bring-up window lasted the whole run, so 1,025 slices after the first common slice the
-next 1,023 were dropped. RUN set again before the old run had stopped left the planes unarmed. A
-slice that closed late took the next slice of its tile with it. The table port registers loaded
-from the held APB request before its synchronizer. A second stop while a stopped run still drained
+The top's RTL freeze is now 689818a (commits 9124a26, 453f93f, 029bb86 and 689818a). It mends the
+ways in which the top lost slices with legal input, and a crossing that its waiver did not describe.
+The sequencer's bring-up window lasted the whole run, so 1,025 slices after the first common slice
+the next 1,023 were dropped. RUN set again before the old run had stopped left the planes unarmed. A
+slice that closed late took the next slice of its tile with it. The table port registers loaded from
+the held APB request before its synchronizer. A second stop while a stopped run still drained
 dropped the closed slices of the run in between, and a new run numbered behind a stopped one had
 every slice refused while the stopped run drained (029bb86, with 689818a for a stopped run that had
 nothing to start). Each repair has a test that fails on the RTL before it. The block holds one
-stopped run behind another: a run that stops while one is held and the earlier run is not yet
-passed has its kept slices dropped and counted, as the interface states. The buffers, two 256-word SRAMs per view as the requirements fix them, carry a
-plane at most about three slice periods behind the others at full load, not the seven slices that
-the interface had promised. With unevenly spaced trailers 800 cycles hold, and the interface now
-asks for that (specification, section Buffers).
+stopped run behind another: a run that stops while one is held and the earlier run is not yet passed
+has its kept slices dropped and counted, as the interface states. The buffers, two 256-word SRAMs
+per view as the requirements fix them, carry a plane at most about three slice periods behind the
+others at full load, not the seven slices that the interface had promised. With unevenly spaced
+trailers 800 cycles hold, and the interface now asks for that (specification, section Buffers).
 
-The top of the current RTL has not been routed (runs r31 to r33; run r33 placed 029bb86, whose
-stop logic 689818a changes again). The last top signed off after its
-ECO rounds is run r30's trial c3e, whose RTL is older than the freeze, and the top figures below
-are its own.
+The top of the current RTL has not been routed (runs r31 to r33; run r33 placed 029bb86, whose stop
+logic 689818a changes again). The last top signed off after its ECO rounds is run r30's trial c3e,
+whose RTL is older than the freeze, and the top figures below are its own.
 
 The table gives the specification's targets, release 1.0's figures (run r20) and the latest
 figures with the run that made them.
@@ -71,10 +70,8 @@ Tile: 30 of 30 and 19 of 20; 100% of lines and branches. Of the six survivors of
 are proven equivalent (`make mutant-proofs`), one of them only under the feed rule of the segment
 links. The power figure is provisional: the block's own run at typ on the workload's activity. The tile's
 timing at the top rests on its abstract (Liberty views written from the routed tile); the flat
-timing check reads both routed netlists instead. CI (`make ci`) passed on commit da0abac in a fresh
-clone in 17.4 minutes, with other runs on the machine; commit f777a6b (which changes only the
-top's placement and tree stage scripts, not run by CI) passed in a fresh clone in about 22 minutes,
-with the top's placement running alongside.
+timing check reads both routed netlists instead. CI (`make ci`) passed on commit c9342b2 in a fresh clone in about 18 minutes, with no other runs on
+the machine.
 
 Closed:
 - The tile at sign-off, with its scan shift simulation and floorplan check (runs r16, r20); with
