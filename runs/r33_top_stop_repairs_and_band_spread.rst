@@ -125,7 +125,11 @@ Not run or not checked
 ----------------------
 
 - The RTL freeze moved to 689818a after these runs (a stopped run with nothing to start takes no
-  place in the queue). It was not placed.
+  place in the queue). Placed with the head's flow (eight threads) it reached setup -3.26 ns (TNS
+  -204.7 ns). The U expander stayed west (x 87, 375 and 752 um), but the V expander did not (x 51,
+  205 and 1,424 um, all 56 slot counts east of x 1,000 um), and its hit queue went out along the
+  south band again (x 538, 720 and 2,509 um). Its tree stage was running when this record was
+  written.
 - No top of the current RTL has been repaired at global route, routed or signed off.
 - The cause of the 1,162 design-rule buffers at the start of the tree stage was not read net by
   net.
