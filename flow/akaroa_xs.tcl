@@ -36,6 +36,10 @@ set strip_reserve_pitch 6      ;# and of the west strip beside the north-west ti
 set east_fences {
   south {u_control u_apb}
 }
+# The sequencer's slice header registers are held beside the sequencer through global placement.
+set header_registers {slice_*}
+# Logic that flat synthesis shares between units is cloned for each unit before placement.
+set split_shared_logic 1
 set table_registers {
   *u_map_u* map_u_word*  *u_map_v* map_v_word*  *u_geo_lo* geo_low_word*  *u_geo_hi* geo_high_word*
 }

@@ -152,6 +152,33 @@ foreach {pattern registers} $table_registers {
   dict set fence_boxes $registers [list [lmap value $bounds {expr {round($value * $micron)}}]]
 }
 
+# HEADER REGISTERS
+# The sequencer's slice header registers take the top's net names and so join no unit. Each loads
+# the four tiles and the feeders, whose pins leave a register free anywhere between the tile
+# columns, and the V and U headers each take their count from all 56 of an expander's slot counts.
+# On 689818a the V header stood at a mean of x 1,539 um and drew the V expander's slot counts to the
+# north feed band at x 1,124 to 1,893 um (run r33); in a fence, which only seeds the placement, it
+# went to the north band and the east strip (run r34, trials S and S2). The header registers are
+# held at the west end of the channel between the tile rows, beside the sequencer, through global
+# placement, as the port registers are at their pins. With the shared logic cloned (below), the
+# slot counts then stood beside them, and setup after placement repair was -2.25 ns (TNS -24.2 ns)
+# against -3.26 ns (TNS -204.7 ns) (run r34, trial S4).
+set held_headers {}
+if {[info exists header_registers]} {
+  set header_x [expr {round(($core_left + $strip_right) / 2 * $micron)}]
+  set header_y [expr {round($channel_middle * $micron)}]
+  set step [expr {round(8 * $micron)}]
+  set index 0
+  foreach inst [$block getInsts] {
+    if {![string match $header_registers [string map {\\ {}} [$inst getName]]]} continue
+    $inst setLocation [expr {$header_x + ($index % 4 - 2) * 2 * $step}] [expr {$header_y + ($index / 4 - 2) * $step}]
+    $inst setPlacementStatus FIRM
+    lappend held_headers $inst
+    incr index
+  }
+  puts "Holding [llength $held_headers] slice header registers beside the sequencer"
+}
+
 # CHANNEL KEEP-OUT
 # The west half of the channel between the tile rows carries the slice buses to the east tiles. On
 # trial t10's global route (run r23) the wires that found no room there dropped into the tiles on
@@ -251,6 +278,27 @@ if {[info exists strip_reserve_pitch]} {
   puts "Placement keeps out of $strip_rows rows in the west strip until the tree stage"
 }
 
+# SHARED LOGIC
+# Flat synthesis shares equal logic between units: on 689818a the clear of slot s's counts was one
+# gate for both expanders and the collection writer, and 1,378 logic cells loaded more than one
+# unit (run r34). With split_shared_logic each such cell is cloned for every further unit that it
+# loads (flow/units.tcl), in passes, so that the units' own logic no longer ties them together.
+if {[info exists split_shared_logic] && $split_shared_logic} {
+  set group_of [dict create]
+  dict for {name members} $fences {
+    foreach member $members {
+      dict set group_of $member $name
+    }
+  }
+  set clones 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set added [split_shared_logic $block units $group_of]
+    incr clones $added
+    if {!$added} break
+  }
+  puts "Shared logic: $clones cells cloned for the units that they load"
+}
+
 # The fences and their members, for the region reports of later stages.
 set file [open $out/fences.txt w]
 dict for {name boxes} $fence_boxes {
@@ -272,7 +320,7 @@ dict for {name boxes} $fence_boxes {
   set count 0
   set outside {}
   dict for {inst unit} $units {
-    if {$unit ni $members} continue
+    if {$unit ni $members || [$inst getPlacementStatus] eq "FIRM"} continue
     incr count
     if {![inside {*}[centre $inst] $boxes]} {
       lappend outside $inst
@@ -344,3 +392,6 @@ if {[info exists place_bottom_layer]} {
   set_routing_layers -signal $place_bottom_layer-$route_ceiling
 }
 global_placement -density $place_density -overflow $place_overflow -skip_initial_place {*}$place_options
+foreach inst $held_headers {
+  $inst setPlacementStatus PLACED
+}

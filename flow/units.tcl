@@ -39,3 +39,68 @@ proc unit_members {block} {
   }
   return $units
 }
+
+# SHARED LOGIC
+# Flat synthesis merges equal logic across units: the clear of each expander's and the collection
+# writer's slot count for a slot is one gate, which ties the V expander's counts to the U
+# expander's at the north-west and to the collection writer's at the east. A logic cell whose
+# loads lie in two or more fenced units is cloned once for each further unit, which then drives
+# that unit's loads alone (units in one fence count as one). The clones are equal in function to
+# the cell, and the nets into them gain the loads. Returns the number of clones.
+proc split_shared_logic {block units_var group_of} {
+  upvar $units_var units
+  set clones 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} continue
+    set outs {}
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal]} {
+        lappend outs $term
+      }
+    }
+    if {[llength $outs] != 1} continue
+    set out [lindex $outs 0]
+    set net [$out getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    set sinks [lsearch -all -inline -not -exact [$net getITerms] $out]
+    if {[llength $sinks] > 32} continue
+    set groups [dict create]
+    foreach term $sinks {
+      set sink [$term getInst]
+      set unit [expr {[dict exists $units $sink] ? [dict get $units $sink] : ""}]
+      if {[dict exists $group_of $unit]} {
+        set unit [dict get $group_of $unit]
+      }
+      dict lappend groups $unit $term
+    }
+    set loaded [lsearch -all -inline -not -exact [dict keys $groups] ""]
+    if {[llength $loaded] < 2} continue
+    set own [expr {[dict exists $units $inst] ? [dict get $units $inst] : ""}]
+    if {[dict exists $group_of $own]} {
+      set own [dict get $group_of $own]
+    }
+    if {$own ni $loaded} {
+      set own [lindex $loaded 0]
+    }
+    foreach unit $loaded {
+      if {$unit eq $own} continue
+      incr clones
+      set clone [odb::dbInst_create $block $master "split_${clones}_[$inst getName]"]
+      foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] || [$term getNet] eq "NULL" || [[$term getNet] getSigType] ne "SIGNAL"} continue
+        [$clone findITerm [[$term getMTerm] getName]] connect [$term getNet]
+      }
+      set clone_net [odb::dbNet_create $block "split_${clones}_[$net getName]"]
+      [$clone findITerm [[$out getMTerm] getName]] connect $clone_net
+      foreach term [dict get $groups $unit] {
+        $term disconnect
+        $term connect $clone_net
+      }
+      $clone setLocation {*}[$inst getLocation]
+      $clone setPlacementStatus PLACED
+      dict set units $clone [dict get $units [[lindex [dict get $groups $unit] 0] getInst]]
+    }
+  }
+  return $clones
+}

@@ -381,3 +381,14 @@ area free of macros and halos (top).
      - s6 815; 029bb86 31,949 (forty rounds each)
      - not routed
      - 029bb86 428,982 um2 of cells synthesized
+   * - :doc:`r34_top_shared_logic_and_header_registers`
+     - top
+     - RTL 689818a; the head's flow through the tree stage, and trials f1, L, S, S2 and S4 of
+       placement (seven threads)
+     - base: tree stage, stopped in legalization (130 cells); S4: tree stage, global route cut off
+     - base -3.26 placed; S4 -2.25 placed, -4.482 after the tree
+     - base -204.7 placed; S4 -24.2 placed, -377.5 after the tree
+     - S4 +0.034 slow, +0.015 fast after the tree
+     - not read
+     - not routed
+     - not read
