@@ -357,8 +357,8 @@ table-read-fault:
 # 1,040 slices past the modulo wrap of the first common slice, one plane at the skew bound of 800
 # cycles and one four slice periods behind, bursts right after the previous trailer, RUN pulses
 # while closed slices wait for their tiles, planes that arm on a later hit, a second stop while the
-# first one's slices still wait, a third stop behind two waiting runs, and a run numbered behind a
-# stopped one.
+# first one's slices still wait, third stops behind two waiting runs, one of them numbered behind,
+# a run numbered behind a stopped one, and stops during bring-up with V two slices ahead.
 TOP_CASES := $(BUILD)/top-cases
 TOP_CASE_RUNS := "+test=longrun +seed=16" "+test=skew +seed=14 +skew_cycles=800 +skew_plane=c" \
   "+test=skew +seed=18 +skew_cycles=800 +skew_plane=u" "+test=burst +seed=17" \
@@ -366,7 +366,8 @@ TOP_CASE_RUNS := "+test=longrun +seed=16" "+test=skew +seed=14 +skew_cycles=800 
   "+test=skew_far +seed=15 +skew_cycles=1120 +skew_plane=c" "+test=burst +seed=19 +skew_cycles=531 +skew_plane=c" \
   "+test=arming +seed=21" "+test=refall +seed=23" "+test=refall_partial +seed=24" "+test=behind +seed=25" \
   "+test=refall_third +seed=26" \
-  "+test=empty_queued +seed=27"
+  "+test=empty_queued +seed=27" "+test=refall_behind_third +seed=28" "+test=bringup_stop +seed=29" \
+  "+test=bringup_stop_unarmed +seed=30"
 
 top-cases:
 	FEED_RULE_JOBS=4 scripts/feed_rule_run.sh $(TOP) $(TOP_CASES) $(TOP_CASE_RUNS)

@@ -390,10 +390,9 @@ as section Hit intake states, whatever their numbers. A slice of a stopped run t
 tile is dropped and counted once some plane of the new run opens the slice seven after that run's
 first kept slice, in place of the rule of section Hit intake, since the two runs can be numbered
 apart. A run stopped in turn before the block has started or passed over every kept slice of the
-earlier run keeps its closed slices too, which are processed after those. The block holds one such
-run. A run that stops while one is held and the earlier run is still not passed has every slice
-that it kept dropped and counted. TOL is sampled when a slice is started, so a change applies from
-the next slice that starts.
+earlier runs keeps its closed slices too, which are processed after those, run by run in the order
+of the stops. TOL is sampled when a slice is started, so a change applies from the next slice that
+starts.
 
 .. list-table:: Channel map field (16 bits, three per channel)
    :header-rows: 1

@@ -295,9 +295,12 @@ Stop
 The sequencer takes the stop five cycles after RUN falls and records two limits from the trackers:
 the first slice that is not closed on every plane, and the slice after the last one that any plane
 kept. Slices before the first limit are started or dropped as usual. Those between the limits are
-counted at once in ``DROP_SLICE`` and passed over at one every third cycle, which clears the kept
-counts and the poison mark of their slots. Once the sequencer reaches the second limit it is
-stopped, and it takes up the next run at that run's first common slice.
+passed over at one every third cycle, which clears the kept counts and the poison mark of their
+slots. Each of them that some plane kept is counted at once in ``DROP_SLICE``. The count joins the
+three planes' ranges, from each plane's first kept slice to its open slice, because during bring-up
+a lagging plane's open slice can lie more than one slice before a leading plane's first kept slice,
+and the numbers between them were kept by no plane. Once the sequencer reaches the second limit it
+is stopped, and it takes up the next run at that run's first common slice.
 
 A run that never started is taken up from its first kept slice. If all three planes kept slices,
 those before the first common slice are dropped and counted one by one, and the closed ones from
@@ -313,13 +316,15 @@ apart, and they join the slot marks when the sequencer turns to the new run. A s
 run that waits for its tile is dropped once a plane of the new run has opened the slice seven after
 that run's first kept slice, so the new run finds its slots free in time.
 
-If RUN falls again while the sequencer still has slices of the stopped run to start or pass over,
-the run in between is stopped in the same way. If it has a closed slice from its first common slice
-on, its limits, its first common slice and its refusal marks are queued, and its slices hold their
-slots. Once the sequencer has passed the earlier run's last kept slice, it takes up the queued run
-as a run that never started. One run can be queued. A run with nothing to start, or one that stops
-while another is queued, has all its kept slices counted at once, and the kept counts of the slots
-that only it wrote are cleared in the same cycle.
+If RUN falls again while the sequencer still has slices of stopped runs to start or pass over, the
+run in between is stopped in the same way. If it has a closed slice from its first common slice on
+in a slot that no earlier waiting run holds, its limits, its first common slice and its refusal
+marks are queued, and its slices hold their slots. Once the sequencer has passed the last kept
+slice of the run before it, it takes up the queued run as a run that never started. Queued runs are
+taken up in the order of their stops. Each of them holds a slot that no earlier one holds, so the
+queue of eight places never overflows. A run with no such slice, because it closed none or because
+its closed slices were written to held slots and refused, has all its kept slices counted at once,
+and the kept counts of the slots that only it wrote are cleared in the same cycle.
 
 A slice can be dropped, or can finish without reading a chunk, while some of its segments are still
 queued. They are written to the freed slot ahead of every segment of the slice eight later, which

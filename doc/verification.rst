@@ -163,8 +163,9 @@ it takes are added to every later beat, so the gaps between beats stay as the ca
 
 The stream ends once every expected record has come out and no record has followed for 1,500
 ``clk`` cycles, or for 4,000 while an optional slice has none yet. The counters are then read, with
-RUN still set unless the case cleared it last. The restart, waiting, refall and behind runs then
-clear RUN, and STATUS must read IDLE set and RUN clear within 200 reads.
+RUN still set unless the case cleared it last. The restart, waiting, behind, empty_queued and refall
+runs and the refall_partial, refall_third and refall_behind_third runs then clear RUN, and STATUS
+must read IDLE set and RUN clear within 200 reads.
 
 Optional slices
 ^^^^^^^^^^^^^^^
@@ -188,12 +189,11 @@ prints each drop with its reason, and the expected counters are corrected by the
 up, SLICES and CROSSINGS down). Both reasons are judged from end records on the port, which come a
 few cycles after ``slice_done``, so the check is a little more lenient than the design.
 
-For the same reason the model cannot tell whether earlier stopped runs still have slices to process
-when RUN falls. The block queues one such run, and a run that stops behind two has every slice that
-it kept dropped and counted (interface note, section APB). A case that relies on this states
-the number of waiting runs in its code 7 line. The model then takes back the run's slices and counts
-each kept slice number once. The bench does not read the number, so the case must be timed to make
-it true, and a run whose timing fails shows the run's slices as records or as wrong counters.
+The model keeps the closed slices of every stopped run, however many earlier stopped runs still
+wait. Each waiting run holds the slot of at least one of its slices until that slice is done, so at
+most eight runs can wait at once, and a run that stops behind eight has found every slot busy. A
+case therefore marks a slice of a stopped run as optional wherever its slot or tile may be busy, as
+for any other slice.
 
 Runs
 ----
@@ -438,14 +438,14 @@ a time, in the build of ``make feed-rule`` with its bound checks. It is part of 
        40 cycles after its trailers and set in the next access, so that run is queued. The third run
        opens with trailers of 1727, closes 1728 and has four hits of 1729 on every plane when RUN
        falls 140 cycles after the trailers of 1728. Its slots 0 and 1 are the last that neither
-       earlier run holds. It stops behind two waiting runs, so 1728 and 1729 must send no record and
-       DROP_SLICE reads 2. ``rec_tready`` rises after the trailers of 1729, which come while RUN is
-       low, and RUN is set 100 cycles later. The fourth run's first trailers come 2,400 cycles after
-       that rise, which is the deadline of 1715 to 1719 and 1722, as in ``top_waiting``. It closes
-       1735 to 1739 every 280 cycles. 1736 has no hits and 1737 only collection hits, so their end
-       records show the kept counts that the stop left in slots 0 and 1. All eleven slices are
-       processed, and the latest ends 655 cycles before its deadline. RUN is cleared at the end, and
-       IDLE must follow.
+       earlier run holds. It stops behind two waiting runs and keeps 1728, which is processed after
+       1722, while the partly received 1729 must send no record, so DROP_SLICE reads 1.
+       ``rec_tready`` rises after the trailers of 1729, which come while RUN is low, and RUN is set
+       100 cycles later. The fourth run's first trailers come 2,400 cycles after that rise, which is
+       the deadline of 1715 to 1719, 1722 and 1728, as in ``top_waiting``. It closes 1735 to 1739
+       every 280 cycles. 1736 has no hits and 1737 only collection hits, so their end records show
+       the kept counts that 1728 and the stop left in slots 0 and 1. All twelve slices are processed.
+       RUN is cleared at the end, and IDLE must follow.
    * - ``+test=empty_queued +seed=27``
      - ``top_empty_queued``
      - A first run made as in ``top_refall``, so 1719 waits for tile 3. The second run arms on
@@ -464,6 +464,33 @@ a time, in the build of ``make feed-rule`` with its bound checks. It is part of 
        run holds slot 6. Tile 2 has about 1,260 cycles from the rise of ``rec_tready`` to the first
        beat of 173 to finish 770, more than the 1,120 that a slice in hand can take, so 166 cannot be
        dropped for its tile. RUN is cleared at the end, and IDLE must follow.
+   * - ``+test=refall_behind_third +seed=28``
+     - ``top_refall_behind_third``
+     - Tables of its own give every mapped U and V channel one segment at coordinate 0 and every
+       collection wire the sum 0, so each collection hit crosses while free segments last. Full
+       slices 1286 to 1290, with 64 crossings each, close every 280 cycles while ``rec_tready`` is
+       held low, so 1290 waits for tile 2, which holds 1286. RUN is cleared 178 cycles after the last
+       trailer and set in the next access. The second run opens with trailers of 1291 and closes the
+       small slices 1292 and 1293 in slots 4 and 5, and RUN is cleared 27 cycles after the trailers of
+       1293 and set in the next access. The third run, numbered behind, opens 80 cycles later with
+       trailers of 1282, closes 1283 in slot 3, which no earlier slice holds, and 1284 in slot 4, and
+       stops 38 cycles after the trailers of 1284 while 1290 still waits and the second run is queued.
+       ``rec_tready`` rises about 240 cycles later. 1283 must be processed, and 1284 is optional,
+       since 1292 holds its slot. RUN is cleared at the end, and IDLE must follow.
+   * - ``+test=bringup_stop +seed=29``
+     - ``top_bringup_stop``
+     - RUN falls during bring-up. Eight cycles into the stream V arms on a trailer of 1253 and U and
+       the collection plane on trailers of 1251, and each sends one to six hits of the slice that it
+       keeps, V of 1254 and the others of 1252. RUN is cleared 102 cycles after the trailers. No
+       plane has received 1253, so the stop counts 1252 and 1254 only. RUN is set in the next access,
+       and the next run arms with V two slices ahead again (trailers of 1301 and 1299) and goes on,
+       with V closing each slice 560 cycles before the others. 1300 and 1301 come before the first
+       common slice and are counted, and 1302 to 1305 are processed, so DROP_SLICE reads 4.
+   * - ``+test=bringup_stop_unarmed +seed=30``
+     - ``top_bringup_stop_unarmed``
+     - The same stop with the collection plane silent, so that it never arms. V keeps 1254 and U
+       1252, and the stop counts these two. The next run closes 1300 and 1301 on every plane, both
+       are processed, and DROP_SLICE reads 2.
 
 The refall, refall_partial and behind runs fail on the RTL of 5a42dbd. At the second stop its
 sequencer drops every slice that the run in between kept, so refall loses 1721 and 1722 (DROP_SLICE
@@ -472,21 +499,30 @@ drops 166 to 171, and behind fails on 166 (DROP_SLICE 6). There 767 to 771 end 1
 268 and 1,035 cycles after the first beats of 167 to 171, and 770 ends 557 cycles before the first
 beat of 173.
 
-The refall_third run fails when the stop does not clear the kept counts of slots 0 and 1. With
-``count_flush`` left out of the segment counts of the expanders, the end record of 1736 shows the U
-and V counts of 1728 and that of 1737 those of the partly received 1729::
-
-    BENCH FAIL at 105207.90 ns, cycle 14734: slice 1736 record 0 is ec80000408000000 (end slice 1736 crossings 0 hits 0 useg 8 vseg 8), expected ec80000000000000 (end slice 1736 crossings 0 hits 0 useg 0 vseg 0)
-    BENCH FAIL at 107428.44 ns, cycle 15045: slice 1737 record 0 is ec90018285000000 (end slice 1737 crossings 0 hits 6 useg 5 vseg 5), expected ec90018000000000 (end slice 1737 crossings 0 hits 6 useg 0 vseg 0)
-
 The empty_queued run fails on the RTL of 029bb86, which queued the second run although it had no
 slice to start and then passed over the third run whole: ``slice 1722: 0 of 3 records seen``, and
 DROP_SLICE, SLICES and CROSSINGS read 2, 5 and 258 against 1, 6 and 260.
 
-The same stream with the third stop stated as behind no waiting run, so that the model processes
-1728, fails on the RTL of 029bb86 with ``slice 1728: 0 of 4 records seen`` and DROP_SLICE 2, SLICES
-11 and CROSSINGS 259 against 1, 12 and 262. This shows that the third run stops while 1719 still
-waits and 1722 is queued, since otherwise 1728 would be processed.
+The refall_third, refall_behind_third, bringup_stop and bringup_stop_unarmed runs fail on the top's
+RTL freeze 689818a. When a run stops while an earlier run still has a slice waiting and a second run
+is queued, its sequencer drops and counts every slice that the stopping run kept. refall_third loses
+1728, and DROP_SLICE, SLICES and CROSSINGS read 2, 11 and 259 against 1, 12 and 262. The other six
+slices with a deadline meet it, the latest 655 cycles before it. Since the sequencer queues a
+stopped run with a closed slice whenever it can, this also shows that the third run stops while 1719
+still waits and 1722 is queued::
+
+    BENCH FAIL at 101109.54 ns, cycle 14160: slice 1728 has no end record by edge 14159, its deadline
+    BENCH FAIL at 396698.40 ns, cycle 55559: slice 1728: 0 of 4 records seen
+
+refall_behind_third loses 1283, and 1284 is dropped for its busy slot, which the run accepts.
+DROP_SLICE, SLICES and CROSSINGS read 2, 7 and 336 against 1, 8 and 344::
+
+    BENCH FAIL at 378969.78 ns, cycle 53076: slice 1283: 0 of 9 records seen
+    BENCH FAIL at 379910.28 ns, cycle 53208: counter 001c reads 2, expected 1
+
+At a stop during bring-up the same sequencer counts every slice number from the first kept slice to
+the last, 1253 among them, so bringup_stop reads DROP_SLICE 5 against 4 and bringup_stop_unarmed 3
+against 2.
 
 Figures
 -------
@@ -576,8 +612,7 @@ file. Fields not named are 0.
        pulse, 3 for RUN cleared and set again once IDLE is set, 4 for RUN cleared and set again at
        once, 5 for the start or end of a ``rec_tready`` hold, 6 for a reset pulse in test mode, 7 for
        RUN cleared and 8 for RUN set at the cycle ``[63:32]``, counted like that of a beat (see
-       Control events). A code 7 may give in ``[7:0]`` the number of earlier stopped runs that still
-       have slices to process, which only the model reads (see Optional slices).
+       Control events).
    * - ``26``
      - expected record ``[63:0]`` of a checked slice, per slice in order with the end record last,
        slices in increasing order. Slices without records here are not checked.
@@ -646,7 +681,9 @@ arming runs (2.0 s and 0.6 s). That target took 92 s with four runs at a time: 6
 25 s for the first four runs, which the longrun run sets, and 4 s for the other five. ``make
 feed-rule`` took 101 s in the same session. With the refall, refall_partial and behind runs the
 target took 113 s, and each of the three took about 5 s with four runs at a time. With the
-refall_third run the 13 runs took 112 s, and that run took 1.7 s of wall time.
+refall_third run the 13 runs took 112 s, and that run took 1.7 s of wall time. With the
+refall_behind_third and the two bring-up runs the 17 runs took 100 s, and those three took 4.1, 0.6
+and 0.4 s of wall time.
 
 The feed rule check of the segment links (see Surviving mutants) runs in a build of its own,
 ``make feed-rule``, with the settings of ``scripts/feed_rule_run.sh`` and two runs at a time. With the
@@ -664,10 +701,11 @@ Known weaknesses
 * The drop for a busy slot is tested in the restart, waiting, far skew and behind runs, judged from
   the ports only (see Optional slices). No run drops a slice that only the busy-tile rule explains, so
   that half of the check has not been exercised.
-* The refall_third run stops a run behind two waiting runs only with that run's slices in free
-  slots. A third run that has a slice refused for a slot that an earlier run holds is not tested,
-  nor a fourth run that arms while the earlier runs still wait. Since the model cannot see whether
-  runs still wait, the case states it, and only the run's result shows that the timing held.
+* No run stops more than three runs in a row, so at most two stopped runs wait in the sequencer's
+  queue, and its eight places and the wrap of its pointers are not exercised. That the queue never
+  overflows rests on the argument of the specification (section Stop), which no proof checks. A
+  stopped run whose closed slices all lie in slots that earlier waiting runs hold is passed over
+  whole at its stop, and no run reaches that case.
 * The behind run numbers a new run 606 slices behind a stopped one. No case reuses the very slice
   numbers of slices that are still processed, whose records the bench could not tell apart.
 * The busy-tile reason of an optional slice and the close of a slice by a beat of a later one are
@@ -682,12 +720,6 @@ Known weaknesses
   after its first kept slice (interface, section APB). The bench judges that reason by slice number
   only, and the drop is reached only with ``rec_tready`` held low for seven slice periods of the new
   run.
-* A run that stops while one is held and the earlier run has only partly received slices left to
-  pass over (a window of a few tens of cycles) is dropped and counted whole, as the interface
-  states. No run places a stop in that window.
-* For a run that not all three planes kept, the stop counts every slice number from the first kept
-  slice to the last, also one that no plane kept between two planes' ranges, while the model counts
-  only kept slices. This was found by reasoning and is not tested.
 * The skew runs show that no slice is lost with a plane 800 cycles behind, but not the margin that
   is left, because the slot check is not seen at the ports. With the collection plane 840 cycles
   behind, ``top_jitter`` loses slice 538, which is dropped for its busy slot and counted. So do 3 of

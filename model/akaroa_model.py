@@ -10,7 +10,6 @@ MAX_SEGMENTS = 64
 CHANNELS = 256
 WIRES = 512
 COUNTER_MASK = 0xFFFF
-QUEUED_RUNS = 1     # stopped runs that can wait behind the one being finished
 
 U, V, C = 0, 1, 2
 
@@ -55,15 +54,6 @@ def is_later(a, b):
 def next_slice(number):
     """The slice number after this one."""
     return (number + 1) % SLICE_COUNT
-
-
-def earliest_slice(numbers):
-    """The earliest of some slice numbers, modulo 2048."""
-    result = numbers[0]
-    for number in numbers[1:]:
-        if is_later(result, number):
-            result = number
-    return result
 
 
 def latest_slice(numbers):
@@ -402,15 +392,13 @@ class AkaroaModel:
     def preset(self):
         """Pulse presetn, which leaves the solver alone."""
 
-    def write_ctrl(self, run, tol, waiting_runs=0):
-        """Write CTRL (RUN and TOL). waiting_runs is the number of earlier stopped runs that still have
-        slices to process when RUN falls, which the caller states, since the model has no tile timing."""
+    def write_ctrl(self, run, tol):
+        """Write CTRL (RUN and TOL)."""
         self.tol = tol & 1
         if self.run and not run:
-            if waiting_runs > QUEUED_RUNS:
-                self._drop_whole_run()
-            else:
-                self._drop_partial_slices()
+            # A stopped run keeps its closed slices however many earlier runs still wait. At most
+            # eight can wait, one for each slot, and the cases mark what a busy slot or tile may drop.
+            self._drop_partial_slices()
             self._restart_intake()
             # Every slice started so far is processed to the end, whenever RUN
             # is set again, so a later reset cannot cut its records.
@@ -464,8 +452,7 @@ class AkaroaModel:
         self.planes = [PlaneState() for _ in range(3)]
         self.slices = {}
         self.next_start = None
-        self._run_first_result = len(self.results)
-        self._arming_drops = 0
+        self._dropped_before_start = set()
 
     def _arming_beat(self, plane, state, beat):
         # Returns True when the beat is a hit of a later slice, which is kept.
@@ -491,20 +478,19 @@ class AkaroaModel:
             return
 
         # start slice
-        firsts = [other.first_kept for other in self.planes]
-        start = firsts[0]
-        earliest = firsts[0]
-        for number in firsts[1:]:
-            if is_later(number, start):
-                start = number
-            if is_later(earliest, number):
-                earliest = number
-        self._arming_drops = (start - earliest) % SLICE_COUNT
-        self.counters.drop_slice += self._arming_drops
+        start = latest_slice([other.first_kept for other in self.planes])
         self.next_start = start
         for number in list(self.slices):
             if is_later(start, number):
+                self._drop_before_start(number)
                 del self.slices[number]
+
+    # A slice before the first common slice is counted when the first plane keeps it, and not at
+    # arming, so that a stop in bring-up leaves out the numbers that no plane has reached yet.
+    def _drop_before_start(self, number):
+        if number not in self._dropped_before_start:
+            self._dropped_before_start.add(number)
+            self.counters.drop_slice += 1
 
     def _kept_beat(self, plane, state, beat):
         number = beat.slice_number
@@ -541,6 +527,8 @@ class AkaroaModel:
 
     def _open(self, state, number):
         state.open = number
+        if self.next_start is not None and is_later(self.next_start, number):
+            self._drop_before_start(number)
         self._slice(number)
 
     def _close(self, plane, state, number):
@@ -608,18 +596,3 @@ class AkaroaModel:
         for number in self.slices:
             if self.next_start is None or not is_later(self.next_start, number):
                 self.counters.drop_slice += 1
-
-    # A run that stops behind two waiting runs cannot be queued, so none of its slices has been
-    # started. Its results are taken back, and every slice number from its first kept slice to
-    # its last is counted once, those before the first common slice included.
-    def _drop_whole_run(self):
-        withdrawn = self.results[self._run_first_result:]
-        del self.results[self._run_first_result:]
-        self.counters.slices -= len(withdrawn)
-        self.counters.crossings -= sum(len(result.solution.crossings) for result in withdrawn)
-        armed = [state for state in self.planes if state.armed]
-        if not armed:
-            return
-        first = earliest_slice([state.first_kept for state in armed])
-        end = latest_slice([next_slice(state.last_closed if state.open is None else state.open) for state in armed])
-        self.counters.drop_slice += (end - first) % SLICE_COUNT - self._arming_drops

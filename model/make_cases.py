@@ -945,10 +945,9 @@ class Stream:
     def trailer(self, cycle, plane, number, charge=0, channel=0):
         self.beat(cycle, plane, encode_beat(charge, channel, 4 * number + 3), last=True)
 
-    def control(self, cycle, code, waiting_runs=0):
-        # A control event sits before every beat of its cycle. A code 7 can state how many stopped
-        # runs still have slices to process, which only the model reads.
-        self.events.append((cycle, 0, "control", (code, waiting_runs)))
+    def control(self, cycle, code):
+        # A control event sits before every beat of its cycle.
+        self.events.append((cycle, 0, "control", (code,)))
 
     def deadline(self, cycle, number):
         """The end record of slice number must have been taken by this cycle."""
@@ -1031,7 +1030,7 @@ def run_stream(stream, lanes):
             model.write_ctrl(run=False, tol=stream.tol)
             model.write_ctrl(run=True, tol=stream.tol)
         elif code in TIMED_CODES:
-            model.write_ctrl(run=code == 8, tol=stream.tol, waiting_runs=values[1])
+            model.write_ctrl(run=code == 8, tol=stream.tol)
         # Code 5 only holds rec_tready, which changes no result.
     return model
 
@@ -1053,7 +1052,7 @@ def top_lines(stream, model):
         elif kind == "deadline":
             lines.append(line(0x29, cycle << 64 | values[0]))
         elif values[0] in TIMED_CODES:
-            lines.append(line(0x25, values[0] << 64 | cycle << 32 | values[1]))
+            lines.append(line(0x25, values[0] << 64 | cycle << 32))
         else:
             lines.append(line(0x25, values[0] << 64))
     for result in model.checked_results():
@@ -2218,7 +2217,8 @@ def top_refall_third(tables, lanes):
         "top_refall_third",
         "RUN cleared three times while slice 1719 waits for tile 3 behind a low rec_tready. The second run "
         "closes 1722 and is queued. The third closes 1728 and holds part of 1729 when it stops behind two "
-        "waiting runs, so both are dropped and counted. A later run has empty views in their slots.",
+        "waiting runs, so 1728 is processed after 1722 and 1729 is dropped and counted. A later run has "
+        "empty views in their slots.",
         1,
         narrow_tables(tables, 43),
     )
@@ -2233,7 +2233,7 @@ def top_refall_third(tables, lanes):
     place_regular(stream, rng, 1722, hits, cycle, cycle + SLICE_CYCLES,
                   {U: cycle + SLICE_CYCLES, V: cycle + SLICE_CYCLES, C: cycle + SLICE_CYCLES})
     cycle += SLICE_CYCLES
-    stream.control(cycle + 40, 7, waiting_runs=1)
+    stream.control(cycle + 40, 7)
     stream.control(cycle + 41, 8)
 
     # Third run in the free slots 0 and 1
@@ -2249,8 +2249,8 @@ def top_refall_third(tables, lanes):
         before, after = view_hits[:4], view_hits[4:]
         stream.place(plane, 1729, before, spread(rng, len(before), cycle + 1, cycle + 100))
         stream.place(plane, 1729, after, spread(rng, len(after), stop + 60, cycle + SLICE_CYCLES - 1))
-    stream.control(stop, 7, waiting_runs=2)
-    stream.dropped.update((1728, 1729))
+    stream.control(stop, 7)
+    stream.dropped.add(1729)
     cycle += SLICE_CYCLES
     all_trailers(stream, 1729, cycle)
     stream.control(cycle + 1, 5)
@@ -2258,9 +2258,9 @@ def top_refall_third(tables, lanes):
 
     # The fourth run's first trailers are the deadline of every slice before it, as in top_waiting,
     # so its slots are free. A kept hit rewrites the count of its slot, so 1736 has no hits and 1737
-    # only collection hits, which leaves the counts of slots 0 and 1 as the third run's stop left them.
+    # only collection hits, which leaves the counts of slots 0 and 1 as 1728 and the stop left them.
     cycle += 1 + 2400
-    for number in (1715, 1716, 1717, 1718, 1719, 1722):
+    for number in (1715, 1716, 1717, 1718, 1719, 1722, 1728):
         stream.deadline(cycle, number)
     leading_trailers(stream, 1734, cycle)
     for number in range(1735, 1740):
@@ -2295,7 +2295,7 @@ def top_empty_queued(tables, lanes):
     # Second run, with no kept slice
     cycle = last + SLICE_CYCLES
     leading_trailers(stream, 1720, cycle)
-    stream.control(cycle + 40, 7, waiting_runs=1)
+    stream.control(cycle + 40, 7)
     stream.control(cycle + 41, 8)
 
     # Third run
@@ -2307,11 +2307,157 @@ def top_empty_queued(tables, lanes):
                       {U: cycle + SLICE_CYCLES, V: cycle + SLICE_CYCLES, C: cycle + SLICE_CYCLES})
         cycle += SLICE_CYCLES
     stream.optional.add(1723)
-    stream.control(cycle + 40, 7, waiting_runs=1)
+    stream.control(cycle + 40, 7)
     cycle += SLICE_CYCLES
     all_trailers(stream, 1724, cycle)
     stream.control(cycle + 1, 5)
     return stream
+
+def zero_sum_tables(seed, live=40, wires=160):
+    """Tables in which every mapped U and V channel has one segment at coordinate 0 and every collection
+    wire the sum 0, all on face 0, so that each collection hit crosses while free segments last."""
+    rng = random.Random(seed)
+    word = map_word([MapField(coord=0, face=0)])
+    maps = {}
+    dead = {}
+    for view in (U, V):
+        kept = set(rng.sample(range(256), live))
+        dead[view] = [channel for channel in range(256) if channel not in kept]
+        maps[view] = [word if channel in kept else 0 for channel in range(256)]
+    geometry = [geometry_word(0, 0)] * 512
+    used_wires = sorted(rng.sample(range(512), wires))
+    return Tables(map_u=maps[U], map_v=maps[V], geometry=geometry, dead=dead, wires=used_wires)
+
+
+def zero_sum_hits(rng, tables, counts):
+    """Hits of one slice on the mapped channels and used wires, counts giving U, V and collection hits."""
+    mapped = {view: [channel for channel in range(256) if channel not in tables.dead[view]] for view in (U, V)}
+    return SliceHits(
+        u=[new_hit(rng, rng.choice(mapped[U])) for _ in range(counts[0])],
+        v=[new_hit(rng, rng.choice(mapped[V])) for _ in range(counts[1])],
+        c=[new_hit(rng, rng.choice(tables.wires)) for _ in range(counts[2])],
+    )
+
+
+def full_zero_sum_slice(rng, tables, lanes, tol):
+    limit = segment_limit(lanes)
+    return zero_sum_hits(rng, tables, (limit, limit, MAX_HITS))
+
+
+def top_refall_behind_third(tables, lanes):
+    rng = random.Random(46)
+    stream = Stream(
+        "top_refall_behind_third",
+        "RUN cleared three times while 1290 waits for tile 2 behind a low rec_tready. The second run closes "
+        "1292 and 1293 in slots 4 and 5 and waits for its tiles. The third run, numbered behind, closes 1283 "
+        "in the free slot 3 and 1284 in slot 4 before it stops. 1283 is processed after the earlier runs, and "
+        "1284 may be dropped for its busy slot.",
+        0,
+        zero_sum_tables(46),
+    )
+
+    # Full slices 1286 to 1290, 64 crossings each
+    last = held_slices(stream, rng, lanes, 1286, 0, 5, full_zero_sum_slice)
+    stream.control(last + 178, 7)
+    stream.control(last + 179, 8)
+
+    # Second run
+    cycle = last + SLICE_CYCLES
+    leading_trailers(stream, 1291, cycle)
+    for number in (1292, 1293):
+        hits = zero_sum_hits(rng, stream.tables, (8, 8, 8))
+        place_regular(stream, rng, number, hits, cycle, cycle + SLICE_CYCLES,
+                      {U: cycle + SLICE_CYCLES, V: cycle + SLICE_CYCLES, C: cycle + SLICE_CYCLES})
+        cycle += SLICE_CYCLES
+    stop = cycle + 27
+    stream.control(stop, 7)
+    stream.control(stop + 1, 8)
+
+    # Third run, numbered behind. Its trailers wait until both CTRL writes have ended, since the bench
+    # cannot send a beat during one.
+    cycle = stop + 80
+    leading_trailers(stream, 1282, cycle)
+    for number in (1283, 1284):
+        hits = zero_sum_hits(rng, stream.tables, (8, 8, 8))
+        place_regular(stream, rng, number, hits, cycle, cycle + SLICE_CYCLES,
+                      {U: cycle + SLICE_CYCLES, V: cycle + SLICE_CYCLES, C: cycle + SLICE_CYCLES})
+        cycle += SLICE_CYCLES
+    stream.optional.add(1284)
+    stream.control(cycle + 38, 7)
+
+    # The senders go on while RUN is low. Their trailers of 1285 hold the release of rec_tready back
+    # until the third stop has been taken.
+    cycle += SLICE_CYCLES
+    all_trailers(stream, 1285, cycle)
+    stream.control(cycle + 1, 5)
+    return stream
+
+
+def bring_up_stop(stream, rng, lanes, lagging):
+    """V arms on a trailer of 1253 and the planes in lagging on trailers of 1251, each sends one to six hits
+    of the slice that it keeps, and RUN is cleared 102 cycles after the trailers."""
+    hits = small_slice(rng, stream.tables, lanes, stream.tol)
+    kept = {U: (1252, hits.u), V: (1254, hits.v), C: (1252, hits.c)}
+    for plane in (V, *lagging):
+        number, plane_hits = kept[plane]
+        stream.trailer(8, plane, number - 1)
+        count = min(rng.randrange(1, 7), len(plane_hits))
+        stream.place(plane, number, plane_hits[:count], spread(rng, count, 9, 78))
+    stream.control(110, 7)
+    stream.control(111, 8)
+
+
+def top_bringup_stop(tables, lanes):
+    rng = random.Random(47)
+    stream = Stream(
+        "top_bringup_stop",
+        "RUN cleared during bring-up with V two slices ahead: V keeps 1254, U and the collection plane keep "
+        "1252, and each has a few hits of it. The stop counts 1252 and 1254 but not 1253, which no plane has "
+        "received. The next run arms with V two slices ahead again and goes on, so 1300 and 1301 are counted "
+        "and 1302 to 1305 are processed.",
+        0,
+        narrow_tables(tables, 47),
+    )
+    bring_up_stop(stream, rng, lanes, (U, C))
+
+    # V arms two slices ahead and closes every slice 560 cycles before the others
+    cycle = 400
+    lead = {U: 0, V: 2 * SLICE_CYCLES, C: 0}
+    stream.trailer(cycle, U, 1299)
+    stream.trailer(cycle, V, 1301)
+    stream.trailer(cycle, C, 1299)
+    for number in range(1300, 1306):
+        hits = small_slice(rng, stream.tables, lanes, stream.tol)
+        for plane, plane_hits in ((U, hits.u), (V, hits.v), (C, hits.c)):
+            if plane == V and number < 1302:
+                continue
+            window_end = cycle + SLICE_CYCLES * (number - 1299) - lead[plane]
+            stream.place(plane, number, plane_hits, spread(rng, len(plane_hits), window_end - SLICE_CYCLES + 1,
+                                                           window_end - 1))
+            stream.trailer(window_end, plane, number)
+    return stream
+
+
+def top_bringup_stop_unarmed(tables, lanes):
+    rng = random.Random(48)
+    stream = Stream(
+        "top_bringup_stop_unarmed",
+        "RUN cleared during bring-up with the collection plane silent: V keeps 1254 and U 1252, each with a "
+        "few hits of it. The stop counts 1252 and 1254 but not 1253. The next run closes 1300 and 1301 on "
+        "every plane, and both are processed.",
+        0,
+        narrow_tables(tables, 48),
+    )
+    bring_up_stop(stream, rng, lanes, (U,))
+    cycle = 400
+    leading_trailers(stream, 1299, cycle)
+    for number in (1300, 1301):
+        hits = small_slice(rng, stream.tables, lanes, stream.tol)
+        place_regular(stream, rng, number, hits, cycle, cycle + SLICE_CYCLES,
+                      {U: cycle + SLICE_CYCLES, V: cycle + SLICE_CYCLES, C: cycle + SLICE_CYCLES})
+        cycle += SLICE_CYCLES
+    return stream
+
 
 # MAIN
 def main():
@@ -2365,6 +2511,9 @@ def main():
         top_behind(tables, lanes),
         top_refall_third(tables, lanes),
         top_empty_queued(tables, lanes),
+        top_refall_behind_third(tables, lanes),
+        top_bringup_stop(tables, lanes),
+        top_bringup_stop_unarmed(tables, lanes),
     ]
     for stream in streams:
         check_stream(stream)

@@ -80,6 +80,12 @@ def started(model):
     return [result.number for result in model.results]
 
 
+def crossing_hits(model, number):
+    hit(model, U, number, 5)
+    hit(model, V, number, 5)
+    hit(model, C, number, 10)
+
+
 # GREEDY SEARCH
 def test_greedy_takes_first_free_pair_in_row_major_order():
     # Sum 50 is met by U lane 0 + V lane 2 (10 + 40) and by U lane 1 + V lane 0 (20 + 30).
@@ -454,47 +460,120 @@ def test_second_stop_keeps_the_closed_slices_of_the_run_in_between():
     assert all(result.checked for result in model.results)
 
 
-def test_stop_behind_two_waiting_runs_drops_every_kept_slice():
-    # The first run still has 101 to process and the second is queued with 111 when the third
-    # stops. C keeps 120, U and V only from 121, which all close with a crossing, and U holds a
-    # hit of 122. Each of 120 to 122 is counted once, none gives a record or a crossing, and the
-    # fourth run is processed as usual.
+def test_stop_behind_two_waiting_runs_keeps_its_closed_slices():
+    # The first run still has 1290 to process and the second waits with 1292 and 1293 when the third,
+    # numbered behind, stops. C keeps 1282, U and V only from 1283, 1283 and 1284 close with a crossing
+    # each, and U holds a hit of 1285. 1283 and 1284 are processed like the others, 1282 and 1285 are
+    # counted, and the fourth run is processed as usual.
     model = small_model()
-    trailers(model, 100)
-    for plane in (U, V, C):
-        hit(model, plane, 101, 5)
-    trailers(model, 101)
+    trailers(model, 1289)
+    crossing_hits(model, 1290)
+    trailers(model, 1290)
     model.write_ctrl(run=False, tol=0)
     model.write_ctrl(run=True, tol=0)
-    trailers(model, 110)
-    for plane in (U, V, C):
-        hit(model, plane, 111, 5)
-    trailers(model, 111)
-    model.write_ctrl(run=False, tol=0, waiting_runs=1)
-    model.write_ctrl(run=True, tol=0)
-    trailer(model, C, 119)
-    trailers(model, 120, (U, V))
-    hit(model, U, 121, 5)
-    hit(model, V, 121, 5)
-    hit(model, C, 121, 10)
-    trailers(model, 121)
-    hit(model, U, 122, 6)
-    assert model.counter(DROP_SLICE) == 1
-    assert model.counter(CROSSINGS) == 1
-    model.write_ctrl(run=False, tol=0, waiting_runs=2)
-    assert started(model) == [101, 111]
-    assert model.counter(DROP_SLICE) == 3
-    assert model.counter(SLICES) == 2
-    assert model.counter(CROSSINGS) == 0
-    model.write_ctrl(run=True, tol=0)
-    trailers(model, 128)
-    for number in (129, 130):
-        for plane in (U, V, C):
-            hit(model, plane, number, 5)
+    trailers(model, 1291)
+    for number in (1292, 1293):
+        crossing_hits(model, number)
         trailers(model, number)
-    assert started(model) == [101, 111, 129, 130]
-    assert model.counter(DROP_SLICE) == 3
+    model.write_ctrl(run=False, tol=0)
+    model.write_ctrl(run=True, tol=0)
+    trailer(model, C, 1281)
+    trailers(model, 1282, (U, V))
+    hit(model, C, 1282, 10)
+    trailer(model, C, 1282)
+    for number in (1283, 1284):
+        crossing_hits(model, number)
+        trailers(model, number)
+    hit(model, U, 1285, 6)
+    model.write_ctrl(run=False, tol=0)
+    assert started(model) == [1290, 1292, 1293, 1283, 1284]
+    assert model.counter(DROP_SLICE) == 2
+    assert model.counter(SLICES) == 5
+    assert model.counter(CROSSINGS) == 5
+    model.write_ctrl(run=True, tol=0)
+    trailers(model, 1300)
+    crossing_hits(model, 1301)
+    trailers(model, 1301)
+    assert started(model) == [1290, 1292, 1293, 1283, 1284, 1301]
+    assert model.counter(DROP_SLICE) == 2
     assert all(result.checked for result in model.results)
+
+
+def test_every_stopped_run_keeps_its_closed_slices():
+    # Nine runs in a row each close one slice and hold part of the next when RUN falls.
+    model = small_model()
+    for run in range(9):
+        first = 100 * run + 10
+        trailers(model, first - 1)
+        for plane in (U, V, C):
+            hit(model, plane, first, 5)
+        trailers(model, first)
+        hit(model, V, first + 1, 5)
+        model.write_ctrl(run=False, tol=0)
+        model.write_ctrl(run=True, tol=0)
+    assert started(model) == [100 * run + 10 for run in range(9)]
+    assert model.counter(DROP_SLICE) == 9
+
+
+def test_stop_in_bring_up_counts_only_slices_that_a_plane_kept():
+    # V arms on a trailer of 1253 and keeps 1254, U and C arm on trailers of 1251 and keep 1252, and
+    # each has hits of its slice when RUN falls. 1252 and 1254 are counted, 1253 is not, since no
+    # plane has received it.
+    model = small_model()
+    trailer(model, V, 1253)
+    trailers(model, 1251, (U, C))
+    hit(model, V, 1254, 5)
+    hit(model, U, 1252, 5)
+    hit(model, C, 1252, 9)
+    hit(model, V, 1254, 6)
+    model.write_ctrl(run=False, tol=0)
+    assert model.counter(DROP_SLICE) == 2
+    assert started(model) == []
+
+
+def test_stop_in_bring_up_with_a_silent_plane():
+    # The same with no beat on C, which never arms.
+    model = small_model()
+    trailer(model, V, 1253)
+    trailer(model, U, 1251)
+    hit(model, V, 1254, 5)
+    hit(model, U, 1252, 5)
+    model.write_ctrl(run=False, tol=0)
+    assert model.counter(DROP_SLICE) == 2
+
+
+def test_stop_in_bring_up_after_the_lagging_planes_reach_every_slice():
+    # U has closed 1252 and holds a hit of 1253 when RUN falls, so 1252 to 1254 are counted once each.
+    model = small_model()
+    trailer(model, V, 1253)
+    trailers(model, 1251, (U, C))
+    hit(model, V, 1254, 5)
+    hit(model, U, 1252, 5)
+    hit(model, C, 1252, 9)
+    trailer(model, U, 1252)
+    hit(model, U, 1253, 6)
+    model.write_ctrl(run=False, tol=0)
+    assert model.counter(DROP_SLICE) == 3
+
+
+def test_bring_up_that_goes_on_counts_every_slice_before_the_first_common():
+    # With V two slices ahead, 1252 and 1253 are counted as the lagging planes reach them, and 1254 is
+    # the first common slice.
+    model = small_model()
+    trailer(model, V, 1253)
+    trailers(model, 1251, (U, C))
+    assert model.counter(DROP_SLICE) == 0
+    hit(model, U, 1252, 5)
+    hit(model, C, 1252, 9)
+    assert model.counter(DROP_SLICE) == 1
+    trailers(model, 1252, (U, C))
+    trailers(model, 1253, (U, C))
+    assert model.counter(DROP_SLICE) == 2
+    for plane in (U, V, C):
+        hit(model, plane, 1254, 5)
+    trailers(model, 1254)
+    assert started(model) == [1254]
+    assert model.counter(DROP_SLICE) == 2
 
 
 def test_new_run_numbered_behind_the_stopped_one():
@@ -650,7 +729,7 @@ def check_top_case(name, words, lanes):
             model.write_ctrl(run=False, tol=tol)
             model.write_ctrl(run=True, tol=tol)
         elif kind == 0x25 and (value >> 64) & 0xFF in (7, 8):
-            model.write_ctrl(run=(value >> 64) & 0xFF == 8, tol=tol, waiting_runs=value & 0xFF)
+            model.write_ctrl(run=(value >> 64) & 0xFF == 8, tol=tol)
     expected = [value & ((1 << 64) - 1) for kind, value in zip(kinds, field) if kind == 0x26]
     actual = [record for result in model.checked_results() for record in result.records]
     assert compare_records(expected, actual) == [], name

@@ -111,14 +111,24 @@ module akaroa_sequencer
   logic [7:0]            poison_lap_q;   // bit 3 of the poisoned slice
   logic [7:0]            in_flight_q;
 
-  // A run stopped while an earlier one drains waits here with its limits and refusals.
-  logic                  queued_q;
-  logic [SLICE_BITS-1:0] queued_first_q;
-  logic [SLICE_BITS-1:0] queued_common_q;
-  logic [SLICE_BITS-1:0] queued_ready_end_q;
-  logic [SLICE_BITS-1:0] queued_drain_end_q;
-  logic [7:0]            queued_poison_q;
-  logic [7:0]            queued_lap_q;
+  // Runs stopped while an earlier one drains wait here in order, with their limits, refusals and
+  // reserved slots. A run is queued only with a closed slice in a slot that no earlier waiting run
+  // reserves, so eight places are enough.
+  localparam int QUEUE_DEPTH = 8;
+
+  logic [QUEUE_DEPTH-1:0] queued_valid_q;
+  logic [2:0]             queue_head_q;
+  logic [2:0]             queue_tail_q;
+  logic                   queued;
+  logic [SLICE_BITS-1:0]  queued_first_q [QUEUE_DEPTH];
+  logic [SLICE_BITS-1:0]  queued_common_q [QUEUE_DEPTH];
+  logic [SLICE_BITS-1:0]  queued_ready_end_q [QUEUE_DEPTH];
+  logic [SLICE_BITS-1:0]  queued_drain_end_q [QUEUE_DEPTH];
+  logic [7:0]             queued_reserve_q [QUEUE_DEPTH];
+  logic [7:0]             queued_poison_q [QUEUE_DEPTH];
+  logic [7:0]             queued_lap_q [QUEUE_DEPTH];
+
+  assign queued = (queued_valid_q != '0);
 
   // Refusals of the run that arms while the sequencer drains, kept apart from those of the
   // draining slices because the two runs can number their slices in any order.
@@ -193,18 +203,25 @@ module akaroa_sequencer
   endfunction
 
   logic [7:0] slot_busy;
+  logic [7:0] queue_reserve;
   logic [7:0] reserved_q;
 
   for (genvar slot = 0; slot < 8; slot++) begin : g_slot_busy
     assign slot_busy[slot] = tile_active_q[slot % 4] && (tile_upper_q[slot % 4] == 1'(slot / 4));
   end
 
+  always_comb begin
+    queue_reserve = 8'h00;
+    for (int place = 0; place < QUEUE_DEPTH; place++) begin
+      queue_reserve = queue_reserve | (queued_valid_q[place] ? queued_reserve_q[place] : 8'h00);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reserved_q <= '0;
     end else begin
-      reserved_q <= (draining_q ? span(next_q, drain_end_q) : 8'h00)
-                  | (queued_q ? span(queued_first_q, queued_drain_end_q) : 8'h00);
+      reserved_q <= (draining_q ? span(next_q, drain_end_q) : 8'h00) | queue_reserve;
     end
   end
 
@@ -288,10 +305,9 @@ module akaroa_sequencer
   // starts its closed ones from the first common slice, as a started run does, and otherwise it
   // passes over all of them.
   logic                  all_kept;
-  logic                  startable;      // the stopped run has a closed slice from its first common one on
+  logic                  startable;      // a closed slice from the first common one on, in a slot of its own
   logic [SLICE_BITS-1:0] stopped_common;
   logic [SLICE_BITS-1:0] stopped_ready_end;
-  logic [SLICE_BITS-1:0] range_low;
   logic                  stop_current;
   logic                  stop_unstarted;
   logic                  stop_queued;
@@ -299,20 +315,70 @@ module akaroa_sequencer
   logic                  promote;
 
   assign all_kept = (keeping == 3'b111);
-  assign startable = all_kept && later(open_low_q, first_high_q);
   assign stopped_common = all_kept ? first_high_q : first_low_q;
   assign stopped_ready_end = all_kept ? open_low_q : first_low_q;
 
+  // A stopped run whose closed slices all lie in slots that earlier waiting runs reserve has
+  // had their hits refused, so it is passed over at its stop like a run with nothing closed.
+  assign startable = all_kept && later(open_low_q, first_high_q)
+                  && ((span(first_high_q, open_low_q) & ~reserved_q) != 8'h00);
+
   assign stop_current = stop && sequenced;
   assign stop_unstarted = stop && !started_q && (keeping != '0);
-  assign stop_queued = stop && draining_q && startable && !queued_q;
-  assign stop_overflow = stop && draining_q && (keeping != '0) && (queued_q || !startable);
-  assign promote = drain_done && queued_q;
+  assign stop_queued = stop && draining_q && startable;
+  assign stop_overflow = stop && draining_q && (keeping != '0) && !startable;
+  assign promote = drain_done && queued;
 
-  // A stop counts the kept slices that it passes over. A run stopped while another drains is
-  // queued only if it has a slice to start. Otherwise, or with a run already queued, it is passed
-  // over whole at its stop, and the counts of the slots that only it wrote are cleared at once.
-  assign range_low = stop_current ? open_low_q : (stop_overflow ? first_low_q : stopped_ready_end);
+  // KEPT SLICES AT A STOP
+  // A stop counts once each slice number that some plane kept from the start of its range on.
+  // During bring-up a lagging plane's open slice can lie slices before a leading plane's first
+  // one, so each plane's range is taken apart and the three are joined. The count is registered
+  // from the lowest open slice. Every slice between the first kept slice and that one was closed
+  // by the plane that kept it first, so a range that starts at the first kept slice adds them all.
+  function automatic logic [SLICE_BITS-1:0] overlap(input logic [SLICE_BITS-1:0] start0,
+                                                    input logic [SLICE_BITS-1:0] end0,
+                                                    input logic [SLICE_BITS-1:0] start1,
+                                                    input logic [SLICE_BITS-1:0] end1);
+    logic [SLICE_BITS-1:0] low;
+    logic [SLICE_BITS-1:0] high;
+    low = (start0 > start1) ? start0 : start1;
+    high = (end0 < end1) ? end0 : end1;
+    return (high > low) ? high - low : '0;
+  endfunction
+
+  logic [SLICE_BITS-1:0] kept_start [3];
+  logic [SLICE_BITS-1:0] kept_end [3];
+  logic [SLICE_BITS-1:0] kept_all;
+  logic [SLICE_BITS-1:0] kept_from_open_q;
+  logic [SLICE_BITS-1:0] range_count;
+
+  always_comb begin
+    for (int plane = 0; plane < 3; plane++) begin
+      kept_start[plane] = later(first_slice[plane], open_low_q) ? first_slice[plane] - open_low_q : '0;
+      kept_end[plane] = end_slice_q[plane] - open_low_q;
+      if (!keeping[plane]) begin
+        kept_start[plane] = '0;
+        kept_end[plane] = '0;
+      end
+    end
+    kept_all = overlap((kept_start[2] > kept_start[0]) ? kept_start[2] : kept_start[0],
+                       (kept_end[2] < kept_end[0]) ? kept_end[2] : kept_end[0],
+                       kept_start[1], kept_end[1]);
+  end
+
+  always_ff @(posedge clk) begin
+    kept_from_open_q <= (kept_end[0] - kept_start[0]) + (kept_end[1] - kept_start[1])
+                      + (kept_end[2] - kept_start[2])
+                      - overlap(kept_start[0], kept_end[0], kept_start[1], kept_end[1])
+                      - overlap(kept_start[0], kept_end[0], kept_start[2], kept_end[2])
+                      - overlap(kept_start[1], kept_end[1], kept_start[2], kept_end[2])
+                      + kept_all;
+  end
+
+  // A run stopped while another drains with nothing to start is passed over whole at its stop,
+  // and the counts of the slots that only it wrote are cleared at once.
+  assign range_count = (stop_current || (all_kept && !stop_overflow))
+                     ? kept_from_open_q : kept_from_open_q + (open_low_q - first_low_q);
 
   // POISON
   logic [7:0] refused_mask;
@@ -349,12 +415,18 @@ module akaroa_sequencer
       first_run_q <= '0;
       ready_end_q <= '0;
       drain_end_q <= '0;
-      queued_q <= 1'b0;
-      queued_first_q <= '0;
-      queued_common_q <= '0;
-      queued_ready_end_q <= '0;
-      queued_drain_end_q <= '0;
-      queued_poison_q <= '0;
+      queued_valid_q <= '0;
+      queue_head_q <= '0;
+      queue_tail_q <= '0;
+      for (int place = 0; place < QUEUE_DEPTH; place++) begin
+        queued_first_q[place] <= '0;
+        queued_common_q[place] <= '0;
+        queued_ready_end_q[place] <= '0;
+        queued_drain_end_q[place] <= '0;
+        queued_reserve_q[place] <= '0;
+        queued_poison_q[place] <= '0;
+        queued_lap_q[place] <= '0;
+      end
       armed_poison_q <= '0;
       start_take_q <= 1'b0;
       drop_take_q <= 1'b0;
@@ -364,7 +436,6 @@ module akaroa_sequencer
       tile_upper_q <= '0;
       poison_q <= '0;
       poison_lap_q <= '0;
-      queued_lap_q <= '0;
       armed_lap_q <= '0;
       in_flight_q <= '0;
       drop_slices <= '0;
@@ -401,10 +472,10 @@ module akaroa_sequencer
       end else if (take) begin
         next_q <= next_after;
       end else if (promote) begin
-        next_q <= queued_first_q;
-        first_run_q <= queued_common_q;
-        ready_end_q <= queued_ready_end_q;
-        drain_end_q <= queued_drain_end_q;
+        next_q <= queued_first_q[queue_head_q];
+        first_run_q <= queued_common_q[queue_head_q];
+        ready_end_q <= queued_ready_end_q[queue_head_q];
+        drain_end_q <= queued_drain_end_q[queue_head_q];
       end else if (drain_done) begin
         started_q <= 1'b0;
         draining_q <= 1'b0;
@@ -420,17 +491,20 @@ module akaroa_sequencer
         bring_up_q <= bring_up_q && later(first_run_q, next_q);
       end
 
-      // QUEUED RUN
+      // QUEUED RUNS
       if (stop_queued) begin
-        queued_q <= 1'b1;
-        queued_first_q <= first_low_q;
-        queued_common_q <= stopped_common;
-        queued_ready_end_q <= stopped_ready_end;
-        queued_drain_end_q <= end_high_q;
-        queued_poison_q <= armed_poison_next;
-        queued_lap_q <= armed_lap_next;
+        queued_valid_q[queue_tail_q] <= 1'b1;
+        queued_first_q[queue_tail_q] <= first_low_q;
+        queued_common_q[queue_tail_q] <= stopped_common;
+        queued_ready_end_q[queue_tail_q] <= stopped_ready_end;
+        queued_drain_end_q[queue_tail_q] <= end_high_q;
+        queued_reserve_q[queue_tail_q] <= span(first_low_q, end_high_q);
+        queued_poison_q[queue_tail_q] <= armed_poison_next;
+        queued_lap_q[queue_tail_q] <= armed_lap_next;
+        queue_tail_q <= queue_tail_q + 1'b1;
       end else if (promote) begin
-        queued_q <= 1'b0;
+        queued_valid_q[queue_head_q] <= 1'b0;
+        queue_head_q <= queue_head_q + 1'b1;
       end
 
       count_flush <= stop_overflow ? (span(first_low_q, end_high_q) & ~slot_held) : 8'h00;
@@ -450,7 +524,7 @@ module akaroa_sequencer
       if (stop_queued || stop_overflow) begin
         armed_poison_q <= '0;
         armed_lap_q <= armed_lap_next;
-      end else if (drain_done && !queued_q) begin
+      end else if (drain_done && !queued) begin
         armed_poison_q <= '0;
         armed_lap_q <= armed_lap_next;
       end else begin
@@ -459,8 +533,8 @@ module akaroa_sequencer
       end
 
       if (promote) begin
-        poison_q <= queued_poison_q;
-        poison_lap_q <= queued_lap_q;
+        poison_q <= queued_poison_q[queue_head_q];
+        poison_lap_q <= queued_lap_q[queue_head_q];
       end else if (drain_done) begin
         poison_q <= armed_poison_next;
         poison_lap_q <= armed_lap_next;
@@ -485,7 +559,7 @@ module akaroa_sequencer
       if (drop_take_q) begin
         drop_slices <= SLICE_BITS'(1);
       end else if (stop) begin
-        drop_slices <= (stop_current || stop_unstarted || stop_queued || stop_overflow) ? end_high_q - range_low : '0;
+        drop_slices <= (stop_current || stop_unstarted || stop_queued || stop_overflow) ? range_count : '0;
       end else begin
         drop_slices <= '0;
       end
