@@ -747,8 +747,8 @@ Surviving mutants
 
 The sign-off mutant check of both levels (``signoff run signoff/<level>.toml --only
 lock,design,bench,mutants -j 4``) catches 49 of the tile's 50 mutants at commit 494061e. On the
-top's RTL of commit 689818a it catches 46 of the top's 50 (28 of 30 over all modules and 18 of 20
-in control logic), while the check itself proves three more equivalent and sets two aside. One of
+top's RTL of commit 02d9eb6 it catches 46 of the top's 50 (28 of 30 over all modules and 18 of 20
+in control logic), while the check itself proves four more equivalent and sets two aside. One of
 the 46, top 91 (``later`` reading every stopped run as having nothing to start), is caught only by
 the top case ``refall``, which the top's sign-off configuration runs as an extra bench because the
 bench's twelve runs hold no stop behind a draining run with a slice to queue. A release counts the

@@ -16,24 +16,27 @@ sequencer, the record merger and the APB registers.
 THREADS=4` from a clean checkout of ab7614a took 3 h 50 min (run r20); `signoff run --release` gives
 SIGNOFF PASS on the tile and SIGNOFF FAIL on the top.
 
-The top's RTL freeze is now 689818a (commits 9124a26, 453f93f, 029bb86 and 689818a). It mends the
-ways in which the top lost slices with legal input, and a crossing that its waiver did not describe.
-The sequencer's bring-up window lasted the whole run, so 1,025 slices after the first common slice
-the next 1,023 were dropped. RUN set again before the old run had stopped left the planes unarmed. A
-slice that closed late took the next slice of its tile with it. The table port registers loaded from
-the held APB request before its synchronizer. A second stop while a stopped run still drained
-dropped the closed slices of the run in between, and a new run numbered behind a stopped one had
-every slice refused while the stopped run drained (029bb86, with 689818a for a stopped run that had
-nothing to start). Each repair has a test that fails on the RTL before it. The block holds one
-stopped run behind another: a run that stops while one is held and the earlier run is not yet passed
-has its kept slices dropped and counted, as the interface states. The buffers, two 256-word SRAMs
-per view as the requirements fix them, carry a plane at most about three slice periods behind the
-others at full load, not the seven slices that the interface had promised. With unevenly spaced
-trailers 800 cycles hold, and the interface now asks for that (specification, section Buffers).
+The top's RTL freeze is now 02d9eb6 (commits 9124a26, 453f93f, 029bb86, 689818a and 02d9eb6). It
+mends the ways in which the top lost slices with legal input, and a crossing that its waiver did not
+describe. The sequencer's bring-up window lasted the whole run, so 1,025 slices after the first
+common slice the next 1,023 were dropped. RUN set again before the old run had stopped left the
+planes unarmed. A slice that closed late took the next slice of its tile with it. The table port
+registers loaded from the held APB request before its synchronizer. A second stop while a stopped
+run still drained dropped the closed slices of the run in between, and a new run numbered behind a
+stopped one had every slice refused while the stopped run drained (029bb86, with 689818a for a
+stopped run that had nothing to start). The sequencer held only one stopped run behind the draining
+one, so a third stop dropped the closed slices of the third run, and a stop during bring-up counted
+slice numbers that no plane had kept (02d9eb6). Stopped runs now wait in a queue of eight places,
+one for each buffer slot that a waiting run can hold. Each repair has a test that fails on the RTL
+before it. The queue adds about 550 registers: the top synthesizes to 23,830 cells (481,933 um2),
+against 20,174 (428,982 um2) for 029bb86. The buffers, two 256-word SRAMs per view as the
+requirements fix them, carry a plane at most about three slice periods behind the others at full
+load, not the seven slices that the interface had promised. With unevenly spaced trailers 800 cycles
+hold, and the interface now asks for that (specification, section Buffers).
 
-The top of the current RTL has not been routed (runs r31 to r33; run r33 placed 029bb86, whose stop
-logic 689818a changes again). The last top signed off after its ECO rounds is run r30's trial c3e,
-whose RTL is older than the freeze, and the top figures below are its own.
+The top of the current RTL has not been routed (runs r31 to r34 placed earlier freezes). The last
+top signed off after its ECO rounds is run r30's trial c3e, whose RTL is older than the freeze, and
+the top figures below are its own.
 
 The table gives the specification's targets, release 1.0's figures (run r20) and the latest
 figures with the run that made them.
@@ -45,26 +48,26 @@ figures with the run that made them.
 | clock tree | fanout 8 at most; skew 0.6 ns over the block | tile skew 0.38 ns slow, insertion 1.91 ns (sign-off); top block skew 1.80 ns at slow (clock arrival check) | top block skew 0.637 ns at slow (clock arrival check, run r30, c3e); port register skew within its limits (sign-off clocks check) |
 | clock pin slew | 150 ps | top 592 ps at typ on 96 pins (sign-off) | top within 150 ps (sign-off clocks check, run r30, c3e) |
 | assignment loop | meets setup, no exception | met at sign-off | met at sign-off (tile, run r16) |
-| slice interval | 280 cycles or less | 278 (top bench, workload) | 278 (top bench, workload, commit 689818a) |
-| input stall cycles | 0 | 0 (top bench, workload) | 0 (commit 689818a) |
-| dropped hits in the workload | 0 | 0 (top bench, workload) | 0 (commit 689818a) |
+| slice interval | 280 cycles or less | 278 (top bench, workload) | 278 (top bench, workload, commit 02d9eb6) |
+| input stall cycles | 0 | 0 (top bench, workload) | 0 (commit 02d9eb6) |
+| dropped hits in the workload | 0 | 0 (top bench, workload) | 0 (commit 02d9eb6) |
 | record latency | 6 cycles or less | 6 (tile bench, latency) | 6 |
 | tile utilization | 54% | 54.0% placed, 66.7% routed | as release 1.0 |
 | top utilization (free of macros and halos) | 56% | 56.6% placed; 69.8% after repair | 74.1% after the ECO rounds (run r30, c3e; the floorplan check allows 70%) |
 | top outline | 2:1 | 3576.96 x 1787.94 um, 6.395 mm2 | as release 1.0 |
 | channels between tiles | 30 um at most | 29.76 and 29.82 um (run r08) | as release 1.0 |
 | cells per tile | about 18,000 | 30,283 synthesized at L = 16 | as release 1.0 |
-| top's own cells | about 13,000 | 18,702 synthesized | 20,174 synthesized (commit 029bb86, run r33) |
+| top's own cells | about 13,000 | 18,702 synthesized | 23,830 synthesized (commit 02d9eb6) |
 | global routing | no overflow | tile 400; top 1,488 | top 38 on run r30's p9 (older RTL); 029bb86 31,949 after forty rounds, in the south-west quarter (run r33) |
 | detailed routing | no violation | tile 0, no antenna net; top 13,396 router markers after two bounded iterations, 217 antenna nets | top routing check clean, DRC and LVS pass, no antenna net after the ECO rounds (run r30, c3e) |
 | static IR drop | 1.5% per level | tile 0.13% (sign-off) | |
 | power, typ, top bench's workload | no limit; reported | 167.3 mW: tiles 113.3, top's own logic 54.0 (SRAMs 9.0), all pins annotated (`make power`) | |
 | sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (also with `--release`); top SIGNOFF OPEN, and FAIL with `--release` | top open on slack alone among the checks of the layout (run r30, c3e) |
 
-Bench, mutant and coverage figures of the top come from the RTL freeze 689818a with the sign-off
+Bench, mutant and coverage figures of the top come from the RTL freeze 02d9eb6 with the sign-off
 configuration of this README's commit, those of the tile from ed99be9 (tile RTL freeze 47f80ae).
-Top: 12 sign-off bench runs, the extra bench run `refall` and the 14 runs of `make top-cases` pass;
-coverage 99.1% of lines and 99.2% of branches (97.8% and 98.4% by the 12 runs alone); mutants caught
+Top: 12 sign-off bench runs, the extra bench run `refall` and the 17 runs of `make top-cases` pass;
+coverage 99.1% of lines and 99.2% of branches (97.6% and 98.4% by the 12 runs alone); mutants caught
 28 of 30 and 18 of 20 in control logic (17 of 20 without the extra run, which a release counts).
 Tile: 30 of 30 and 19 of 20; 100% of lines and branches. Of the six survivors of both levels, five
 are proven equivalent (`make mutant-proofs`), one of them only under the feed rule of the segment
@@ -84,8 +87,9 @@ Closed:
 - Function: every slice processed in runs of more than 1,024 slices, RUN set again at once, slices
   that close late, and the table port loading only after the request's synchronizer (commit
   9124a26 and the mend of 453f93f); the closed slices of a run stopped while an earlier one drains,
-  and a new run numbered behind a stopped one (commits 029bb86 and 689818a). Each has a test that
-  fails on the RTL before it.
+  and a new run numbered behind a stopped one (commits 029bb86 and 689818a); the closed slices of
+  any number of runs stopped in turn, and the count of a stop during bring-up (commit 02d9eb6). Each
+  has a test that fails on the RTL before it.
 
 Open items. Each miss of a sign-off check stands in signoff/pending with its figure.
 
@@ -126,12 +130,11 @@ Open items. Each miss of a sign-off check stands in signoff/pending with its fig
   of the segment links. Every bench run checks that rule at every instance, in a build of its own
   (`make feed-rule`), but no proof shows that the tile and the top keep it (verification plan,
   section Surviving mutants).
-- The block holds the closed slices of one stopped run behind another. A run that stops while one
-  is held and the earlier run is not yet passed has all its kept slices dropped and counted, and a
-  stopped run's slice that waits for its tile is dropped once the next run has opened the slice
-  seven after its own first slice (interface, section APB; top case `refall_third`). The second rule
-  is not exercised by any run, and the stop of a run that not every plane kept counts slice numbers
-  that no plane kept between the planes' ranges (verification plan, section Known weaknesses).
+- A stopped run's slice that waits for its tile is dropped once the next run has opened the slice
+  seven after its own first slice (interface, section APB). No run exercises this rule, and no run
+  has more than two stopped runs waiting at once, so the queue's eight places rest on the argument
+  of the specification (section Stop) and are not tested in full (verification plan, section Known
+  weaknesses).
 
 ## Use
 
@@ -149,8 +152,8 @@ SBY and Yices), the bench runs with the feed rule check of the segment links and
 table port checks of the top's control, with their fault runs (`make feed-rule`, `make
 feed-rule-fault`, `make table-read-fault`), and the top bench's longer cases (`make top-cases`:
 more than 1,024 slices, plane skew at and beyond the 800-cycle bound, write bursts, a stopped run's
-slices, arming by a later hit, a second and a third stop while stopped runs wait, and a run
-numbered behind a stopped one).
+slices, arming by a later hit, a second and a third stop while stopped runs wait, a run numbered
+behind a stopped one, and stops during bring-up).
 
 Other targets: `make tile-STAGE` and `make top-STAGE` stop after a stage (synth, floorplan, scan,
 pdn, global, stitch, repair, place, cts, route, eco, final). OpenROAD's results depend on its thread
