@@ -49,6 +49,10 @@ proc unit_members {block} {
 # the cell, and the nets into them gain the loads. Returns the number of clones.
 proc split_shared_logic {block units_var group_of} {
   upvar $units_var units
+  global split_serial
+  if {![info exists split_serial]} {
+    set split_serial 0
+  }
   set clones 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -86,12 +90,13 @@ proc split_shared_logic {block units_var group_of} {
     foreach unit $loaded {
       if {$unit eq $own} continue
       incr clones
-      set clone [odb::dbInst_create $block $master "split_${clones}_[$inst getName]"]
+      incr split_serial
+      set clone [odb::dbInst_create $block $master "split_${split_serial}_[$inst getName]"]
       foreach term [$inst getITerms] {
         if {[$term isOutputSignal] || [$term getNet] eq "NULL" || [[$term getNet] getSigType] ne "SIGNAL"} continue
         [$clone findITerm [[$term getMTerm] getName]] connect [$term getNet]
       }
-      set clone_net [odb::dbNet_create $block "split_${clones}_[$net getName]"]
+      set clone_net [odb::dbNet_create $block "split_${split_serial}_[$net getName]"]
       [$clone findITerm [[$out getMTerm] getName]] connect $clone_net
       foreach term [dict get $groups $unit] {
         $term disconnect
