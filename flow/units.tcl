@@ -44,9 +44,10 @@ proc unit_members {block} {
 # Flat synthesis merges equal logic across units: the clear of each expander's and the collection
 # writer's slot count for a slot is one gate, which ties the V expander's counts to the U
 # expander's at the north-west and to the collection writer's at the east. A logic cell whose
-# loads lie in two or more fenced units is cloned once for each further unit, which then drives
-# that unit's loads alone (units in one fence count as one). The clones are equal in function to
-# the cell, and the nets into them gain the loads. Returns the number of clones.
+# loads lie in two or more fences is cloned once for each further fence, which then drives that
+# fence's loads alone. Loads outside the fences do not count: on 02d9eb6 cloning for every unit
+# copied 3,523 cells, against 955 now (run r35). The clones are equal in function to the cell, and
+# the nets into them gain the loads. Returns the number of clones.
 proc split_shared_logic {block units_var group_of} {
   upvar $units_var units
   global split_serial
@@ -73,17 +74,13 @@ proc split_shared_logic {block units_var group_of} {
     foreach term $sinks {
       set sink [$term getInst]
       set unit [expr {[dict exists $units $sink] ? [dict get $units $sink] : ""}]
-      if {[dict exists $group_of $unit]} {
-        set unit [dict get $group_of $unit]
-      }
+      set unit [expr {[dict exists $group_of $unit] ? [dict get $group_of $unit] : ""}]
       dict lappend groups $unit $term
     }
     set loaded [lsearch -all -inline -not -exact [dict keys $groups] ""]
     if {[llength $loaded] < 2} continue
     set own [expr {[dict exists $units $inst] ? [dict get $units $inst] : ""}]
-    if {[dict exists $group_of $own]} {
-      set own [dict get $group_of $own]
-    }
+    set own [expr {[dict exists $group_of $own] ? [dict get $group_of $own] : ""}]
     if {$own ni $loaded} {
       set own [lindex $loaded 0]
     }

@@ -392,3 +392,16 @@ area free of macros and halos (top).
      - not read
      - not routed
      - not read
+   * - :doc:`r35_top_stop_queue_at_placement`
+     - top
+     - RTL 02d9eb6 with run r34's flow (pre), clones only across fences (T1), without the strip
+       reserve (T3), and an uncommitted variant with clock-gated queue places (V1); four threads
+     - placement: legalization failed in every trial (pre 55 cells at global placement; T1 43, T3
+       14, V1 13 at the place stage)
+     - T1 -3.28, T3 -4.33, V1 -4.46 after the placement repair
+     - T1 -842.2, T3 -812.3, V1 -790.2 after the placement repair
+     - not run
+     - not run
+     - not routed
+     - 481,933 um2 synthesized (V1 473,562)
+

@@ -34,9 +34,10 @@ requirements fix them, carry a plane at most about three slice periods behind th
 load, not the seven slices that the interface had promised. With unevenly spaced trailers 800 cycles
 hold, and the interface now asks for that (specification, section Buffers).
 
-The top of the current RTL has not been routed (runs r31 to r34 placed earlier freezes). The last
-top signed off after its ECO rounds is run r30's trial c3e, whose RTL is older than the freeze, and
-the top figures below are its own.
+The top of the current RTL has not been placed to a legal database: with the queue of stopped runs
+the west of the die has no room left, and every trial's legalization failed (run r35). The last top
+signed off after its ECO rounds is run r30's trial c3e, whose RTL is older than the freeze, and the
+top figures below are its own.
 
 The table gives the specification's targets, release 1.0's figures (run r20) and the latest
 figures with the run that made them.
@@ -73,8 +74,8 @@ Tile: 30 of 30 and 19 of 20; 100% of lines and branches. Of the six survivors of
 are proven equivalent (`make mutant-proofs`), one of them only under the feed rule of the segment
 links. The power figure is provisional: the block's own run at typ on the workload's activity. The tile's
 timing at the top rests on its abstract (Liberty views written from the routed tile); the flat
-timing check reads both routed netlists instead. CI (`make ci`) passed on commit c9342b2 in a fresh clone in about 18 minutes, with no other runs on
-the machine.
+timing check reads both routed netlists instead. CI (`make ci`) passed on commit 5cf930f in a fresh
+clone in 19 minutes, with placement trials running beside it.
 
 Closed:
 - The tile at sign-off, with its scan shift simulation and floorplan check (runs r16, r20); with
@@ -93,15 +94,16 @@ Closed:
 
 Open items. Each miss of a sign-off check stands in signoff/pending with its figure.
 
-- The top of the current RTL has not been laid out to a signed-off database. Placed with the head's
-  flow (one row in six of the west strip kept free), the stop repairs of 029bb86 left setup -4.43 ns
-  placed and -9.48 ns after the tree, and the global route 31,949 overflows in the south-west
-  quarter of the die, against 815 for the same flow on 453f93f (run r33). A tenth of each
-  expander's registers, among them all 56 of the V expander's slot counts, went east along the feed
-  bands, with or without the strip reserve (trial x1n). Placement regions for the expanders did not
-  converge beside the tiles. Without the reserve, the tree stage's legalization after the hold
-  repair found no site for 31 cells, most of them in the V expander's segment queue (run r33, x1n;
-  7 to 9 cells on 453f93f, run r32).
+- The top of the current RTL has not been laid out. Its sequencer holds eight stopped runs and maps
+  to 89,318 um2 against 36,274 um2 at 689818a, and the west strip and both west row ends stood at
+  0.81 to 0.96 of their free area after the placement repair. Placed with clones only across fences
+  (955 cells in place of 3,523), the detailed placement after the repair found no site for 43 cells
+  (setup -3.28 ns), without the strip reserve for 14 (-4.33 ns), and with the legalizer's reach
+  doubled the wire grew by 25 to 40% and setup fell to -44.88 ns (run r35). Loading the queue's
+  places through clock gates saves 8,800 um2 and passes the function checks, but still left 13
+  cells without a site (run r35, V1; not committed). The room that is left lies in the feed bands
+  east of the channel maps and in the channels, which earlier runs found short of routes (runs r33
+  and r34).
 - Top timing (run r30, c3e, after its ECO rounds): setup -3.180 ns on 92 endpoints at slow in func,
   the worst from `u_expander_v.p5_count_q[1]` through the admission logic of the V expander;
   hold -0.006 ns at fast in shift on 2 endpoints from APB inputs. The ECO's first round routed 579
