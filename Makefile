@@ -354,13 +354,14 @@ table-read-fault:
 
 # TOP CASES
 # Runs of the top bench that the sign-off bench has no time for, built with the same bound checks:
-# 1,040 slices past the modulo wrap of the first common slice, one plane at the skew bound of 800
-# cycles and one four slice periods behind, bursts right after the previous trailer, RUN pulses
-# while closed slices wait for their tiles, planes that arm on a later hit, a second stop while the
-# first one's slices still wait, third stops behind two waiting runs, one of them numbered behind,
-# a run numbered behind a stopped one, and stops during bring-up with V two slices ahead.
+# 1,040 slices past the modulo wrap of the first common slice, with and without a stop at the end,
+# one plane at the skew bound of 800 cycles and one four slice periods behind, bursts right after
+# the previous trailer, RUN pulses while closed slices wait for their tiles, planes that arm on a
+# later hit, a second stop while the first one's slices still wait, third stops behind two waiting
+# runs, one of them numbered behind, a run numbered behind a stopped one, and stops during bring-up
+# with V two slices ahead.
 TOP_CASES := $(BUILD)/top-cases
-TOP_CASE_RUNS := "+test=longrun +seed=16" "+test=skew +seed=14 +skew_cycles=800 +skew_plane=c" \
+TOP_CASE_RUNS := "+test=longrun +seed=16" "+test=longrun_stop +seed=31" "+test=skew +seed=14 +skew_cycles=800 +skew_plane=c" \
   "+test=skew +seed=18 +skew_cycles=800 +skew_plane=u" "+test=burst +seed=17" \
   "+test=jitter +seed=20 +skew_cycles=800 +skew_plane=c" "+test=waiting +seed=22" \
   "+test=skew_far +seed=15 +skew_cycles=1120 +skew_plane=c" "+test=burst +seed=19 +skew_cycles=531 +skew_plane=c" \

@@ -47,8 +47,9 @@ The slice of a beat is ``tick[12:2]``. Slice numbers are 11 bits wide and are co
 the Akaroa-XS interface states in section Hit inputs. Each plane keeps its current slice. A trailer
 closes the slice it names, and a beat of a later slice closes every earlier slice of that plane, so a
 lost trailer loses no data. A closed slice is never opened again. A number that the block holds while
-others advance, such as the first common slice of a run, is compared only until the sequencer has
-reached it, because 1,024 slices on the modulo compare would read it as later again.
+others advance, such as the first common slice of a run or a plane's first kept slice, is compared
+only until the number it is compared with has reached it, because 1,024 slices on the modulo compare
+would read it as later again.
 
 Intake and arming
 ^^^^^^^^^^^^^^^^^
@@ -299,7 +300,9 @@ passed over at one every third cycle, which clears the kept counts and the poiso
 slots. Each of them that some plane kept is counted at once in ``DROP_SLICE``. The count joins the
 three planes' ranges, from each plane's first kept slice to its open slice, because during bring-up
 a lagging plane's open slice can lie more than one slice before a leading plane's first kept slice,
-and the numbers between them were kept by no plane. Once the sequencer reaches the second limit it
+and the numbers between them were kept by no plane. A plane's range starts at its first kept slice
+only until the plane has opened the slice 1,024 after it; from then on it starts at the lowest open
+slice. Once the sequencer reaches the second limit it
 is stopped, and it takes up the next run at that run's first common slice.
 
 A run that never started is taken up from its first kept slice. If all three planes kept slices,

@@ -371,6 +371,12 @@ a time, in the build of ``make feed-rule`` with its bound checks. It is part of 
      - 1,040 slices from the first common slice 531, full ones at the start and from 1549 to 1570 and
        empty ones closed by their trailers between. Every slice is processed, also more than 1,024
        slices after the first.
+   * - ``+test=longrun_stop +seed=31``
+     - ``top_longrun_stop``
+     - 1,040 slices from 680 to 1719, every 64th and the last 23 full and the others closed by their
+       trailers alone, then RUN cleared 10,000 cycles after the last trailers, when every record has
+       left. No slice is partly received at the stop, so DROP_SLICE must read 0, with every slice
+       processed.
    * - ``+test=skew +seed=14 +skew_cycles=800 +skew_plane=c``,
        ``+test=skew +seed=18 +skew_cycles=800 +skew_plane=u``
      - ``top_skew``
@@ -523,6 +529,13 @@ DROP_SLICE, SLICES and CROSSINGS read 2, 7 and 336 against 1, 8 and 344::
 At a stop during bring-up the same sequencer counts every slice number from the first kept slice to
 the last, 1253 among them, so bringup_stop reads DROP_SLICE 5 against 4 and bringup_stop_unarmed 3
 against 2.
+
+The longrun_stop run fails on the top's RTL freeze 02d9eb6. Its stop count takes each plane's range
+from the plane's first kept slice, which the modulo compare reads as later than the lowest open slice
+again once the run is more than 1,024 slices long, so each range counts 1,040 and the three 1,072
+modulo 2048::
+
+    BENCH FAIL at 2225962.97 ns, cycle 311759: counter 001c reads 1072, expected 0
 
 Figures
 -------

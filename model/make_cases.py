@@ -1712,6 +1712,34 @@ def top_longrun(tables, lanes):
     return stream
 
 
+def top_longrun_stop(tables, lanes):
+    rng = random.Random(32)
+    stream = Stream(
+        "top_longrun_stop",
+        "Continuous running from slice 680 to 1719, 1,040 slices, every 64th and the last 23 full and the "
+        "others closed by their trailers alone, then RUN cleared once every record has left: no slice is "
+        "partly received at the stop, so DROP_SLICE stays 0.",
+        0,
+        narrow_tables(tables, 32),
+    )
+    first = 680
+    count = 1040
+    full = {k for k in range(count) if k % 64 == 0} | set(range(count - 23, count))
+    leading_trailers(stream, first - 1)
+    for k in range(count):
+        number = first + k
+        window_start = SLICE_CYCLES * k
+        window_end = window_start + SLICE_CYCLES
+        if k not in full:
+            all_trailers(stream, number, window_end)
+            continue
+        hits = full_slice(rng, stream.tables, lanes, stream.tol)
+        place_regular(stream, rng, number, hits, window_start, window_end,
+                      {U: window_end, V: window_end, C: window_end}, u_offset=37 * k + 11, v_offset=37 * k + 101)
+    stream.control(SLICE_CYCLES * count + 10000, 7)
+    return stream
+
+
 def late_window(stream, rng, number, hits, window_start, window_end, first_cycle):
     """V and collection hits from first_cycle on, U hits packed into the last 64 cycles."""
     for plane, view_hits in ((V, hits.v), (C, hits.c)):
@@ -2498,6 +2526,7 @@ def main():
         top_random(tables, lanes),
         top_hold(tables, lanes),
         top_longrun(tables, lanes),
+        top_longrun_stop(tables, lanes),
         top_late(tables, lanes),
         top_restart(tables, lanes),
         top_skew(tables, lanes),

@@ -1781,7 +1781,7 @@ module akaroa_xs_tb;
 
     case (test_name)
       "workload": print_figures = 1'b1;
-      "longrun", "late", "skew", "skew_far", "arming", "bringup_stop", "bringup_stop_unarmed": ;
+      "longrun", "longrun_stop", "late", "skew", "skew_far", "arming", "bringup_stop", "bringup_stop_unarmed": ;
       "restart", "waiting", "refall", "refall_partial", "behind", "refall_third", "empty_queued",
         "refall_behind_third": stop_at_end = 1'b1;
       "burst": begin

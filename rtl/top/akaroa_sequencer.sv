@@ -351,10 +351,33 @@ module akaroa_sequencer
   logic [SLICE_BITS-1:0] kept_all;
   logic [SLICE_BITS-1:0] kept_from_open_q;
   logic [SLICE_BITS-1:0] range_count;
+  logic [SLICE_BITS-1:0] kept_length [3];
+  logic [2:0]            kept_long_q;
+
+  // A plane's first kept slice is held for its whole run, so the modulo compare with the lowest
+  // open slice reads it as later again once the plane has opened 1,024 slices past it. A plane
+  // marks that moment, which its open slice reaches one slice at a time, and from then on its range
+  // starts at the lowest open slice.
+  always_comb begin
+    for (int plane = 0; plane < 3; plane++) begin
+      kept_length[plane] = open_slice[plane] - first_slice[plane];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kept_long_q <= '0;
+    end else begin
+      for (int plane = 0; plane < 3; plane++) begin
+        kept_long_q[plane] <= keeping[plane] && (kept_long_q[plane] || kept_length[plane][SLICE_BITS-1]);
+      end
+    end
+  end
 
   always_comb begin
     for (int plane = 0; plane < 3; plane++) begin
-      kept_start[plane] = later(first_slice[plane], open_low_q) ? first_slice[plane] - open_low_q : '0;
+      kept_start[plane] = (!kept_long_q[plane] && later(first_slice[plane], open_low_q))
+                        ? first_slice[plane] - open_low_q : '0;
       kept_end[plane] = end_slice_q[plane] - open_low_q;
       if (!keeping[plane]) begin
         kept_start[plane] = '0;
