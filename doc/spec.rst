@@ -325,7 +325,9 @@ in a slot that no earlier waiting run holds, its limits, its first common slice 
 marks are queued, and its slices hold their slots. Once the sequencer has passed the last kept
 slice of the run before it, it takes up the queued run as a run that never started. Queued runs are
 taken up in the order of their stops. Each of them holds a slot that no earlier one holds, so the
-queue of eight places never overflows. A run with no such slice, because it closed none or because
+queue of eight places never overflows. Each place is loaded through a clock gate of its own at the
+stop that queues a run, and its limits have no reset, since a place is read only while its valid
+bit is set. A run with no such slice, because it closed none or because
 its closed slices were written to held slots and refused, has all its kept slices counted at once,
 and the kept counts of the slots that only it wrote are cleared in the same cycle.
 

@@ -426,6 +426,45 @@ module akaroa_sequencer
     armed_lap_next = draining_q ? refused_lap : armed_lap_q;
   end
 
+  // A place is loaded through a clock gate of its own at the stop that queues a run. Its limits
+  // are read only while its valid bit is set, so they need no reset.
+  for (genvar place = 0; place < QUEUE_DEPTH; place++) begin : g_place
+    logic place_clk;
+
+    akaroa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stop_queued && (queue_tail_q == 3'(place))),
+      .test_enable (scan_en),
+      .gated_clk   (place_clk)
+    );
+
+    logic [SLICE_BITS-1:0] place_first_q;
+    logic [SLICE_BITS-1:0] place_common_q;
+    logic [SLICE_BITS-1:0] place_ready_end_q;
+    logic [SLICE_BITS-1:0] place_drain_end_q;
+    logic [7:0]            place_reserve_q;
+    logic [7:0]            place_poison_q;
+    logic [7:0]            place_lap_q;
+
+    always_ff @(posedge place_clk) begin
+      place_first_q <= first_low_q;
+      place_common_q <= stopped_common;
+      place_ready_end_q <= stopped_ready_end;
+      place_drain_end_q <= end_high_q;
+      place_reserve_q <= span(first_low_q, end_high_q);
+      place_poison_q <= armed_poison_next;
+      place_lap_q <= armed_lap_next;
+    end
+
+    assign queued_first_q[place] = place_first_q;
+    assign queued_common_q[place] = place_common_q;
+    assign queued_ready_end_q[place] = place_ready_end_q;
+    assign queued_drain_end_q[place] = place_drain_end_q;
+    assign queued_reserve_q[place] = place_reserve_q;
+    assign queued_poison_q[place] = place_poison_q;
+    assign queued_lap_q[place] = place_lap_q;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       started_q <= 1'b0;
@@ -441,15 +480,6 @@ module akaroa_sequencer
       queued_valid_q <= '0;
       queue_head_q <= '0;
       queue_tail_q <= '0;
-      for (int place = 0; place < QUEUE_DEPTH; place++) begin
-        queued_first_q[place] <= '0;
-        queued_common_q[place] <= '0;
-        queued_ready_end_q[place] <= '0;
-        queued_drain_end_q[place] <= '0;
-        queued_reserve_q[place] <= '0;
-        queued_poison_q[place] <= '0;
-        queued_lap_q[place] <= '0;
-      end
       armed_poison_q <= '0;
       start_take_q <= 1'b0;
       drop_take_q <= 1'b0;
@@ -517,13 +547,6 @@ module akaroa_sequencer
       // QUEUED RUNS
       if (stop_queued) begin
         queued_valid_q[queue_tail_q] <= 1'b1;
-        queued_first_q[queue_tail_q] <= first_low_q;
-        queued_common_q[queue_tail_q] <= stopped_common;
-        queued_ready_end_q[queue_tail_q] <= stopped_ready_end;
-        queued_drain_end_q[queue_tail_q] <= end_high_q;
-        queued_reserve_q[queue_tail_q] <= span(first_low_q, end_high_q);
-        queued_poison_q[queue_tail_q] <= armed_poison_next;
-        queued_lap_q[queue_tail_q] <= armed_lap_next;
         queue_tail_q <= queue_tail_q + 1'b1;
       end else if (promote) begin
         queued_valid_q[queue_head_q] <= 1'b0;
