@@ -31,8 +31,11 @@ set fences {
 set sram_lift 7.56            ;# um, three quarters of the margin, 3.78 um left to the die edge
 set fence_gap 150.0           ;# west strip left open at the channel, for the sequencer and collection intake
 set channel_keepout 100.0     ;# um east of the west tiles' channel-side pins, placement keeps out to the column channel
-set band_reserve_pitch 3       ;# one row in this many of each feed band is kept for the tree stage
-set strip_reserve_pitch 6      ;# and of the west strip beside the north-west tile
+# One row in band_reserve_pitch of each feed band is kept for the tree stage. With the queue of
+# stopped runs the cells fill 0.85 of the area that placement may use with one row in three kept and
+# the west strip's reserve (run r36): placement then diverged or legalized with cells left over
+# (run r35). With one row in six and no strip reserve they fill 0.79, and placement legalized.
+set band_reserve_pitch 6
 set east_fences {
   south {u_control u_apb}
 }
