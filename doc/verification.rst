@@ -696,7 +696,7 @@ feed-rule`` took 101 s in the same session. With the refall, refall_partial and 
 target took 113 s, and each of the three took about 5 s with four runs at a time. With the
 refall_third run the 13 runs took 112 s, and that run took 1.7 s of wall time. With the
 refall_behind_third and the two bring-up runs the 17 runs took 100 s, and those three took 4.1, 0.6
-and 0.4 s of wall time.
+and 0.4 s of wall time. The longrun_stop run took 23 s of wall time alone, as long as the longrun run.
 
 The feed rule check of the segment links (see Surviving mutants) runs in a build of its own,
 ``make feed-rule``, with the settings of ``scripts/feed_rule_run.sh`` and two runs at a time. With the
@@ -760,8 +760,8 @@ Surviving mutants
 
 The sign-off mutant check of both levels (``signoff run signoff/<level>.toml --only
 lock,design,bench,mutants -j 4``) catches 49 of the tile's 50 mutants at commit 494061e. On the
-top's RTL of commit 02d9eb6 it catches 46 of the top's 50 (28 of 30 over all modules and 18 of 20
-in control logic), while the check itself proves four more equivalent and sets two aside. One of
+top's RTL of commit 2bb3f9f it catches 46 of the top's 50 (28 of 30 over all modules and 18 of 20
+in control logic), while the check itself proves two more equivalent and sets three aside. One of
 the 46, top 91 (``later`` reading every stopped run as having nothing to start), is caught only by
 the top case ``refall``, which the top's sign-off configuration runs as an extra bench because the
 bench's twelve runs hold no stop behind a draining run with a slice to queue. A release counts the
@@ -788,7 +788,7 @@ survivors, and those that a new test now catches, are:
      - caught by the top run ``+test=workload +seed=1`` (``slice_interval`` 294)
    * - top 93
      - ``u_sequencer.bring_up_q`` set, in place of cleared, at the end of a drain
-     - proven equivalent by the sign-off mutant check itself
+     - set aside by the sign-off mutant check at 2bb3f9f (a constant inverted), without proof
    * - top 91
      - ``later`` in ``u_sequencer.startable`` stuck at not later
      - caught by the top case ``+test=refall +seed=23``, an extra bench of the sign-off configuration

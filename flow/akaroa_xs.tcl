@@ -33,8 +33,11 @@ set fence_gap 150.0           ;# west strip left open at the channel, for the se
 set channel_keepout 100.0     ;# um east of the west tiles' channel-side pins, placement keeps out to the column channel
 # One row in band_reserve_pitch of each feed band is kept for the tree stage. With the queue of
 # stopped runs the cells fill 0.85 of the area that placement may use with one row in three kept and
-# the west strip's reserve (run r36): placement then diverged or legalized with cells left over
-# (run r35). With one row in six and no strip reserve they fill 0.79, and placement legalized.
+# one in six of the west strip beside the north-west tile (run r36, trial a): placement then diverged
+# or left cells without a site (run r35). With one row in six of the bands and none of the strip
+# they fill 0.79 and placement legalizes, but the tree stage then finds no site for 974 cells, most
+# of them the expanders' and the tree's own in the west (run r36). Neither setting leaves the tree
+# room at this cell area.
 set band_reserve_pitch 6
 set east_fences {
   south {u_control u_apb}

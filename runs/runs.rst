@@ -404,4 +404,16 @@ area free of macros and halos (top).
      - not run
      - not routed
      - 481,933 um2 synthesized (V1 473,562)
-
+   * - :doc:`r36_top_gated_queue_placement_and_tree`
+     - top
+     - RTL 051293e and 2bb3f9f (queue places behind clock gates); flow of 786649c with a lower
+       overflow target (a), and of 718a07f: one band row in six kept, no strip reserve (c, d, e,
+       main); four threads
+     - a: global placement diverged at 84.5% fill; c, d, e and main: placed legally; main: tree
+       stage, stopped in legalization (974 cells, then 1,120)
+     - c -3.67, d -4.88, e -7.70 placed (tile's placed views); main -6.14 placed
+     - c -437.9, d -776.7, e -4,637.6; main -767.1 placed
+     - main -0.52 placed, before the tree
+     - not run
+     - not routed
+     - 474,833 um2 synthesized (2bb3f9f), 0.79 of the placement area

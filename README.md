@@ -16,27 +16,30 @@ sequencer, the record merger and the APB registers.
 THREADS=4` from a clean checkout of ab7614a took 3 h 50 min (run r20); `signoff run --release` gives
 SIGNOFF PASS on the tile and SIGNOFF FAIL on the top.
 
-The top's RTL freeze is now 02d9eb6 (commits 9124a26, 453f93f, 029bb86, 689818a and 02d9eb6). It
-mends the ways in which the top lost slices with legal input, and a crossing that its waiver did not
-describe. The sequencer's bring-up window lasted the whole run, so 1,025 slices after the first
-common slice the next 1,023 were dropped. RUN set again before the old run had stopped left the
-planes unarmed. A slice that closed late took the next slice of its tile with it. The table port
-registers loaded from the held APB request before its synchronizer. A second stop while a stopped
-run still drained dropped the closed slices of the run in between, and a new run numbered behind a
-stopped one had every slice refused while the stopped run drained (029bb86, with 689818a for a
-stopped run that had nothing to start). The sequencer held only one stopped run behind the draining
-one, so a third stop dropped the closed slices of the third run, and a stop during bring-up counted
-slice numbers that no plane had kept (02d9eb6). Stopped runs now wait in a queue of eight places,
-one for each buffer slot that a waiting run can hold. Each repair has a test that fails on the RTL
-before it. The queue adds about 550 registers: the top synthesizes to 23,830 cells (481,933 um2),
-against 20,174 (428,982 um2) for 029bb86. The buffers, two 256-word SRAMs per view as the
-requirements fix them, carry a plane at most about three slice periods behind the others at full
-load, not the seven slices that the interface had promised. With unevenly spaced trailers 800 cycles
-hold, and the interface now asks for that (specification, section Buffers).
+The top's RTL freeze is now 2bb3f9f (commits 9124a26, 453f93f, 029bb86, 689818a, 02d9eb6, 051293e
+and 2bb3f9f). It mends the ways in which the top lost slices with legal input, and a crossing that
+its waiver did not describe. The sequencer's bring-up window lasted the whole run, so 1,025 slices
+after the first common slice the next 1,023 were dropped. RUN set again before the old run had
+stopped left the planes unarmed. A slice that closed late took the next slice of its tile with it.
+The table port registers loaded from the held APB request before its synchronizer. A second stop
+while a stopped run still drained dropped the closed slices of the run in between, and a new run
+numbered behind a stopped one had every slice refused while the stopped run drained (029bb86, with
+689818a for a stopped run that had nothing to start). The sequencer held only one stopped run behind
+the draining one, so a third stop dropped the closed slices of the third run, and a stop during
+bring-up counted slice numbers that no plane had kept (02d9eb6). A stop after a run of more than
+1,024 slices added about three times the run's length to DROP_SLICE (051293e). Stopped runs wait in
+a queue of eight places, one for each buffer slot that a waiting run can hold, each loaded through
+a clock gate of its own (2bb3f9f). Each repair has a test that fails on the RTL before it. The top
+synthesizes to 22,971 cells (474,833 um2), against 20,174 (428,982 um2) for 029bb86. The buffers,
+two 256-word SRAMs per view as the requirements fix them, carry a plane at most about three slice
+periods behind the others at full load, not the seven slices that the interface had promised. With
+unevenly spaced trailers 800 cycles hold, and the interface now asks for that (specification,
+section Buffers).
 
-The top of the current RTL has not been placed to a legal database: with the queue of stopped runs
-the west of the die has no room left, and every trial's legalization failed (run r35). The last top
-signed off after its ECO rounds is run r30's trial c3e, whose RTL is older than the freeze, and the
+**No layout of the top carries any of these repairs.** The top of 2bb3f9f places legally (run
+r36, setup -6.14 ns before its tree), but its tree stage found no site for 974 cells, so it has no
+tree, route or sign-off. The last top laid out to the end and signed off after its ECO rounds is run r30's
+trial c3e, whose RTL is that of bb57f51, older than a2aa171: it lacks every repair above, and the
 top figures below are its own.
 
 The table gives the specification's targets, release 1.0's figures (run r20) and the latest
@@ -49,26 +52,26 @@ figures with the run that made them.
 | clock tree | fanout 8 at most; skew 0.6 ns over the block | tile skew 0.38 ns slow, insertion 1.91 ns (sign-off); top block skew 1.80 ns at slow (clock arrival check) | top block skew 0.637 ns at slow (clock arrival check, run r30, c3e); port register skew within its limits (sign-off clocks check) |
 | clock pin slew | 150 ps | top 592 ps at typ on 96 pins (sign-off) | top within 150 ps (sign-off clocks check, run r30, c3e) |
 | assignment loop | meets setup, no exception | met at sign-off | met at sign-off (tile, run r16) |
-| slice interval | 280 cycles or less | 278 (top bench, workload) | 278 (top bench, workload, commit 02d9eb6) |
-| input stall cycles | 0 | 0 (top bench, workload) | 0 (commit 02d9eb6) |
-| dropped hits in the workload | 0 | 0 (top bench, workload) | 0 (commit 02d9eb6) |
+| slice interval | 280 cycles or less | 278 (top bench, workload) | 278 (top bench, workload, commit 2bb3f9f) |
+| input stall cycles | 0 | 0 (top bench, workload) | 0 (commit 2bb3f9f) |
+| dropped hits in the workload | 0 | 0 (top bench, workload) | 0 (commit 2bb3f9f) |
 | record latency | 6 cycles or less | 6 (tile bench, latency) | 6 |
 | tile utilization | 54% | 54.0% placed, 66.7% routed | as release 1.0 |
 | top utilization (free of macros and halos) | 56% | 56.6% placed; 69.8% after repair | 74.1% after the ECO rounds (run r30, c3e; the floorplan check allows 70%) |
 | top outline | 2:1 | 3576.96 x 1787.94 um, 6.395 mm2 | as release 1.0 |
 | channels between tiles | 30 um at most | 29.76 and 29.82 um (run r08) | as release 1.0 |
 | cells per tile | about 18,000 | 30,283 synthesized at L = 16 | as release 1.0 |
-| top's own cells | about 13,000 | 18,702 synthesized | 23,830 synthesized (commit 02d9eb6) |
+| top's own cells | about 13,000 | 18,702 synthesized | 22,971 synthesized (commit 2bb3f9f) |
 | global routing | no overflow | tile 400; top 1,488 | top 38 on run r30's p9 (older RTL); 029bb86 31,949 after forty rounds, in the south-west quarter (run r33) |
 | detailed routing | no violation | tile 0, no antenna net; top 13,396 router markers after two bounded iterations, 217 antenna nets | top routing check clean, DRC and LVS pass, no antenna net after the ECO rounds (run r30, c3e) |
 | static IR drop | 1.5% per level | tile 0.13% (sign-off) | |
 | power, typ, top bench's workload | no limit; reported | 167.3 mW: tiles 113.3, top's own logic 54.0 (SRAMs 9.0), all pins annotated (`make power`) | |
 | sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (also with `--release`); top SIGNOFF OPEN, and FAIL with `--release` | top open on slack alone among the checks of the layout (run r30, c3e) |
 
-Bench, mutant and coverage figures of the top come from the RTL freeze 02d9eb6 with the sign-off
+Bench, mutant and coverage figures of the top come from the RTL freeze 2bb3f9f with the sign-off
 configuration of this README's commit, those of the tile from ed99be9 (tile RTL freeze 47f80ae).
-Top: 12 sign-off bench runs, the extra bench run `refall` and the 17 runs of `make top-cases` pass;
-coverage 99.1% of lines and 99.2% of branches (97.6% and 98.4% by the 12 runs alone); mutants caught
+Top: 12 sign-off bench runs, the extra bench run `refall` and the 18 runs of `make top-cases` pass;
+coverage 99.1% of lines and 99.2% of branches (97.5% and 98.4% by the 12 runs alone); mutants caught
 28 of 30 and 18 of 20 in control logic (17 of 20 without the extra run, which a release counts).
 Tile: 30 of 30 and 19 of 20; 100% of lines and branches. Of the six survivors of both levels, five
 are proven equivalent (`make mutant-proofs`), one of them only under the feed rule of the segment
@@ -80,7 +83,7 @@ clone in 19 minutes, with placement trials running beside it.
 Closed:
 - The tile at sign-off, with its scan shift simulation and floorplan check (runs r16, r20); with
   the head's flow its sign-off and floorplan check pass again (run r27, trial tileH).
-- On the top (run r20): floorplan, crossings, lock, design, size, placement, structure,
+- On the top (run r20): floorplan, lock, design, size, placement, structure,
   equivalence, rtl, gate simulation, grid, IR, parasitics, corners, coverage, bench, exceptions,
   constrained, SDC, macros and power. On c3e after its ECO rounds (run r30): routing, antenna, DRC
   (the kit's deck), LVS, electrical and clocks. The scan shift simulation through all 20 chains of
@@ -89,21 +92,29 @@ Closed:
   that close late, and the table port loading only after the request's synchronizer (commit
   9124a26 and the mend of 453f93f); the closed slices of a run stopped while an earlier one drains,
   and a new run numbered behind a stopped one (commits 029bb86 and 689818a); the closed slices of
-  any number of runs stopped in turn, and the count of a stop during bring-up (commit 02d9eb6). Each
-  has a test that fails on the RTL before it.
+  any number of runs stopped in turn, and the count of a stop during bring-up (commit 02d9eb6); the
+  count of a stop after more than 1,024 slices (commit 051293e). Each has a test that fails on the
+  RTL before it. None of these is in a laid-out top (open items).
 
 Open items. Each miss of a sign-off check stands in signoff/pending with its figure.
 
-- The top of the current RTL has not been laid out. Its sequencer holds eight stopped runs and maps
-  to 89,318 um2 against 36,274 um2 at 689818a, and the west strip and both west row ends stood at
-  0.81 to 0.96 of their free area after the placement repair. Placed with clones only across fences
-  (955 cells in place of 3,523), the detailed placement after the repair found no site for 43 cells
-  (setup -3.28 ns), without the strip reserve for 14 (-4.33 ns), and with the legalizer's reach
-  doubled the wire grew by 25 to 40% and setup fell to -44.88 ns (run r35). Loading the queue's
-  places through clock gates saves 8,800 um2 and passes the function checks, but still left 13
-  cells without a site (run r35, V1; not committed). The room that is left lies in the feed bands
-  east of the channel maps and in the channels, which earlier runs found short of routes (runs r33
-  and r34).
+- The top of the current RTL (2bb3f9f) is not laid out to the end and not signed off. With the
+  flow of this commit its cells fill 0.79 of the area that placement may use, and placement
+  legalized at setup -6.14 ns (TNS -767.1 ns), the worst from the V expander's drop count to
+  `u_control` and through the V expander's slot counts. The tree stage then found no site for 974
+  cells, most of them the expanders' and the tree's own in the west, and was stopped (run r36).
+  Placement legalizes only without the rows that earlier flows kept free for the tree, and with
+  them the cells fill 0.85 and placement does not legalize (runs r35, r36): the top needs less
+  cell area, most of it the expanders' (63% of its cells), before its tree can be built.
+  The last top laid out to the end and signed off is run r30's trial c3e (RTL of bb57f51), which
+  has none of the function repairs listed as closed above.
+- Crossings: the last signed-off tops (release 1.0, run r20, and run r30's c3e) pass the crossing
+  check only under the waiver of the held APB request (`request_address`, `request_data`,
+  `request_write`: "taken in clk only after the request's synchronizer"). Its reason holds for the
+  RTL from 9124a26 on, whose table port registers in `akaroa_control` load only at the edge at
+  which the control is in IDLE and sees `request_sync`, and not for those tops, where the same
+  45 registers load at every `clk` edge in IDLE, before the synchronizer. No top of the current RTL
+  has reached the crossing check.
 - Top timing (run r30, c3e, after its ECO rounds): setup -3.180 ns on 92 endpoints at slow in func,
   the worst from `u_expander_v.p5_count_q[1]` through the admission logic of the V expander;
   hold -0.006 ns at fast in shift on 2 endpoints from APB inputs. The ECO's first round routed 579
@@ -153,7 +164,7 @@ the mutant proofs with their fault run (`make mutant-proofs`, `make mutant-proof
 SBY and Yices), the bench runs with the feed rule check of the segment links and the table read and
 table port checks of the top's control, with their fault runs (`make feed-rule`, `make
 feed-rule-fault`, `make table-read-fault`), and the top bench's longer cases (`make top-cases`:
-more than 1,024 slices, plane skew at and beyond the 800-cycle bound, write bursts, a stopped run's
+more than 1,024 slices with and without a stop at the end, plane skew at and beyond the 800-cycle bound, write bursts, a stopped run's
 slices, arming by a later hit, a second and a third stop while stopped runs wait, a run numbered
 behind a stopped one, and stops during bring-up).
 
