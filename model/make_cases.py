@@ -1695,9 +1695,14 @@ def top_longrun(tables, lanes):
         0,
         narrow_tables(tables, 30),
     )
-    first = 531
     count = 1040
-    full = set(range(8)) | set(range(count - 22, count))
+    continuous_run(stream, rng, lanes, 531, count, set(range(8)) | set(range(count - 22, count)))
+    return stream
+
+
+def continuous_run(stream, rng, lanes, first, count, full):
+    """count slices from first on, one every 280 cycles: the full ones by index, the others closed by
+    their trailers alone."""
     leading_trailers(stream, first - 1)
     for k in range(count):
         number = first + k
@@ -1709,7 +1714,6 @@ def top_longrun(tables, lanes):
         hits = full_slice(rng, stream.tables, lanes, stream.tol)
         place_regular(stream, rng, number, hits, window_start, window_end,
                       {U: window_end, V: window_end, C: window_end}, u_offset=37 * k + 11, v_offset=37 * k + 101)
-    return stream
 
 
 def top_longrun_stop(tables, lanes):
@@ -1722,20 +1726,9 @@ def top_longrun_stop(tables, lanes):
         0,
         narrow_tables(tables, 32),
     )
-    first = 680
     count = 1040
-    full = {k for k in range(count) if k % 64 == 0} | set(range(count - 23, count))
-    leading_trailers(stream, first - 1)
-    for k in range(count):
-        number = first + k
-        window_start = SLICE_CYCLES * k
-        window_end = window_start + SLICE_CYCLES
-        if k not in full:
-            all_trailers(stream, number, window_end)
-            continue
-        hits = full_slice(rng, stream.tables, lanes, stream.tol)
-        place_regular(stream, rng, number, hits, window_start, window_end,
-                      {U: window_end, V: window_end, C: window_end}, u_offset=37 * k + 11, v_offset=37 * k + 101)
+    continuous_run(stream, rng, lanes, 680, count,
+                   {k for k in range(count) if k % 64 == 0} | set(range(count - 23, count)))
     stream.control(SLICE_CYCLES * count + 10000, 7)
     return stream
 
