@@ -249,6 +249,8 @@ ci-floorplan-fault: $(T)/stitched.odb
 	grep -q "FAIL" $(CI)/floorplan_fault.log
 
 ci-proofs:
+	$(MAKE) reset-x
+	$(MAKE) reset-x-fault
 	$(MAKE) mutant-proofs
 	$(MAKE) mutant-proofs-fault
 	$(MAKE) feed-rule
@@ -264,8 +266,8 @@ FORCE:
 
 # OWN CHECKS
 # A scan shift through every chain of the stitched netlists, and a four-state run of each level's
-# RTL through its resets. The top's scan run takes its tiles from the placed tile. Each fault run
-# must fail, and fail for its fault.
+# RTL through its resets, which at the top also reads STATUS and the counters after each reset. The
+# top's scan run takes its tiles from the placed tile. Each fault run must fail, and fail for its fault.
 SCAN_SIM := $(BUILD)/scan-sim
 RESET_X := $(BUILD)/reset-x
 TOP_SIM_RTL = $(TOP_RTL) $(filter-out $(LIB_RTL),$(TILE_RTL))
@@ -358,8 +360,8 @@ table-read-fault:
 # one plane at the skew bound of 800 cycles and one four slice periods behind, bursts right after
 # the previous trailer, RUN pulses while closed slices wait for their tiles, planes that arm on a
 # later hit, a second stop while the first one's slices still wait, third stops behind two waiting
-# runs, one of them numbered behind, a run numbered behind a stopped one, and stops during bring-up
-# with V two slices ahead.
+# runs, one of them numbered behind, a run numbered behind a stopped one, stops during bring-up
+# with V two slices ahead, and both resets in the cycle after an end record is taken, mid-stream.
 TOP_CASES := $(BUILD)/top-cases
 TOP_CASE_RUNS := "+test=longrun +seed=16" "+test=longrun_stop +seed=31" "+test=skew +seed=14 +skew_cycles=800 +skew_plane=c" \
   "+test=skew +seed=18 +skew_cycles=800 +skew_plane=u" "+test=burst +seed=17" \
@@ -368,7 +370,7 @@ TOP_CASE_RUNS := "+test=longrun +seed=16" "+test=longrun_stop +seed=31" "+test=s
   "+test=arming +seed=21" "+test=refall +seed=23" "+test=refall_partial +seed=24" "+test=behind +seed=25" \
   "+test=refall_third +seed=26" \
   "+test=empty_queued +seed=27" "+test=refall_behind_third +seed=28" "+test=bringup_stop +seed=29" \
-  "+test=bringup_stop_unarmed +seed=30"
+  "+test=bringup_stop_unarmed +seed=30" "+test=random_end +seed=32"
 
 top-cases:
 	FEED_RULE_JOBS=4 scripts/feed_rule_run.sh $(TOP) $(TOP_CASES) $(TOP_CASE_RUNS)

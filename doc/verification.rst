@@ -287,8 +287,8 @@ Runs
      - ``top_random``
      - gaps, skipped slice numbers, lost trailers, late beats of an earlier slice, slice numbers
        wrapping from 2047 to 0; ``rec_tready`` random. Both resets cut the stream at a beat drawn
-       between 30% and 70% of the case file, and the whole stream is then sent again and must give
-       every record and counter as from power-up.
+       between 30% and 70% of the case's beats (beat 168 of 331), and the whole stream is then sent
+       again and must give every record and counter as from power-up.
    * - ``+test=runclear +seed=8``
      - ``top_runclear``
      - R7, S3: table write right after RUN clears refused while slices are in flight, granted once
@@ -497,6 +497,14 @@ a time, in the build of ``make feed-rule`` with its bound checks. It is part of 
      - The same stop with the collection plane silent, so that it never arms. V keeps 1254 and U
        1252, and the stop counts these two. The next run closes 1300 and 1301 on every plane, both
        are processed, and DROP_SLICE reads 2.
+   * - ``+test=random_end +seed=32``
+     - ``top_random``
+     - The random run's stream, cut by both resets after the trailer that closes a slice on its
+       third plane at or after the drawn beat (beat 226 of 331). The resets fall in the cycle after
+       the next end record is taken, before the rising edge at which the design counts it, and the
+       run fails if no end record comes within 5,000 cycles. The whole stream is then sent again.
+       SLICES must equal the end records seen since the reset, the table writes after the reset
+       must be granted, and RUN is cleared at the end and IDLE must follow.
 
 The refall, refall_partial and behind runs fail on the RTL of 5a42dbd. At the second stop its
 sequencer drops every slice that the run in between kept, so refall loses 1721 and 1722 (DROP_SLICE
@@ -751,8 +759,12 @@ Known weaknesses
   of the two and that a refused write leaves no trace.
 * The tile gets a new slice only after ``slice_done`` of the previous one, so a tile that could
   overlap two slices is not exercised there.
-* Verilator simulates two states, so unknown values are not seen. The four-state reset simulation
-  and the scan shift simulation cover reset values, ``test_mode`` and the chains. The benches hold
+* Verilator simulates two states, so unknown values are not seen, and every flop starts at 0. The
+  four-state reset simulation (``make reset-x``, part of ``make ci``) and the scan shift simulation
+  cover reset values, ``test_mode`` and the chains. At the top the reset simulation also reads
+  STATUS and the six counters after each reset: every bit must be known and every counter 0. It
+  drives no beat, record or table write, so state that only traffic sets before a reset is seen
+  only by the benches' resets in traffic, which Verilator runs with two states. The benches hold
   ``scan_en`` at 0, and ``test_mode`` too except in the tile's pulse run and around code 6.
 
 Surviving mutants
@@ -805,6 +817,10 @@ survivors, and those that a new test now catches, are:
    * - top 109
      - ``u_control.wait_q[2]`` inverted at the decrement
      - proven equivalent, ``control_wait_bit_2``
+   * - not a sign-off mutant (1f0d3ed)
+     - ``u_merger.end_sent`` is never reset (``akaroa_record_merger``)
+     - caught by the top case ``+test=random_end +seed=32`` (table writes refused after the reset)
+       and by the top's four-state reset simulation (STATUS and SLICES unknown after power-up)
    * - top 97
      - ``u_tile0.v_links.previous_valid`` set, in place of cleared, by a start
      - proven equivalent at the ports of ``akaroa_segment_links`` under its feed rule,
@@ -823,6 +839,20 @@ only the delay grows. In the workload some slices' U chunks then also wait for t
 next slice's burst, and ``slice_interval`` rises from 278 to 294. The workload run judges its three
 figures against their targets and fails with ``slice_interval 294 is above its target of 280``.
 The other eleven runs pass with the change.
+
+``end_sent`` marks the cycle after an end record leaves. The control counts it in SLICES and the
+sequencer takes it from its count of slices in flight, and both registers are reset with it. Without
+its reset it keeps its value through ``rst_n``: after a reset in the cycle after an end record, the
+first rising edge after the release counts a record that never left. SLICES then reads one more than
+the end records, and the in-flight count wraps to 255, so IDLE never rises again and table writes are
+refused. The random_end run fails on that RTL with::
+
+    BENCH FAIL at 81727.73 ns, cycle 11445: APB write of 00008011 to 1080 ended with PSLVERR
+
+At power-up the register holds an unknown value, which the four-state reset simulation reports::
+
+    FAIL read of 0008 after power-up is unknown: 0000000X
+    FAIL read of 0020 after power-up is unknown: 0000xxxx
 
 ``bring_up_q`` is read only while the sequencer is started, and every event that starts it (the
 arming close, the stop of a run that never started, and taking up a queued run) sets the flag. Its

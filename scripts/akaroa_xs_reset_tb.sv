@@ -13,6 +13,9 @@ module akaroa_xs_reset_tb;
   logic pclk = 1'b0;
   logic rst_n = 1'b1;
   logic presetn = 1'b1;
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic [15:0] apb_paddr = 16'd0;
 
   always #(CLK_PERIOD / 2) clk = ~clk;
 
@@ -23,7 +26,7 @@ module akaroa_xs_reset_tb;
   end
 
   // DESIGN
-  // Every input is held at its idle value.
+  // Every input but the APB requests is held at its idle value.
   logic [19:0] scan_out;
   logic        hit_u_tready;
   logic        hit_v_tready;
@@ -60,10 +63,10 @@ module akaroa_xs_reset_tb;
     .rec_tready   (1'b1),
     .rec_tdata    (rec_tdata),
     .rec_tlast    (rec_tlast),
-    .apb_psel     (1'b0),
-    .apb_penable  (1'b0),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
     .apb_pwrite   (1'b0),
-    .apb_paddr    (16'd0),
+    .apb_paddr    (apb_paddr),
     .apb_pwdata   (32'd0),
     .apb_prdata   (apb_prdata),
     .apb_pready   (apb_pready),
@@ -71,7 +74,7 @@ module akaroa_xs_reset_tb;
   );
 
   // CHECKS
-  // Record data go unchecked while TVALID is low, and read data while no read ends.
+  // Record data go unchecked while TVALID is low. Read data are checked by the register reads below.
   bit checking = 1'b0;
   int unknown = 0;
   string reported [$];
@@ -104,6 +107,56 @@ module akaroa_xs_reset_tb;
 
   always @(negedge clk)
     check_outputs();
+
+  // REGISTER READS
+  // STATUS and the six counters are read after each reset. Every bit must be known, and no
+  // counter may count anything: no beat, record or request reaches the design.
+  localparam int APB_TIMEOUT = 32;          // pclk cycles; a counter read answers in under 10
+
+  task automatic apb_read(logic [15:0] address, output logic [31:0] data, output logic error);
+    int waits;
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_paddr = address;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    waits = 0;
+    // pready is a register, so its value at a falling edge holds through the next rising edge.
+    while (apb_pready !== 1'b1 && waits <= APB_TIMEOUT) begin
+      @(negedge pclk);
+      waits++;
+    end
+    data = apb_prdata;
+    error = apb_pready === 1'b1 ? apb_pslverr : 1'b1;
+    if (apb_pready !== 1'b1)
+      $display("FAIL APB read of %04h not answered in %0d pclk cycles", address, APB_TIMEOUT);
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  int register_misses = 0;
+
+  task automatic read_registers(string after);
+    logic [31:0] data;
+    logic error;
+    for (int a = 0; a < 7; a++) begin
+      logic [15:0] address;
+      address = a == 0 ? 16'h0008 : 16'(16'h000C + 4 * a);
+      apb_read(address, data, error);
+      if (error !== 1'b0) begin
+        register_misses++;
+        $display("FAIL read of %04h after %s ended with PSLVERR or was not answered", address, after);
+      end else if ($isunknown(data)) begin
+        register_misses++;
+        $display("FAIL read of %04h after %s is unknown: %08h", address, after, data);
+      end else if (a > 0 && data[15:0] != 16'd0) begin
+        register_misses++;
+        $display("FAIL counter %04h reads %0d after %s, expected 0", address, data[15:0], after);
+      end
+    end
+  endtask
 
   always @(negedge pclk)
     check_outputs();
@@ -146,16 +199,21 @@ module akaroa_xs_reset_tb;
     join
     checking = 1'b1;
     repeat (RUN_CYCLES) @(negedge clk);
+    read_registers("power-up");
 
     pulse_rst_n();
     repeat (RUN_CYCLES) @(negedge clk);
+    read_registers("the rst_n pulse");
 
     pulse_presetn();
     repeat (RUN_CYCLES) @(negedge clk);
+    read_registers("the presetn pulse");
 
     if (unknown)
       $fatal(1, "FAIL control outputs were unknown in %0d samples after reset", unknown);
-    $display("PASS no control output unknown after reset");
+    if (register_misses)
+      $fatal(1, "FAIL %0d register reads after reset were unknown, refused or not zero", register_misses);
+    $display("PASS no control output unknown after reset, STATUS and the counters known and the counters zero");
     $finish;
   end
 

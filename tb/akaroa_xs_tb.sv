@@ -33,6 +33,7 @@ module akaroa_xs_tb;
   bit judge_growth;         // fail when the second half's delays exceed the first's
   bit stop_at_end;          // RUN cleared after the counters, and IDLE awaited
   int restart_at = 0;       // case line at which the stream is cut by both resets, 0 for never
+  bit cut_after_end;        // the cut falls in the cycle after an end record was taken
   int skew_cycles = 0;      // delay of every beat of skew_plane
   int skew_plane = 2;
   bench_random random;
@@ -721,6 +722,8 @@ module akaroa_xs_tb;
   longint end_edge [2048];
   longint first_record_edge [2048];
   int end_records_seen = 0;
+  int end_taken_count = 0;  // end records taken since power-up
+  realtime end_taken_at;    // falling edge after the rising edge that took the last one
   int crossings_seen = 0;
   bit held_valid = 1'b0;
   logic [63:0] held_data;
@@ -748,6 +751,8 @@ module akaroa_xs_tb;
       ended[number] = 1'b1;
       end_edge[number] = cycle;
       end_records_seen++;
+      end_taken_count++;
+      end_taken_at = $realtime;
     end else begin
       crossings_seen++;
     end
@@ -1566,11 +1571,39 @@ module akaroa_xs_tb;
   // RESET FROM A RANDOM STATE
   // Both resets fall in the middle of the stream at a beat the bench draws.
   // The stream is then sent again from its start, and every checked record
-  // and counter must come out as from power-up.
+  // and counter must come out as from power-up. With cut_after_end they fall
+  // after the next end record is taken and before the following rising edge,
+  // the cycle in which the design counts that record.
+  task automatic cut_after_next_end();
+    int ends_before;
+    int waited;
+    ends_before = end_taken_count;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      #0.1;
+      waited++;
+    end while (end_taken_count == ends_before && waited < 5000);
+    if (end_taken_count == ends_before) begin
+      fail("no end record was taken within 5000 cycles of the cut point");
+      return;
+    end
+    while (near_edge(last_clk_rise, period_ns) || near_edge(last_pclk_rise, pclk_ns)) begin
+      #0.3;
+    end
+    if (last_clk_rise > end_taken_at) begin
+      fail("the cut after an end record missed the cycle in which it is counted");
+    end
+  endtask
+
   task automatic restart_stream();
     logic [10:0] number;
     main_sequence = 1'b1;
-    random_phase();
+    if (cut_after_end) begin
+      cut_after_next_end();
+    end else begin
+      random_phase();
+    end
     pulse_resets(1'b1, 1'b1);
     ctrl_value = 32'h0;
     first_access_after_rst_n();
@@ -1752,6 +1785,7 @@ module akaroa_xs_tb;
       case (test_name)
         "stall": case_path = "tests/cases/top_tol1.hex";
         "resets": case_path = "tests/cases/top_reset.hex";
+        "random_end": case_path = "tests/cases/top_random.hex";
         default: case_path = {"tests/cases/top_", test_name, ".hex"};
       endcase
     end
@@ -1765,6 +1799,7 @@ module akaroa_xs_tb;
     print_delays = 1'b0;
     judge_growth = 1'b0;
     stop_at_end = 1'b0;
+    cut_after_end = 1'b0;
 
     void'($value$plusargs("skew_cycles=%d", skew_cycles));
     if ($value$plusargs("skew_plane=%s", skew_name)) begin
@@ -1791,6 +1826,11 @@ module akaroa_xs_tb;
       "jitter": print_delays = 1'b1;
       "tol0", "tol1", "overflow", "reset", "hold": ready_random = 1'b1;
       "random": ready_random = 1'b1;
+      "random_end": begin
+        ready_random = 1'b1;
+        cut_after_end = 1'b1;
+        stop_at_end = 1'b1;
+      end
       "overload", "runclear": ;
       "presetn": presetn_noise = 1'b1;
       "stall": ready_stretches = 1'b1;
@@ -1845,13 +1885,45 @@ module akaroa_xs_tb;
     for (int p = 0; p < 3; p++) begin
       junk_slice[p] = first_slice[p];
     end
-    if (test_name == "random") begin
-      restart_at = line_count * random.between(30, 70) / 100;
-      while (restart_at < line_count && case_lines[restart_at][127:120] != 8'h24) begin
-        restart_at++;
+    // The cut falls at a beat between 30% and 70% of the case's beats.
+    if (test_name == "random" || test_name == "random_end") begin
+      int beat_lines [$];
+      for (int i = 0; i < line_count; i++) begin
+        if (case_lines[i][127:120] == 8'h24) begin
+          beat_lines.push_back(i);
+        end
       end
-      if (restart_at >= line_count) begin
+      if (beat_lines.size() == 0) begin
         fail("no beat to cut the stream at");
+      end else begin
+        int cut_beat;
+        cut_beat = beat_lines.size() * random.between(30, 70) / 100;
+        // With cut_after_end the cut moves to the beat after the next trailer that closes a
+        // slice on its third plane, so that an end record is still to come after the cut.
+        if (cut_after_end) begin
+          logic [2:0] trailers [2048];
+          logic [10:0] number;
+          int closing;
+          closing = -1;
+          for (int n = 0; n < 2048; n++) begin
+            trailers[n] = '0;
+          end
+          for (int k = 0; k + 1 < beat_lines.size() && closing < 0; k++) begin
+            if (case_lines[beat_lines[k]][32]) begin
+              number = case_lines[beat_lines[k]][31:21];
+              trailers[number][case_lines[beat_lines[k]][105:104]] = 1'b1;
+              if (k >= cut_beat && trailers[number] == 3'b111) begin
+                closing = k;
+              end
+            end
+          end
+          if (closing < 0) begin
+            fail("no slice closes on all three planes after the drawn cut");
+          end
+          cut_beat = closing + 1;
+        end
+        restart_at = beat_lines[cut_beat];
+        $display("stream cut at beat %0d of %0d, case line %0d", cut_beat, beat_lines.size(), restart_at);
       end
     end
 

@@ -70,7 +70,7 @@ figures with the run that made them.
 
 Bench, mutant and coverage figures of the top come from the RTL freeze 2bb3f9f with the sign-off
 configuration of this README's commit, those of the tile from ed99be9 (tile RTL freeze 47f80ae).
-Top: 12 sign-off bench runs, the extra bench run `refall` and the 18 runs of `make top-cases` pass;
+Top: 12 sign-off bench runs, the extra bench run `refall` and the 19 runs of `make top-cases` pass;
 coverage 99.1% of lines and 99.2% of branches (97.5% and 98.4% by the 12 runs alone); mutants caught
 28 of 30 and 18 of 20 in control logic (17 of 20 without the extra run, which a release counts).
 Tile: 30 of 30 and 19 of 20; 100% of lines and branches. Of the six survivors of both levels, five
@@ -159,14 +159,16 @@ SIGNOFF PASS is the project's sign-off. The test command, which CI runs:
 
 It runs the model's unit tests, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the
 tile through global placement with the floorplan check, `signoff run --early` on the placed tile
-and the top's netlist, the floorplan check on a database with known faults, which must fail, and
-the mutant proofs with their fault run (`make mutant-proofs`, `make mutant-proofs-fault`, which need
+and the top's netlist, the floorplan check on a database with known faults, which must fail, the
+four-state reset run of both levels with its fault run (`make reset-x`, `make reset-x-fault`, which
+need Icarus Verilog), the mutant proofs with their fault run (`make mutant-proofs`, `make mutant-proofs-fault`, which need
 SBY and Yices), the bench runs with the feed rule check of the segment links and the table read and
 table port checks of the top's control, with their fault runs (`make feed-rule`, `make
 feed-rule-fault`, `make table-read-fault`), and the top bench's longer cases (`make top-cases`:
 more than 1,024 slices with and without a stop at the end, plane skew at and beyond the 800-cycle bound, write bursts, a stopped run's
 slices, arming by a later hit, a second and a third stop while stopped runs wait, a run numbered
-behind a stopped one, and stops during bring-up).
+behind a stopped one, stops during bring-up, and both resets in the cycle after an end record
+leaves).
 
 Other targets: `make tile-STAGE` and `make top-STAGE` stop after a stage (synth, floorplan, scan,
 pdn, global, stitch, repair, place, cts, route, eco, final). OpenROAD's results depend on its thread
