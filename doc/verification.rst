@@ -286,9 +286,11 @@ Runs
    * - ``+test=random +seed=6``
      - ``top_random``
      - gaps, skipped slice numbers, lost trailers, late beats of an earlier slice, slice numbers
-       wrapping from 2047 to 0; ``rec_tready`` random. Both resets cut the stream at a beat drawn
-       between 30% and 70% of the case's beats (beat 168 of 331), and the whole stream is then sent
-       again and must give every record and counter as from power-up.
+       wrapping from 2047 to 0; ``rec_tready`` random. Both resets cut the stream at the first beat
+       at or after a case line drawn between 30% and 70% of the case file, and the whole stream is
+       then sent again and must give every record and counter as from power-up. The table lines
+       fill the first 73% of ``top_random``, so the cut falls at the stream's first beat, after the
+       tables load and before any beat. The top case ``random_end`` cuts the same stream in traffic.
    * - ``+test=runclear +seed=8``
      - ``top_runclear``
      - R7, S3: table write right after RUN clears refused while slices are in flight, granted once
@@ -500,7 +502,8 @@ a time, in the build of ``make feed-rule`` with its bound checks. It is part of 
    * - ``+test=random_end +seed=32``
      - ``top_random``
      - The random run's stream, cut by both resets after the trailer that closes a slice on its
-       third plane at or after the drawn beat (beat 226 of 331). The resets fall in the cycle after
+       third plane at or after a beat drawn between 30% and 70% of the case's beats (the cut falls
+       at beat 226 of 331). The resets fall in the cycle after
        the next end record is taken, before the rising edge at which the design counts it, and the
        run fails if no end record comes within 5,000 cycles. The whole stream is then sent again.
        SLICES must equal the end records seen since the reset, the table writes after the reset
@@ -759,6 +762,9 @@ Known weaknesses
   of the two and that a refused write leaves no trace.
 * The tile gets a new slice only after ``slice_done`` of the previous one, so a tile that could
   overlap two slices is not exercised there.
+* The sign-off bench resets the design in traffic only at random moments (the reset and resets runs);
+  its random run resets before any beat. A reset in the cycle after an end record leaves comes only
+  from the top case ``random_end``, which the sign-off mutant check does not run.
 * Verilator simulates two states, so unknown values are not seen, and every flop starts at 0. The
   four-state reset simulation (``make reset-x``, part of ``make ci``) and the scan shift simulation
   cover reset values, ``test_mode`` and the chains. At the top the reset simulation also reads

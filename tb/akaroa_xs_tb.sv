@@ -1569,9 +1569,9 @@ module akaroa_xs_tb;
   endtask
 
   // RESET FROM A RANDOM STATE
-  // Both resets fall in the middle of the stream at a beat the bench draws.
-  // The stream is then sent again from its start, and every checked record
-  // and counter must come out as from power-up. With cut_after_end they fall
+  // Both resets fall at a beat that the bench draws (see MAIN). The stream is
+  // then sent again from its start, and every checked record and counter must
+  // come out as from power-up. With cut_after_end they fall
   // after the next end record is taken and before the following rising edge,
   // the cycle in which the design counts that record.
   task automatic cut_after_next_end();
@@ -1885,45 +1885,51 @@ module akaroa_xs_tb;
     for (int p = 0; p < 3; p++) begin
       junk_slice[p] = first_slice[p];
     end
-    // The cut falls at a beat between 30% and 70% of the case's beats.
-    if (test_name == "random" || test_name == "random_end") begin
+    // The random run cuts at the first beat at or after a case line drawn between 30% and 70% of
+    // the case file. In top_random the table lines fill the first 73% of the file, so that is the
+    // stream's first beat.
+    if (test_name == "random") begin
+      restart_at = line_count * random.between(30, 70) / 100;
+      while (restart_at < line_count && case_lines[restart_at][127:120] != 8'h24) begin
+        restart_at++;
+      end
+      if (restart_at >= line_count) begin
+        fail("no beat to cut the stream at");
+      end
+    end
+    // The random_end run draws a beat between 30% and 70% of the case's beats and cuts at the beat
+    // after the next trailer that closes a slice on its third plane, so that an end record is
+    // still to come after the cut.
+    if (test_name == "random_end") begin
       int beat_lines [$];
+      logic [2:0] trailers [2048];
+      logic [10:0] number;
+      int cut_beat;
+      int closing;
       for (int i = 0; i < line_count; i++) begin
         if (case_lines[i][127:120] == 8'h24) begin
           beat_lines.push_back(i);
         end
       end
-      if (beat_lines.size() == 0) begin
-        fail("no beat to cut the stream at");
-      end else begin
-        int cut_beat;
-        cut_beat = beat_lines.size() * random.between(30, 70) / 100;
-        // With cut_after_end the cut moves to the beat after the next trailer that closes a
-        // slice on its third plane, so that an end record is still to come after the cut.
-        if (cut_after_end) begin
-          logic [2:0] trailers [2048];
-          logic [10:0] number;
-          int closing;
-          closing = -1;
-          for (int n = 0; n < 2048; n++) begin
-            trailers[n] = '0;
+      for (int n = 0; n < 2048; n++) begin
+        trailers[n] = '0;
+      end
+      cut_beat = beat_lines.size() * random.between(30, 70) / 100;
+      closing = -1;
+      for (int k = 0; k + 1 < beat_lines.size() && closing < 0; k++) begin
+        if (case_lines[beat_lines[k]][32]) begin
+          number = case_lines[beat_lines[k]][31:21];
+          trailers[number][case_lines[beat_lines[k]][105:104]] = 1'b1;
+          if (k >= cut_beat && trailers[number] == 3'b111) begin
+            closing = k;
           end
-          for (int k = 0; k + 1 < beat_lines.size() && closing < 0; k++) begin
-            if (case_lines[beat_lines[k]][32]) begin
-              number = case_lines[beat_lines[k]][31:21];
-              trailers[number][case_lines[beat_lines[k]][105:104]] = 1'b1;
-              if (k >= cut_beat && trailers[number] == 3'b111) begin
-                closing = k;
-              end
-            end
-          end
-          if (closing < 0) begin
-            fail("no slice closes on all three planes after the drawn cut");
-          end
-          cut_beat = closing + 1;
         end
-        restart_at = beat_lines[cut_beat];
-        $display("stream cut at beat %0d of %0d, case line %0d", cut_beat, beat_lines.size(), restart_at);
+      end
+      if (closing < 0) begin
+        fail("no slice closes on all three planes after the drawn beat");
+      end else begin
+        restart_at = beat_lines[closing + 1];
+        $display("stream cut at beat %0d of %0d, case line %0d", closing + 1, beat_lines.size(), restart_at);
       end
     end
 
