@@ -224,7 +224,8 @@ check-floorplan: $(T)/placed.odb $(X)/placed.odb
 SIGNOFF ?= signoff
 CI := $(BUILD)/ci
 
-# The sign-off runs and the tile's placement go side by side, four threads each.
+# The sign-off runs and the tile's placement go side by side: the top's function run with eight
+# threads, since its mutant check sets the length of CI, and the rest with four.
 ci:
 	$(MAKE) -j 2 ci-model ci-function ci-place ci-early ci-floorplan-fault ci-proofs
 
@@ -234,7 +235,7 @@ ci-model:
 # The top goes first, so its bench runs while the tile's placement is still in single-threaded
 # synthesis. Its runs are close to their 40 s budget, and a busy machine stretches them.
 ci-function:
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI)/$(TOP)-function
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI)/$(TOP)-function
 	$(SIGNOFF) run signoff/$(TILE).toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI)/$(TILE)-function
 
 ci-early: early-inputs
