@@ -77,8 +77,8 @@ Tile: 30 of 30 and 19 of 20; 100% of lines and branches. Of the six survivors of
 are proven equivalent (`make mutant-proofs`), one of them only under the feed rule of the segment
 links. The power figure is provisional: the block's own run at typ on the workload's activity. The tile's
 timing at the top rests on its abstract (Liberty views written from the routed tile); the flat
-timing check reads both routed netlists instead. CI (`make ci`) passed on commit f9418a7 in a fresh
-clone in 21 minutes.
+timing check reads both routed netlists instead. CI (`make ci`) passed on commit 5616a97 in a fresh
+clone in 19 minutes.
 
 Closed:
 - The tile at sign-off, with its scan shift simulation and floorplan check (runs r16, r20); with
