@@ -981,10 +981,10 @@ Regions
 ^^^^^^^
 
 There is no fixed logic band. Placement starts each unit in a region beside the pins and SRAMs that
-it serves, and then places the whole top freely at a target density of 74%. The top's cells fill 69%
-of the area that placement may use, so a lower target leaves the expanders no room beside their
-maps. One row in three of each feed band is kept free until the clock tree stage, for the leaf
-buffers, pads and SRAM taps of the feed registers (run r29). The regions:
+it serves, and then places the whole top freely at a target density of 74%, which the placer raises
+to what the cells need: at the RTL freeze 2bb3f9f they fill 79% of the area that placement may use
+(run r36). One row in six of each feed band is kept free until the clock tree stage, for the leaf
+buffers, pads and SRAM taps of the feed registers. The regions:
 
 .. list-table::
    :header-rows: 1
@@ -995,69 +995,61 @@ buffers, pads and SRAM taps of the feed registers (run r29). The regions:
      - free area (um2)
      - density by area
      - after placement
-     - after the tree
    * - west strip north of the channel, north row end, band under ``u_map_u``
      - ``u_expander_u``, ``g_intake[0]``
-     - 183,600
-     - 245,000
-     - 75%
-     - 79.6%
-     - 90.7%
+     - 188,600
+     - 243,600
+     - 77%
+     - 90.6%
    * - the same in the south
      - ``u_expander_v``, ``g_intake[1]``
-     - 186,500
-     - 245,000
-     - 76%
-     - 79.9%
-     - 88.9%
+     - 216,500
+     - 243,600
+     - 89%
+     - 87.6%
    * - west strip at the channel, 150 um, and the channel's west end
      - ``u_sequencer``, ``g_intake[2]``
-     - 32,800
+     - 126,700
      - 57,900
-     - 57%
+     - 219%
      - not a fence
-     - not a fence
-   * - feed bands and the gaps between the bank's SRAMs
+   * - feed band of each row from the west strip to the east tiles' east edge, and the east
+       strip's half beside it
      - ``g_bank[0]``, ``g_bank[1]``
-     - 77,100
-     - 140,000
-     - 55%
-     - 54.5%, 51.1%
-     - 66.4%, 63.1%
+     - 35,000, 40,900
+     - 118,900 each
+     - 29%, 34%
+     - 74.2%, 71.5%
    * - south-east row end, beside the APB pins
      - ``u_control``, ``u_apb``
      - 20,900
-     - 41,600
+     - 41,400
      - 50%
-     - 69.3%
-     - 77.1%
+     - 91.2%
    * - north-east row end, beside ``u_geo_lo``
      - ``u_collection_writer``
-     - 29,900
+     - 26,400
      - 41,600
-     - 72%
-     - not a fence
+     - 64%
      - not a fence
    * - east strip at the channel
      - ``u_merger`` and the record registers
-     - 12,100
+     - 9,900
      - 62,000
-     - 20%
-     - not a fence
+     - 16%
      - not a fence
    * - bands under the maps and geometry halves
      - map and geometry words
-     - about 7,000 each
+     - not counted by unit
      - 10,900 to 15,600
-     - 45% to 65%
-     - 38% to 43%
-     - 48% to 59%
+     -
+     - 58% to 66%
 
 Cell areas are the placed cells of each unit, registers by name and logic by the unit of most of its
-neighbours, on the placement of the top with the RTL of the current freeze (scripts/region_density.tcl,
-run r15). The last two columns give the cells standing in each fence over its free area, with whatever
-else placement put there, after placement and after the tree and hold repair (run r29, trial p6, at
-the target density of 74%).
+neighbours, on the placement of the RTL freeze 2bb3f9f with the flow of commit 1863f01 and the
+tile's placed views (scripts/region_density.tcl, run r37, trial t0). The last column gives the cells
+standing in each fence over its free area, with whatever else placement put there. No placement of
+2bb3f9f has passed the tree stage (runs r36, r37).
 
 The two expanders are 63% of the top's cells, and their maps stand at the west ends of the SRAM rows,
 so their regions are the densest. The 65% that leaves the tree and hold buffers room within a few tens

@@ -37,10 +37,12 @@ unevenly spaced trailers 800 cycles hold, and the interface now asks for that (s
 section Buffers).
 
 **No layout of the top carries any of these repairs.** The top of 2bb3f9f places legally (run
-r36, setup -6.14 ns before its tree), but its tree stage found no site for 974 cells, so it has no
-tree, route or sign-off. The last top laid out to the end and signed off after its ECO rounds is run r30's
-trial c3e, whose RTL is that of bb57f51, older than a2aa171: it lacks every repair above, and the
-top figures below are its own.
+r36, setup -6.14 ns before its tree), but its tree stage found no site for 974 cells (run r36) and
+479 cells (run r37), so it has no tree, route or sign-off. Its cells take 0.65 of the area free of
+macros and halos at synthesis and 0.77 placed, against the specification's 56%, and no flow change
+tried so far gives the tree room (runs r35 to r37). The last top laid out to the end and signed off
+after its ECO rounds is run r30's trial c3e, whose RTL is that of bb57f51, older than a2aa171: it
+lacks every repair above, and the top figures below are its own.
 
 The table gives the specification's targets, release 1.0's figures (run r20) and the latest
 figures with the run that made them.
@@ -57,7 +59,7 @@ figures with the run that made them.
 | dropped hits in the workload | 0 | 0 (top bench, workload) | 0 (commit 2bb3f9f) |
 | record latency | 6 cycles or less | 6 (tile bench, latency) | 6 |
 | tile utilization | 54% | 54.0% placed, 66.7% routed | as release 1.0 |
-| top utilization (free of macros and halos) | 56% | 56.6% placed; 69.8% after repair | 74.1% after the ECO rounds (run r30, c3e; the floorplan check allows 70%) |
+| top utilization (free of macros and halos) | 56% | 56.6% placed; 69.8% after repair | 74.1% after the ECO rounds (run r30, c3e; the floorplan check allows 70%); 2bb3f9f: 64.9% synthesized with scan, 77.2% placed (run r37, t0, tile's placed views) |
 | top outline | 2:1 | 3576.96 x 1787.94 um, 6.395 mm2 | as release 1.0 |
 | channels between tiles | 30 um at most | 29.76 and 29.82 um (run r08) | as release 1.0 |
 | cells per tile | about 18,000 | 30,283 synthesized at L = 16 | as release 1.0 |
@@ -102,10 +104,15 @@ Open items. Each miss of a sign-off check stands in signoff/pending with its fig
   flow of this commit its cells fill 0.79 of the area that placement may use, and placement
   legalized at setup -6.14 ns (TNS -767.1 ns), the worst from the V expander's drop count to
   `u_control` and through the V expander's slot counts. The tree stage then found no site for 974
-  cells, most of them the expanders' and the tree's own in the west, and was stopped (run r36).
-  Placement legalizes only without the rows that earlier flows kept free for the tree, and with
-  them the cells fill 0.85 and placement does not legalize (runs r35, r36): the top needs less
-  cell area, most of it the expanders' (63% of its cells), before its tree can be built.
+  cells, most of them the expanders' and the tree's own in the west, and was stopped (run r36);
+  on the tile's placed views it found none for 479, then 482 (run r37). Placement legalizes only
+  without the rows that earlier flows kept free for the tree, and with them the cells fill 0.85
+  and placement does not legalize (runs r35, r36). The placed cells take 0.77 of the area free of
+  macros and halos: registers 0.48, and the 5,000 to 7,000 buffers that the fanout limit of 8 and
+  the wire lengths need, with placement timing-driven or not, 0.06 to 0.09 (run r37). Spreading
+  the cells before the tree's legalization was refused by the placer (GPL-0301). The two
+  expanders and the sequencer hold 72% of the placed area: the top needs less cell area, most of
+  it theirs, before its tree can be built.
   The last top laid out to the end and signed off is run r30's trial c3e (RTL of bb57f51), which
   has none of the function repairs listed as closed above.
 - Crossings: the last signed-off tops (release 1.0, run r20, and run r30's c3e) pass the crossing
