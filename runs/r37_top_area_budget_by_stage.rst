@@ -2,11 +2,12 @@ Top: the cell area of 2bb3f9f stage by stage, and the tree stage again
 ======================================================================
 
 Run r36 left the top of the RTL freeze 2bb3f9f without a tree: its tree stage found no site for 974
-cells. This run measures where the cell area comes from at each stage up to the tree, tries three
-flow changes that could give the tree room, and takes the head's placement through the tree stage
-again. Every trial runs the stage scripts of commit 1863f01 (or a copy with the change named) in a
-build folder of its own, on the tile's placed views, written from a tile built in the same session
-from commit 1863f01 at eight threads. Trials t0 and t2 used four threads, the others three.
+cells. This run measures where the cell area comes from at each stage up to the tree, tries changes
+of the placement and of the tree stage that could give the tree room, and takes the head's placement
+through the tree stage again. Every trial runs the stage scripts of commit 1863f01 (or a copy with
+the change named) in a build folder of its own, on the tile's placed views, written from a tile
+built in the same session from commit 1863f01 at eight threads. Trials t0 and t2 used four threads,
+the others three.
 
 Area by stage
 -------------
@@ -94,15 +95,23 @@ Tree stage
 - c2: c1 with clock gates copied only over groups wider than 400 um: 370 copies in place of 602 and
   1,014 gates and stage buffers in place of 1,246; the spreading then stopped the same way (118.3%).
 
+- c3: c0 with clock gates copied only over groups wider than 400 um (370 copies, 1,014 gates and
+  stage buffers). No site for 297 cells at the first attempt (192 of them the U expander's, 39
+  the V expander's) and 316 at the second; stopped.
+- c4: c0 with no gate copies (644 gates and stage buffers). No site for 680 cells at the first
+  attempt (272 logic cells, 148 of the U expander, 59 tree buffers, 58 top-level registers);
+  stopped.
+
 Diagnosis
 ---------
 
 The tree stage fails where it failed in run r36, in the north-west beside the U expander, and the
-count does not fall between attempts. The area is not a matter of settings: the registers alone
-take 0.48 of the free area, the buffers that the fanout limit and the wire lengths need take
-another 0.06 to 0.09, and the two expanders and the sequencer hold 72% of the placed area. The top
-needs less cell area than its RTL freeze 2bb3f9f synthesizes to before a tree can be built in the
-outline of the specification; no flow change of this run or of runs r35 and r36 gives it room.
+count does not fall between attempts; fewer gate copies lower it (297 against 479) but no variant
+reaches zero. The area is not a matter of settings: the registers alone take 0.48 of the free area,
+the buffers that the fanout limit and the wire lengths need take another 0.06 to 0.09, and the two
+expanders and the sequencer hold 72% of the placed area. The top needs less cell area than its RTL
+freeze 2bb3f9f synthesizes to before a tree can be built in the outline of the specification; no
+flow change of this run or of runs r35 and r36 gives it room.
 
 Not run or not checked
 ----------------------

@@ -421,9 +421,10 @@ area free of macros and halos (top).
      - top
      - RTL 2bb3f9f, flow of 1863f01 (t0, c0) and copies of it: placement not timing-driven (t1),
        without kept resizing (t2), placer's buffers removed before repair (t3), cells spread before
-       the tree's legalization (c1, c2); tile's placed views; three and four threads
-     - all placed legally; c0: tree stage, stopped in legalization (479 cells, then 482); c1, c2:
-       spreading refused (GPL-0301)
+       the tree's legalization (c1, c2), gate copies over 400 um (c3) or none (c4); tile's placed
+       views; three and four threads
+     - all placed legally; tree stage stopped in legalization: c0 479 cells, then 482; c3 297, then
+       316; c4 680; c1, c2: spreading refused (GPL-0301)
      - t0 -3.67, t1 -15.19, t2 -4.88, t3 -4.61 placed
      - t0 -437.9, t1 -6,584.5, t2 -776.7, t3 -2,326.7 placed
      - t0 -0.49 placed, before the tree
