@@ -79,7 +79,7 @@ Tile: 30 of 30 and 19 of 20; 100% of lines and branches. Of the six survivors of
 are proven equivalent (`make mutant-proofs`), one of them only under the feed rule of the segment
 links. The power figure is provisional: the block's own run at typ on the workload's activity. The tile's
 timing at the top rests on its abstract (Liberty views written from the routed tile); the flat
-timing check reads both routed netlists instead. CI (`make ci`) passed on commit 5616a97 in a fresh
+timing check reads both routed netlists instead. CI (`make ci`) passed on commit 22e39b7 in a fresh
 clone in 19 minutes.
 
 Closed:
