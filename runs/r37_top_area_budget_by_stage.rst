@@ -116,7 +116,8 @@ flow change of this run or of runs r35 and r36 gives it room.
 Not run or not checked
 ----------------------
 
-- No main run on the tile's final views; no global route, detailed route, ECO round or sign-off of
-  2bb3f9f.
+- On the tile's final views (rebuilt in the same session), ``make top-place THREADS=8`` of commit
+  22e39b7 placed the top at setup -6.14 ns (TNS -767.13 ns), hold -0.52 ns, run r36's main figures;
+  its tree stage was not run. No global route, detailed route, ECO round or sign-off of 2bb3f9f.
 - The tree stage's cells were counted by name, not located on a map; no picture of this run.
 - The trials ran at three and four threads, and the flow's results depend on the thread count.
